@@ -1,0 +1,550 @@
+Selkirk-R2M specification
+=========================
+
+Selkirk-R2M connects one eight-core cluster ring of the 64-core server
+processor to the chip's mesh, and the die carries eight of them. A cluster
+ring carries four classes of traffic (request, snoop, response and data) in
+both directions, so the gateway is eight ring stops side by side. A stop takes
+the flits bound for other clusters off its ring and packs them two to a
+256-bit word. The top queues the words and sends them on two mesh ports.
+Words from the mesh are queued by class, steered to the clockwise or
+counter-clockwise stop of that class, unpacked and written into free ring
+slots.
+
+What can be seen at the ports and registers is specified in *Interface of
+r2m_top* and is not repeated here.
+
+Data path
+---------
+
+Lane ``i`` sits on ring ``i`` and carries class ``i/2`` (0 request, 1 snoop,
+2 response, 3 data) in direction ``i%2`` (0 clockwise, 1 counter-clockwise).
+A flit leaving the cluster takes these steps:
+
+#. The lane's slot-in register captures the slot. In the ring cycle that
+   follows, the stop decides whether to eject the flit by looking up its
+   destination in ``cfg_eject_mask``, a 64-bit vector in which bit ``d`` is set when
+   ``ROUTE[d]`` names a mesh port. The slot-out register then drives the slot
+   downstream, emptied or unchanged.
+#. The packer adds the flit to the open word for its destination, or opens a
+   new word. A word closes when it holds two flits, when ``PACK_WAIT`` runs
+   out, or when a third destination needs its place.
+#. Closed words enter the eject ratio buffer, which is written on
+   ``clk_ring`` and read on ``clk_mesh``. The lane hands one word per mesh
+   cycle to its ejection queue at the top.
+#. The ejection queue stores the word in its SRAM. When the word reaches the
+   head, its route entry names mesh port 0 or 1, and that port's allocator
+   picks it once its VC (the word's class) has a credit.
+#. The crossbar carries the word to the port register and it leaves on
+   ``mesh{p}_tx``. The queue returns a credit to the lane as the word is read.
+
+A word arriving on ``mesh{p}_rx`` goes the other way. It is written into the
+transit queue of its class ``c``, and at the head its route entry picks lane
+``2c`` (code 2) or ``2c+1`` (code 3). The lane takes the word into its inject
+ratio buffer (written on ``clk_mesh``, read on ``clk_ring``), the unpacker
+splits it into one or two flits, and the stop writes each flit into a free
+slot. The transit queue returns a credit to the router that sent the word.
+
+As an example, take two response flits for core 37 on ring 4 (class 2,
+clockwise), three ring cycles apart, with ``ROUTE[37]`` = 1. The first opens a
+word in lane 4 and the second closes it. The word goes through lane 4's eject
+buffer into ``u_eq4``, and ``u_alloc1`` sends it on ``mesh1_tx`` with VC 2.
+Both slots leave the stop two ring cycles after they arrived, empty unless
+lane 4 has flits from the mesh to put in them.
+
+Credits guard each buffer on the way. A flit that joins an open word needs
+nothing more, but one that opens a new word needs a queue credit (64 per
+ejection queue) and a free ratio-buffer entry. Otherwise the flit stays on the
+ring and comes round again. A mesh port sends only with a router credit for the
+word's VC, and each router holds 32 credits per VC for our transit queue of
+that class. Because credits bound every backlog, no word is dropped.
+
+Levels and units
+----------------
+
+=================  ==========  ===========================  ===========================
+Level              Module      Instances                    Planned cells
+=================  ==========  ===========================  ===========================
+top                r2m_top     1                            17,000 of its own, 12 SRAMs
+lane partition     r2m_lane    ``u_lane0`` to ``u_lane7``   22,000 each
+=================  ==========  ===========================  ===========================
+
+The eight lanes are one module, hardened once and placed eight times, with no
+parameter override. Its sizing parameter is ``RATIO_DEPTH``, the depth of both
+ratio buffers, planned at 6 and accepted from 4 to 8. The first synthesis sets
+it within that range to come nearest 22,000 lane cells. If the count is still
+off, the planned size is corrected. Nothing is added or removed to reach a
+size.
+
+Units of the lane:
+
+=====================  =====================  ==============================================
+Instance               Module                 Function
+=====================  =====================  ==============================================
+``u_ring_stop``        r2m_ring_stop          slot registers, eject decode, injection with
+                                              its limit, reserved-slot and starved marks,
+                                              136-bit slot mux
+``u_pack``             r2m_pack               two open words, pairing and ``PACK_WAIT``
+``u_eject_buffer``     r2m_eject_buffer       ratio buffer, ring to mesh
+``u_inject_buffer``    r2m_inject_buffer      ratio buffer, mesh to ring
+``u_unpack``           r2m_unpack             splits a word and holds the next flit
+``u_credit``           r2m_credit             ejection-queue credit counter on ``clk_ring``
+=====================  =====================  ==============================================
+
+Units of the top:
+
+============================  =================  ==========================================
+Instance                      Module             Function
+============================  =================  ==========================================
+``u_clock_div``               r2m_clock_div      divider, reset synchronizers, ratio
+                                                 synchronizer, APB test clock mux
+``u_apb``                     r2m_apb            APB3 slave, ``CTRL`` and ``STATUS``,
+                                                 crossing to the core registers
+``u_route_table``             r2m_route_table    64 entries of 2 bits, eject mask, head
+                                                 lookups
+``u_eq0`` to ``u_eq7``        r2m_queue          ejection queue of each lane
+``u_tq0`` to ``u_tq3``        r2m_queue          transit queue of each class
+``u_alloc0``, ``u_alloc1``    r2m_alloc          VC and queue choice for each mesh port
+``u_xbar``                    r2m_xbar           ejection heads to ports, ports to transit
+                                                 queues
+``u_port0``, ``u_port1``      r2m_mesh_port      port registers, VC credits, link reset
+============================  =================  ==========================================
+
+SRAMs, clock gates, the clock mux and synchronizers stand behind wrappers:
+``r2m_sram_64x256`` (the macro as ``u_macro``, instance ``u_sram`` in each
+queue), ``r2m_clock_gate`` (``ICGx1_ASAP7_75t_R`` as ``u_icg``),
+``r2m_clock_mux`` and ``r2m_sync`` (flops ``first_q`` and ``second_q``). The
+constraints and the scan scripts find cells by these instance names.
+
+Lane partition interface
+------------------------
+
+The lane's ports face the top only. Its ring ports are wired straight to the
+top's ``ring{i}_*`` pins above it.
+
+========================  =====  =====  ============  ===============================================
+Port                      Dir    Width  Clock         Meaning
+========================  =====  =====  ============  ===============================================
+``clk_ring``              in     1                    ring clock from the top's spine
+``clk_mesh``              in     1                    mesh clock from the top's spine
+``rst_ring_n``            in     1      clk_ring      core reset of the ring domain, synchronous
+``rst_mesh_n``            in     1      clk_mesh      core reset of the mesh domain, synchronous
+``scan_en``               in     1                    scan shift, also opens the entry clock gates
+``scan_in``               in     2                    chain 0 (``clk_ring``), chain 1 (``clk_mesh``)
+``scan_out``              out    2                    tied low in the RTL, driven after stitching
+``ring_in_flit``          in     124    clk_ring      flit of the slot from upstream
+``ring_in_tag``           in     12     clk_ring      its tag
+``ring_out_flit``         out    124    clk_ring      flit of the slot to downstream
+``ring_out_tag``          out    12     clk_ring      its tag
+``cfg_eject_mask``        in     64     clk_ring      bit ``d`` set when ``ROUTE[d]`` is 0 or 1
+``cfg_inject_limit``      in     4      clk_ring      ``INJECT_LIMIT``
+``cfg_pack_wait``         in     8      clk_ring      ``PACK_WAIT``
+``cfg_reserve_period``    in     8      clk_ring      ``RESERVE_PERIOD``
+``eject_valid``           out    1      clk_mesh      a word for the ejection queue in this mesh cycle
+``eject_word``            out    256    clk_mesh      the word, in the mesh word format
+``eject_credit``          in     1      clk_mesh      toggles once for each credit returned
+``inject_valid``          in     1      clk_mesh      a word from the transit queue
+``inject_word``           in     256    clk_mesh      the word
+``inject_ready``          out    1      clk_mesh      the inject buffer can take a word this cycle
+========================  =====  =====  ============  ===============================================
+
+Every lane output comes straight from a flip-flop, and every input goes into
+a flip-flop or very shallow logic, because the wires from the top to a lane
+are long. The configuration inputs are registered inside the lane before use.
+
+The ring stop is one ring cycle between its slot-in and slot-out registers,
+so a slot passes in two ring cycles against the bound of three. Eject decode,
+injection choice and the 136-bit slot mux share that cycle, and everything
+else they need (credit available, buffer space, the open words' destinations
+and ages, the limit counts) is precomputed into registers in the cycle
+before.
+
+The credit counter runs on ``clk_ring`` from 0 to 64 and starts at 0. The
+queue returns credits as a toggle rather than a pulse, because a pulse one
+mesh cycle long would be counted two or four times by a counter on
+``clk_ring``. The toggle is sampled on ``clk_ring`` directly, since the clocks
+share a source and their edges align.
+
+In each ratio buffer the write pointer is in the writer's domain and the read
+pointer in the reader's. They are compared directly, with no Gray code and no
+synchronizer. Each entry's flip-flops are clock-gated by the entry's write
+enable through ``r2m_clock_gate``, with ``scan_en`` as the test enable. Space
+is reserved in the eject buffer when a word opens, so a word that closes
+always has an entry.
+
+Clocks and modes
+----------------
+
+=============  ======================================  =========  =========  ===============
+Clock          Source                                  func_r2    func_r4    scan_shift
+=============  ======================================  =========  =========  ===============
+``clk_ring``   pin, north mid-edge                     1.0 ns     1.0 ns     10 ns
+``clk_mesh``   ``u_clock_div/u_mesh_gate/u_icg/GCLK``  2.0 ns     4.0 ns     ``clk_ring``
+``pclk``       pin, west edge                          10 ns      10 ns      ``clk_ring``
+=============  ======================================  =========  =========  ===============
+
+``pclk`` is asynchronous to the other two in the functional modes. Setup
+uncertainty is 3% of each period (30, 60, 120 and 300 ps) and hold
+uncertainty is 10 ps. The mode names are used unchanged in every constraint
+file, configuration and report.
+
+The divider ``u_clock_div`` sits at the clock root. A counter on ``clk_ring``
+raises the enable of ``u_mesh_gate`` for one ring cycle in every ``R`` (2 or
+4), and the gate passes that ring pulse as ``clk_mesh``. Each mesh rising edge
+is therefore a ring rising edge delayed only by the gate, and the two clocks
+form one synchronous family. Every path between them is timed single-cycle at
+its real capture edge. A multicycle path is allowed only where the logic
+provably never captures at the nearer edge, and it then carries a written
+reason and an assertion. Note that ``clk_mesh`` is high for half a ring cycle
+only, so its duty cycle is 25% at ÷2 and 12.5% at ÷4. No functional logic uses
+its falling edge.
+
+The chip's divider-sync pulse ``div_sync`` sets the counter's phase so that
+our mesh edges fall on the mesh routers' edges. The divider takes a new phase
+or ratio only while the core is in reset, and the pulse that sets the phase
+also ends the core reset. The rules for later pulses are in *Interface of
+r2m_top*, "Clocking and the divider".
+
+The ratio select ``CTRL.RATIO`` lives in the APB domain and is reset only at
+power-on, so that it survives either reset alone. It reaches the divider
+through a two-flop synchronizer on ``clk_ring`` and is loaded during core
+reset. A ratio change is therefore written first and takes effect at the next
+core reset, and ``STATUS.RATIO_LOADED`` reads back the ratio in use.
+
+In test, ``test_mode`` forces the gate open through its ``SE`` pin, so
+``clk_mesh`` follows ``clk_ring``, and it moves the APB logic onto
+``clk_ring`` through ``u_clock_div/u_apb_clock_mux``. Every scan chain then
+shifts on the ``clk_ring`` pin at 100 MHz.
+
+Resets
+------
+
+=============  ===============================  ==============================  ===================================
+Reset          Synchronized                     Reaches                         Released
+=============  ===============================  ==============================  ===================================
+``rst_n``      two flops on ``clk_ring``        ``rst_ring_n`` (registered) to  ring logic at the edge that samples
+               in ``u_clock_div``               the lanes and the top's ring    ``div_sync`` high after the
+                                                logic, ``rst_mesh_n`` retimed   synchronized reset ends, mesh logic
+                                                at a ``clk_mesh`` edge          at the next mesh edge
+``presetn``    two flops on ``pclk``            the APB logic                   after the synchronizer
+both at once   (power-on)                       ``CTRL.RATIO``                  with the later of the two
+=============  ===============================  ==============================  ===================================
+
+Every functional flip-flop has a synchronous reset or none, because ASAP7 has
+no scan flip-flop with an asynchronous reset. The slot registers and the
+pass-through leg of the slot mux have no core reset, so a stop in reset
+forwards every slot unchanged and only ejection and injection are held off. A
+core reset alone therefore loses no traffic that only passes through. While
+the mesh logic is in reset each port holds ``mesh{p}_link_rst`` high, so the
+router's port clears its credits together with ours.
+
+The APB side reaches the core registers through a four-phase request and
+acknowledge crossing (level, return to zero) with two-flop synchronizers both
+ways. The acknowledge synchronizer on the APB side resets to 1. After an APB
+reset in mid-access the request side therefore waits for the core's
+acknowledge to fall before it starts again, and a stale acknowledge cannot
+complete the next access. The exact rules at the ports, including the first
+access after each reset, are in *Interface of r2m_top*, "Resets".
+
+Memories
+--------
+
+Each of the twelve queues keeps its 64 words in one ``fakeram7_64x256``, a
+single-port SRAM of 64 words by 256 bits with synchronous read. It measures
+33.25 by 46.8 um and has every signal pin on its left edge, on M4. The kit
+ships only an empty stub of its model, so the project has its own
+(``model/fakeram7_64x256.sv``). A read updates ``rd_out`` at the clock edge,
+and ``rd_out`` holds its value through a write and while ``ce_in`` is low. The
+macro has a typical Liberty view only (218 ps clock to output, 50 ps setup and
+hold), so it is timed with 10% derates and every figure that rests on it is an
+estimate.
+
+A queue must take a write and give a read in the same mesh cycle when its
+lane bursts while its port drains, and the SRAM has one port. We therefore
+clock the SRAM with ``clk_ring``, which offers two edges per mesh cycle at ÷2
+and four at ÷4. The pointers, the head register and the credit logic stay on
+``clk_mesh``. Read data is captured in a ``clk_mesh`` head register beside the
+SRAM, so the crossbar gets a full mesh cycle. Because ``rd_out`` holds through
+a write, a word read at a mesh edge stays on ``rd_out`` until the head
+register takes it at the next one.
+
+SRAM accesses at ÷2, by ring edge after a mesh edge:
+
+=============================  ================  =========================================
+Ring edge                      Ejection queue    Transit queue
+=============================  ================  =========================================
+0 (with the mesh edge)         read              read, or the second of two writes
+1 (one ring cycle later)       write             write (port 0's word when both ports sent)
+=============================  ================  =========================================
+
+A transit queue can be written by both mesh ports in one mesh cycle (review
+finding R1). It takes both writes, port 0's first, and its read waits a mesh
+cycle. Writes come before reads, so a word that a router was allowed to send
+is never refused. At ÷4 the extra ring edges leave room for two writes and a
+read in every mesh cycle.
+
+An ejection queue's write data is sampled only at the edge one ring cycle
+after a mesh edge. The constraints state this as a hold multicycle with its
+reason, and ``r2m_queue`` asserts that an ejection queue's SRAM never writes at
+a ring edge that coincides with a mesh edge.
+
+Limits
+------
+
+The design has three limits on rate and order. Each comes from keeping the
+block small, and the testbench measures or checks each one.
+
+* Two mesh ports that send one class share that class's single-port SRAM. At
+  ÷2 they reach one word per mesh cycle together, and at ÷4 both run at full
+  rate (R1).
+* The packer pairs flits for at most two interleaved destinations. Flits to
+  three or more interleaved destinations travel one to a word, at half the
+  flit rate (R6).
+* At ÷4 a queue takes one word per mesh cycle, which is half a flit per ring
+  cycle. A lane's burst at one flit per ring cycle then lasts only until its
+  eject buffer fills, about four flits per entry (24 flits at a depth of 6).
+  Later flits are refused and circle the ring. Order is kept only among the
+  flits that the gateway accepts, per destination, and a refused flit loses
+  its place behind later flits to the same destination (R7).
+
+Five more rules protect the ring and the links. Their exact form is in
+*Interface of r2m_top*.
+
+* One slot of each ring is kept reserved for flits from the mesh ("Reserved
+  slot"). Without it, two clusters whose rings are full of flits for each
+  other deadlock, because neither gateway finds a slot to drain its transit
+  queue.
+* A refused flit is marked ``starved`` and credits are held back for it
+  ("Refused flits"). Otherwise one flit can meet a zero credit count on every
+  round trip while later flits take each returned credit.
+* The route table resets to 2, ring clockwise ("Formats"), so nothing is
+  ejected until software says which destinations lie behind the mesh.
+* The core stays in reset until ``div_sync`` after ``rst_n`` rises ("Core
+  reset"), so no mesh cycle runs at an unknown phase.
+* After ``mesh{p}_link_rst`` falls, the port waits 8 mesh cycles before it
+  returns its initial credits ("Receive"), so that the router port is out of
+  reset and counting when they arrive.
+
+Floorplan
+---------
+
+The outline is 6:1, with the cluster ring to the north and the mesh tile row
+to the south::
+
+      north: ring0 to ring7 above their lanes, clocks and rst_n at mid-edge
+    +-------------------------------------------------------------------------+
+    |  ring port buffers                                                      |
+    |  lane 0 | lane 1 | lane 2 | lane 3 | lane 4 | lane 5 | lane 6 | lane 7  |
+    |  eq0    tq0   eq1 | eq2   tq1   eq3 * eq4   tq2   eq5 | eq6   tq3   eq7  |
+    |  mesh port buffers, allocators, crossbar ends, port 0 | port 1          |
+    +-------------------------------------------------------------------------+
+      west: APB, test                 south: mesh0 left of centre, mesh1 right
+
+The lanes stand in one row along the north edge, below a strip of ring port
+buffers, with lane 0 at the west and channels of at most 10 um between them. The two lanes of a class are
+neighbours, so each transit SRAM sits under the channel of its pair and each
+ejection SRAM under its own lane. The SRAMs form one row below the lanes, and
+each SRAM's pin edge faces a strip of its queue's logic. The clock root and
+the divider sit in the channel between lanes 3 and 4 (``*`` above), under the
+``clk_ring`` pin. The allocators, the crossbar ends and the mesh port
+registers sit at the south centre, so no queue is more than half the block's
+length from a port. APB, configuration and scan logic sit at the west end.
+
+Pins by edge:
+
+===============  ================================================  =====  =====  ==========================
+Edge             Ports                                             Count  Layer  Pitch
+===============  ================================================  =====  =====  ==========================
+north            ``ring{i}_*`` above lane ``i``                    2,176  M5     0.32 um, 272 over 86 um
+north, middle    ``clk_ring``, ``div_sync``, ``rst_n``             3      M5     in the lane 3/4 channel
+south            ``mesh0_*`` left of centre, ``mesh1_*`` right     1,054  M5     0.32 um, 170 um per port
+west             APB, ``test_mode``, ``scan_en``, ``scan_*``       125    M4     1 um over 128 um
+===============  ================================================  =====  =====  ==========================
+
+Layers and supply:
+
+=======  =======================================  ===================================================
+Level    Signal layers                            Supply
+=======  =======================================  ===================================================
+lane     M1 to M5                                 M1 and M2 rails, straps up to M5, supply pins on M5
+top      M1 to M7 (M6 and M7 over the lanes)      M1 and M2 rails, M5 straps across the SRAMs' M4
+                                                  stripes, M8 and M9 mesh stacked down to all of them
+=======  =======================================  ===================================================
+
+Static IR drop is limited to 3% per rail. Because the drops of the two
+levels add at a lane's cells, the limit is divided between them:
+
+=======  ======  ================================================================
+Level    Share   Fed at
+=======  ======  ================================================================
+lane     1%      its M5 supply pins
+top      2%      VDD and VSS bumps on the M9 straps, 50 um apart for each rail
+=======  ======  ================================================================
+
+Each SRAM is counted at 3 mW (36 mW for the twelve) on top of what its
+Liberty view states. The bump pitch is our assumption of the chip's bump map.
+
+Sizes and margins
+-----------------
+
+All figures in this section are estimates. The real cell counts and outlines
+come from the first synthesis, and the outlines are fixed at RTL freeze.
+
+The lane's flip-flops are mostly its ratio buffers (2 × 6 × 256 = 3,072).
+The slot registers (272), the open words (about 280), the word registers at
+its edge to the top (514) and the unpacker, configuration and control (about
+360) bring the total to about 4,500. The outline is sized for the cells at
+routing, so it allows for the clock tree, hold buffers and repair as well.
+
+=========================================  ============  ==========  =================
+Lane                                       Count         Area each   Area
+=========================================  ============  ==========  =================
+flip-flops, as ``SDFHx1`` after scan       4,500         0.365 um²   1,640 um²
+other cells (average estimated)            17,500        0.07 um²    1,230 um²
+all cells after scan                       22,000                    2,870 um²
+tree, hold and repair, 15%                                           430 um²
+cells at routing                                                     3,300 um²
+outline at 58% utilization                                           5,690 um²
+outline at 1.3:1                                                     86 by 66 um
+real cell count and outline                                          set at RTL freeze
+=========================================  ============  ==========  =================
+
+The lane's north edge carries its 272 ring pins at about 0.32 um. The south
+edge carries about 610 pins (the eject and inject words, configuration,
+resets and scan) over 86 um, one on every third M5 track, and is the lane's
+tightest edge.
+
+The top's height is set by what stands between its north and south edges,
+and the 6:1 outline then sets its width. A buffer is placed at every port,
+which gives the ring ports a strip of their own above the lanes.
+
+=========================================  ===============================  =================
+Top                                        Derivation                       Size
+=========================================  ===============================  =================
+ring port buffers                          8 rows                           2.2 um
+lane row                                   lane height                      66 um
+lane pins to the SRAM row                                                   4.5 um
+SRAM row                                   SRAM height                      46.8 um
+mesh port buffers and registers            32 rows                          8.6 um
+height                                     sum                              128 um
+width                                      6 × height                       768 um
+lane row                                   8 lanes × 86 + 7 channels × 10   758 um
+outline                                                                     set at RTL freeze
+=========================================  ===============================  =================
+
+Each queue's logic beside its SRAM (a 256-bit head register, pointers, credit
+logic and hold delay cells) is about 280 um² of cells, which at 58% fills a
+strip about 10 um wide beside the 46.8 um SRAM. Under a lane pair (182 um)
+three SRAMs with their strips need about 130 um, so each ejection SRAM can
+sit under its own lane and the transit SRAM under the channel. The twelve
+SRAMs and their strips take 12 × (33.25 + 10) = 520 um of the row, which
+leaves room for the clock root at the centre and the west-end logic.
+
+The top has 3,358 pins. On the north edge each lane's 272 ring pins stand
+above the lane's own, about 0.32 um apart. The south edge uses the same
+pitch, so each mesh port's 527 pins span about 170 um and the two ports
+together about 340 um around the centre. The west edge has 125 pins on
+128 um.
+
+Buses along the long axis, at the busiest cross-section near the centre:
+
+=================================================  ============
+Bus                                                Wires
+=================================================  ============
+crossbar, ejection heads to each port              2 × 259
+port words to the transit queues                   2 × 259
+route table to the lanes and the queue heads       128
+head status, grants and credits                    about 50
+total                                              about 1,200
+=================================================  ============
+
+M6 is the only horizontal signal layer above the lanes and the SRAMs, whose
+obstructions end at M4. Over the block's 128 um height it has about 2,000
+tracks at its 64 nm pitch, so the buses take about three fifths of them
+before the power grid's via stacks take their share. Routing is therefore
+judged at global route on the first top placement, before anything else is
+tuned.
+
+Clock tree and timing budget
+----------------------------
+
+The long axis strings the clock root, the lanes and the crossbar end to end,
+so the clock plan is the block's main risk. ``clk_ring`` and ``clk_mesh``
+leave the root together and run east and west as matched spines (same
+buffers, same layers, same non-default rule) to each lane's clock pins and to
+the top's own sinks. A buffer at the head of the ``clk_ring`` spine matches
+the gate's delay on ``clk_mesh``. We do not use a second clock gate with its
+enable tied high for that, because OpenSTA passes no rising edge through such
+a cell and its registers would go untimed. Inside a lane both trees are built
+to the same insertion delay from the lane's pins, so the top can deliver both
+clocks with equal latency.
+
+=============================================  ============  ============
+Insertion delay                                ``clk_ring``  ``clk_mesh``
+=============================================  ============  ============
+limit, pin to register through the hierarchy   595 ps        714 ps
+top, pin to a lane's pin or a top register     350 ps        350 ps
+lane, pin to register                          200 ps        200 ps
+margin                                         45 ps         164 ps
+=============================================  ============  ============
+
+Skew must stay within 100 ps inside each clock, and between the two clocks at
+every crossing register pair, SRAMs included. The far lanes' registers are
+about 340 um from the root, and the two trees share only the path from the
+pin to the root, so about 550 ps of each is unshared. The 5% early and late
+derates on that length cost about 55 ps, which leaves about 45 ps for the
+nominal mismatch of the two trees at a crossing pair. The eight lanes' slot
+registers are all port registers, and their clock arrivals must stay close to
+the mean, so the spine delivers ``clk_ring`` to every lane's pin at the same
+latency.
+
+The SRAMs' clock pins hang on the register tree, balanced with their queue's
+flip-flops (R8). An SRAM clock built early to meet its 50 ps hold would run
+ahead of the pointer flip-flops by about 45 ps at FF and 77 ps at SS. With the
+derates that pair would show about 127 ps of skew against the limit of 100.
+Hold at the SRAM is therefore met in the data path. Ejection write data needs
+no repair because of the hold multicycle above. The pins sampled at an edge
+that coincides with a mesh edge get delay cells, about three a pin. These are
+the address and control pins of all twelve SRAMs and the write data of the four
+transit SRAMs (12 × 8 + 4 × 256 = 1,120 pins), so hold repair adds about 3,400
+delay cells to the top.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+derates on cells and nets. The lane's port budgets, derived from the top's,
+and each multicycle's reason are written with the constraint sets.
+
+Vt plan
+-------
+
+Flip-flops and clock buffers are LVT, the first flavour that synthesis is
+given. Logic is RVT where slack allows, and SLVT is used only where repair
+needs it, within 28% of the cells at each level.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Synthesis maps flops to ``DFFHQNx1``,
+and the project's own OpenDB script swaps them for ``SDFHx1`` and stitches
+the chains by location, because the flow's ``scan_replace`` fails on ASAP7.
+``SDFHx1`` has only a ``QN`` output, so every stage inverts, and a chain of
+odd length delivers its input inverted at ``scan_out``.
+
+Each chain holds the flops of one clock, so a chain should not need to cross
+between the ``clk_ring`` and ``clk_mesh`` trees. Where one does, it crosses
+only through a lockup latch (``DLLx1``). No chain ends on a synchronizer's
+first stage. The lanes' chains are joined to the top's scan ports:
+
+===========================  ================================================
+``scan_in`` / ``scan_out``   Chain
+===========================  ================================================
+``2k``                       lane ``k``, ``clk_ring`` flops (eject buffer entries included)
+``2k+1``                     lane ``k``, ``clk_mesh`` flops (inject buffer entries included)
+16                           top, ``clk_ring`` flops
+17, 18                       top, ``clk_mesh`` flops
+19                           top, APB flops
+===========================  ================================================
+
+In ``scan_shift``, ``test_mode`` and ``scan_en`` are high. ``test_mode`` opens
+the divider's gate and clocks the APB logic from ``clk_ring``, and
+``scan_en`` also opens the ratio buffers' entry gates, so all 20 chains shift
+on the ``clk_ring`` pin at 100 MHz.
