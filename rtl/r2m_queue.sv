@@ -1,0 +1,209 @@
+// A queue of 64 mesh words in one single-port SRAM clocked by clk_ring, with pointers, head register and
+// credits on clk_mesh. In each mesh cycle we write at the ring edge one ring cycle after the mesh edge (a
+// transit queue's second word at the edge after that) and read at the edge that is also the next mesh edge.
+// The SRAM output keeps the word at load_pointer_q until the head register takes it, so we can read the word
+// behind it before we know whether the head leaves, and read it again when that guess turns out wrong.
+module r2m_queue
+  import r2m_pkg::*;
+#(
+  parameter bit TRANSIT = 1'b0
+) (
+  input  logic               clk_ring,
+  input  logic               clk_mesh,
+  input  logic               rst_ring_n,
+  input  logic               rst_mesh_n,
+  input  logic               scan_en,
+
+  // Divider phase, clk_ring
+  input  logic               phase_first,
+  input  logic               phase_second,
+  input  logic               phase_last,
+  input  logic               ratio_four,
+
+  // Writes, clk_mesh
+  input  logic               write_first,
+  input  logic               write_second,
+  input  logic               write_first_source,
+  input  logic [WORD_W-1:0]  write_word,
+
+  // Route table, clk_ring
+  input  logic [2*CORES-1:0] route,
+
+  // Head, clk_mesh
+  input  logic               head_may_leave,
+  input  logic               head_taken,
+  output logic [1:0]         head_valid,
+  output logic [WORD_W-1:0]  head_word,
+  output logic               head_source,
+  output logic               credit_toggle,
+  output logic               route_error
+);
+
+  logic [6:0]        write_pointer_q;
+  logic [6:0]        load_pointer_q;
+  logic              read_valid_q;
+  logic [1:0]        head_valid_q;
+  logic [WORD_W-1:0] head_word_q;
+  logic              route_error_q;
+  logic              head_clk;
+  logic              read_enable_q;
+  logic [5:0]        read_address_q;
+
+  logic [1:0]        write_count;
+  logic [6:0]        write_pointer_next;
+  logic [6:0]        stored;
+  logic              head_free;
+  logic              load;
+  logic              read_now;
+  logic              second_slot;
+  logic              sram_ce;
+  logic              sram_we;
+  logic [5:0]        sram_address;
+  logic [WORD_W-1:0] sram_read_word;
+  logic [DEST_W-1:0] load_dest;
+  logic [1:0]        load_route;
+  logic              load_target;
+  logic              load_wrong_route;
+
+  // Occupancy
+  assign write_count = {1'b0, write_first} + {1'b0, write_second};
+  assign write_pointer_next = write_pointer_q + {5'd0, write_count};
+  assign stored = write_pointer_next - load_pointer_q;
+  assign head_free = ~|head_valid_q | head_taken;
+  assign load = read_valid_q & head_free;
+
+  // Read choice
+  // The allocator decides too late for the SRAM pins, so while the output holds a word we fetch the next
+  // one whenever head_may_leave is set. A transit queue knows its lane's ready flag early and never guesses.
+  always_comb begin
+    if (read_valid_q)
+      read_now = (stored > 7'd1) & head_may_leave;
+    else
+      read_now = stored != 7'd0;
+    if (write_second & ~ratio_four)
+      read_now = 1'b0;
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n)
+      read_enable_q <= 1'b0;
+    else
+      read_enable_q <= read_now;
+  end
+
+  always_ff @(posedge clk_ring) begin
+    read_address_q <= load_pointer_q[5:0] + {5'd0, read_valid_q};
+  end
+
+  // SRAM pins
+  assign second_slot = phase_second & write_second;
+  assign sram_we = (phase_first & write_first) | second_slot;
+  assign sram_ce = sram_we | (phase_last & read_enable_q);
+
+  assign sram_address = phase_first ? write_pointer_q[5:0] :
+                        second_slot ? write_pointer_q[5:0] + 6'd1 :
+                        read_address_q;
+
+  r2m_sram_64x256 u_sram (
+    .clk(clk_ring),
+    .chip_enable(sram_ce),
+    .write_enable(sram_we),
+    .address(sram_address),
+    .write_data(write_word),
+    .read_data(sram_read_word)
+  );
+
+  // Route lookup at head load
+  assign load_dest = sram_read_word[WORD_DEST_LO +: DEST_W];
+  assign load_route = route[2*load_dest +: 2];
+
+  if (TRANSIT) begin : transit_target
+    assign load_target = load_route == ROUTE_CCW;
+    assign load_wrong_route = load_route == ROUTE_PORT0 || load_route == ROUTE_PORT1;
+  end else begin : eject_target
+    assign load_target = load_route == ROUTE_PORT1;
+    assign load_wrong_route = load_route == ROUTE_CW || load_route == ROUTE_CCW;
+  end
+
+  // Pointers and head
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      write_pointer_q <= '0;
+      load_pointer_q <= '0;
+      read_valid_q <= 1'b0;
+      head_valid_q <= '0;
+      route_error_q <= 1'b0;
+    end else begin
+      write_pointer_q <= write_pointer_next;
+      load_pointer_q <= load_pointer_q + {6'd0, load};
+      if (read_now)
+        read_valid_q <= ~read_valid_q | head_free;
+      else
+        read_valid_q <= read_valid_q & ~head_free;
+      if (load)
+        head_valid_q <= load_target ? 2'b10 : 2'b01;
+      else if (head_taken)
+        head_valid_q <= 2'b00;
+      route_error_q <= load & load_wrong_route;
+    end
+  end
+
+  r2m_clock_gate u_head_gate (
+    .clk(clk_mesh),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_word_q <= sram_read_word;
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_word = head_word_q;
+  assign route_error = route_error_q;
+
+  if (TRANSIT) begin : transit_source
+    logic [QUEUE_DEPTH-1:0] source_q;
+    logic                   head_source_q;
+
+    // Source port of every stored word
+    always_ff @(posedge clk_mesh) begin
+      if (write_first)
+        source_q[write_pointer_q[5:0]] <= write_first_source;
+      if (write_second)
+        source_q[write_pointer_q[5:0] + 6'd1] <= 1'b1;
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_source_q <= source_q[load_pointer_q[5:0]];
+    end
+
+    assign head_source = head_source_q;
+    assign credit_toggle = 1'b0;
+
+  end else begin : eject_credit
+    logic credit_toggle_q;
+
+    // Lane credit, one per word sent
+    always_ff @(posedge clk_mesh) begin
+      if (!rst_mesh_n)
+        credit_toggle_q <= 1'b0;
+      else if (head_taken)
+        credit_toggle_q <= ~credit_toggle_q;
+    end
+
+    logic unused_source;
+
+    assign unused_source = write_first_source;
+    assign head_source = 1'b0;
+    assign credit_toggle = credit_toggle_q;
+
+    // The constraints give the ejection write data a hold multicycle, which is safe only while the SRAM
+    // never writes at a ring edge that is also a mesh edge.
+    write_between_mesh_edges: assert property (
+      @(posedge clk_mesh) disable iff (!rst_mesh_n) !(sram_ce && sram_we)
+    );
+  end
+
+endmodule

@@ -1,0 +1,856 @@
+// Selkirk-R2M ring-to-mesh gateway
+module r2m_top
+  import r2m_pkg::*;
+(
+  // Ring, clk_ring
+  input  logic [FLIT_W-1:0] ring0_in_flit,
+  input  logic [TAG_W-1:0]  ring0_in_tag,
+  output logic [FLIT_W-1:0] ring0_out_flit,
+  output logic [TAG_W-1:0]  ring0_out_tag,
+  input  logic [FLIT_W-1:0] ring1_in_flit,
+  input  logic [TAG_W-1:0]  ring1_in_tag,
+  output logic [FLIT_W-1:0] ring1_out_flit,
+  output logic [TAG_W-1:0]  ring1_out_tag,
+  input  logic [FLIT_W-1:0] ring2_in_flit,
+  input  logic [TAG_W-1:0]  ring2_in_tag,
+  output logic [FLIT_W-1:0] ring2_out_flit,
+  output logic [TAG_W-1:0]  ring2_out_tag,
+  input  logic [FLIT_W-1:0] ring3_in_flit,
+  input  logic [TAG_W-1:0]  ring3_in_tag,
+  output logic [FLIT_W-1:0] ring3_out_flit,
+  output logic [TAG_W-1:0]  ring3_out_tag,
+  input  logic [FLIT_W-1:0] ring4_in_flit,
+  input  logic [TAG_W-1:0]  ring4_in_tag,
+  output logic [FLIT_W-1:0] ring4_out_flit,
+  output logic [TAG_W-1:0]  ring4_out_tag,
+  input  logic [FLIT_W-1:0] ring5_in_flit,
+  input  logic [TAG_W-1:0]  ring5_in_tag,
+  output logic [FLIT_W-1:0] ring5_out_flit,
+  output logic [TAG_W-1:0]  ring5_out_tag,
+  input  logic [FLIT_W-1:0] ring6_in_flit,
+  input  logic [TAG_W-1:0]  ring6_in_tag,
+  output logic [FLIT_W-1:0] ring6_out_flit,
+  output logic [TAG_W-1:0]  ring6_out_tag,
+  input  logic [FLIT_W-1:0] ring7_in_flit,
+  input  logic [TAG_W-1:0]  ring7_in_tag,
+  output logic [FLIT_W-1:0] ring7_out_flit,
+  output logic [TAG_W-1:0]  ring7_out_tag,
+
+  // Clock, reset and test
+  input  logic              clk_ring,
+  input  logic              div_sync,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              test_mode,
+  input  logic [19:0]       scan_in,
+  output logic [19:0]       scan_out,
+
+  // Mesh ports, clk_mesh
+  output logic              mesh0_tx_valid,
+  output logic [1:0]        mesh0_tx_vc,
+  output logic [WORD_W-1:0] mesh0_tx_word,
+  input  logic [3:0]        mesh0_tx_credit,
+  input  logic              mesh0_rx_valid,
+  input  logic [1:0]        mesh0_rx_vc,
+  input  logic [WORD_W-1:0] mesh0_rx_word,
+  output logic [3:0]        mesh0_rx_credit,
+  output logic              mesh0_link_rst,
+
+  output logic              mesh1_tx_valid,
+  output logic [1:0]        mesh1_tx_vc,
+  output logic [WORD_W-1:0] mesh1_tx_word,
+  input  logic [3:0]        mesh1_tx_credit,
+  input  logic              mesh1_rx_valid,
+  input  logic [1:0]        mesh1_rx_vc,
+  input  logic [WORD_W-1:0] mesh1_rx_word,
+  output logic [3:0]        mesh1_rx_credit,
+  output logic              mesh1_link_rst,
+
+  // APB, pclk
+  input  logic              pclk,
+  input  logic              presetn,
+  input  logic              apb_psel,
+  input  logic              apb_penable,
+  input  logic              apb_pwrite,
+  input  logic [11:0]       apb_paddr,
+  input  logic [31:0]       apb_pwdata,
+  output logic [31:0]       apb_prdata,
+  output logic              apb_pready,
+  output logic              apb_pslverr
+);
+
+  logic                               clk_mesh;
+  logic                               clk_apb;
+  logic                               rst_ring_n;
+  logic                               rst_mesh_n;
+  logic                               core_reset;
+  logic                               power_on;
+  logic                               ratio_select;
+  logic                               ratio_loaded;
+  logic                               sync_error;
+  logic                               phase_first;
+  logic                               phase_second;
+  logic                               phase_last;
+
+  logic [3:0]                         inject_limit;
+  logic [7:0]                         pack_wait;
+  logic [7:0]                         reserve_period;
+  logic                               route_write;
+  logic [DEST_W-1:0]                  route_index;
+  logic [1:0]                         route_value;
+  logic [1:0]                         route_read;
+  logic [2*CORES-1:0]                 route;
+  logic [CORES-1:0]                   eject_mask;
+
+  logic [LANES-1:0][FLIT_W-1:0]       ring_in_flit;
+  logic [LANES-1:0][TAG_W-1:0]        ring_in_tag;
+  logic [LANES-1:0][FLIT_W-1:0]       ring_out_flit;
+  logic [LANES-1:0][TAG_W-1:0]        ring_out_tag;
+  logic [LANES-1:0][1:0]              lane_scan_out;
+  logic [LANES-1:0]                   eject_valid;
+  logic [LANES-1:0][WORD_W-1:0]       eject_word;
+  logic [LANES-1:0]                   eject_credit;
+  logic [LANES-1:0]                   inject_valid;
+  logic [LANES-1:0][WORD_W-1:0]       inject_word;
+  logic [LANES-1:0]                   inject_ready;
+
+  logic [LANES-1:0][1:0]              eject_head_valid;
+  logic [LANES-1:0][WORD_W-1:0]       eject_head_word;
+  logic [LANES-1:0]                   eject_taken;
+  logic [LANES-1:0]                   eject_route_error;
+
+  logic [CLASSES-1:0]                 transit_write_first;
+  logic [CLASSES-1:0]                 transit_write_second;
+  logic [CLASSES-1:0]                 transit_first_source;
+  logic [CLASSES-1:0][WORD_W-1:0]     transit_word;
+  logic [CLASSES-1:0][1:0]            transit_head_valid;
+  logic [CLASSES-1:0][WORD_W-1:0]     transit_head_word;
+  logic [CLASSES-1:0]                 transit_head_source;
+  logic [CLASSES-1:0]                 transit_taken;
+  logic [CLASSES-1:0]                 transit_may_leave;
+  logic [CLASSES-1:0]                 transit_route_error;
+
+  logic [PORTS-1:0][LANES-1:0]        request;
+  logic [PORTS-1:0][LANES-1:0]        grant;
+  logic [PORTS-1:0]                   grant_valid;
+  logic [PORTS-1:0][1:0]              grant_vc;
+  logic [PORTS-1:0][CLASSES-1:0]      credit_available;
+  logic [PORTS-1:0][WORD_W-1:0]       send_word;
+  logic [PORTS-1:0][CLASSES-1:0]      receive_valid;
+  logic [PORTS-1:0][WORD_W-1:0]       receive_word;
+  logic [PORTS-1:0][CLASSES-1:0]      credit_return;
+
+  logic [3:0]                         unused_scan_in;
+  logic [LANES-1:0]                   unused_eject_source;
+  logic [CLASSES-1:0]                 unused_transit_toggle;
+
+  // Ring ports
+  assign ring_in_flit[0] = ring0_in_flit;
+  assign ring_in_tag[0] = ring0_in_tag;
+  assign ring0_out_flit = ring_out_flit[0];
+  assign ring0_out_tag = ring_out_tag[0];
+  assign ring_in_flit[1] = ring1_in_flit;
+  assign ring_in_tag[1] = ring1_in_tag;
+  assign ring1_out_flit = ring_out_flit[1];
+  assign ring1_out_tag = ring_out_tag[1];
+  assign ring_in_flit[2] = ring2_in_flit;
+  assign ring_in_tag[2] = ring2_in_tag;
+  assign ring2_out_flit = ring_out_flit[2];
+  assign ring2_out_tag = ring_out_tag[2];
+  assign ring_in_flit[3] = ring3_in_flit;
+  assign ring_in_tag[3] = ring3_in_tag;
+  assign ring3_out_flit = ring_out_flit[3];
+  assign ring3_out_tag = ring_out_tag[3];
+  assign ring_in_flit[4] = ring4_in_flit;
+  assign ring_in_tag[4] = ring4_in_tag;
+  assign ring4_out_flit = ring_out_flit[4];
+  assign ring4_out_tag = ring_out_tag[4];
+  assign ring_in_flit[5] = ring5_in_flit;
+  assign ring_in_tag[5] = ring5_in_tag;
+  assign ring5_out_flit = ring_out_flit[5];
+  assign ring5_out_tag = ring_out_tag[5];
+  assign ring_in_flit[6] = ring6_in_flit;
+  assign ring_in_tag[6] = ring6_in_tag;
+  assign ring6_out_flit = ring_out_flit[6];
+  assign ring6_out_tag = ring_out_tag[6];
+  assign ring_in_flit[7] = ring7_in_flit;
+  assign ring_in_tag[7] = ring7_in_tag;
+  assign ring7_out_flit = ring_out_flit[7];
+  assign ring7_out_tag = ring_out_tag[7];
+
+  // Clock root
+  r2m_clock_div u_clock_div (
+    .clk_ring(clk_ring),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .div_sync(div_sync),
+    .test_mode(test_mode),
+    .ratio_select(ratio_select),
+    .clk_mesh(clk_mesh),
+    .clk_apb(clk_apb),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .core_reset(core_reset),
+    .power_on(power_on),
+    .ratio_loaded(ratio_loaded),
+    .sync_error(sync_error),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last)
+  );
+
+  // Registers
+  r2m_apb u_apb (
+    .clk_apb(clk_apb),
+    .clk_ring(clk_ring),
+    .presetn(presetn),
+    .rst_ring_n(rst_ring_n),
+    .power_on(power_on),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .core_reset(core_reset),
+    .ratio_loaded(ratio_loaded),
+    .ratio_select(ratio_select),
+    .inject_limit(inject_limit),
+    .pack_wait(pack_wait),
+    .reserve_period(reserve_period),
+    .sync_error(sync_error),
+    .eject_route_error(|eject_route_error),
+    .transit_route_error(|transit_route_error),
+    .route_write(route_write),
+    .route_index(route_index),
+    .route_value(route_value),
+    .route_read(route_read)
+  );
+
+  r2m_route_table u_route_table (
+    .clk_ring(clk_ring),
+    .power_on(power_on),
+    .write_enable(route_write),
+    .write_index(route_index),
+    .write_value(route_value),
+    .read_index(route_index),
+    .read_value(route_read),
+    .route(route),
+    .eject_mask(eject_mask)
+  );
+
+  // Lanes
+  r2m_lane u_lane0 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[1:0]),
+    .scan_out(lane_scan_out[0]),
+    .ring_in_flit(ring_in_flit[0]),
+    .ring_in_tag(ring_in_tag[0]),
+    .ring_out_flit(ring_out_flit[0]),
+    .ring_out_tag(ring_out_tag[0]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[0]),
+    .eject_word(eject_word[0]),
+    .eject_credit(eject_credit[0]),
+    .inject_valid(inject_valid[0]),
+    .inject_word(inject_word[0]),
+    .inject_ready(inject_ready[0])
+  );
+
+  r2m_lane u_lane1 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3:2]),
+    .scan_out(lane_scan_out[1]),
+    .ring_in_flit(ring_in_flit[1]),
+    .ring_in_tag(ring_in_tag[1]),
+    .ring_out_flit(ring_out_flit[1]),
+    .ring_out_tag(ring_out_tag[1]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[1]),
+    .eject_word(eject_word[1]),
+    .eject_credit(eject_credit[1]),
+    .inject_valid(inject_valid[1]),
+    .inject_word(inject_word[1]),
+    .inject_ready(inject_ready[1])
+  );
+
+  r2m_lane u_lane2 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[5:4]),
+    .scan_out(lane_scan_out[2]),
+    .ring_in_flit(ring_in_flit[2]),
+    .ring_in_tag(ring_in_tag[2]),
+    .ring_out_flit(ring_out_flit[2]),
+    .ring_out_tag(ring_out_tag[2]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[2]),
+    .eject_word(eject_word[2]),
+    .eject_credit(eject_credit[2]),
+    .inject_valid(inject_valid[2]),
+    .inject_word(inject_word[2]),
+    .inject_ready(inject_ready[2])
+  );
+
+  r2m_lane u_lane3 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7:6]),
+    .scan_out(lane_scan_out[3]),
+    .ring_in_flit(ring_in_flit[3]),
+    .ring_in_tag(ring_in_tag[3]),
+    .ring_out_flit(ring_out_flit[3]),
+    .ring_out_tag(ring_out_tag[3]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[3]),
+    .eject_word(eject_word[3]),
+    .eject_credit(eject_credit[3]),
+    .inject_valid(inject_valid[3]),
+    .inject_word(inject_word[3]),
+    .inject_ready(inject_ready[3])
+  );
+
+  r2m_lane u_lane4 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[9:8]),
+    .scan_out(lane_scan_out[4]),
+    .ring_in_flit(ring_in_flit[4]),
+    .ring_in_tag(ring_in_tag[4]),
+    .ring_out_flit(ring_out_flit[4]),
+    .ring_out_tag(ring_out_tag[4]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[4]),
+    .eject_word(eject_word[4]),
+    .eject_credit(eject_credit[4]),
+    .inject_valid(inject_valid[4]),
+    .inject_word(inject_word[4]),
+    .inject_ready(inject_ready[4])
+  );
+
+  r2m_lane u_lane5 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[11:10]),
+    .scan_out(lane_scan_out[5]),
+    .ring_in_flit(ring_in_flit[5]),
+    .ring_in_tag(ring_in_tag[5]),
+    .ring_out_flit(ring_out_flit[5]),
+    .ring_out_tag(ring_out_tag[5]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[5]),
+    .eject_word(eject_word[5]),
+    .eject_credit(eject_credit[5]),
+    .inject_valid(inject_valid[5]),
+    .inject_word(inject_word[5]),
+    .inject_ready(inject_ready[5])
+  );
+
+  r2m_lane u_lane6 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[13:12]),
+    .scan_out(lane_scan_out[6]),
+    .ring_in_flit(ring_in_flit[6]),
+    .ring_in_tag(ring_in_tag[6]),
+    .ring_out_flit(ring_out_flit[6]),
+    .ring_out_tag(ring_out_tag[6]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[6]),
+    .eject_word(eject_word[6]),
+    .eject_credit(eject_credit[6]),
+    .inject_valid(inject_valid[6]),
+    .inject_word(inject_word[6]),
+    .inject_ready(inject_ready[6])
+  );
+
+  r2m_lane u_lane7 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in[15:14]),
+    .scan_out(lane_scan_out[7]),
+    .ring_in_flit(ring_in_flit[7]),
+    .ring_in_tag(ring_in_tag[7]),
+    .ring_out_flit(ring_out_flit[7]),
+    .ring_out_tag(ring_out_tag[7]),
+    .cfg_eject_mask(eject_mask),
+    .cfg_inject_limit(inject_limit),
+    .cfg_pack_wait(pack_wait),
+    .cfg_reserve_period(reserve_period),
+    .eject_valid(eject_valid[7]),
+    .eject_word(eject_word[7]),
+    .eject_credit(eject_credit[7]),
+    .inject_valid(inject_valid[7]),
+    .inject_word(inject_word[7]),
+    .inject_ready(inject_ready[7])
+  );
+
+  // Scan chains 16 to 19 belong to the top's own flops and are stitched after synthesis.
+  assign scan_out = {4'd0, lane_scan_out};
+  assign unused_scan_in = scan_in[19:16];
+
+  // Ejection queues
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq0 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[0]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[0]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[0]),
+    .head_valid(eject_head_valid[0]),
+    .head_word(eject_head_word[0]),
+    .head_source(unused_eject_source[0]),
+    .credit_toggle(eject_credit[0]),
+    .route_error(eject_route_error[0])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq1 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[1]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[1]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[1]),
+    .head_valid(eject_head_valid[1]),
+    .head_word(eject_head_word[1]),
+    .head_source(unused_eject_source[1]),
+    .credit_toggle(eject_credit[1]),
+    .route_error(eject_route_error[1])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq2 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[2]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[2]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[2]),
+    .head_valid(eject_head_valid[2]),
+    .head_word(eject_head_word[2]),
+    .head_source(unused_eject_source[2]),
+    .credit_toggle(eject_credit[2]),
+    .route_error(eject_route_error[2])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq3 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[3]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[3]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[3]),
+    .head_valid(eject_head_valid[3]),
+    .head_word(eject_head_word[3]),
+    .head_source(unused_eject_source[3]),
+    .credit_toggle(eject_credit[3]),
+    .route_error(eject_route_error[3])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq4 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[4]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[4]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[4]),
+    .head_valid(eject_head_valid[4]),
+    .head_word(eject_head_word[4]),
+    .head_source(unused_eject_source[4]),
+    .credit_toggle(eject_credit[4]),
+    .route_error(eject_route_error[4])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq5 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[5]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[5]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[5]),
+    .head_valid(eject_head_valid[5]),
+    .head_word(eject_head_word[5]),
+    .head_source(unused_eject_source[5]),
+    .credit_toggle(eject_credit[5]),
+    .route_error(eject_route_error[5])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq6 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[6]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[6]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[6]),
+    .head_valid(eject_head_valid[6]),
+    .head_word(eject_head_word[6]),
+    .head_source(unused_eject_source[6]),
+    .credit_toggle(eject_credit[6]),
+    .route_error(eject_route_error[6])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b0)
+  ) u_eq7 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(eject_valid[7]),
+    .write_second(1'b0),
+    .write_first_source(1'b0),
+    .write_word(eject_word[7]),
+    .route(route),
+    .head_may_leave(1'b1),
+    .head_taken(eject_taken[7]),
+    .head_valid(eject_head_valid[7]),
+    .head_word(eject_head_word[7]),
+    .head_source(unused_eject_source[7]),
+    .credit_toggle(eject_credit[7]),
+    .route_error(eject_route_error[7])
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : eject_heads
+    assign request[0][lane] = eject_head_valid[lane][0];
+    assign request[1][lane] = eject_head_valid[lane][1];
+    assign eject_taken[lane] = grant[0][lane] | grant[1][lane];
+  end
+
+  // Transit queues
+  for (genvar vc = 0; vc < CLASSES; vc++) begin : transit_writes
+    assign transit_write_first[vc] = receive_valid[0][vc] | receive_valid[1][vc];
+    assign transit_write_second[vc] = receive_valid[0][vc] & receive_valid[1][vc];
+    assign transit_first_source[vc] = ~receive_valid[0][vc];
+  end
+
+  r2m_queue #(
+    .TRANSIT(1'b1)
+  ) u_tq0 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(transit_write_first[0]),
+    .write_second(transit_write_second[0]),
+    .write_first_source(transit_first_source[0]),
+    .write_word(transit_word[0]),
+    .route(route),
+    .head_may_leave(transit_may_leave[0]),
+    .head_taken(transit_taken[0]),
+    .head_valid(transit_head_valid[0]),
+    .head_word(transit_head_word[0]),
+    .head_source(transit_head_source[0]),
+    .credit_toggle(unused_transit_toggle[0]),
+    .route_error(transit_route_error[0])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b1)
+  ) u_tq1 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(transit_write_first[1]),
+    .write_second(transit_write_second[1]),
+    .write_first_source(transit_first_source[1]),
+    .write_word(transit_word[1]),
+    .route(route),
+    .head_may_leave(transit_may_leave[1]),
+    .head_taken(transit_taken[1]),
+    .head_valid(transit_head_valid[1]),
+    .head_word(transit_head_word[1]),
+    .head_source(transit_head_source[1]),
+    .credit_toggle(unused_transit_toggle[1]),
+    .route_error(transit_route_error[1])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b1)
+  ) u_tq2 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(transit_write_first[2]),
+    .write_second(transit_write_second[2]),
+    .write_first_source(transit_first_source[2]),
+    .write_word(transit_word[2]),
+    .route(route),
+    .head_may_leave(transit_may_leave[2]),
+    .head_taken(transit_taken[2]),
+    .head_valid(transit_head_valid[2]),
+    .head_word(transit_head_word[2]),
+    .head_source(transit_head_source[2]),
+    .credit_toggle(unused_transit_toggle[2]),
+    .route_error(transit_route_error[2])
+  );
+
+  r2m_queue #(
+    .TRANSIT(1'b1)
+  ) u_tq3 (
+    .clk_ring(clk_ring),
+    .clk_mesh(clk_mesh),
+    .rst_ring_n(rst_ring_n),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
+    .phase_second(phase_second),
+    .phase_last(phase_last),
+    .ratio_four(ratio_loaded),
+    .write_first(transit_write_first[3]),
+    .write_second(transit_write_second[3]),
+    .write_first_source(transit_first_source[3]),
+    .write_word(transit_word[3]),
+    .route(route),
+    .head_may_leave(transit_may_leave[3]),
+    .head_taken(transit_taken[3]),
+    .head_valid(transit_head_valid[3]),
+    .head_word(transit_head_word[3]),
+    .head_source(transit_head_source[3]),
+    .credit_toggle(unused_transit_toggle[3]),
+    .route_error(transit_route_error[3])
+  );
+
+  // Transit heads to lanes, credits back to the source port
+  for (genvar vc = 0; vc < CLASSES; vc++) begin : transit_heads
+    assign inject_valid[2*vc] = transit_head_valid[vc][0];
+    assign inject_valid[2*vc+1] = transit_head_valid[vc][1];
+    assign inject_word[2*vc] = transit_head_word[vc];
+    assign inject_word[2*vc+1] = transit_head_word[vc];
+    assign transit_taken[vc] = (transit_head_valid[vc][0] & inject_ready[2*vc]) | (transit_head_valid[vc][1] & inject_ready[2*vc+1]);
+    assign transit_may_leave[vc] = ~|transit_head_valid[vc] | transit_taken[vc];
+    assign credit_return[0][vc] = transit_taken[vc] & ~transit_head_source[vc];
+    assign credit_return[1][vc] = transit_taken[vc] & transit_head_source[vc];
+  end
+
+  // Allocators and crossbar
+  r2m_alloc u_alloc0 (
+    .clk_mesh(clk_mesh),
+    .rst_mesh_n(rst_mesh_n),
+    .request(request[0]),
+    .credit_available(credit_available[0]),
+    .grant(grant[0]),
+    .grant_valid(grant_valid[0]),
+    .grant_vc(grant_vc[0])
+  );
+
+  r2m_alloc u_alloc1 (
+    .clk_mesh(clk_mesh),
+    .rst_mesh_n(rst_mesh_n),
+    .request(request[1]),
+    .credit_available(credit_available[1]),
+    .grant(grant[1]),
+    .grant_valid(grant_valid[1]),
+    .grant_vc(grant_vc[1])
+  );
+
+  r2m_xbar u_xbar (
+    .head_word(eject_head_word),
+    .grant(grant),
+    .send_word(send_word),
+    .phase_first(phase_first),
+    .port0_valid(receive_valid[0]),
+    .receive_word(receive_word),
+    .transit_word(transit_word)
+  );
+
+  // Mesh ports
+  r2m_mesh_port u_port0 (
+    .clk_mesh(clk_mesh),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .tx_valid(mesh0_tx_valid),
+    .tx_vc(mesh0_tx_vc),
+    .tx_word(mesh0_tx_word),
+    .tx_credit(mesh0_tx_credit),
+    .rx_valid(mesh0_rx_valid),
+    .rx_vc(mesh0_rx_vc),
+    .rx_word(mesh0_rx_word),
+    .rx_credit(mesh0_rx_credit),
+    .link_rst(mesh0_link_rst),
+    .send_valid(grant_valid[0]),
+    .send_vc(grant_vc[0]),
+    .send_word(send_word[0]),
+    .credit_available(credit_available[0]),
+    .receive_valid(receive_valid[0]),
+    .receive_word(receive_word[0]),
+    .credit_return(credit_return[0])
+  );
+
+  r2m_mesh_port u_port1 (
+    .clk_mesh(clk_mesh),
+    .rst_mesh_n(rst_mesh_n),
+    .scan_en(scan_en),
+    .tx_valid(mesh1_tx_valid),
+    .tx_vc(mesh1_tx_vc),
+    .tx_word(mesh1_tx_word),
+    .tx_credit(mesh1_tx_credit),
+    .rx_valid(mesh1_rx_valid),
+    .rx_vc(mesh1_rx_vc),
+    .rx_word(mesh1_rx_word),
+    .rx_credit(mesh1_rx_credit),
+    .link_rst(mesh1_link_rst),
+    .send_valid(grant_valid[1]),
+    .send_vc(grant_vc[1]),
+    .send_word(send_word[1]),
+    .credit_available(credit_available[1]),
+    .receive_valid(receive_valid[1]),
+    .receive_word(receive_word[1]),
+    .credit_return(credit_return[1])
+  );
+
+endmodule
