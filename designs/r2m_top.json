@@ -1,0 +1,60 @@
+{
+  "top": "r2m_top",
+  "files": [
+    "rtl/r2m_pkg.sv",
+    "rtl/r2m_clock_gate.sv",
+    "rtl/r2m_clock_mux.sv",
+    "rtl/r2m_sync.sv",
+    "rtl/r2m_ring_stop.sv",
+    "rtl/r2m_pack.sv",
+    "rtl/r2m_eject_buffer.sv",
+    "rtl/r2m_inject_buffer.sv",
+    "rtl/r2m_unpack.sv",
+    "rtl/r2m_credit.sv",
+    "rtl/r2m_lane.sv",
+    "rtl/r2m_sram_64x256.sv",
+    "rtl/r2m_queue.sv",
+    "rtl/r2m_route_table.sv",
+    "rtl/r2m_alloc.sv",
+    "rtl/r2m_xbar.sv",
+    "rtl/r2m_mesh_port.sv",
+    "rtl/r2m_apb.sv",
+    "rtl/r2m_clock_div.sv",
+    "rtl/r2m_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_ring", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "r2m_tb",
+    "files": ["model/fakeram7_64x256.sv",
+              "tb/r2m_bench_pkg.sv",
+              "model/r2m_model_pkg.sv",
+              "model/r2m_lane_model_pkg.sv",
+              "model/r2m_stop_model_pkg.sv",
+              "tb/r2m_scoreboard.sv",
+              "tb/r2m_ring_agent.sv",
+              "tb/r2m_mesh_router.sv",
+              "tb/r2m_apb_master.sv",
+              "tb/r2m_sequences.sv",
+              "tb/r2m_tests_traffic.sv",
+              "tb/r2m_tests_control.sv",
+              "tb/r2m_tb.sv"],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/r2m_model_pkg.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/r2m_top_func_r2.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
