@@ -1,0 +1,359 @@
+Timing budgets and exceptions
+=============================
+
+Selkirk-R2M runs on three clocks. ``clk_ring`` comes in on a pin at 1 GHz,
+``clk_mesh`` is that same clock passed by the divider's gate once every two or
+four ring cycles, and ``pclk`` is the APB clock, asynchronous to both. Because
+every mesh edge is also a ring edge, the paths between ``clk_ring`` and
+``clk_mesh`` are ordinary synchronous paths, and the constraints time each of
+them at the first edge that really captures it. The only place where the two
+clocks are treated as unrelated is the APB crossing.
+
+There is one constraint set per mode and level in ``constraints/``. Each file
+stands alone, since the flow copies the SDC it is given, so the two
+functional files of a level differ only in the ratio. Times are in ps and
+capacitances in fF.
+
+Clocks
+------
+
+======================  ===============================================  ===========  ===========  ============
+Clock                   Declared at                                      func_r2      func_r4      scan_shift
+======================  ===============================================  ===========  ===========  ============
+``clk_ring``            port ``clk_ring``                                1000         1000         10000
+``clk_mesh`` (top)      ``u_clock_div.u_mesh_gate.u_icg/GCLK``           2000         4000         not declared
+``clk_mesh`` (lane)     port ``clk_mesh``                                2000         4000         10000
+``pclk`` (top)          port ``pclk``                                    10000        10000        not declared
+======================  ===============================================  ===========  ===========  ============
+
+Setup uncertainty is 3% of each period (30, 60, 120 and 300 ps) and hold
+uncertainty 10 ps. Cells and nets carry 5% derates early and late. The SRAM
+``fakeram7_64x256`` has a typical view only, so its cell delays carry 10%.
+
+At the top, ``clk_mesh`` is a generated clock of ``clk_ring`` on the output of
+the divider's ICG. The gate passes one high phase of the ring clock, so the
+mesh clock is high for 500 ps and low for the rest of its period. We give it
+exactly those edges with ``-edges {1 2 5}`` at 2:1 and ``-edges {1 2 9}`` at
+4:1 (rise at ring edge 1, fall at ring edge 2, next rise at ring edge 5 or 9).
+A ``-divide_by`` clock would have the same rising edges but a falling edge
+half a mesh period late. No functional logic uses that edge, but the
+pulse-width checks and any lockup latch on the mesh tree do. The gate has no arc from its enable to its output, so the mesh clock's
+latency runs through ``CLK`` to ``GCLK`` only, and the generated clock needs
+no ``-combinational`` helper.
+
+The lane cannot declare ``clk_mesh`` as a generated clock of its ``clk_ring``
+pin. Between two input ports OpenSTA finds no path from the master (warning
+1062) and then leaves the ring registers unclocked. The lane therefore
+declares ``clk_mesh`` as a clock of its own with the gate's edges (period
+2000 or 4000, high from 0 to 500). Sign-off must be told that the two clocks
+have a fixed phase (``related_clocks``), or it would take every path between
+them for an asynchronous crossing. A flat run across the hierarchy reads the
+top's set only. There, both lane pins are inner nets that carry the top's
+``clk_ring`` and its generated ``clk_mesh``.
+
+The functional modes hold ``test_mode`` at 0, so the divider's gate follows
+its enable and the APB logic runs on ``pclk``. They hold ``scan_en`` at 0 only
+when ``SIGNOFF_MODE`` is set, which sign-off does. The flow reads the same
+``func_r2`` file with ``scan_en`` free, so that placement and the clock tree
+step repair hold on the shift paths too. ``scan_shift`` holds both at 1. The
+divider's gate is then open and the test clock mux selects ``clk_ring``, so
+``clk_ring`` is the only clock of the top in that mode, at 10 ns.
+
+Ring and mesh paths
+-------------------
+
+A path from ``clk_ring`` to ``clk_mesh`` launches at any ring edge and is
+captured at the next mesh edge. The worst case is a launch one ring cycle
+before a mesh edge, so every such path gets one ring period for setup. A path
+from ``clk_mesh`` to ``clk_ring`` launches at a mesh edge and is captured at
+the very next ring edge, again one ring period later. In both directions the
+hold check is at the shared edge. The timer finds these edges from the clock
+waveforms alone. For example, at 2:1 with mesh edges at 0 and 2000:
+
+==========================================  ======================  ======================
+Path                                        Setup, launch to        Hold, launch to
+                                            capture                 capture
+==========================================  ======================  ======================
+eject buffer entry to ``eject_word``        1000 to 2000            2000 to 2000
+``eject_word`` to an ejection SRAM          0 to 1000               0 to -1000 (*)
+SRAM read word to a head register           1000 to 2000            2000 to 2000
+``eject_credit`` toggle to the lane         0 to 1000               0 to 0
+==========================================  ======================  ======================
+
+(*) The one timing exception between the two clocks, described below.
+
+Ejection SRAM writes
+~~~~~~~~~~~~~~~~~~~~
+
+An ejection queue writes its SRAM only at the ring edge one ring cycle after a
+mesh edge. The word that the lane launches at a mesh edge is written one ring
+cycle later, and the SRAM never writes at a ring edge that is also a mesh
+edge, so the hold check that the timer places at the launching edge guards a
+capture that never happens. The real hold requirement is against the previous
+write, which was one ring cycle before the launching edge at 2:1 and three at
+4:1. We move the hold check back by one ring cycle for both ratios::
+
+    set_multicycle_path -hold 1 -end -from [get_clocks clk_mesh] \
+      -to [get_pins {u_eq*.u_sram.u_macro/wd_in*}]
+
+This covers the write data of the eight ejection SRAMs only. Their address,
+``we_in`` and ``ce_in`` are sampled at every ring edge, including the reads at
+mesh edges, so they keep the full hold check and get delay cells like the
+transit SRAMs' write data. The property behind the exception is asserted in
+``r2m_queue`` as ``write_between_mesh_edges``: sampled at every mesh edge, an
+ejection queue's SRAM has ``ce_in`` and ``we_in`` not both high. The setup
+check stays at the nearer ring edge, so there is no setup multicycle anywhere.
+
+APB domain
+----------
+
+``pclk`` is asynchronous to the ring clock. The APB logic reaches the core
+registers through a four-phase request and acknowledge, and everything that
+crosses is either a synchronizer input or held steady while one is in flight:
+
+=========================================  ==============  =====================================
+Launched by                                Direction       Captured through
+=========================================  ==============  =====================================
+``u_apb.request_q``                        pclk to ring    ``u_apb.u_request_sync``
+``u_apb.address_q``, ``write_q``,          pclk to ring    core registers and route table,
+``wdata_q``                                                enabled by the synchronized request
+``u_apb.ratio_select`` (``CTRL.RATIO``)    pclk to ring    ``u_clock_div.u_ratio_sync``
+``u_apb.acknowledge_q``                    ring to pclk    ``u_apb.u_acknowledge_sync``
+``u_apb.core_rdata_q``                     ring to pclk    ``prdata``, enabled by the
+                                                           synchronized acknowledge
+``u_clock_div.core_reset``                 ring to pclk    ``u_apb.u_core_reset_sync``
+``u_clock_div.ratio_loaded``               ring to pclk    ``u_apb.u_ratio_loaded_sync``
+=========================================  ==============  =====================================
+
+Each direction is bounded by ``set_max_delay 1000 -ignore_clock_latency`` and
+its hold check is cut with ``set_false_path -hold``. One ring period is tight
+enough that held data settles at least one ring cycle before the synchronized
+request can use it (two ring edges later), and the read word has two ``pclk``
+cycles before ``prdata`` takes it. The resets ``rst_n`` and ``presetn`` may fall at any time and meet
+only two-flop synchronizers (``rst_n`` on ``clk_ring``, ``presetn`` on both
+``clk_ring`` and ``pclk``). They have no input delay and get the same bound
+from their ports. There are no clock groups and no full false paths.
+
+Port budgets of the top
+-----------------------
+
+The top's budgets are the specification's and are written as they stand. Each
+counts from the mean clock arrival at the registers (``at_mean_arrival``).
+
+=================================================  ===========  =============================  ====
+Ports                                              Clock        Input and output, max          Min
+=================================================  ===========  =============================  ====
+``ring{i}_*``, ``div_sync``                        clk_ring     450                            0
+``mesh{p}_*``                                      clk_mesh     40%: 800 (2:1), 1600 (4:1)     0
+``apb_*``                                          pclk         5000                           0
+``scan_en``, ``scan_in``, ``scan_out``             clk_ring     50%: 500                       0
+every port in ``scan_shift``                       clk_ring     50%: 5000                      0
+=================================================  ===========  =============================  ====
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+10 fF.
+
+Port budgets of the lane
+------------------------
+
+The lane's budgets are ours to set, and they must add up with the top's wiring
+to the top's budgets. Each is the time that the lane leaves outside itself,
+counted from the mean clock arrival at the lane's registers.
+
+Ring ports
+~~~~~~~~~~
+
+A lane's ring pins lie a few um below the top's ``ring{i}_*`` pins, and the
+only cell between them is the top's port buffer. At SS that buffer takes
+45 ps on an input (driving the lane's pin and the short wire) and 56 ps on an
+output (into the 10 fF load). We add 25 ps for the difference between the mean
+clock arrival at the lane's registers and at the top's, which the top's tree
+must hold, and round up:
+
+===============  ==========  =============  ============  ==============
+Direction        Top's       Port buffer    Clock offset  Lane's budget
+===============  ==========  =============  ============  ==============
+in               450         45             25            520
+out              450         56             25            540
+===============  ==========  =============  ============  ==============
+
+This leaves the lane 450 ps from ``ring_in`` to its slot-in register and 430
+ps from its slot-out register to ``ring_out``, after the 30 ps uncertainty.
+
+Ports that face the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane output comes from a flip-flop and every input goes into a
+flip-flop or very shallow logic, so the lane needs little of each path. On an
+input at SS we count 45 ps for the pin buffer, about 40 ps for up to 80 um of
+wire with one repeater, 20 ps for a fanout buffer (``inject_word`` feeds six
+entries) and 20 ps of setup. On an output we count 50 ps of clock to output
+and 85 ps for the wire and the pin buffer. With the 30 ps uncertainty either
+side comes to less than 170 ps. The lane keeps 300 ps, which leaves room for the
+clock offset between the levels and for hold buffers on the pin paths, and the
+top gets the rest of the path's window. The window runs from the launching
+edge to the capturing edge, and it is one ring period wherever one end is on
+``clk_ring``.
+
+=======================================  ===========  ============  =========  ================
+Ports                                    Launched     Captured      Window     Lane's budget
+=======================================  ===========  ============  =========  ================
+``cfg_*``, ``rst_ring_n``                top, ring    lane, ring    1000       700
+``eject_credit``                         top, mesh    lane, ring    1000       700
+``inject_valid``, ``inject_word``,       top, mesh    lane, mesh    2000       1200 (2:1)
+``rst_mesh_n``                                                      4000       3200 (4:1)
+``eject_valid``, ``eject_word``          lane, mesh   top, ring     1000       700 (out)
+``inject_ready``                         lane, mesh   top, ring     1000       700 (out)
+``scan_en``, ``scan_in``, ``scan_out``   clk_ring                   1000       500 (50%)
+=======================================  ===========  ============  =========  ================
+
+``eject_valid`` and ``eject_word`` leave on ``clk_mesh`` but are captured at
+the top by the next ring edge (the ejection SRAM's pins), and ``inject_ready``
+feeds the transit queue's read enable on ``clk_ring``. Their output delays are
+therefore given against ``clk_ring``, the clock that captures them. Input
+delays are given against the launching clock.
+
+The transit inputs are the exception to shallow logic: ``inject_valid``
+decides the inject buffer's write pointer and ``inject_ready`` in the same
+mesh cycle, about eight levels. With 1700 ps at the pin the first placed lane
+missed by 20 ps there, so the lane keeps 800 ps of the mesh period and the
+top, whose path is one flop and about 100 um of wire from the transit queue,
+keeps 1200.
+
+The top's 700 ps is ample for the short paths (about 100 um from the lane's
+south edge to its ejection SRAM, plus 55 ps of SRAM setup), and it covers the
+longest one, ``cfg_eject_mask`` from the route table at the west end to
+``u_lane7`` about 650 um away.
+
+Every minimum is 0. The lane meets hold for data that changes from its mean
+clock arrival on, and hold at the lane's pins is the top's to meet with its
+own delay cells. We keep it that way so as not to put hold buffers on some
+800 pins of every lane.
+
+In ``scan_shift`` both lane pins carry ``clk_ring`` at 10 ns with the same
+edges, and every port gets half of that (5000), as at the top.
+
+Crossings inside the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed alone, the lane sees both clocks arrive at its pins at the same time.
+At the top they come over separate spines, which share nothing below the
+root. The derates on the top's 350 ps of unshared spine cost 2 × 5% × 350 =
+35 ps between the two pins, and we allow another 15 ps for the spines'
+mismatch. The lane's own sets therefore add 50 ps of inter-clock uncertainty
+on every path between ``clk_ring`` and ``clk_mesh``:
+
+==================  ===============  ===============  =========
+Check               ring to mesh     mesh to ring     Hold
+==================  ===============  ===============  =========
+func_r2             110              80               60
+func_r4             170              80               60
+scan_shift          350              350              60
+==================  ===============  ===============  =========
+
+The flat run across the hierarchy replaces this allowance with the real
+spines.
+
+Sign-off entries
+~~~~~~~~~~~~~~~~
+
+The lane's configuration states the budgets above so that sign-off holds the
+set to them:
+
+==========================================================  =================  =========================
+``name``                                                    ``modes``          Budget
+==========================================================  =================  =========================
+``ring_*``                                                  func_r2, func_r4   in 0 to 0.52, out 0 to 0.54
+``cfg_*``, ``rst_ring_n``, ``eject_credit``                 func_r2, func_r4   in 0 to 0.7
+``eject_valid``, ``eject_word``, ``inject_ready``           func_r2, func_r4   out 0 to 0.7
+``inject_valid``, ``inject_word``, ``rst_mesh_n``           func_r2            in 0 to 1.2
+``inject_valid``, ``inject_word``, ``rst_mesh_n``           func_r4            in 0 to 3.2
+``scan_*``                                                  func_r2, func_r4   50% in and out
+``*``                                                       scan_shift         50% in and out
+==========================================================  =================  =========================
+
+Crossing lists
+--------------
+
+``scripts/crossings.tcl`` lists every register pair between ``clk_ring`` and
+``clk_mesh`` for one level, mode and corner, with the worst setup and hold
+slack of each pair. It reads sign-off's layout and parasitics by default::
+
+    LEVEL=lane MODE=func_r2 CORNER=SS openroad -no_splash -exit scripts/crossings.tcl
+
+``DB``, ``SPEF``, ``SDC``, ``LANE_LIB`` and ``OUT`` point it elsewhere. Without
+parasitics the clocks stay ideal. The list goes to
+``build/crossings/r2m_LEVEL_MODE_CORNER.tsv`` as tab-separated columns:
+
+================  ==========================================================
+Column            Meaning
+================  ==========================================================
+``direction``     ``ring_to_mesh`` or ``mesh_to_ring``
+``launch``        the launching register or SRAM
+``capture``       the capturing pin (register ``D`` or SRAM pin)
+``setup_ps``      worst setup slack of the pair
+``hold_ps``       worst hold slack of the pair, or ``-`` where there is none
+================  ==========================================================
+
+For example::
+
+    ring_to_mesh  u_eject_buffer.g_entry[0].word_q[3]$_DFF_P_  u_eject_buffer.eject_word[3]$_DFF_P_/D  745.2  40.7
+
+Ports are left out, because the port budgets cover them. At the top a lane is
+one instance, so its inner pairs appear in the lane's own list. Paths are
+enumerated up to 256 for each capturing pin, and where a pin reaches that
+count its other launching registers are found in its fan-in and timed one by
+one. The script fails when a mode has no ``clk_ring`` or ``clk_mesh``, when
+a register has no clock, when a direction has no pairs, or when a pair lacks
+its setup or hold check. ``tests/cases/crossings_no_mesh_clock.sdc`` is a lane
+set without ``clk_mesh`` that it must refuse.
+
+Two steps make the shift mode listable. OpenSTA passes no rising edge through
+an ICG whose ``SE`` or ``ENA`` is held at 1, which in ``scan_shift`` would
+leave every register behind a gate unclocked. The script marks such pins as
+rising only, which keeps the gate open without a constant. At the top,
+``scan_shift`` has no ``clk_mesh``, so the script names the divider gate's
+output ``clk_mesh`` as a combinational copy of ``clk_ring``. That only sorts
+the registers into the two trees and changes no edge or latency.
+
+First figures
+~~~~~~~~~~~~~
+
+These come from early databases with ideal clocks and no parasitics, so they
+are estimates. The lane is the placed database with scan (pairs: 1,554 ring to
+mesh and 1,568 mesh to ring). The top is the synthesized netlist with the
+lane's first timing view, which was written before the lane had a clock tree
+(6,953 and 5,880 pairs).
+
+=======================  ==============  ==============  ==============  ==============
+Level, mode, corner      Ring to mesh,   Ring to mesh,   Mesh to ring,   Mesh to ring,
+                         setup           hold            setup           hold
+=======================  ==============  ==============  ==============  ==============
+lane, func_r2, SS        479.2           31.0            462.1           27.7
+lane, func_r2, FF        678.9           -12.4           688.3           -13.3
+lane, func_r4, SS        419.2           31.0            462.1           27.7
+lane, scan_shift, SS     9239.2          31.0            9192.1          27.7
+top, func_r2, SS         289.8           69.9            430.3           35.0
+top, scan_shift, SS      9349.8          79.9            9160.3          35.0
+=======================  ==============  ==============  ==============  ==============
+
+The lane's hold at FF misses by 13 ps before any hold repair, against the
+60 ps that its sets ask for at a crossing.
+
+What OpenSTA reports
+--------------------
+
+``check_setup`` in openroad is clean on the lane's functional sets. On the
+top's functional sets it reports two things that are expected:
+
+* ``rst_n`` and ``presetn`` have no input delay, and the first stages of
+  their synchronizers count as unconstrained. Both are bounded by
+  ``set_max_delay`` instead, which is how sign-off recognizes an asynchronous
+  input.
+* The 40 APB registers show two clocks, because OpenSTA's clock network
+  ignores case analysis at the test clock mux. Their timing sees ``pclk``
+  only.
+
+In ``scan_shift`` plain OpenSTA leaves the registers behind every clock gate
+unclocked (3,060 unconstrained endpoints in the lane, 5,817 at the top).
+Sign-off times through the open gates, and so does the crossing script.
