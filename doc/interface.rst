@@ -161,7 +161,7 @@ An ejected slot leaves with ``valid`` and ``starved`` cleared. Its flit field,
 slot. A slot is free when it arrives empty or when its flit is ejected in the
 same cycle. The injected slot leaves with the new flit, ``valid`` set, the
 flit's ``dest``, ``starved`` and ``user`` cleared, and ``reserved`` as it
-arrived.
+arrived or as just marked.
 
 A flit that is not ejected stays on the ring and passes. The gateway keeps
 the order of the flits that it accepts for each destination. A refused flit
@@ -186,8 +186,10 @@ each other's transit queues. Core stops must never fill an empty slot whose
 such a slot. The stop injects into the reserved slot whenever it holds a flit.
 
 When no slot with ``reserved`` set has passed the stop for
-``RESERVE_PERIOD`` ring cycles, the stop sets ``reserved`` on the next empty
-slot. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter value
+``RESERVE_PERIOD`` ring cycles, the stop sets ``reserved`` on the next free
+slot (one that arrives empty or whose flit it ejects), and may fill it at once
+as the reserved slot. Marking free slots rather than empty ones matters under
+full load, where no slot may arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter value
 reserves a further slot on every period, and these marks stay until the ring
 itself is reset, because the stop never clears ``reserved``. A value of 0
 stops the marking.
@@ -202,7 +204,8 @@ flit at a time.
 When a flit is refused for want of a credit or a ratio-buffer entry, and no
 mark is outstanding, the stop sets its ``starved`` bit and the mark becomes
 outstanding. While a mark is outstanding, a flit without ``starved`` that
-would need a new word is refused, so that credits collect for the marked flit.
+would need a new word is refused, and sets no mark, so that credits collect
+for the marked flit.
 A flit with ``starved`` set is ejected as soon as a credit and an entry are
 free, and the mark is then no longer outstanding.
 
@@ -232,9 +235,12 @@ ratio-buffer entry. If both open words are taken, the older one closes with
 one flit to make room.
 
 An open word with one flit also closes when it has waited ``PACK_WAIT`` ring
-cycles without a partner (0 closes it in the next cycle). Closed words enter
+cycles without a partner, counted from the cycle after it opens (0 closes it
+in the next cycle). Opening a word while both open words are taken needs a
+free ratio-buffer entry for the new word. Closed words enter
 the ratio buffer in the order they close, at most one per ring cycle. When
-two would close in one cycle, the one closed by a timeout waits a cycle.
+two would close in one cycle, the one closed by a timeout waits a cycle and
+stays open meanwhile, so it can still take a partner.
 
 Flits to two interleaved destinations therefore pair fully. Flits to three or
 more interleaved destinations travel one to a word, at half the flit rate.
@@ -299,9 +305,10 @@ Link reset
 
 ``mesh{p}_link_rst`` is high while the block's mesh logic is in reset and
 falls at a mesh edge after the core reset ends. The router must hold its port
-facing this block in reset while it is high, so that both ends clear their
-credits together. While it is high the block sends nothing, returns no
-credits and ignores ``mesh{p}_rx_valid``.
+facing this block in reset while it is high, and discard the words it holds
+from this block, so that both ends clear their credits together. While it is
+high the block sends nothing, returns no credits and ignores
+``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``.
 
 Clocking and the divider
 ------------------------

@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show. A second set of cases was read from the plan
+later, and the changes that followed were reviewed again in the same way.
+Each row below gives the failing case, its severity, what was done and the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Both routers send class 3 every mesh cycle at 2:1. A transit queue
+       with one write slot per mesh cycle loses up to 32 words.
+     - high
+     - A transit queue takes two writes per mesh cycle, port 0's first, and
+       its read waits. Two ports on one class share one word per mesh cycle
+       at 2:1, a stated limit.
+     - ``shared_class`` (2:1 and 4:1, every word and its order)
+   * - R2
+     - A core reset of 16 ring cycles drove empty slots and lost flits that
+       only passed through.
+     - high
+     - Slot registers and the pass-through leg have no core reset. A stop in
+       reset forwards every slot.
+     - ``core_reset``
+   * - R3
+     - A core reset alone cleared our transmit credits while the router kept
+       its own, and over-returned receive credits.
+     - high
+     - ``mesh{p}_link_rst`` holds the router's port in reset with our mesh
+       logic. Credits are returned afresh after it falls.
+     - ``core_reset`` (router model that resets only on link reset)
+   * - R4
+     - An APB reset alone at 4:1 returned the ratio select to 2:1, and the
+       next core reset loaded it.
+     - medium
+     - ``CTRL.RATIO`` resets only at power-on. The loaded ratio reads back.
+     - ``ratio``
+   * - R5
+     - An injection limit of 0 stopped injection for good.
+     - medium
+     - The limit resets to 8, and 0 means no limit.
+     - ``inject_limit`` (0, 1 and 15)
+   * - R6
+     - Pairing only consecutive flits gave 0.55 flit per ring cycle for two
+       interleaved destinations.
+     - medium
+     - Two open words per lane. More than two interleaved destinations
+       travel one to a word, a stated limit.
+     - ``workload`` (``lane_burst_flits_per_cycle``), ``packing`` (three
+       destinations)
+   * - R7
+     - At 4:1 a lane's burst fills its ratio buffer after about 24 flits,
+       and refused flits lose their order.
+     - medium
+     - Stated. Order is kept among accepted flits per destination.
+     - ``workload_r4`` (``lane_burst_r4_flits_per_cycle``), ``refusals``
+   * - R8
+     - An SRAM clock built early for hold breaks the 100 ps inter-clock
+       skew.
+     - high
+     - SRAM clock pins hang on the register tree. Ejection writes are
+       sampled only between mesh edges (hold multicycle with an assertion in
+       ``r2m_queue``). Pins sampled at aligned edges get delay cells.
+     - Top-level hold at FF and the skew script (not run yet)
+   * - R9
+     - The ratio-buffer depth moves the lane by about 3,000 cells of 22,000.
+     - medium
+     - Depth set at the first synthesis. The planned size is corrected if
+       the count is still off.
+     - First synthesis record in ``runs/``
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Two clusters whose request rings are full of flits for each other
+       deadlock within one class.
+     - high
+     - One reserved slot per ring (tag bit 7) that only the gateway fills.
+       Core stops must honour it.
+     - Murphi model of two gateways; ``refusals`` (marking and use of the
+       reserved slot)
+   * - S2
+     - At 4:1 with a 12-cycle ring, one slot always meets a zero credit
+       count and its flit never leaves.
+     - medium
+     - One refused flit at a time carries the starved mark (tag bit 8), and
+       credits collect for it.
+     - Murphi ring-stop model; ``refusals``
+   * - S3
+     - A ratio change through a core reset leaves the divider in the wrong
+       phase when no ``div_sync`` falls after the load.
+     - high
+     - The core stays in reset until a ``div_sync`` has set the phase with
+       the loaded ratio.
+     - ``ratio``, ``sync_and_links``
+   * - S4
+     - A router that leaves reset a few cycles after ``link_rst`` falls
+       loses initial credits.
+     - medium
+     - Credits are returned only 8 mesh cycles after ``link_rst`` falls, a
+       stated duty of the router.
+     - ``sync_and_links``
+   * - S5
+     - A route table that resets to zero ejects local flits after a core
+       reset.
+     - medium
+     - Every entry resets to 2 (ring clockwise) at power-on, and a core reset
+       alone keeps the table.
+     - ``registers``, ``core_reset``
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - With 550 ps of clock latency to the slot registers, a ring output
+       cannot meet 450 ps of output delay.
+     - high
+     - None. Port budgets count from the mean clock arrival at the port
+       registers, so insertion delay is not spent from them.
+     - Sign-off timing of the top (not run yet)
+   * - D2
+     - A ``div_sync`` sampled while the reset synchronizer settles leaves the
+       core in reset for good.
+     - high
+     - A phase-valid flag, set by any pulse in reset and cleared only at
+       power-on or a ratio change, releases the core.
+     - ``sync_and_links``
+   * - D3
+     - The starved mark's 255-cycle expiry during a long stall lets several
+       flits carry the mark.
+     - medium
+     - The lapse timer restarts on each refused pass of a starved flit. A
+       starved flit routed to the ring loses the mark.
+     - ``refusals``
+   * - D4
+     - A ``RESERVE_PERIOD`` below the ring's round trip reserves a further
+       slot every period.
+     - medium
+     - None in logic. The value must exceed the round trip, a stated rule of
+       integration.
+     - Integration notes
+   * - D5
+     - A route table cleared by a core reset alone leaves flits for the mesh
+       circling until software rewrites it.
+     - medium
+     - Configuration registers reset only at power-on.
+     - ``core_reset``, ``registers``
+   * - D6
+     - Initial credit returns collide with credits for words sent early.
+     - low
+     - Lanes leave reset with 64 credits. Receive credits owed are counted
+       and returned one per cycle.
+     - ``workload`` (``credit_return_cycles``), ``sync_and_links``
+   * - D7
+     - ``presetn`` pulsed while the core waits for ``div_sync`` resets the
+       ratio select.
+     - low
+     - Stated: any overlap of the two resets counts as power-on.
+     - ``ratio``
+   * - D8
+     - The lane's south pins do not fit on every third M5 track.
+     - low
+     - South pins are placed at 0.123 um on M5.
+     - Lane floorplan check
