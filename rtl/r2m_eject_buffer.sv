@@ -1,0 +1,112 @@
+// Ratio buffer from ring to mesh
+//
+// The pack writes closed words on clk_ring and we hand one word per mesh cycle to the ejection
+// queue on clk_mesh. The write pointer lives on clk_ring and the read pointer on clk_mesh, and
+// they are compared directly because every mesh edge is also a ring edge. An entry holds a word
+// without its flit 0 valid bit, which is always set.
+module r2m_eject_buffer
+  import r2m_pkg::*;
+#(
+  parameter int DEPTH = 6
+) (
+  input  logic              clk_ring,
+  input  logic              clk_mesh,
+  input  logic              rst_ring_n,
+  input  logic              rst_mesh_n,
+  input  logic              scan_en,
+
+  // Pack side, clk_ring
+  input  logic              write,
+  input  logic [WORD_W-2:0] write_data,
+  output logic [3:0]        used,
+
+  // Queue side, clk_mesh
+  output logic              eject_valid,
+  output logic [WORD_W-1:0] eject_word
+);
+
+  // Pointers hold a wrap bit above a 3-bit index
+  function automatic logic [3:0] advance(input logic [3:0] pointer);
+    if (pointer[2:0] == 3'(DEPTH - 1)) begin
+      advance = {~pointer[3], 3'd0};
+    end else begin
+      advance = {pointer[3], pointer[2:0] + 3'd1};
+    end
+  endfunction
+
+  function automatic logic [3:0] occupancy(input logic [3:0] write_pointer, input logic [3:0] read_pointer);
+    if (write_pointer[3] == read_pointer[3]) begin
+      occupancy = {1'b0, write_pointer[2:0]} - {1'b0, read_pointer[2:0]};
+    end else begin
+      occupancy = {1'b0, write_pointer[2:0]} + 4'(DEPTH) - {1'b0, read_pointer[2:0]};
+    end
+  endfunction
+
+  logic [3:0]        write_pointer_q;
+  logic [3:0]        read_pointer_q;
+  logic [WORD_W-2:0] selected [DEPTH];
+  logic [WORD_W-2:0] head;
+  logic              not_empty;
+  logic              eject_valid_q;
+  logic [WORD_W-1:0] eject_word_q;
+
+  // Write side
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      write_pointer_q <= '0;
+    end else if (write) begin
+      write_pointer_q <= advance(write_pointer_q);
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic              entry_clock;
+    logic [WORD_W-2:0] word_q;
+
+    r2m_clock_gate u_gate (
+      .clk(clk_ring),
+      .enable(write && write_pointer_q[2:0] == 3'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word_q <= write_data;
+    end
+
+    assign selected[entry] = word_q & {(WORD_W - 1){read_pointer_q[2:0] == 3'(entry)}};
+  end
+
+  assign used = occupancy(write_pointer_q, read_pointer_q);
+
+  // Read side
+  assign not_empty = write_pointer_q != read_pointer_q;
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | selected[entry];
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      read_pointer_q <= '0;
+      eject_valid_q <= 1'b0;
+    end else begin
+      eject_valid_q <= not_empty;
+      if (not_empty) begin
+        read_pointer_q <= advance(read_pointer_q);
+      end
+    end
+  end
+
+  // The word register loads the head in every mesh cycle and is only meaningful with eject_valid
+  always_ff @(posedge clk_mesh) begin
+    eject_word_q <= {head[WORD_W-2:WORD_VALID0], 1'b1, head[WORD_VALID0-1:0]};
+  end
+
+  assign eject_valid = eject_valid_q;
+  assign eject_word = eject_word_q;
+
+endmodule
