@@ -7,14 +7,28 @@ SIGNOFF_CORES ?= 4
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test check-function check-early signoff
+.PHONY: help test check-function-top check-function-lane check-lane check-top
 
 help:
 	@echo "make test      checks that CI runs (function, lane placement, early sign-off)"
 	@echo "make model     protocol models (Murphi, outside CI)"
 	@echo "make signoff   every level to GDS, then the sign-off runs"
 
-# Function checks at both levels
-check-function:
-	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_top
-	signoff run signoff/r2m_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_lane
+# CI: function checks at both levels, the lane through placement, early sign-off of both levels
+test:
+	scripts/run_checks.sh $(BUILD)/ci check-function-top check-function-lane check-lane check-top
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+check-function-top:
+	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top
+
+check-function-lane:
+	signoff run signoff/r2m_lane.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_lane
+
+check-lane:
+	$(MAKE) --no-print-directory -f mk/lane.mk lane-place lane-check lane-check-bad lane-early
+
+check-top:
+	$(MAKE) --no-print-directory -f mk/top.mk top-synth
+	signoff run signoff/r2m_top.toml -j 3 --early $(BUILD)/top/synth/r2m_top.v --out $(BUILD)/signoff/early_top

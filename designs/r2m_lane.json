@@ -39,6 +39,7 @@
   "bench": {
     "top": "r2m_tb",
     "files": [
+      "rtl/r2m_pkg.sv",
       "rtl/r2m_clock_mux.sv",
       "rtl/r2m_sync.sv",
       "rtl/r2m_sram_64x256.sv",
@@ -51,15 +52,36 @@
       "rtl/r2m_clock_div.sv",
       "rtl/r2m_top.sv",
       "model/fakeram7_64x256.sv",
+      "tb/r2m_bench_pkg.sv",
       "model/r2m_model_pkg.sv",
+      "model/r2m_lane_model_pkg.sv",
+      "model/r2m_stop_model_pkg.sv",
+      "tb/r2m_scoreboard.sv",
+      "tb/r2m_ring_agent.sv",
+      "tb/r2m_mesh_router.sv",
+      "tb/r2m_apb_master.sv",
+      "tb/r2m_sequences.sv",
+      "tb/r2m_tests_traffic.sv",
+      "tb/r2m_tests_control.sv",
       "tb/r2m_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workload_r4",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=ratio",
+      "+test=shared_class",
+      "+test=inject_limit",
+      "+test=packing",
+      "+test=refusals",
+      "+test=registers",
+      "+test=sync_and_links"
     ],
-    "seconds": 40
+    "seconds": 40,
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/r2m_model_pkg.sv",

@@ -24,37 +24,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ring", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_ring",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "r2m_tb",
-    "files": ["model/fakeram7_64x256.sv",
-              "tb/r2m_bench_pkg.sv",
-              "model/r2m_model_pkg.sv",
-              "model/r2m_lane_model_pkg.sv",
-              "model/r2m_stop_model_pkg.sv",
-              "tb/r2m_scoreboard.sv",
-              "tb/r2m_ring_agent.sv",
-              "tb/r2m_mesh_router.sv",
-              "tb/r2m_apb_master.sv",
-              "tb/r2m_sequences.sv",
-              "tb/r2m_tests_traffic.sv",
-              "tb/r2m_tests_control.sv",
-              "tb/r2m_tb.sv"],
+    "files": [
+      "model/fakeram7_64x256.sv",
+      "tb/r2m_bench_pkg.sv",
+      "model/r2m_model_pkg.sv",
+      "model/r2m_lane_model_pkg.sv",
+      "model/r2m_stop_model_pkg.sv",
+      "tb/r2m_scoreboard.sv",
+      "tb/r2m_ring_agent.sv",
+      "tb/r2m_mesh_router.sv",
+      "tb/r2m_apb_master.sv",
+      "tb/r2m_sequences.sv",
+      "tb/r2m_tests_traffic.sv",
+      "tb/r2m_tests_control.sv",
+      "tb/r2m_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_r4",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=ratio",
+      "+test=shared_class",
+      "+test=inject_limit",
+      "+test=packing",
+      "+test=refusals",
+      "+test=registers",
+      "+test=sync_and_links"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/r2m_model_pkg.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256",
+    "r2m_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/r2m_top_func_r2.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/r2m_top_func_r2.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,388 @@
+// Reference model of one ring stop: pass, eject and inject rules, injection limit, reserved slot, starved mark
+package r2m_stop_model_pkg;
+  import r2m_model_pkg::*;
+  import r2m_lane_model_pkg::*;
+
+  localparam int MARK_CLEAR = 0;
+  localparam int MARK_SET = 1;
+  localparam int MARK_UNKNOWN = 2;
+
+  class r2m_stop_model;
+    int lane;
+    r2m_route_model route;
+    r2m_eject_model eject;
+    r2m_transit_model transit;
+
+    // Injection count as a range, because some events leave it open. Nothing is judged while a new
+    // limit is on its way to the stop.
+    int inject_limit;
+    bit limit_open;
+    int count_low;
+    int count_high;
+
+    // Reserved slot: the last one seen, and the earliest the next mark can be due
+    int reserve_period;
+    bit reserve_open;
+    longint reserve_seen;
+    longint reserve_floor;
+
+    int mark_state;
+    longint mark_cycle;
+
+    int passes;
+    int ejections;
+    int injections;
+    int counted_injections;
+    int refusals;
+    int marks;
+    int reserves;
+    int limit_passes;
+    int starved_ejections;
+    longint last_eject;
+
+    function new(int lane_number, r2m_route_model route_model, r2m_eject_model eject_model,
+                 r2m_transit_model transit_model);
+      lane = lane_number;
+      route = route_model;
+      eject = eject_model;
+      transit = transit_model;
+      passes = 0;
+      ejections = 0;
+      injections = 0;
+      counted_injections = 0;
+      refusals = 0;
+      marks = 0;
+      reserves = 0;
+      limit_passes = 0;
+      starved_ejections = 0;
+      reserve_seen = 0;
+      last_eject = 0;
+      core_reset(0);
+    endfunction
+
+    // The stop's own state after a core reset is not given by the interface, so it starts open
+    function void core_reset(longint run_cycle);
+      inject_limit = INJECT_LIMIT_RESET;
+      limit_open = 0;
+      count_low = 0;
+      count_high = 15;
+      reserve_period = RESERVE_PERIOD_RESET;
+      reserve_open = 0;
+      reserve_floor = run_cycle + RESERVE_PERIOD_RESET;
+      mark_state = MARK_UNKNOWN;
+      mark_cycle = run_cycle;
+    endfunction
+
+    function void open_limit();
+      limit_open = 1;
+    endfunction
+
+    function void set_limit(int limit);
+      limit_open = 0;
+      inject_limit = limit;
+      count_low = 0;
+      count_high = 15;
+    endfunction
+
+    // Until the new period is known to apply, any mark is allowed and none is due
+    function void open_reserve_period();
+      reserve_open = 1;
+    endfunction
+
+    function void set_reserve_period(int period, longint now);
+      reserve_period = period;
+      reserve_open = 0;
+      reserve_floor = now;
+    endfunction
+
+    // Starved mark
+
+    function bit mark_outstanding(longint now);
+      return mark_state == MARK_SET && now - mark_cycle < MARK_TIMEOUT - MARK_SLACK;
+    endfunction
+
+    function bit mark_clear(longint now);
+      if (mark_state == MARK_CLEAR)
+        return 1;
+      if (mark_state == MARK_SET)
+        return now - mark_cycle > MARK_TIMEOUT + MARK_SLACK;
+      return now - mark_cycle > MARK_TIMEOUT + MARK_SLACK;
+    endfunction
+
+    function void starved_seen(longint now, bit sure);
+      if (mark_outstanding(now))
+        return;
+      if (mark_clear(now) && sure) begin
+        mark_state = MARK_SET;
+      end else begin
+        mark_state = MARK_UNKNOWN;
+      end
+      mark_cycle = now;
+    endfunction
+
+    // Reserved slot
+
+    function string reserve_mark(longint now);
+      reserves++;
+      if (reserve_open)
+        return "";
+      if (reserve_period == 0)
+        return "reserved bit set with RESERVE_PERIOD at 0";
+      if (now - reserve_seen < reserve_period - RESERVE_SLACK)
+        return $sformatf("reserved bit set %0d cycles after the last reserved slot, RESERVE_PERIOD %0d",
+                         now - reserve_seen, reserve_period);
+      return "";
+    endfunction
+
+    function string reserve_missed(longint now);
+      if (reserve_open || reserve_period == 0 ||
+          now <= later(reserve_seen + reserve_period, reserve_floor) + RESERVE_SLACK)
+        return "";
+      return $sformatf("empty slot left unreserved %0d cycles after the last reserved slot, RESERVE_PERIOD %0d",
+                       now - reserve_seen, reserve_period);
+    endfunction
+
+    // A free slot that leaves empty (fresh when the stop reserved it in this pass)
+    function string free_passed(bit reserved, bit fresh, bit holding);
+      if (reserved) begin
+        if (holding)
+          return "reserved slot passed empty while the stop held a flit";
+        return "";
+      end
+      if (limit_open)
+        return "";
+      if (fresh) begin
+        if (inject_limit != 0 && count_high >= inject_limit)
+          count_low = 0;
+        return "";
+      end
+      if (inject_limit == 0) begin
+        if (holding)
+          return "free slot passed empty with no injection limit while the stop held a flit";
+        return "";
+      end
+      if (count_low >= inject_limit || (holding && count_high >= inject_limit)) begin
+        count_low = 0;
+        count_high = 0;
+        limit_passes++;
+        return "";
+      end
+      if (count_high >= inject_limit) begin
+        count_low = 0;
+        return "";
+      end
+      if (holding)
+        return $sformatf("free slot passed empty after %0d injections, INJECT_LIMIT %0d, while the stop held a flit",
+                         count_high, inject_limit);
+      return "";
+    endfunction
+
+    // Ejection of the flit in in_slot
+    function string eject_part(slot_t in_slot, longint now, bit checks, bit mesh_may, bit joining);
+      string fault;
+      bit starved;
+      fault = "";
+      starved = in_slot.tag.starved;
+      if (!mesh_may) begin
+        fault = "flit ejected although its route entry names the ring";
+      end else if (checks && !joining) begin
+        if (eject.credits_most(now) < 1)
+          fault = $sformatf("flit took a new word without a queue credit (%0d words open or queued)", eject.opened);
+        else if (eject.entries_most() < 1)
+          fault = "flit took a new word without a free ratio-buffer entry";
+        else if (!starved && mark_outstanding(now))
+          fault = "flit without the starved mark took a new word while a mark was outstanding";
+      end
+      if (starved) begin
+        mark_state = MARK_CLEAR;
+        mark_cycle = now;
+        starved_ejections++;
+      end
+      void'(eject.eject(in_slot.flit, in_slot.tag.dest, now));
+      ejections++;
+      last_eject = now;
+      return fault;
+    endfunction
+
+    // Refusal of a flit for the mesh (marked when the stop set its starved bit)
+    function string refusal(slot_t in_slot, longint now, bit checks, bit mesh_sure, bit joining, bit marked);
+      bit room;
+      bit starved;
+      string fault;
+      fault = "";
+      refusals++;
+      starved = in_slot.tag.starved;
+      room = eject.credits_least(now) >= 1 && eject.entries_least() >= 1;
+      if (checks && mesh_sure) begin
+        if (joining)
+          fault = "flit for an open word was refused";
+        else if (starved && room)
+          fault = "starved flit refused although a credit and an entry were free";
+        else if (!starved && room && mark_clear(now))
+          fault = "flit refused although a credit and an entry were free and no mark was outstanding";
+        else if (!starved && !marked && mark_clear(now))
+          fault = "refused flit left unmarked while no mark was outstanding";
+        else if (marked && mark_outstanding(now))
+          fault = "flit marked starved while another mark was outstanding";
+      end
+      if (marked) begin
+        marks++;
+        mark_state = MARK_SET;
+        mark_cycle = now;
+      end else if (starved) begin
+        starved_seen(now, mesh_sure);
+      end
+      return fault;
+    endfunction
+
+    function string inject_part(slot_t in_slot, slot_t out_slot, longint now, bit fresh);
+      inject_t head;
+      string fault;
+      if (!transit.head(lane, head))
+        return $sformatf("lane %0d injected a flit that no mesh word carried (%s)", lane, slot_text(out_slot));
+      if (out_slot.flit !== head.flit || out_slot.tag.dest != head.dest)
+        return $sformatf("lane %0d injected %s, expected dest %0d src %0d serial %0d", lane, slot_text(out_slot),
+                         head.dest, flit_source(head.flit), flit_serial(head.flit));
+      transit.pop(lane, now);
+      injections++;
+      fault = "";
+      if (out_slot.tag.starved || out_slot.tag.user != 0)
+        fault = "injected slot left with starved or user bits set";
+      if (limit_open || in_slot.tag.reserved)
+        return fault;
+      if (fresh) begin
+        count_high = count_high < 255 ? count_high + 1 : 255;
+        return fault;
+      end
+      counted_injections++;
+      if (inject_limit != 0 && count_low >= inject_limit && fault == "")
+        fault = $sformatf("injected after %0d consecutive injections, INJECT_LIMIT %0d", count_low, inject_limit);
+      count_low++;
+      if (inject_limit != 0 && count_high >= inject_limit)
+        count_high = inject_limit - 1;
+      count_high = count_high < 255 ? count_high + 1 : 255;
+      return fault;
+    endfunction
+
+    function slot_action_e classify(slot_t in_slot, slot_t out_slot);
+      tag_t in_tag;
+      tag_t out_tag;
+      tag_t changed;
+      in_tag = in_slot.tag;
+      out_tag = out_slot.tag;
+      if (out_slot === in_slot)
+        return SLOT_PASS;
+      changed = in_tag;
+      changed.starved = 1'b1;
+      if (in_tag.valid && !in_tag.starved && out_slot.flit === in_slot.flit && out_tag === changed)
+        return SLOT_MARK;
+      changed = in_tag;
+      changed.reserved = 1'b1;
+      if (!in_tag.valid && !in_tag.reserved && out_slot.flit === in_slot.flit && out_tag === changed)
+        return SLOT_RESERVE;
+      if (in_tag.valid && !out_tag.valid && out_slot.flit === in_slot.flit && out_tag.dest == in_tag.dest &&
+          out_tag.user == in_tag.user && !out_tag.starved && (out_tag.reserved || !in_tag.reserved))
+        return SLOT_EJECT;
+      if (out_tag.valid && (out_tag.reserved || !in_tag.reserved)) begin
+        if (!in_tag.valid)
+          return SLOT_INJECT;
+        if (out_slot.flit !== in_slot.flit)
+          return SLOT_EJECT_INJECT;
+      end
+      return SLOT_BAD;
+    endfunction
+
+    // One slot: in_slot was driven in cycle now and out_slot left two cycles later
+    function string step(slot_t in_slot, slot_t out_slot, longint now, int core);
+      slot_action_e action;
+      string fault;
+      bit checks;
+      bit valid;
+      bit mesh_may;
+      bit mesh_sure;
+      bit joining;
+      bit holding;
+      bit fresh;
+
+      fault = "";
+      eject.advance(now);
+      eject.expire(now, 0);
+
+      if (core == CORE_RESET) begin
+        if (out_slot !== in_slot)
+          fault = $sformatf("slot changed while the core was in reset: in %s, out %s", slot_text(in_slot),
+                            slot_text(out_slot));
+        passes++;
+      end else begin
+        checks = core == CORE_RUN;
+        valid = in_slot.tag.valid;
+        mesh_may = valid && route.may_eject(int'(in_slot.tag.dest), now);
+        mesh_sure = valid && route.sure_eject(int'(in_slot.tag.dest), now);
+        joining = valid && eject.find_open(in_slot.tag.dest, now) >= 0;
+        holding = checks && transit.holds(lane, now);
+        action = classify(in_slot, out_slot);
+        fresh = !in_slot.tag.reserved && out_slot.tag.reserved;
+
+        case (action)
+          SLOT_PASS: begin
+            passes++;
+            if (valid) begin
+              if (mesh_may)
+                fault = refusal(in_slot, now, checks, mesh_sure, joining, 1'b0);
+            end else begin
+              fault = free_passed(in_slot.tag.reserved, 1'b0, holding);
+              if (fault == "" && checks && !in_slot.tag.reserved)
+                fault = reserve_missed(now);
+            end
+          end
+          SLOT_MARK: begin
+            passes++;
+            fault = refusal(in_slot, now, checks, mesh_sure, joining, 1'b1);
+            if (!mesh_may)
+              fault = "starved bit set on a flit whose route entry names the ring";
+          end
+          SLOT_RESERVE: begin
+            passes++;
+            fault = reserve_mark(now);
+            if (fault == "")
+              fault = free_passed(1'b1, 1'b1, 1'b0);
+          end
+          SLOT_EJECT: begin
+            fault = eject_part(in_slot, now, checks, mesh_may, joining);
+            if (fault == "" && fresh)
+              fault = reserve_mark(now);
+            if (fault == "")
+              fault = free_passed(in_slot.tag.reserved, fresh, holding);
+          end
+          SLOT_INJECT: begin
+            if (fresh)
+              fault = reserve_mark(now);
+            if (fault == "")
+              fault = inject_part(in_slot, out_slot, now, fresh);
+          end
+          SLOT_EJECT_INJECT: begin
+            fault = eject_part(in_slot, now, checks, mesh_may, joining);
+            if (fault == "" && fresh)
+              fault = reserve_mark(now);
+            if (fault == "")
+              fault = inject_part(in_slot, out_slot, now, fresh);
+          end
+          default: begin
+            fault = $sformatf("slot neither passed, ejected nor injected: in %s, out %s", slot_text(in_slot),
+                              slot_text(out_slot));
+          end
+        endcase
+      end
+
+      if (in_slot.tag.reserved || out_slot.tag.reserved)
+        reserve_seen = now;
+      if (mark_state == MARK_SET && now - mark_cycle > MARK_TIMEOUT + MARK_SLACK)
+        mark_state = MARK_CLEAR;
+      eject.expire(now, 1);
+      if (fault != "")
+        fault = $sformatf("lane %0d slot of cycle %0d: %s", lane, now, fault);
+      return fault;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,126 @@
+// APB3 master with protocol checks on the slave's outputs
+module r2m_apb_master (
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+  import r2m_model_pkg::*;
+
+  localparam int WAIT_LIMIT = 400;
+  localparam real DRIVE_DELAY = 2.0;
+
+  int accesses;
+  int refused;
+  int last_waits;
+  bit last_abandoned;
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    accesses = 0;
+    refused = 0;
+    last_waits = 0;
+    last_abandoned = 0;
+  end
+
+  // Read data is zero whenever the transfer is not done, and on a refused transfer
+  always @(posedge pclk) begin
+    if (r2m_tb.outputs_defined && !pready && prdata != 0)
+      r2m_tb.u_score.fail($sformatf("apb_prdata %h while apb_pready was low", prdata));
+    if (r2m_tb.outputs_defined && pready && pslverr && prdata != 0)
+      r2m_tb.u_score.fail($sformatf("apb_prdata %h on a refused transfer", prdata));
+  end
+
+  // One transfer, abandoned by an APB reset
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit error);
+    int waits;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'($urandom);
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    penable = 1'b1;
+    waits = 0;
+    last_abandoned = 0;
+    read_data = '0;
+    error = 1'b0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        last_abandoned = 1;
+        break;
+      end
+      if (pready) begin
+        read_data = prdata;
+        error = pslverr;
+        break;
+      end
+      waits++;
+      if (waits > WAIT_LIMIT) begin
+        r2m_tb.u_score.fail($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end
+    #(DRIVE_DELAY);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = 12'($urandom);
+    pwdata = $urandom;
+    last_waits = waits;
+    accesses++;
+    if (error)
+      refused++;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    access(1'b1, address, data, unused, error);
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output bit error);
+    access(1'b0, address, '0, data, error);
+  endtask
+
+  // Core register accesses once STATUS.CORE_RESET has read 0
+  task automatic write_core(input logic [11:0] address, input logic [31:0] data);
+    bit error;
+    write(address, data, error);
+    if (error)
+      r2m_tb.u_score.fail($sformatf("write to %h refused with the core running", address));
+  endtask
+
+  task automatic read_core(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    read(address, data, error);
+    if (error)
+      r2m_tb.u_score.fail($sformatf("read of %h refused with the core running", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input bit expect_error,
+                             input string what);
+    logic [31:0] data;
+    bit error;
+    read(address, data, error);
+    if (error != expect_error)
+      r2m_tb.u_score.fail($sformatf("%s: read of %h gave pslverr %b, expected %b", what, address, error, expect_error));
+    else if (!error && data != expected)
+      r2m_tb.u_score.fail($sformatf("%s: read of %h gave %h, expected %h", what, address, data, expected));
+  endtask
+
+endmodule

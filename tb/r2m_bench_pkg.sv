@@ -1,0 +1,78 @@
+// Traffic settings and counters of one ring, shared between its agent and the tests
+package r2m_bench_pkg;
+
+  class r2m_ring_traffic;
+    // Settings
+    int mesh_permille;
+    int local_permille;
+    int mesh_dests[$];
+    int local_dests[$];
+    bit in_order;
+    int burst_left;
+    bit strip_reserved;
+    bit fill_local;
+    bit starve_mesh;
+    bit drop_starved;
+
+    // Counters
+    int made_mesh;
+    int rerouted;
+    int ejected;
+    int burst_ejected;
+    longint burst_first;
+    longint burst_last;
+    longint last_eject;
+    longint first_eject;
+    int longest_pass;
+
+    function new();
+      mesh_permille = 0;
+      local_permille = 0;
+      in_order = 0;
+      burst_left = 0;
+      strip_reserved = 0;
+      fill_local = 0;
+      starve_mesh = 0;
+      drop_starved = 0;
+      made_mesh = 0;
+      rerouted = 0;
+      ejected = 0;
+      last_eject = 0;
+      first_eject = -1;
+      longest_pass = 0;
+      clear_burst();
+    endfunction
+
+    function void clear_burst();
+      burst_ejected = 0;
+      burst_first = -1;
+      burst_last = -1;
+    endfunction
+
+    function int outstanding();
+      return made_mesh - ejected - rerouted;
+    endfunction
+
+    function void set(int mesh, int local_rate, int first_dest, int dest_count, bit ordered);
+      mesh_permille = mesh;
+      local_permille = local_rate;
+      in_order = ordered;
+      mesh_dests.delete();
+      for (int d = 0; d < dest_count; d++)
+        mesh_dests.push_back(first_dest + d);
+    endfunction
+
+    function void set_dests(int dests[$]);
+      mesh_dests = dests;
+    endfunction
+
+    function void stop();
+      mesh_permille = 0;
+      local_permille = 0;
+      burst_left = 0;
+      fill_local = 0;
+      starve_mesh = 0;
+    endfunction
+  endclass
+
+endpackage

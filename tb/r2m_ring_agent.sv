@@ -1,0 +1,156 @@
+// One cluster ring around its gateway stop: the other cores' traffic, the slot check and the way back
+module r2m_ring_agent #(
+  parameter int LANE = 0
+) (
+  input  logic         clk_ring,
+  output logic [123:0] in_flit,
+  output logic [11:0]  in_tag,
+  input  logic [123:0] out_flit,
+  input  logic [11:0]  out_tag
+);
+  import r2m_model_pkg::*;
+  import r2m_bench_pkg::*;
+
+  // Slots between ring_out and ring_in, so a round trip is RING_SLOTS + 2 ring cycles
+  localparam int RING_SLOTS = 22;
+  localparam int HISTORY = 8;
+
+  int serial;
+  int next_dest;
+  int trace_lane;
+  slot_t line[$];
+  slot_t driven[HISTORY];
+
+  initial begin
+    slot_t empty;
+    serial = 0;
+    next_dest = 0;
+    if (!$value$plusargs("trace_lane=%d", trace_lane))
+      trace_lane = -1;
+    for (int i = 0; i < RING_SLOTS; i++) begin
+      empty = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      empty.tag.valid = 1'b0;
+      empty.tag.reserved = 1'b0;
+      empty.tag.starved = 1'b0;
+      line.push_back(empty);
+    end
+    for (int i = 0; i < HISTORY; i++)
+      driven[i] = '0;
+    in_flit = '0;
+    in_tag = '0;
+  end
+
+  function automatic slot_t new_flit(r2m_ring_traffic traffic, bit for_mesh, bit burst);
+    slot_t slot;
+    int dest;
+    if (for_mesh) begin
+      if (traffic.in_order) begin
+        dest = traffic.mesh_dests[next_dest % traffic.mesh_dests.size()];
+        next_dest++;
+      end else begin
+        dest = traffic.mesh_dests[$urandom_range(traffic.mesh_dests.size() - 1)];
+      end
+      traffic.made_mesh++;
+    end else begin
+      dest = traffic.local_dests[$urandom_range(traffic.local_dests.size() - 1)];
+    end
+    slot.flit = make_flit(LANE, 6'(dest), serial, burst);
+    slot.flit[33] = for_mesh;
+    slot.tag.valid = 1'b1;
+    slot.tag.dest = 6'(dest);
+    slot.tag.reserved = 1'b0;
+    slot.tag.starved = for_mesh && traffic.starve_mesh;
+    slot.tag.user = 3'($urandom);
+    serial++;
+    return slot;
+  endfunction
+
+  // The rest of the ring: cores take the flits meant for them and fill empty slots
+  function automatic slot_t cores(r2m_ring_traffic traffic, slot_t slot, longint now);
+    int roll;
+    if (slot.tag.valid) begin
+      if (flit_source(slot.flit) != LANE) begin
+        slot.tag.valid = 1'b0;
+        slot.tag.starved = 1'b0;
+      end else if (r2m_tb.u_score.route.sure_ring(int'(slot.tag.dest), now) ||
+                   (traffic.drop_starved && slot.tag.starved)) begin
+        if (slot.flit[33])
+          traffic.rerouted++;
+        slot.tag.valid = 1'b0;
+        slot.tag.starved = 1'b0;
+      end else if (traffic.starve_mesh) begin
+        slot.tag.starved = 1'b1;
+      end
+    end
+    if (traffic.strip_reserved)
+      slot.tag.reserved = 1'b0;
+    if (slot.tag.valid || slot.tag.reserved)
+      return slot;
+    if (traffic.burst_left > 0) begin
+      traffic.burst_left--;
+      return new_flit(traffic, 1'b1, 1'b1);
+    end
+    if (traffic.fill_local && traffic.local_dests.size() != 0)
+      return new_flit(traffic, 1'b0, 1'b0);
+    roll = $urandom_range(999);
+    if (roll < traffic.mesh_permille && traffic.mesh_dests.size() != 0)
+      return new_flit(traffic, 1'b1, 1'b0);
+    if (roll < traffic.mesh_permille + traffic.local_permille && traffic.local_dests.size() != 0)
+      return new_flit(traffic, 1'b0, 1'b0);
+    return slot;
+  endfunction
+
+  always @(posedge clk_ring) begin
+    r2m_ring_traffic traffic;
+    longint now;
+    slot_t out_slot;
+    slot_t in_slot;
+    slot_t next_slot;
+    string fault;
+
+    traffic = r2m_tb.u_score.traffic[LANE];
+    now = r2m_tb.cycle;
+    out_slot = {out_tag, out_flit};
+
+    // Check the slot that entered two cycles ago
+    if (now >= 2) begin
+      in_slot = driven[(now - 2) % HISTORY];
+      if (trace_lane == LANE)
+        $display("lane %0d cycle %0d: in %s, out %s", LANE, now - 2, slot_text(in_slot), slot_text(out_slot));
+      fault = r2m_tb.u_score.stop[LANE].step(in_slot, out_slot, now - 2, r2m_tb.u_score.core_state(now - 2));
+      if (fault != "")
+        r2m_tb.u_score.fail(fault);
+      if (in_slot.tag.valid && (!out_slot.tag.valid || out_slot.flit !== in_slot.flit) &&
+          flit_source(in_slot.flit) == LANE && in_slot.flit[33]) begin
+        traffic.ejected++;
+        traffic.last_eject = now - 2;
+        if (traffic.first_eject < 0)
+          traffic.first_eject = now - 2;
+        if (flit_burst(in_slot.flit)) begin
+          traffic.burst_ejected++;
+          if (traffic.burst_first < 0)
+            traffic.burst_first = now - 2;
+          traffic.burst_last = now - 2;
+        end
+      end
+    end
+
+    // Pass-through time, found by the flit itself
+    if (out_slot.tag.valid)
+      for (int k = 1; k < HISTORY && k <= now; k++)
+        if (driven[(now - k) % HISTORY].tag.valid && driven[(now - k) % HISTORY].flit === out_slot.flit) begin
+          if (k > traffic.longest_pass)
+            traffic.longest_pass = k;
+          break;
+        end
+
+    line.push_back(cores(traffic, out_slot, now));
+    next_slot = line.pop_front();
+    driven[(now + 1) % HISTORY] = next_slot;
+
+    #(r2m_tb.drive_delay);
+    in_flit = next_slot.flit;
+    in_tag = next_slot.tag;
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+// Shared models of the testbench: core state, route table, lanes, transit words and error bits
+module r2m_scoreboard;
+  import r2m_model_pkg::*;
+  import r2m_lane_model_pkg::*;
+  import r2m_stop_model_pkg::*;
+  import r2m_bench_pkg::*;
+
+  typedef struct {
+    int     port;
+    int     vc;
+    word_t  word;
+    longint cycle;
+  } mesh_word_t;
+
+  r2m_clock_model clock;
+  r2m_route_model route;
+  r2m_transit_model transit;
+  r2m_eject_model eject[LANES];
+  r2m_stop_model stop[LANES];
+  r2m_error_model errors;
+  r2m_ring_traffic traffic[LANES];
+
+  int failures;
+  int shown;
+  int ratio_next;
+
+  // Core reset timing in ring cycles (run_from is the first cycle the ring logic runs)
+  longint reset_from;
+  longint run_from;
+  longint run_before;
+  bit clear_due;
+
+  mesh_word_t tx_pending[$];
+  mesh_word_t rx_pending[$];
+  int tx_words[PORTS];
+  int rx_words[PORTS];
+
+  initial begin
+    clock = new();
+    route = new();
+    transit = new(clock);
+    errors = new();
+    for (int l = 0; l < LANES; l++) begin
+      eject[l] = new(l, clock);
+      stop[l] = new(l, route, eject[l], transit);
+      traffic[l] = new();
+      for (int d = 0; d < 32; d++)
+        traffic[l].local_dests.push_back(d);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      tx_words[p] = 0;
+      rx_words[p] = 0;
+    end
+    failures = 0;
+    if (!$value$plusargs("show_mismatches=%d", shown))
+      shown = 40;
+    ratio_next = 2;
+    reset_from = -100;
+    run_from = NEVER;
+    run_before = NEVER;
+    clear_due = 0;
+  end
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= shown)
+      $display("MISMATCH cycle %0d: %s", r2m_tb.cycle, text);
+  endfunction
+
+  function automatic int core_state(longint n);
+    if (n >= reset_from - 1 && n <= reset_from + 5)
+      return CORE_EDGE;
+    if (n < reset_from - 1)
+      return n >= run_before ? CORE_RUN : CORE_RESET;
+    if (n == run_from - 1)
+      return CORE_EDGE;
+    return n >= run_from ? CORE_RUN : CORE_RESET;
+  endfunction
+
+  // Core reset events
+
+  function automatic void reset_asserted(longint cycle);
+    reset_from = cycle;
+    run_before = run_from;
+    run_from = NEVER;
+    clear_due = 1;
+  endfunction
+
+  function automatic void clear_core();
+    while (tx_pending.size() != 0)
+      tx_check(tx_pending.pop_front());
+    for (int l = 0; l < LANES; l++)
+      eject[l].clear(NEVER);
+    transit.clear();
+    route.reset_all(r2m_tb.cycle);
+    errors.clear_all();
+    tx_pending.delete();
+    rx_pending.delete();
+    clear_due = 0;
+  endfunction
+
+  // The div_sync pulse of cycle sync_cycle ended the core reset and set the mesh phase
+  function automatic void released(longint sync_cycle);
+    run_from = sync_cycle + 1;
+    clock.ratio = ratio_next;
+    clock.ratio_loading = ratio_next;
+    clock.phase = sync_cycle + 1;
+    for (int l = 0; l < LANES; l++) begin
+      eject[l].clear(run_from + clock.ratio);
+      stop[l].core_reset(run_from);
+    end
+    route.reset_all(run_from);
+  endfunction
+
+  // Words seen on the mesh ports
+
+  function automatic void tx_seen(int port, int vc, word_t word, longint cycle);
+    int source;
+    mesh_word_t item;
+    source = flit_source(word_flit0(word));
+    tx_words[port]++;
+    if (source >= LANES) begin
+      fail($sformatf("port %0d sent a word whose flit 0 came from no lane (%s)", port, word_text(word)));
+      return;
+    end
+    if (vc != source / 2)
+      fail($sformatf("port %0d sent lane %0d's word on VC %0d", port, source, vc));
+    eject[source].sent(cycle);
+    item.port = port;
+    item.vc = vc;
+    item.word = word;
+    item.cycle = cycle;
+    tx_pending.push_back(item);
+  endfunction
+
+  function automatic void tx_check(mesh_word_t item);
+    int source;
+    int dest;
+    string fault;
+    source = flit_source(word_flit0(item.word));
+    dest = int'(word_dest(item.word));
+    fault = eject[source].tx_word(item.word);
+    if (fault != "") begin
+      fail($sformatf("port %0d: %s", item.port, fault));
+      return;
+    end
+    if (route.unsettled(dest, item.cycle)) begin
+      if (!code_is_mesh(route.entry[dest]) || !code_is_mesh(route.earlier[dest]))
+        errors.maybe(ERROR_EJECT_ROUTE);
+      return;
+    end
+    if (!code_is_mesh(route.entry[dest]))
+      errors.raise(ERROR_EJECT_ROUTE);
+    if (item.port != route.eject_port(dest))
+      fail($sformatf("word to %0d left on port %0d, its route entry is %0d", dest, item.port, route.entry[dest]));
+  endfunction
+
+  function automatic void rx_sent(int port, int vc, word_t word, longint cycle);
+    mesh_word_t item;
+    item.port = port;
+    item.vc = vc;
+    item.word = word;
+    item.cycle = cycle;
+    rx_pending.push_back(item);
+    rx_words[port]++;
+  endfunction
+
+  // Both ports' words of one mesh cycle enter the class order port 0 first
+  function automatic void rx_accept(longint now);
+    while (rx_pending.size() != 0) begin
+      longint first;
+      int pick;
+      mesh_word_t item;
+      int dest;
+      first = NEVER;
+      pick = -1;
+      foreach (rx_pending[i])
+        if (rx_pending[i].cycle < first || (rx_pending[i].cycle == first && rx_pending[i].port == 0)) begin
+          first = rx_pending[i].cycle;
+          pick = i;
+        end
+      if (first >= now)
+        break;
+      item = rx_pending[pick];
+      rx_pending.delete(pick);
+      dest = int'(word_dest(item.word));
+      if (code_is_mesh(route.entry[dest]))
+        errors.raise(ERROR_TRANSIT_ROUTE);
+      transit.receive(item.vc, route.transit_lane(item.vc, dest), item.word, item.cycle + clock.ratio);
+    end
+  endfunction
+
+  always @(posedge r2m_tb.clk_ring) begin
+    longint now;
+    now = r2m_tb.cycle;
+    if (clear_due && now >= reset_from + 8 && r2m_tb.mesh0_link_rst && r2m_tb.mesh1_link_rst)
+      clear_core();
+    while (tx_pending.size() != 0 && tx_pending[0].cycle + 6 <= now)
+      tx_check(tx_pending.pop_front());
+    rx_accept(now);
+  end
+
+  // Everything sent has arrived and every open word has left
+  function automatic bit drained();
+    if (transit.size() != 0 || tx_pending.size() != 0 || rx_pending.size() != 0)
+      return 0;
+    for (int l = 0; l < LANES; l++)
+      if (!eject[l].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string drain_report();
+    string text;
+    text = $sformatf("transit %0d flits, tx pending %0d, rx pending %0d", transit.size(), tx_pending.size(),
+                     rx_pending.size());
+    for (int l = 0; l < LANES; l++)
+      text = {text, $sformatf(", lane %0d open %b%b expected %0d", l, eject[l].open[0], eject[l].open[1],
+                              eject[l].expected.size())};
+    return text;
+  endfunction
+
+endmodule

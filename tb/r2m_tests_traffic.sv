@@ -1,0 +1,293 @@
+// Traffic tests: the workload at both ratios, one class from both ports, packing and refusals
+module r2m_tests_traffic;
+  import r2m_model_pkg::*;
+
+  localparam int WINDOW_WARMUP = 100;
+  localparam int WINDOW_MESH_CYCLES = 200;
+
+  task automatic go_to_ratio(int ratio);
+    r2m_tb.u_seq.set_ratio(ratio);
+    r2m_tb.u_seq.core_reset(20);
+    r2m_tb.u_seq.program_standard_routes();
+  endtask
+
+  function automatic int ratio();
+    return r2m_tb.u_score.clock.ratio;
+  endfunction
+
+  // Both directions on both ports, every class, with the rings partly full
+  task automatic mixed_phase(int cycles);
+    r2m_tb.u_seq.mixed_traffic(300, 200);
+    r2m_tb.u_seq.router_send(0, 4'hf, 600, 500, -1, 0, 32, 1);
+    r2m_tb.u_seq.router_send(1, 4'hf, 600, 500, -1, 0, 32, 1);
+    r2m_tb.u_seq.ring_cycles(cycles / 2);
+    r2m_tb.u_seq.check_error("error bits under traffic");
+    r2m_tb.u_seq.ring_cycles(cycles / 2);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "mixed traffic");
+  endtask
+
+  // Lanes 0 to 3 keep both ports busy outbound while each port sends its own class inbound, spread over
+  // both lanes of that class
+  task automatic steady_window(output real lowest);
+    real rates[4];
+    r2m_tb.u_seq.quiet();
+    for (int l = 0; l < 4; l++) begin
+      r2m_tb.u_score.traffic[l].set(900, 0, (l % 2 == 0 ? 32 : 48) + 4 * l, 2, 1);
+    end
+    for (int l = 4; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].set(0, 100, 0, 0, 0);
+    r2m_tb.u_seq.router_send(0, 4'b0100, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.ring_cycles(WINDOW_WARMUP * ratio());
+    r2m_tb.u_router0.start_window();
+    r2m_tb.u_router1.start_window();
+    r2m_tb.u_seq.ring_cycles(WINDOW_MESH_CYCLES * ratio());
+    r2m_tb.u_router0.measuring = 0;
+    r2m_tb.u_router1.measuring = 0;
+    rates[0] = real'(r2m_tb.u_router0.window_tx) / r2m_tb.u_router0.window_cycles;
+    rates[1] = real'(r2m_tb.u_router1.window_tx) / r2m_tb.u_router1.window_cycles;
+    rates[2] = real'(r2m_tb.u_router0.window_rx) / r2m_tb.u_router0.window_cycles;
+    rates[3] = real'(r2m_tb.u_router1.window_rx) / r2m_tb.u_router1.window_cycles;
+    $display("steady window at %0d:1 over %0d mesh cycles: out %.3f %.3f, in %.3f %.3f words per mesh cycle",
+             ratio(), r2m_tb.u_router0.window_cycles, rates[0], rates[1], rates[2], rates[3]);
+    lowest = rates[0];
+    foreach (rates[i])
+      if (rates[i] < lowest)
+        lowest = rates[i];
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(6000, "steady window");
+  endtask
+
+  // A burst into lane 0, destinations alternating between two, on a ring with no reserved slot
+  task automatic lane_burst(int flits, output real rate);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.set_reserve_period(0);
+    r2m_tb.u_score.traffic[0].strip_reserved = 1;
+    r2m_tb.u_seq.ring_cycles(40);
+    r2m_tb.u_score.traffic[0].strip_reserved = 0;
+    r2m_tb.u_score.traffic[0].set(0, 0, 32, 2, 1);
+    r2m_tb.u_score.traffic[0].clear_burst();
+    r2m_tb.u_score.traffic[0].burst_left = flits;
+    while (r2m_tb.u_score.traffic[0].burst_left != 0)
+      r2m_tb.u_seq.ring_cycles(1);
+    r2m_tb.u_seq.wait_drained(4000, "lane burst");
+    rate = real'(r2m_tb.u_score.traffic[0].burst_ejected) /
+           real'(r2m_tb.u_score.traffic[0].burst_last - r2m_tb.u_score.traffic[0].burst_first + 1);
+    if (r2m_tb.u_score.traffic[0].burst_ejected != flits)
+      r2m_tb.u_score.fail($sformatf("lane burst: %0d of %0d flits ejected", r2m_tb.u_score.traffic[0].burst_ejected,
+                                    flits));
+    $display("lane burst at %0d:1: %0d flits ejected in %0d ring cycles", ratio(),
+             r2m_tb.u_score.traffic[0].burst_ejected,
+             r2m_tb.u_score.traffic[0].burst_last - r2m_tb.u_score.traffic[0].burst_first + 1);
+    r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
+  endtask
+
+  // Lane 0 runs out of queue credits with its ring full of starved flits, so a returned credit is taken
+  // by the first slot that can see it. The time runs from the word appearing on port 0 to that slot's
+  // decode cycle, one cycle after it entered.
+  task automatic credit_return(output int worst);
+    int sent_before;
+    longint sent_cycle;
+    longint decode_cycle;
+    int cycles;
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.set_reserve_period(0);
+    r2m_tb.u_score.traffic[0].strip_reserved = 1;
+    r2m_tb.u_seq.router_drain(0, 4'b1110);
+    r2m_tb.u_score.traffic[0].set(1000, 0, 32, 3, 1);
+    r2m_tb.u_seq.ring_cycles(100 * ratio() + 300);
+    r2m_tb.u_score.traffic[0].strip_reserved = 0;
+    r2m_tb.u_score.traffic[0].starve_mesh = 1;
+    r2m_tb.u_score.traffic[0].mesh_permille = 0;
+    r2m_tb.u_seq.ring_cycles(60 + 8 * ratio());
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      sent_before = r2m_tb.u_score.eject[0].sends.size();
+      r2m_tb.u_score.traffic[0].first_eject = -1;
+      r2m_tb.u_router0.drain_budget[0] = 1;
+      for (cycles = 0; cycles < 100 && r2m_tb.u_score.eject[0].sends.size() == sent_before; cycles++)
+        r2m_tb.u_seq.ring_cycles(1);
+      for (cycles = 0; cycles < 100 && r2m_tb.u_score.traffic[0].first_eject < 0; cycles++)
+        r2m_tb.u_seq.ring_cycles(1);
+      if (r2m_tb.u_score.eject[0].sends.size() == sent_before || r2m_tb.u_score.traffic[0].first_eject < 0) begin
+        r2m_tb.u_score.fail("credit return: no word left lane 0's queue, or no flit took its credit");
+        break;
+      end
+      sent_cycle = r2m_tb.u_score.eject[0].sends[sent_before];
+      decode_cycle = r2m_tb.u_score.traffic[0].first_eject + 1;
+      if ((decode_cycle - sent_cycle + ratio() - 1) / ratio() > worst)
+        worst = int'((decode_cycle - sent_cycle + ratio() - 1) / ratio());
+      r2m_tb.u_seq.ring_cycles(40);
+    end
+    $display("credit return at %0d:1: at most %0d mesh cycles from a word leaving to its credit being used",
+             ratio(), worst);
+    r2m_tb.u_score.traffic[0].starve_mesh = 0;
+    r2m_tb.u_seq.router_drain(0, 4'hf);
+    r2m_tb.u_seq.wait_drained(4000, "credit return");
+    r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
+  endtask
+
+  task automatic workload(int target_ratio);
+    real lowest;
+    real burst;
+    int credit;
+    if (target_ratio == 4)
+      go_to_ratio(4);
+    mixed_phase(3000);
+    steady_window(lowest);
+    lane_burst(target_ratio == 4 ? 24 : 64, burst);
+    credit_return(credit);
+    if (target_ratio == 2) begin
+      $display("FIGURE lane_burst_flits_per_cycle %.3f", burst);
+      $display("FIGURE mesh_words_per_cycle %.3f", lowest);
+    end else begin
+      $display("FIGURE lane_burst_r4_flits_per_cycle %.3f", burst);
+    end
+    r2m_tb.u_seq.credit_return_worst = credit;
+    r2m_tb.u_seq.credit_return_measured = 1;
+    r2m_tb.u_seq.check_registers("end of workload");
+  endtask
+
+  // Both ports send class 3 at full rate into one transit queue, which has one SRAM
+  task automatic shared_rate(output real rate);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.set_inject_limit(0);
+    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.ring_cycles(WINDOW_WARMUP * ratio());
+    r2m_tb.u_router0.start_window();
+    r2m_tb.u_router1.start_window();
+    r2m_tb.u_seq.ring_cycles(WINDOW_MESH_CYCLES * ratio());
+    r2m_tb.u_router0.measuring = 0;
+    r2m_tb.u_router1.measuring = 0;
+    rate = real'(r2m_tb.u_router0.window_rx + r2m_tb.u_router1.window_rx) / r2m_tb.u_router0.window_cycles;
+    $display("class 3 from both ports at %0d:1: %0d and %0d words in %0d mesh cycles, %.3f words per mesh cycle",
+             ratio(), r2m_tb.u_router0.window_rx, r2m_tb.u_router1.window_rx, r2m_tb.u_router0.window_cycles, rate);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(6000, "shared class");
+    r2m_tb.u_seq.set_inject_limit(INJECT_LIMIT_RESET);
+  endtask
+
+  task automatic shared_class();
+    real rate;
+    shared_rate(rate);
+    if (rate < 0.95)
+      r2m_tb.u_score.fail($sformatf("one class from both ports reached %.3f words per mesh cycle at 2:1", rate));
+    go_to_ratio(4);
+    shared_rate(rate);
+    if (rate < 1.9)
+      r2m_tb.u_score.fail($sformatf("one class from both ports reached %.3f words per mesh cycle at 4:1", rate));
+  endtask
+
+  // Three interleaved destinations travel one to a word, at a rate the ratio buffer keeps up with so
+  // that no refused flit comes back out of turn. PACK_WAIT then decides pairing at every gap.
+  task automatic packing();
+    int pairs_before;
+    int words_before;
+    int refusals_before;
+    int waits[] = '{0, 1, 3, 7, 40, 255};
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_score.traffic[2].set(400, 0, 36, 3, 1);
+    pairs_before = r2m_tb.u_score.eject[2].pairs;
+    words_before = r2m_tb.u_score.eject[2].words_closed;
+    refusals_before = r2m_tb.u_score.stop[2].refusals;
+    r2m_tb.u_seq.ring_cycles(400);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(3000, "three destinations");
+    $display("three interleaved destinations: %0d words, %0d with two flits, %0d refusals",
+             r2m_tb.u_score.eject[2].words_closed - words_before, r2m_tb.u_score.eject[2].pairs - pairs_before,
+             r2m_tb.u_score.stop[2].refusals - refusals_before);
+    if (r2m_tb.u_score.eject[2].pairs != pairs_before && r2m_tb.u_score.stop[2].refusals == refusals_before)
+      r2m_tb.u_score.fail("flits to three interleaved destinations were paired");
+
+    foreach (waits[i]) begin
+      int wait_cycles;
+      wait_cycles = waits[i];
+      r2m_tb.u_seq.set_pack_wait(wait_cycles);
+      for (int l = 0; l < LANES; l++)
+        r2m_tb.u_score.traffic[l].set(l < 4 ? 150 : 450, 100, (l % 2 == 0 ? 32 : 48) + 2 * l, l < 4 ? 2 : 3, 0);
+      r2m_tb.u_seq.ring_cycles(500);
+      r2m_tb.u_seq.quiet();
+      r2m_tb.u_seq.wait_drained(3000, $sformatf("PACK_WAIT %0d", wait_cycles));
+    end
+    r2m_tb.u_seq.set_pack_wait(PACK_WAIT_RESET);
+    r2m_tb.u_seq.check_registers("end of packing");
+  endtask
+
+  // Refusals for want of a credit and of a ratio-buffer entry, the starved mark and its timeout, and the
+  // reserved slot's marking
+  task automatic refusals();
+    int marks;
+    int reserves;
+
+    // Port 0 holds VC 1, so lanes 2 and 3 run out of queue credits
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.router_drain(0, 4'b1101);
+    r2m_tb.u_score.traffic[2].set(700, 100, 36, 3, 0);
+    r2m_tb.u_score.traffic[3].set(500, 100, 40, 2, 0);
+    r2m_tb.u_seq.ring_cycles(1200);
+    r2m_tb.u_seq.router_drain(0, 4'hf);
+    r2m_tb.u_seq.ring_cycles(300);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "refusals for credits");
+    $display("lanes 2 and 3 without credits: %0d and %0d refusals, %0d and %0d marks, %0d and %0d starved flits ejected",
+             r2m_tb.u_score.stop[2].refusals, r2m_tb.u_score.stop[3].refusals, r2m_tb.u_score.stop[2].marks,
+             r2m_tb.u_score.stop[3].marks, r2m_tb.u_score.stop[2].starved_ejections,
+             r2m_tb.u_score.stop[3].starved_ejections);
+    if (r2m_tb.u_score.stop[2].marks == 0 || r2m_tb.u_score.stop[2].starved_ejections == 0)
+      r2m_tb.u_score.fail("lane 2 never marked and then ejected a refused flit");
+
+    // Single-flit words at one flit per ring cycle fill lane 4's ratio buffer
+    r2m_tb.u_score.traffic[4].set(1000, 0, 32, 3, 1);
+    r2m_tb.u_seq.ring_cycles(400);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "refusals for ratio-buffer entries");
+    $display("lane 4 with a full ratio buffer: %0d refusals, %0d marks", r2m_tb.u_score.stop[4].refusals,
+             r2m_tb.u_score.stop[4].marks);
+    if (r2m_tb.u_score.stop[4].refusals == 0)
+      r2m_tb.u_score.fail("lane 4 never refused a flit for want of a ratio-buffer entry");
+
+    // The marked flit leaves the ring, so the mark must time out before another flit is marked
+    r2m_tb.u_seq.router_drain(0, 4'b1110);
+    r2m_tb.u_score.traffic[0].set(500, 0, 32, 3, 0);
+    r2m_tb.u_seq.ring_cycles(500);
+    r2m_tb.u_score.traffic[0].drop_starved = 1;
+    r2m_tb.u_seq.ring_cycles(30);
+    r2m_tb.u_score.traffic[0].drop_starved = 0;
+    marks = r2m_tb.u_score.stop[0].marks;
+    r2m_tb.u_seq.ring_cycles(400);
+    if (r2m_tb.u_score.stop[0].marks == marks)
+      r2m_tb.u_score.fail("no flit was marked after the marked flit left the ring");
+    r2m_tb.u_seq.router_drain(0, 4'hf);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "mark timeout");
+
+    // With no reserved slot on the ring, one is marked after RESERVE_PERIOD, and none with the period at 0
+    r2m_tb.u_score.traffic[5].set(0, 300, 0, 0, 0);
+    r2m_tb.u_seq.set_reserve_period(40);
+    strip_ring(5);
+    reserves = r2m_tb.u_score.stop[5].reserves;
+    r2m_tb.u_seq.ring_cycles(200);
+    if (r2m_tb.u_score.stop[5].reserves == reserves)
+      r2m_tb.u_score.fail("no slot reserved with RESERVE_PERIOD 40 and none on the ring");
+    r2m_tb.u_seq.set_reserve_period(0);
+    strip_ring(5);
+    reserves = r2m_tb.u_score.stop[5].reserves;
+    r2m_tb.u_seq.ring_cycles(300);
+    if (r2m_tb.u_score.stop[5].reserves != reserves)
+      r2m_tb.u_score.fail("slot reserved with RESERVE_PERIOD 0");
+    r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
+    r2m_tb.u_seq.ring_cycles(200);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(2000, "reserved slot");
+    r2m_tb.u_seq.check_registers("end of refusals");
+  endtask
+
+  task automatic strip_ring(int lane);
+    r2m_tb.u_score.traffic[lane].strip_reserved = 1;
+    r2m_tb.u_seq.ring_cycles(30);
+    r2m_tb.u_score.traffic[lane].strip_reserved = 0;
+  endtask
+
+endmodule
