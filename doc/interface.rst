@@ -210,8 +210,9 @@ A flit with ``starved`` set is ejected as soon as a credit and an entry are
 free, and the mark is then no longer outstanding.
 
 The mark also lapses when no flit with ``starved`` and a mesh-port route
-entry has passed the stop for 255 ring cycles, because the marked flit may
-have left the ring. Each such flit that passes refused starts the 255 cycles
+entry has passed the stop refused for 255 ring cycles, because the marked flit
+may have left the ring. The stop judges the route by its own copy of the
+eject mask. Each such flit that passes refused starts the 255 cycles
 again, so a mark never lapses while its flit still circulates. A flit with
 ``starved`` whose route entry names a ring direction leaves with ``starved``
 cleared. A flit with ``starved`` seen while no mark is outstanding makes the
@@ -245,7 +246,8 @@ stays open meanwhile, so it can still take a partner.
 Flits to two interleaved destinations therefore pair fully. Flits to three or
 more interleaved destinations travel one to a word, at half the flit rate.
 
-The ratio buffer holds ``RATIO_DEPTH`` words (6). The lane hands one word per
+The ratio buffer holds ``RATIO_DEPTH`` words (8), and the open words and a
+closed word waiting to enter it count against that. The lane hands one word per
 mesh cycle to its ejection queue. At 2:1 a lane can take one flit per ring
 cycle indefinitely while its queue drains. At 4:1 a burst at one flit per ring
 cycle lasts until the ratio buffer fills, about four flits per entry, and

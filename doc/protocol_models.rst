@@ -236,7 +236,7 @@ Ring slots                 cluster ring             3                 12
 Mesh destinations          64                       3                 2
 Ratio                      2 or 4                   2 and 4           4
 Ejection queue depth       64                       4                 4
-``RATIO_DEPTH``            6                        3                 3
+``RATIO_DEPTH``            8                        3                 3
 ``PACK_WAIT``              16                       1                 4
 ``INJECT_LIMIT``           8                        1                 1, no inbound
 ``RESERVE_PERIOD``         64                       4                 0

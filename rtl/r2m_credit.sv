@@ -8,37 +8,42 @@ module r2m_credit (
 );
 
   logic       toggle_q;
-  logic [6:0] count_q;
-  logic       available_q;
   logic       returned;
-  logic [6:0] count_up;
-  logic [6:0] count_down;
+  logic       returned_q;
+  logic [6:0] count_q;
+  logic [6:0] credits;
+  logic       available_q;
 
   // The queue toggles eject_credit on clk_mesh, but every mesh edge is a ring edge, so we sample
   // it on clk_ring with no synchronizer and each change is counted exactly once at either ratio.
-  // The port only drives an XOR and the selects below, so a credit counts at the first ring edge.
   always_ff @(posedge clk_ring) begin
     toggle_q <= eject_credit;
   end
 
   assign returned = eject_credit ^ toggle_q;
 
-  // Count and flag
-  assign count_up = count_q + 7'd1;
-  assign count_down = count_q - 7'd1;
+  // Count
+  // The port arrives late from the top, so at the first edge a returned credit only sets the
+  // available flag, and it joins count_q one cycle later through returned_q. The credits held
+  // are count_q + returned_q in every cycle.
+  assign credits = count_q + {6'd0, returned_q};
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      count_q <= '0;
-      available_q <= 1'b0;
-    end else if (returned && !take) begin
-      count_q <= count_up;
-      available_q <= 1'b1;
-    end else if (take && !returned) begin
-      count_q <= count_down;
-      available_q <= count_q > 7'd1;
+      returned_q <= 1'b0;
     end else begin
-      available_q <= count_q != 7'd0;
+      returned_q <= returned;
+    end
+  end
+
+  // The queue starts empty in the same core reset, so the lane holds all its credits
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      count_q <= 7'd64;
+      available_q <= 1'b1;
+    end else begin
+      count_q <= credits - {6'd0, take};
+      available_q <= returned || (take ? credits > 7'd1 : credits != 7'd0);
     end
   end
 

@@ -3,11 +3,11 @@
 // The pack writes closed words on clk_ring and we hand one word per mesh cycle to the ejection
 // queue on clk_mesh. The write pointer lives on clk_ring and the read pointer on clk_mesh, and
 // they are compared directly because every mesh edge is also a ring edge. An entry holds a word
-// without its flit 0 valid bit, which is always set.
+// without its flit 0 valid bit, which is set in every word sent and so equals eject_valid.
 module r2m_eject_buffer
   import r2m_pkg::*;
 #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic              clk_ring,
   input  logic              clk_mesh,
@@ -48,7 +48,7 @@ module r2m_eject_buffer
   logic [WORD_W-2:0] head;
   logic              not_empty;
   logic              eject_valid_q;
-  logic [WORD_W-1:0] eject_word_q;
+  logic [WORD_W-2:0] eject_word_q;
 
   // Write side
   always_ff @(posedge clk_ring) begin
@@ -103,10 +103,12 @@ module r2m_eject_buffer
 
   // The word register loads the head in every mesh cycle and is only meaningful with eject_valid
   always_ff @(posedge clk_mesh) begin
-    eject_word_q <= {head[WORD_W-2:WORD_VALID0], 1'b1, head[WORD_VALID0-1:0]};
+    eject_word_q <= head;
   end
 
+  // Flit 0 valid comes from the eject_valid register rather than a tie cell, because a constant
+  // output would leave the SRAM data pin behind it unconstrained at the top.
   assign eject_valid = eject_valid_q;
-  assign eject_word = eject_word_q;
+  assign eject_word = {eject_word_q[WORD_W-2:WORD_VALID0], eject_valid_q, eject_word_q[WORD_VALID0-1:0]};
 
 endmodule

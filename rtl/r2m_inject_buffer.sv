@@ -6,7 +6,7 @@
 module r2m_inject_buffer
   import r2m_pkg::*;
 #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic              clk_ring,
   input  logic              clk_mesh,

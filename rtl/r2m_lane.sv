@@ -2,7 +2,7 @@
 module r2m_lane
   import r2m_pkg::*;
 #(
-  parameter int RATIO_DEPTH = 6
+  parameter int RATIO_DEPTH = 8
 ) (
   input  logic              clk_ring,
   input  logic              clk_mesh,
@@ -37,7 +37,8 @@ module r2m_lane
 
   logic                   ring_reset_n_q;
   logic                   mesh_reset_n_q;
-  logic [1:0]             unused_scan_in;
+  logic                   scan_ring_q;
+  logic                   scan_mesh_q;
 
   logic                   eject;
   logic [1:0]             eject_hit;
@@ -71,9 +72,19 @@ module r2m_lane
     mesh_reset_n_q <= rst_mesh_n;
   end
 
-  // Scan chains are stitched after synthesis
-  assign scan_out = '0;
-  assign unused_scan_in = scan_in;
+  // Scan outputs
+  // The chains are stitched after synthesis, and the scan script moves each scan_out onto the
+  // last flop of its chain. Until then one flop per chain clock drives it, because a tied output
+  // would be a constant port in the synthesized netlist.
+  always_ff @(posedge clk_ring) begin
+    scan_ring_q <= scan_in[0];
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    scan_mesh_q <= scan_in[1];
+  end
+
+  assign scan_out = {scan_mesh_q, scan_ring_q};
 
   r2m_ring_stop u_ring_stop (
     .clk_ring(clk_ring),

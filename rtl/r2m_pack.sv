@@ -8,7 +8,7 @@
 module r2m_pack
   import r2m_pkg::*;
 #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 8
 ) (
   input  logic                   clk_ring,
   input  logic                   rst_ring_n,
@@ -141,12 +141,13 @@ module r2m_pack
     end
   end
 
-  // Buffer space counts the open and closed words, which already hold their entries
+  // Buffer space counts the open and closed words, which already hold their entries. The buffer
+  // is empty after reset, so the first flit after it may open a word.
   assign reserved = buffer_used + {3'd0, valid_q[0]} + {3'd0, valid_q[1]} + {3'd0, closed_valid_q};
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      space_q <= 1'b0;
+      space_q <= 1'b1;
     end else if (new_word) begin
       space_q <= reserved < 4'(DEPTH - 1);
     end else begin

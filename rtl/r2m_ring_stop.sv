@@ -48,6 +48,8 @@ module r2m_ring_stop
   logic [TAG_W-1:0]  out_tag_q;
   logic [FLIT_W-1:0] out_flit;
   logic [TAG_W-1:0]  out_tag;
+  logic [FLIT_W-1:0] flit_if_ejected;
+  logic [FLIT_W-1:0] flit_if_kept;
 
   logic [CORES-1:0]  eject_mask_q;
   logic [3:0]        inject_limit_q;
@@ -58,8 +60,12 @@ module r2m_ring_stop
   logic              slot_reserved;
   logic              slot_starved;
   logic              eligible;
+  logic              ring_bound;
   logic              new_word_allowed;
+  logic              refused;
   logic              mark_flit;
+  logic              starved_refused;
+  logic              inject_allowed;
   logic              reserve_now;
   logic              reserved_out;
   logic              slot_free;
@@ -74,7 +80,6 @@ module r2m_ring_stop
   logic [7:0]        reserve_count_q;
   logic              reserve_due_q;
   logic [7:0]        reserve_count_next;
-  logic              reserve_seen;
 
   logic              mark_q;
   logic              mark_expired_q;
@@ -107,26 +112,37 @@ module r2m_ring_stop
   assign new_word_allowed = credit_available && space_available && (slot_starved || !mark_q);
   assign eject = eligible && ((|eject_hit) || new_word_allowed);
   assign eject_new = eject && !(|eject_hit);
-  assign mark_flit = eligible && !eject && !mark_q;
   assign eject_flit = slot_flit_q;
   assign eject_dest = slot_dest;
 
-  // Inject decision. Only a slot that arrives empty takes the reserved mark, so the mark never
-  // waits on the eject decision, and a slot marked now can take a flit at once.
-  assign reserve_now = rst_ring_n && reserve_due_q && !slot_valid && !slot_reserved;
-  assign reserved_out = slot_reserved || reserve_now;
+  // Refused and rerouted flits
+  assign refused = eligible && !eject;
+  assign mark_flit = refused && !mark_q;
+  assign starved_refused = refused && slot_starved;
+  assign ring_bound = rst_ring_n && slot_valid && !eject_mask_q[slot_dest];
+
+  // Inject decision
+  // A free slot arrives empty or loses its flit to ejection in this cycle, and a due reserved
+  // mark lands on it as well, so a slot marked now can take a flit at once.
   assign slot_free = !slot_valid || eject;
-  assign inject_taken = rst_ring_n && inject_pending && slot_free && (reserved_out || !limit_reached_q);
+  assign inject_allowed = rst_ring_n && inject_pending && (slot_reserved || reserve_due_q || !limit_reached_q);
+  assign inject_taken = inject_allowed && slot_free;
+  assign reserve_now = rst_ring_n && reserve_due_q && !slot_reserved && slot_free;
+  assign reserved_out = slot_reserved || reserve_now;
   assign limit_pass = rst_ring_n && slot_free && !reserved_out && limit_reached_q;
   assign counted_injection = inject_taken && !reserved_out;
 
   // Slot mux
+  // eject settles last in the cycle, so both outcomes of the flit field are set up from
+  // registers and eject picks one. This keeps the gating with inject_allowed off its 124 selects.
+  assign flit_if_ejected = inject_allowed ? inject_flit : slot_flit_q;
+  assign flit_if_kept = (inject_allowed && !slot_valid) ? inject_flit : slot_flit_q;
+  assign out_flit = eject ? flit_if_ejected : flit_if_kept;
+
   always_comb begin
-    out_flit = slot_flit_q;
     out_tag = slot_tag_q;
     out_tag[TAG_RESERVED] = reserved_out;
     if (inject_taken) begin
-      out_flit = inject_flit;
       out_tag[TAG_VALID] = 1'b1;
       out_tag[TAG_DEST_LO +: DEST_W] = inject_dest;
       out_tag[TAG_STARVED] = 1'b0;
@@ -136,6 +152,8 @@ module r2m_ring_stop
       out_tag[TAG_STARVED] = 1'b0;
     end else if (mark_flit) begin
       out_tag[TAG_STARVED] = 1'b1;
+    end else if (ring_bound) begin
+      out_tag[TAG_STARVED] = 1'b0;
     end
   end
 
@@ -163,14 +181,13 @@ module r2m_ring_stop
   end
 
   // Reserved slot marking
-  assign reserve_seen = slot_reserved || reserve_now;
   assign reserve_count_next = (&reserve_count_q) ? reserve_count_q : reserve_count_q + 8'd1;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       reserve_count_q <= '0;
       reserve_due_q <= 1'b0;
-    end else if (reserve_seen) begin
+    end else if (reserved_out) begin
       reserve_count_q <= '0;
       reserve_due_q <= 1'b0;
     end else begin
@@ -179,10 +196,16 @@ module r2m_ring_stop
     end
   end
 
-  // Starved mark, outstanding for at most 255 cycles
+  // Starved mark
+  // A marked flit that passes refused restarts the 255 cycles, so the mark lapses only once no
+  // such flit has come round for that long, after it left the ring or its route changed.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       mark_q <= 1'b0;
+      mark_timer_q <= '0;
+      mark_expired_q <= 1'b0;
+    end else if (mark_flit || starved_refused) begin
+      mark_q <= 1'b1;
       mark_timer_q <= '0;
       mark_expired_q <= 1'b0;
     end else if (mark_q) begin
@@ -190,7 +213,6 @@ module r2m_ring_stop
       mark_timer_q <= mark_timer_q + 8'd1;
       mark_expired_q <= mark_timer_q == 8'd253;
     end else begin
-      mark_q <= mark_flit;
       mark_timer_q <= '0;
       mark_expired_q <= 1'b0;
     end

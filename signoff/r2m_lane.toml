@@ -71,3 +71,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["inject_word[248]"]
+reason = "flit 0 is always present in a sent word, so its valid bit carries no information for the lane"
