@@ -30,6 +30,8 @@ module r2m_clock_div (
   logic       power_on_q;
   logic       ratio_loaded_q;
   logic       phase_valid_q;
+  logic       link_down_q;
+  logic       reset_settled;
   logic [1:0] count_q;
   logic       gate_enable_q;
   logic       phase_first_q;
@@ -69,14 +71,27 @@ module r2m_clock_div (
     power_on_q <= core_reset_q & ~preset_sync_n;
   end
 
+  // Mesh ports in link reset
+  // The ports raise link_rst at the first mesh edge of a core reset, and until then a router may still take a
+  // word from us, so the ratio and the phase must not move before that edge. At power-on the ports are in
+  // reset anyway and gate_enable_q may not be known yet, so power_on_q sets the flag too.
+  always_ff @(posedge clk_ring) begin
+    if (!core_reset_q)
+      link_down_q <= 1'b0;
+    else if (gate_enable_q || power_on_q)
+      link_down_q <= 1'b1;
+  end
+
+  assign reset_settled = core_reset_q & link_down_q;
+
   // Ratio and phase
-  assign ratio_change = core_reset_q & (ratio_sync != ratio_loaded_q);
-  assign phase_set = core_reset_q & div_sync;
+  assign ratio_change = reset_settled & (ratio_sync != ratio_loaded_q);
+  assign phase_set = reset_settled & div_sync;
 
   always_ff @(posedge clk_ring) begin
     if (power_on_q)
       ratio_loaded_q <= 1'b0;
-    else if (core_reset_q)
+    else if (reset_settled)
       ratio_loaded_q <= ratio_sync;
   end
 
@@ -90,7 +105,7 @@ module r2m_clock_div (
   end
 
   // Core reset, released at a mesh edge
-  assign release_core = phase_valid_q & gate_enable_q & ~ratio_change;
+  assign release_core = phase_valid_q & gate_enable_q & link_down_q & ~ratio_change;
 
   always_ff @(posedge clk_ring) begin
     if (!reset_sync_n)

@@ -4,6 +4,7 @@ module r2m_mesh_port
 (
   input  logic                       clk_mesh,
   input  logic                       rst_mesh_n,
+  input  logic                       core_reset,
   input  logic                       scan_en,
 
   // Router
@@ -32,6 +33,7 @@ module r2m_mesh_port
   localparam int LINK_WAIT = 8;
 
   logic                      link_rst_q;
+  logic                      link_rst_next;
   logic [2:0]                link_wait_q;
   logic                      tx_valid_q;
   logic [1:0]                tx_vc_q;
@@ -47,23 +49,26 @@ module r2m_mesh_port
   logic [CLASSES-1:0]        rx_send;
 
   // Link reset
+  // link_rst and the outputs take the ring-domain core reset directly, so they go to reset at the first mesh
+  // edge of a core reset. rst_mesh_n only falls at that edge, and the queues behind the port stop one mesh
+  // cycle later. This is a clk_ring to clk_mesh path, timed to the nearest ring edge.
+  assign link_rst_next = core_reset | ~rst_mesh_n;
+
   always_ff @(posedge clk_mesh) begin
-    link_rst_q <= ~rst_mesh_n;
+    link_rst_q <= link_rst_next;
   end
 
   // Transmit
   always_ff @(posedge clk_mesh) begin
-    if (!rst_mesh_n) begin
+    if (link_rst_next) begin
       tx_valid_q <= 1'b0;
       tx_vc_q <= 2'd0;
+      tx_word_q <= '0;
     end else begin
       tx_valid_q <= send_valid;
       tx_vc_q <= send_vc;
+      tx_word_q <= send_word;
     end
-  end
-
-  always_ff @(posedge clk_mesh) begin
-    tx_word_q <= send_word;
   end
 
   // Transmit credits, counted from the first cycle after link_rst falls
@@ -133,7 +138,7 @@ module r2m_mesh_port
   end
 
   always_ff @(posedge clk_mesh) begin
-    if (!rst_mesh_n || link_rst_q)
+    if (link_rst_next || link_rst_q)
       rx_credit_q <= '0;
     else
       rx_credit_q <= rx_send;

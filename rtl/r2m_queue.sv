@@ -2,7 +2,8 @@
 // credits on clk_mesh. In each mesh cycle we write at the ring edge one ring cycle after the mesh edge (a
 // transit queue's second word at the edge after that) and read at the edge that is also the next mesh edge.
 // The SRAM output keeps the word at load_pointer_q until the head register takes it, so we can read the word
-// behind it before we know whether the head leaves, and read it again when that guess turns out wrong.
+// behind it before we know whether the head leaves, and read it again when that guess turns out wrong. The head's
+// route is looked up again in every mesh cycle, so a waiting head follows a route-table write.
 module r2m_queue
   import r2m_pkg::*;
 #(
@@ -44,6 +45,7 @@ module r2m_queue
   logic              read_valid_q;
   logic [1:0]        head_valid_q;
   logic [WORD_W-1:0] head_word_q;
+  logic              head_wrong_q;
   logic              route_error_q;
   logic              head_clk;
   logic              read_enable_q;
@@ -64,6 +66,10 @@ module r2m_queue
   logic [1:0]        load_route;
   logic              load_target;
   logic              load_wrong_route;
+  logic [DEST_W-1:0] head_dest;
+  logic [1:0]        head_route;
+  logic              head_target;
+  logic              head_wrong_route;
 
   // Occupancy
   assign write_count = {1'b0, write_first} + {1'b0, write_second};
@@ -113,16 +119,23 @@ module r2m_queue
     .read_data(sram_read_word)
   );
 
-  // Route lookup at head load
+  // Route lookups for the word being loaded and for the waiting head
+  // Both are made in parallel, because load depends on the allocator's late grant.
   assign load_dest = sram_read_word[WORD_DEST_LO +: DEST_W];
   assign load_route = route[2*load_dest +: 2];
+  assign head_dest = head_word_q[WORD_DEST_LO +: DEST_W];
+  assign head_route = route[2*head_dest +: 2];
 
   if (TRANSIT) begin : transit_target
     assign load_target = load_route == ROUTE_CCW;
     assign load_wrong_route = load_route == ROUTE_PORT0 || load_route == ROUTE_PORT1;
+    assign head_target = head_route == ROUTE_CCW;
+    assign head_wrong_route = head_route == ROUTE_PORT0 || head_route == ROUTE_PORT1;
   end else begin : eject_target
     assign load_target = load_route == ROUTE_PORT1;
     assign load_wrong_route = load_route == ROUTE_CW || load_route == ROUTE_CCW;
+    assign head_target = head_route == ROUTE_PORT1;
+    assign head_wrong_route = head_route == ROUTE_CW || head_route == ROUTE_CCW;
   end
 
   // Pointers and head
@@ -132,6 +145,7 @@ module r2m_queue
       load_pointer_q <= '0;
       read_valid_q <= 1'b0;
       head_valid_q <= '0;
+      head_wrong_q <= 1'b0;
       route_error_q <= 1'b0;
     end else begin
       write_pointer_q <= write_pointer_next;
@@ -140,11 +154,17 @@ module r2m_queue
         read_valid_q <= ~read_valid_q | head_free;
       else
         read_valid_q <= read_valid_q & ~head_free;
-      if (load)
+      if (load) begin
         head_valid_q <= load_target ? 2'b10 : 2'b01;
-      else if (head_taken)
+        head_wrong_q <= load_wrong_route;
+      end else if (head_taken) begin
         head_valid_q <= 2'b00;
-      route_error_q <= load & load_wrong_route;
+        head_wrong_q <= 1'b0;
+      end else if (|head_valid_q) begin
+        head_valid_q <= head_target ? 2'b10 : 2'b01;
+        head_wrong_q <= head_wrong_route;
+      end
+      route_error_q <= head_taken & head_wrong_q;
     end
   end
 

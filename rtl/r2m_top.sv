@@ -812,6 +812,7 @@ module r2m_top
   r2m_mesh_port u_port0 (
     .clk_mesh(clk_mesh),
     .rst_mesh_n(rst_mesh_n),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .tx_valid(mesh0_tx_valid),
     .tx_vc(mesh0_tx_vc),
@@ -834,6 +835,7 @@ module r2m_top
   r2m_mesh_port u_port1 (
     .clk_mesh(clk_mesh),
     .rst_mesh_n(rst_mesh_n),
+    .core_reset(core_reset),
     .scan_en(scan_en),
     .tx_valid(mesh1_tx_valid),
     .tx_vc(mesh1_tx_vc),
