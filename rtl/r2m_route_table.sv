@@ -18,8 +18,10 @@ module r2m_route_table
   always_ff @(posedge clk_ring) begin
     if (power_on)
       route_q <= {CORES{ROUTE_CW}};
-    else if (write_enable)
-      route_q[2*write_index +: 2] <= write_value;
+    else
+      for (int dest = 0; dest < CORES; dest++)
+        if (write_enable && write_index == DEST_W'(dest))
+          route_q[2*dest +: 2] <= write_value;
   end
 
   assign read_value = route_q[2*read_index +: 2];
