@@ -63,6 +63,7 @@
       "tb/r2m_sequences.sv",
       "tb/r2m_tests_traffic.sv",
       "tb/r2m_tests_control.sv",
+      "tb/r2m_tests_corners.sv",
       "tb/r2m_tb.sv"
     ],
     "inc": [],

@@ -22,6 +22,7 @@ package r2m_lane_model_pkg;
   typedef enum int {
     SLOT_PASS,
     SLOT_MARK,
+    SLOT_UNMARK,
     SLOT_RESERVE,
     SLOT_EJECT,
     SLOT_INJECT,
@@ -155,7 +156,7 @@ package r2m_lane_model_pkg;
     longint sends[$];
     int sent_early;
     int sent_late;
-    longint credit_start;
+    bit running;
 
     int words_closed;
     int pairs;
@@ -166,10 +167,11 @@ package r2m_lane_model_pkg;
       pack_wait = PACK_WAIT_RESET;
       words_closed = 0;
       pairs = 0;
-      clear(NEVER);
+      clear();
     endfunction
 
-    function void clear(longint start);
+    // Core reset: open words, ratio buffer and queue are lost, and the lane gets all its credits back
+    function void clear();
       open[0] = 0;
       open[1] = 0;
       closed_at = -1;
@@ -181,9 +183,13 @@ package r2m_lane_model_pkg;
       opened = 0;
       sent_early = 0;
       sent_late = 0;
-      credit_start = start;
-      moves_to = start == NEVER ? 0 : start;
-      pack_wait = PACK_WAIT_RESET;
+      running = 0;
+      moves_to = 0;
+    endfunction
+
+    function void start(longint cycle);
+      running = 1;
+      moves_to = cycle;
     endfunction
 
     function bit idle();
@@ -253,7 +259,7 @@ package r2m_lane_model_pkg;
     // decoded in that cycle, the slot of cycle c - 1. The upper bound moves words eagerly, the lower
     // bound MOVE_LAG mesh cycles late.
     function void advance(longint now);
-      if (credit_start == NEVER)
+      if (!running)
         return;
       while (moves_to < now + 1) begin
         moves_to++;
@@ -271,22 +277,12 @@ package r2m_lane_model_pkg;
         sent_late++;
     endfunction
 
-    function int initial_credits(longint now, int margin);
-      longint count;
-      if (credit_start == NEVER || now < credit_start)
-        return 0;
-      count = (now - credit_start) / clock.ratio + margin;
-      if (count < 0)
-        return 0;
-      return count > QUEUE_WORDS ? QUEUE_WORDS : int'(count);
+    function int credits_most();
+      return QUEUE_WORDS + sent_early - opened;
     endfunction
 
-    function int credits_most(longint now);
-      return initial_credits(now, 2) + sent_early - opened;
-    endfunction
-
-    function int credits_least(longint now);
-      return initial_credits(now, -4) + sent_late - opened;
+    function int credits_least();
+      return QUEUE_WORDS + sent_late - opened;
     endfunction
 
     function int entries_most();

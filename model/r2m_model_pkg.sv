@@ -6,7 +6,7 @@ package r2m_model_pkg;
   localparam int PORTS = 2;
   localparam int CORES = 64;
   localparam int QUEUE_WORDS = 64;
-  localparam int RATIO_DEPTH = 6;
+  localparam int RATIO_DEPTH = 8;
   localparam int TRANSIT_CREDITS = 32;
   localparam int LINK_WAIT = 8;
   localparam int MARK_TIMEOUT = 255;
@@ -159,6 +159,14 @@ package r2m_model_pkg;
     function bit maybe_mesh_edge(longint cycle);
       return mesh_edge(cycle) || (cycle - phase) % ratio_loading == 0;
     endfunction
+
+    function longint next_edge(longint from, int step);
+      longint cycle;
+      cycle = from;
+      while ((cycle - phase) % step != 0)
+        cycle++;
+      return cycle;
+    endfunction
   endclass
 
   // Route table
@@ -225,7 +233,9 @@ package r2m_model_pkg;
   // Transmit side: the router returns depth[vc] credits after link reset and one for each word that it
   // drains, and the block may use a credit from the mesh cycle after the one that carried it. Receive
   // side: the block waits LINK_WAIT mesh cycles after link reset, returns TRANSIT_CREDITS on every VC
-  // one per mesh cycle, then one per word that leaves a transit queue.
+  // one per mesh cycle, then one per word that leaves a transit queue. A late router (count_from above 0)
+  // only counts credits from that mesh cycle after link reset on, as a router port still leaving its
+  // own reset would.
 
   class r2m_link_model;
     int port;
@@ -236,13 +246,18 @@ package r2m_model_pkg;
     int received[CLASSES];
     bit returning[CLASSES];
     int credits[CLASSES];
+    int missed[CLASSES];
+    int count_from;
     bit up;
     int since_up;
     int ups;
+    longint fall_cycle;
 
     function new(int port_number);
       port = port_number;
       ups = 0;
+      count_from = 0;
+      fall_cycle = -1;
       for (int c = 0; c < CLASSES; c++)
         depth[c] = 16;
       link_reset();
@@ -258,14 +273,16 @@ package r2m_model_pkg;
         received[c] = 0;
         returning[c] = 0;
         credits[c] = 0;
+        missed[c] = 0;
       end
     endfunction
 
-    // First mesh cycle with link reset low
-    function void link_up();
+    // First mesh cycle with link reset low, which starts at ring cycle start
+    function void link_up(longint start);
       up = 1;
       since_up = 0;
       ups++;
+      fall_cycle = start;
       for (int c = 0; c < CLASSES; c++)
         owed[c] = depth[c];
     endfunction
@@ -320,7 +337,9 @@ package r2m_model_pkg;
                             bits, since_up);
       end
       for (int c = 0; c < CLASSES; c++)
-        if (bits[c]) begin
+        if (bits[c] && since_up < count_from) begin
+          missed[c]++;
+        end else if (bits[c]) begin
           credits[c]++;
           if (credits[c] > TRANSIT_CREDITS && fault == "")
             fault = $sformatf("port %0d VC %0d holds %0d credits, more than %0d", port, c, credits[c],

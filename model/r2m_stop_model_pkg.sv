@@ -26,16 +26,22 @@ package r2m_stop_model_pkg;
     longint reserve_seen;
     longint reserve_floor;
 
+    // Starved mark, with mark_cycle the last time its lapse timer restarted
     int mark_state;
     longint mark_cycle;
+    logic [5:0] marked_dest;
 
     int passes;
     int ejections;
+    int opens;
+    longint last_open;
     int injections;
     int counted_injections;
     int refusals;
     int marks;
+    int unmarks;
     int reserves;
+    int reserves_on_eject;
     int limit_passes;
     int starved_ejections;
     longint last_eject;
@@ -48,27 +54,37 @@ package r2m_stop_model_pkg;
       transit = transit_model;
       passes = 0;
       ejections = 0;
+      opens = 0;
+      last_open = 0;
       injections = 0;
       counted_injections = 0;
       refusals = 0;
       marks = 0;
+      unmarks = 0;
       reserves = 0;
+      reserves_on_eject = 0;
       limit_passes = 0;
       starved_ejections = 0;
       reserve_seen = 0;
       last_eject = 0;
+      marked_dest = '0;
+      power_on();
       core_reset(0);
     endfunction
 
-    // The stop's own state after a core reset is not given by the interface, so it starts open
-    function void core_reset(longint run_cycle);
+    function void power_on();
       inject_limit = INJECT_LIMIT_RESET;
+      reserve_period = RESERVE_PERIOD_RESET;
       limit_open = 0;
+      reserve_open = 0;
+    endfunction
+
+    // The configuration survives a core reset. The count, the timers and the mark are the stop's own
+    // state, which the interface does not define after a reset, so they start open.
+    function void core_reset(longint run_cycle);
       count_low = 0;
       count_high = 15;
-      reserve_period = RESERVE_PERIOD_RESET;
-      reserve_open = 0;
-      reserve_floor = run_cycle + RESERVE_PERIOD_RESET;
+      reserve_floor = run_cycle + reserve_period;
       mark_state = MARK_UNKNOWN;
       mark_cycle = run_cycle;
     endfunction
@@ -102,25 +118,22 @@ package r2m_stop_model_pkg;
     endfunction
 
     function bit mark_clear(longint now);
-      if (mark_state == MARK_CLEAR)
-        return 1;
-      if (mark_state == MARK_SET)
-        return now - mark_cycle > MARK_TIMEOUT + MARK_SLACK;
-      return now - mark_cycle > MARK_TIMEOUT + MARK_SLACK;
+      return mark_state == MARK_CLEAR || now - mark_cycle > MARK_TIMEOUT + MARK_SLACK;
     endfunction
 
-    function void starved_seen(longint now, bit sure);
-      if (mark_outstanding(now))
-        return;
-      if (mark_clear(now) && sure) begin
-        mark_state = MARK_SET;
-      end else begin
-        mark_state = MARK_UNKNOWN;
-      end
+    // A starved flit for the mesh that passes refused restarts the lapse timer, or makes the mark
+    // outstanding again. Near a core reset the stop may not have been running to see it.
+    function void starved_refused(longint now, bit sure);
+      mark_state = sure ? MARK_SET : MARK_UNKNOWN;
       mark_cycle = now;
     endfunction
 
     // Reserved slot
+
+    function bit reserve_due(longint now);
+      return !reserve_open && reserve_period != 0 &&
+             now > later(reserve_seen + reserve_period, reserve_floor) + RESERVE_SLACK;
+    endfunction
 
     function string reserve_mark(longint now);
       reserves++;
@@ -134,11 +147,11 @@ package r2m_stop_model_pkg;
       return "";
     endfunction
 
+    // A free unreserved slot that left without the reserved bit
     function string reserve_missed(longint now);
-      if (reserve_open || reserve_period == 0 ||
-          now <= later(reserve_seen + reserve_period, reserve_floor) + RESERVE_SLACK)
+      if (!reserve_due(now))
         return "";
-      return $sformatf("empty slot left unreserved %0d cycles after the last reserved slot, RESERVE_PERIOD %0d",
+      return $sformatf("free slot left unreserved %0d cycles after the last reserved slot, RESERVE_PERIOD %0d",
                        now - reserve_seen, reserve_period);
     endfunction
 
@@ -186,7 +199,7 @@ package r2m_stop_model_pkg;
       if (!mesh_may) begin
         fault = "flit ejected although its route entry names the ring";
       end else if (checks && !joining) begin
-        if (eject.credits_most(now) < 1)
+        if (eject.credits_most() < 1)
           fault = $sformatf("flit took a new word without a queue credit (%0d words open or queued)", eject.opened);
         else if (eject.entries_most() < 1)
           fault = "flit took a new word without a free ratio-buffer entry";
@@ -198,7 +211,10 @@ package r2m_stop_model_pkg;
         mark_cycle = now;
         starved_ejections++;
       end
-      void'(eject.eject(in_slot.flit, in_slot.tag.dest, now));
+      if (eject.eject(in_slot.flit, in_slot.tag.dest, now)) begin
+        opens++;
+        last_open = now;
+      end
       ejections++;
       last_eject = now;
       return fault;
@@ -212,7 +228,7 @@ package r2m_stop_model_pkg;
       fault = "";
       refusals++;
       starved = in_slot.tag.starved;
-      room = eject.credits_least(now) >= 1 && eject.entries_least() >= 1;
+      room = eject.credits_least() >= 1 && eject.entries_least() >= 1;
       if (checks && mesh_sure) begin
         if (joining)
           fault = "flit for an open word was refused";
@@ -227,15 +243,34 @@ package r2m_stop_model_pkg;
       end
       if (marked) begin
         marks++;
+        marked_dest = in_slot.tag.dest;
         mark_state = MARK_SET;
         mark_cycle = now;
       end else if (starved) begin
-        starved_seen(now, mesh_sure);
+        starved_refused(now, mesh_sure && checks);
       end
       return fault;
     endfunction
 
-    function string inject_part(slot_t in_slot, slot_t out_slot, longint now, bit fresh);
+    // A starved flit whose route entry names the ring. It restarts no timer, and whether it revives a
+    // lapsed mark is not defined, so that case leaves the mark open.
+    function string ring_starved(slot_t in_slot, longint now, bit checks, bit mesh_may, bit cleared);
+      if (cleared) begin
+        unmarks++;
+        if (route.sure_eject(int'(in_slot.tag.dest), now))
+          return "starved bit cleared on a flit whose route entry names a mesh port";
+      end else if (checks && !mesh_may) begin
+        return "starved flit whose route entry names the ring kept its mark";
+      end
+      if (mark_clear(now)) begin
+        mark_state = MARK_UNKNOWN;
+        mark_cycle = now;
+      end
+      return "";
+    endfunction
+
+    // Injection into a free slot, counted against the limit unless it is the reserved slot
+    function string inject_part(slot_t out_slot, longint now, bit counted);
       inject_t head;
       string fault;
       if (!transit.head(lane, head))
@@ -248,12 +283,8 @@ package r2m_stop_model_pkg;
       fault = "";
       if (out_slot.tag.starved || out_slot.tag.user != 0)
         fault = "injected slot left with starved or user bits set";
-      if (limit_open || in_slot.tag.reserved)
+      if (limit_open || !counted)
         return fault;
-      if (fresh) begin
-        count_high = count_high < 255 ? count_high + 1 : 255;
-        return fault;
-      end
       counted_injections++;
       if (inject_limit != 0 && count_low >= inject_limit && fault == "")
         fault = $sformatf("injected after %0d consecutive injections, INJECT_LIMIT %0d", count_low, inject_limit);
@@ -277,6 +308,10 @@ package r2m_stop_model_pkg;
       if (in_tag.valid && !in_tag.starved && out_slot.flit === in_slot.flit && out_tag === changed)
         return SLOT_MARK;
       changed = in_tag;
+      changed.starved = 1'b0;
+      if (in_tag.valid && in_tag.starved && out_slot.flit === in_slot.flit && out_tag === changed)
+        return SLOT_UNMARK;
+      changed = in_tag;
       changed.reserved = 1'b1;
       if (!in_tag.valid && !in_tag.reserved && out_slot.flit === in_slot.flit && out_tag === changed)
         return SLOT_RESERVE;
@@ -298,6 +333,8 @@ package r2m_stop_model_pkg;
       string fault;
       bit checks;
       bit valid;
+      bit starved;
+      bit reserved;
       bit mesh_may;
       bit mesh_sure;
       bit joining;
@@ -316,22 +353,25 @@ package r2m_stop_model_pkg;
       end else begin
         checks = core == CORE_RUN;
         valid = in_slot.tag.valid;
+        starved = valid && in_slot.tag.starved;
+        reserved = in_slot.tag.reserved;
         mesh_may = valid && route.may_eject(int'(in_slot.tag.dest), now);
         mesh_sure = valid && route.sure_eject(int'(in_slot.tag.dest), now);
         joining = valid && eject.find_open(in_slot.tag.dest, now) >= 0;
         holding = checks && transit.holds(lane, now);
         action = classify(in_slot, out_slot);
-        fresh = !in_slot.tag.reserved && out_slot.tag.reserved;
+        fresh = !reserved && out_slot.tag.reserved;
 
         case (action)
           SLOT_PASS: begin
             passes++;
-            if (valid) begin
-              if (mesh_may)
-                fault = refusal(in_slot, now, checks, mesh_sure, joining, 1'b0);
-            end else begin
-              fault = free_passed(in_slot.tag.reserved, 1'b0, holding);
-              if (fault == "" && checks && !in_slot.tag.reserved)
+            if (starved && !mesh_sure)
+              fault = ring_starved(in_slot, now, checks, mesh_may, 1'b0);
+            if (fault == "" && mesh_may)
+              fault = refusal(in_slot, now, checks, mesh_sure, joining, 1'b0);
+            if (!valid) begin
+              fault = free_passed(reserved, 1'b0, holding);
+              if (fault == "" && checks && !reserved)
                 fault = reserve_missed(now);
             end
           end
@@ -341,31 +381,39 @@ package r2m_stop_model_pkg;
             if (!mesh_may)
               fault = "starved bit set on a flit whose route entry names the ring";
           end
+          SLOT_UNMARK: begin
+            passes++;
+            fault = ring_starved(in_slot, now, checks, mesh_may, 1'b1);
+          end
           SLOT_RESERVE: begin
             passes++;
             fault = reserve_mark(now);
             if (fault == "")
-              fault = free_passed(1'b1, 1'b1, 1'b0);
+              fault = free_passed(1'b0, 1'b1, 1'b0);
           end
           SLOT_EJECT: begin
             fault = eject_part(in_slot, now, checks, mesh_may, joining);
-            if (fault == "" && fresh)
+            if (fault == "" && fresh) begin
+              reserves_on_eject++;
               fault = reserve_mark(now);
+            end
             if (fault == "")
-              fault = free_passed(in_slot.tag.reserved, fresh, holding);
+              fault = free_passed(reserved, fresh, holding);
+            if (fault == "" && checks && !reserved && !fresh)
+              fault = reserve_missed(now);
           end
-          SLOT_INJECT: begin
-            if (fresh)
+          SLOT_INJECT, SLOT_EJECT_INJECT: begin
+            if (action == SLOT_EJECT_INJECT)
+              fault = eject_part(in_slot, now, checks, mesh_may, joining);
+            if (fault == "" && fresh) begin
+              if (valid)
+                reserves_on_eject++;
               fault = reserve_mark(now);
+            end
+            if (fault == "" && checks && !reserved && !fresh)
+              fault = reserve_missed(now);
             if (fault == "")
-              fault = inject_part(in_slot, out_slot, now, fresh);
-          end
-          SLOT_EJECT_INJECT: begin
-            fault = eject_part(in_slot, now, checks, mesh_may, joining);
-            if (fault == "" && fresh)
-              fault = reserve_mark(now);
-            if (fault == "")
-              fault = inject_part(in_slot, out_slot, now, fresh);
+              fault = inject_part(out_slot, now, !reserved && !fresh);
           end
           default: begin
             fault = $sformatf("slot neither passed, ejected nor injected: in %s, out %s", slot_text(in_slot),

@@ -41,12 +41,15 @@ module r2m_apb_master (
       r2m_tb.u_score.fail($sformatf("apb_prdata %h on a refused transfer", prdata));
   end
 
-  // One transfer, abandoned by an APB reset
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit error);
+  // One transfer, abandoned by an APB reset. A chained transfer starts its setup phase in the cycle right
+  // after the previous one completed, so it must be called as soon as that one returns.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, input bit chained);
     int waits;
-    @(posedge pclk);
-    #(DRIVE_DELAY);
+    if (!chained) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -88,6 +91,11 @@ module r2m_apb_master (
       refused++;
   endtask
 
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit error);
+    transfer(write, address, data, read_data, error, 1'b0);
+  endtask
+
   task automatic write(input logic [11:0] address, input logic [31:0] data, output bit error);
     logic [31:0] unused;
     access(1'b1, address, data, unused, error);
@@ -110,6 +118,18 @@ module r2m_apb_master (
     read(address, data, error);
     if (error)
       r2m_tb.u_score.fail($sformatf("read of %h refused with the core running", address));
+  endtask
+
+  // Two core register reads with no idle cycle between them
+  task automatic expect_reads_chained(input logic [11:0] first, input logic [31:0] first_value,
+                                      input logic [11:0] second, input logic [31:0] second_value);
+    logic [31:0] data[2];
+    bit error[2];
+    transfer(1'b0, first, '0, data[0], error[0], 1'b0);
+    transfer(1'b0, second, '0, data[1], error[1], 1'b1);
+    if (error[0] || data[0] != first_value || error[1] || data[1] != second_value)
+      r2m_tb.u_score.fail($sformatf("chained reads of %h and %h gave %h and %h (pslverr %b%b), expected %h and %h",
+                                    first, second, data[0], data[1], error[0], error[1], first_value, second_value));
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input bit expect_error,

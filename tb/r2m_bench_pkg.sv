@@ -1,6 +1,9 @@
 // Traffic settings and counters of one ring, shared between its agent and the tests
 package r2m_bench_pkg;
 
+  // Slots between ring_out and ring_in, so a round trip is RING_SLOTS + 2 ring cycles
+  localparam int RING_SLOTS = 22;
+
   class r2m_ring_traffic;
     // Settings
     int mesh_permille;
@@ -11,8 +14,10 @@ package r2m_bench_pkg;
     int burst_left;
     bit strip_reserved;
     bit fill_local;
+    bit fill_mesh;
     bit starve_mesh;
     bit drop_starved;
+    bit keep_rerouted;
 
     // Counters
     int made_mesh;
@@ -25,6 +30,10 @@ package r2m_bench_pkg;
     longint first_eject;
     int longest_pass;
 
+    // Refused passes of each flit for the mesh still on the ring, by serial number
+    int refused[int];
+    int most_refused;
+
     function new();
       mesh_permille = 0;
       local_permille = 0;
@@ -32,14 +41,17 @@ package r2m_bench_pkg;
       burst_left = 0;
       strip_reserved = 0;
       fill_local = 0;
+      fill_mesh = 0;
       starve_mesh = 0;
       drop_starved = 0;
+      keep_rerouted = 0;
       made_mesh = 0;
       rerouted = 0;
       ejected = 0;
       last_eject = 0;
       first_eject = -1;
       longest_pass = 0;
+      most_refused = 0;
       clear_burst();
     endfunction
 
@@ -71,6 +83,7 @@ package r2m_bench_pkg;
       local_permille = 0;
       burst_left = 0;
       fill_local = 0;
+      fill_mesh = 0;
       starve_mesh = 0;
     endfunction
   endclass

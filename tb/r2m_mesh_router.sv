@@ -165,15 +165,18 @@ module r2m_mesh_router #(
           r2m_tb.u_score.fail($sformatf("port %0d returned credits %b while link_rst was high", PORT, rx_credit));
         link.link_reset();
 
-        // Junk only in mesh cycles that surely end before link_rst can fall, which is no earlier than one
-        // mesh cycle after the div_sync pulse that ends the core reset
-        if (junk_in_reset && r2m_tb.core_waiting && !r2m_tb.div_sync) begin
+        // Junk only while rst_n is low, because link_rst then stays high for at least two more mesh cycles
+        if (junk_in_reset && !r2m_tb.rst_n) begin
           next_valid = 1'b1;
           next_credit = 4'hf;
         end
       end else begin
-        if (!link.up)
-          link.link_up();
+        if (!link.up) begin
+          link.link_up(now + 1 - r2m_tb.u_score.clock.ratio);
+          if (r2m_tb.core_waiting || link.fall_cycle < r2m_tb.u_score.run_first + r2m_tb.u_score.clock.ratio)
+            r2m_tb.u_score.fail($sformatf("port %0d link_rst fell at cycle %0d, before the mesh logic could leave reset",
+                                          PORT, link.fall_cycle));
+        end
 
         link.cycle_end();
 

@@ -11,8 +11,6 @@ module r2m_ring_agent #(
   import r2m_model_pkg::*;
   import r2m_bench_pkg::*;
 
-  // Slots between ring_out and ring_in, so a round trip is RING_SLOTS + 2 ring cycles
-  localparam int RING_SLOTS = 22;
   localparam int HISTORY = 8;
 
   int serial;
@@ -72,10 +70,12 @@ module r2m_ring_agent #(
       if (flit_source(slot.flit) != LANE) begin
         slot.tag.valid = 1'b0;
         slot.tag.starved = 1'b0;
-      end else if (r2m_tb.u_score.route.sure_ring(int'(slot.tag.dest), now) ||
+      end else if ((r2m_tb.u_score.route.sure_ring(int'(slot.tag.dest), now) && !traffic.keep_rerouted) ||
                    (traffic.drop_starved && slot.tag.starved)) begin
-        if (slot.flit[33])
+        if (slot.flit[33]) begin
           traffic.rerouted++;
+          traffic.refused.delete(flit_serial(slot.flit));
+        end
         slot.tag.valid = 1'b0;
         slot.tag.starved = 1'b0;
       end else if (traffic.starve_mesh) begin
@@ -90,6 +90,8 @@ module r2m_ring_agent #(
       traffic.burst_left--;
       return new_flit(traffic, 1'b1, 1'b1);
     end
+    if (traffic.fill_mesh && traffic.mesh_dests.size() != 0)
+      return new_flit(traffic, 1'b1, 1'b0);
     if (traffic.fill_local && traffic.local_dests.size() != 0)
       return new_flit(traffic, 1'b0, 1'b0);
     roll = $urandom_range(999);
@@ -120,8 +122,21 @@ module r2m_ring_agent #(
       fault = r2m_tb.u_score.stop[LANE].step(in_slot, out_slot, now - 2, r2m_tb.u_score.core_state(now - 2));
       if (fault != "")
         r2m_tb.u_score.fail(fault);
+      if (in_slot.tag.valid && out_slot.tag.valid && out_slot.flit === in_slot.flit &&
+          flit_source(in_slot.flit) == LANE && in_slot.flit[33] &&
+          r2m_tb.u_score.route.may_eject(int'(in_slot.tag.dest), now - 2)) begin
+        if (traffic.refused.exists(flit_serial(in_slot.flit)))
+          traffic.refused[flit_serial(in_slot.flit)]++;
+        else
+          traffic.refused[flit_serial(in_slot.flit)] = 1;
+      end
       if (in_slot.tag.valid && (!out_slot.tag.valid || out_slot.flit !== in_slot.flit) &&
           flit_source(in_slot.flit) == LANE && in_slot.flit[33]) begin
+        if (traffic.refused.exists(flit_serial(in_slot.flit))) begin
+          if (traffic.refused[flit_serial(in_slot.flit)] > traffic.most_refused)
+            traffic.most_refused = traffic.refused[flit_serial(in_slot.flit)];
+          traffic.refused.delete(flit_serial(in_slot.flit));
+        end
         traffic.ejected++;
         traffic.last_eject = now - 2;
         if (traffic.first_eject < 0)

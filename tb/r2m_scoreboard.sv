@@ -24,9 +24,12 @@ module r2m_scoreboard;
   int shown;
   int ratio_next;
 
-  // Core reset timing in ring cycles (run_from is the first cycle the ring logic runs)
+  // Core reset timing in ring cycles. The ring logic leaves reset at run_first or one mesh cycle later,
+  // so slots from run_first - 1 to run_sure - 1 may go either way.
   longint reset_from;
-  longint run_from;
+  int reset_ratio;
+  longint run_first;
+  longint run_sure;
   longint run_before;
   bit clear_due;
 
@@ -56,7 +59,9 @@ module r2m_scoreboard;
       shown = 40;
     ratio_next = 2;
     reset_from = -100;
-    run_from = NEVER;
+    reset_ratio = 2;
+    run_first = NEVER;
+    run_sure = NEVER;
     run_before = NEVER;
     clear_due = 0;
   end
@@ -67,49 +72,67 @@ module r2m_scoreboard;
       $display("MISMATCH cycle %0d: %s", r2m_tb.cycle, text);
   endfunction
 
+  // The synchronizer and the registered reset put the ring logic in reset a few cycles after rst_n falls
   function automatic int core_state(longint n);
-    if (n >= reset_from - 1 && n <= reset_from + 5)
+    if (n >= reset_from - 1 && n <= reset_from + 3 + reset_ratio)
       return CORE_EDGE;
     if (n < reset_from - 1)
       return n >= run_before ? CORE_RUN : CORE_RESET;
-    if (n == run_from - 1)
+    if (n >= run_first - 1 && n < run_sure)
       return CORE_EDGE;
-    return n >= run_from ? CORE_RUN : CORE_RESET;
+    return n >= run_sure ? CORE_RUN : CORE_RESET;
+  endfunction
+
+  function automatic bit core_settled_in_reset(longint n);
+    return n > reset_from + 4 + reset_ratio && n < run_first - 1;
   endfunction
 
   // Core reset events
 
   function automatic void reset_asserted(longint cycle);
     reset_from = cycle;
-    run_before = run_from;
-    run_from = NEVER;
+    reset_ratio = clock.ratio;
+    run_before = run_sure;
+    run_first = NEVER;
+    run_sure = NEVER;
     clear_due = 1;
   endfunction
 
+  // Queues, credits, open words, buffers and ERROR go. The route table and the limits stay.
   function automatic void clear_core();
     while (tx_pending.size() != 0)
       tx_check(tx_pending.pop_front());
     for (int l = 0; l < LANES; l++)
-      eject[l].clear(NEVER);
+      eject[l].clear();
     transit.clear();
-    route.reset_all(r2m_tb.cycle);
     errors.clear_all();
     tx_pending.delete();
     rx_pending.delete();
     clear_due = 0;
   endfunction
 
-  // The div_sync pulse of cycle sync_cycle ended the core reset and set the mesh phase
-  function automatic void released(longint sync_cycle);
-    run_from = sync_cycle + 1;
+  // Both resets together: the configuration and CTRL.RATIO go back to their reset values
+  function automatic void power_on(longint cycle);
+    route.reset_all(cycle);
+    for (int l = 0; l < LANES; l++) begin
+      stop[l].power_on();
+      eject[l].pack_wait = PACK_WAIT_RESET;
+    end
+    ratio_next = 2;
+    clock.ratio_loading = 2;
+    r2m_tb.u_seq.power_on_values();
+  endfunction
+
+  // The ring logic runs from the mesh edge that starts cycle first, or one mesh cycle later
+  function automatic void released(longint first);
+    run_first = first;
+    run_sure = first + ratio_next;
     clock.ratio = ratio_next;
     clock.ratio_loading = ratio_next;
-    clock.phase = sync_cycle + 1;
     for (int l = 0; l < LANES; l++) begin
-      eject[l].clear(run_from + clock.ratio);
-      stop[l].core_reset(run_from);
+      eject[l].start(first);
+      stop[l].core_reset(run_sure);
     end
-    route.reset_all(run_from);
   endfunction
 
   // Words seen on the mesh ports
@@ -152,7 +175,8 @@ module r2m_scoreboard;
     if (!code_is_mesh(route.entry[dest]))
       errors.raise(ERROR_EJECT_ROUTE);
     if (item.port != route.eject_port(dest))
-      fail($sformatf("word to %0d left on port %0d, its route entry is %0d", dest, item.port, route.entry[dest]));
+      fail($sformatf("word to %0d left on port %0d in cycle %0d, its route entry is %0d since cycle %0d", dest,
+                     item.port, item.cycle, route.entry[dest], route.settled[dest]));
   endfunction
 
   function automatic void rx_sent(int port, int vc, word_t word, longint cycle);
@@ -193,7 +217,7 @@ module r2m_scoreboard;
   always @(posedge r2m_tb.clk_ring) begin
     longint now;
     now = r2m_tb.cycle;
-    if (clear_due && now >= reset_from + 8 && r2m_tb.mesh0_link_rst && r2m_tb.mesh1_link_rst)
+    if (clear_due && core_settled_in_reset(now) && r2m_tb.mesh0_link_rst && r2m_tb.mesh1_link_rst)
       clear_core();
     while (tx_pending.size() != 0 && tx_pending[0].cycle + 6 <= now)
       tx_check(tx_pending.pop_front());

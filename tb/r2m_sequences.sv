@@ -43,24 +43,28 @@ module r2m_sequences;
 
   // Resets
 
+  // Power-on puts the configuration and CTRL.RATIO back to their reset values
+  function automatic void power_on_values();
+    ctrl_ratio = 0;
+    registers_reset();
+  endfunction
+
   task automatic assert_core_reset();
-    longint start;
     @(posedge r2m_tb.clk_ring);
-    start = r2m_tb.cycle + 1;
     #(r2m_tb.drive_delay);
     r2m_tb.rst_n = 1'b0;
     r2m_tb.core_waiting = 1;
-    r2m_tb.u_score.reset_asserted(start);
-    r2m_tb.u_score.clock.ratio_loading = ctrl_ratio ? 4 : 2;
+    r2m_tb.rise_cycle = NEVER;
+    r2m_tb.power_seen = 0;
+    r2m_tb.u_score.reset_asserted(r2m_tb.cycle);
+    r2m_tb.u_score.ratio_next = ctrl_ratio ? 4 : 2;
+    r2m_tb.u_score.clock.ratio_loading = r2m_tb.u_score.ratio_next;
+    if (r2m_tb.u_score.ratio_next != r2m_tb.u_score.clock.ratio)
+      r2m_tb.phase_lost(r2m_tb.cycle);
   endtask
 
-  // rst_n rises in a cycle with a div_sync pulse, so the next pulse, four cycles on, ends the reset
   task automatic release_core();
-    do
-      @(posedge r2m_tb.clk_ring);
-    while ((r2m_tb.cycle + 1 - r2m_tb.sync_offset) % 4 != 0);
-    r2m_tb.release_cycle = r2m_tb.cycle + 1;
-    r2m_tb.u_score.ratio_next = ctrl_ratio ? 4 : 2;
+    @(posedge r2m_tb.clk_ring);
     #(r2m_tb.drive_delay);
     r2m_tb.rst_n = 1'b1;
   endtask
@@ -84,31 +88,29 @@ module r2m_sequences;
     end while (status[1] && polls < 20);
     if (status[1])
       r2m_tb.u_score.fail("STATUS.CORE_RESET still reads 1 with the core running");
-    registers_reset();
   endtask
 
-  // The routers stop sending until the table is programmed again, because a transit head whose entry
-  // changes under it may go to either lane
   task automatic core_reset(int hold);
     assert_core_reset();
-    r2m_tb.u_router0.send_left = 0;
-    r2m_tb.u_router1.send_left = 0;
     ring_cycles(hold);
     release_core();
     wait_running();
   endtask
 
-  task automatic power_on();
-    r2m_tb.u_router0.send_left = 0;
-    r2m_tb.u_router1.send_left = 0;
+  // The phase must be valid again before rst_n rises, so presetn rises well before it
+  task automatic power_on_reset();
     assert_core_reset();
     r2m_tb.presetn = 1'b0;
     repeat (12) @(posedge r2m_tb.pclk);
     #2.0;
     r2m_tb.presetn = 1'b1;
-    ctrl_ratio = 0;
+    ring_cycles(24);
     release_core();
     wait_running();
+  endtask
+
+  task automatic power_on();
+    power_on_reset();
     program_standard_routes();
   endtask
 
@@ -238,8 +240,12 @@ module r2m_sequences;
     if (error)
       r2m_tb.u_score.fail("CTRL write refused");
     ctrl_ratio = ratio == 4 ? 1 : 0;
-    if (r2m_tb.core_waiting)
+    if (r2m_tb.core_waiting) begin
+      r2m_tb.u_score.ratio_next = ratio;
       r2m_tb.u_score.clock.ratio_loading = ratio;
+      if (ratio != r2m_tb.u_score.clock.ratio)
+        r2m_tb.phase_lost(r2m_tb.cycle);
+    end
   endtask
 
   task automatic quiet();

@@ -34,8 +34,15 @@ module r2m_tb;
   int sync_offset;
   bit sync_hold;
   longint extra_sync;
-  longint release_cycle;
+
+  // Core reset as the testbench knows it. core_waiting is set from rst_n falling until the release edge is
+  // known. The phase is valid once a pulse has come after power-on or after the new ratio was loaded, and
+  // pulses before phase_from may have come too early to count.
   bit core_waiting;
+  longint rise_cycle;
+  bit phase_valid;
+  longint phase_from;
+  bit power_seen;
 
   initial begin
     rst_n = 1'b0;
@@ -45,24 +52,52 @@ module r2m_tb;
     sync_offset = 0;
     sync_hold = 0;
     extra_sync = -1;
-    release_cycle = NEVER;
     core_waiting = 1;
+    rise_cycle = NEVER;
+    phase_valid = 0;
+    phase_from = NEVER;
+    power_seen = 0;
   end
 
-  // Every div_sync pulse sets the mesh phase. The first pulse at least four cycles after rst_n rises ends
-  // the core reset, and the tests keep other pulses out of the three cycles before it.
+  function automatic void phase_lost(longint now);
+    phase_valid = 0;
+    phase_from = now + 8;
+  endfunction
+
   always @(posedge clk_ring) begin
     longint next;
+    longint release_edge;
     bit pulse;
     cycle <= cycle + 1;
     if (cycle == 80)
       outputs_defined = 1;
-    if (div_sync && core_waiting && rst_n && cycle >= release_cycle + 4) begin
-      core_waiting = 0;
-      u_score.released(cycle);
-    end else if (div_sync && core_waiting && rst_n && cycle > release_cycle) begin
-      u_score.fail("testbench drove div_sync within three cycles of the rst_n release");
+
+    // Any overlap of the two resets is a power-on
+    if (core_waiting && !presetn) begin
+      if (!power_seen)
+        u_score.power_on(cycle);
+      power_seen = 1;
+      phase_valid = 0;
+      phase_from = NEVER;
+    end else if (core_waiting && power_seen && phase_from == NEVER) begin
+      phase_from = cycle + 8;
     end
+
+    // A pulse seen in reset sets the phase
+    if (div_sync && core_waiting) begin
+      u_score.clock.phase = cycle + 1;
+      if (cycle >= phase_from)
+        phase_valid = 1;
+    end
+
+    if (core_waiting && rst_n && rise_cycle == NEVER)
+      rise_cycle = cycle;
+    if (core_waiting && rise_cycle != NEVER && phase_valid) begin
+      release_edge = u_score.clock.next_edge(later(rise_cycle + 2, cycle + 1), u_score.ratio_next);
+      core_waiting = 0;
+      u_score.released(release_edge);
+    end
+
     next = cycle + 1;
     pulse = (!sync_hold && (next - sync_offset) % 4 == 0) || next == extra_sync;
     #(drive_delay);
@@ -189,6 +224,7 @@ module r2m_tb;
   r2m_sequences u_seq ();
   r2m_tests_traffic u_traffic ();
   r2m_tests_control u_control ();
+  r2m_tests_corners u_corners ();
 
   // Run selection
   string test_name;

@@ -17,15 +17,28 @@ module r2m_tests_control;
     r2m_tb.u_seq.router_send(1, 4'hf, 500, 500, -1, 0, 32, 1);
   endtask
 
+  task automatic expect_status(int ratio, string what);
+    r2m_tb.u_apb.expect_read(ADDR_STATUS, ratio == 4 ? 32'h1 : 32'h0, 0, what);
+  endtask
+
+  task automatic traffic_burst(int cycles, string what);
+    start_traffic();
+    r2m_tb.u_seq.ring_cycles(cycles);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(5000, what);
+  endtask
+
   // Core reset alone in mid-traffic. The rings keep running with local flits in every slot around the
-  // release, and the routers reset their ends only on link_rst.
+  // release, the routers keep sending and reset their ends only on link_rst, and nothing is reprogrammed.
+  // The long PACK_WAIT leaves open words in the lanes as the reset starts.
   task automatic core_reset_alone();
     logic [31:0] data;
     bit error;
     r2m_tb.u_router0.junk_in_reset = 1;
     r2m_tb.u_router1.junk_in_reset = 1;
     r2m_tb.u_seq.set_inject_limit(5);
-    r2m_tb.u_seq.set_pack_wait(9);
+    r2m_tb.u_seq.set_pack_wait(200);
+    r2m_tb.u_seq.set_reserve_period(70);
     start_traffic();
     r2m_tb.u_seq.ring_cycles(1500);
 
@@ -37,8 +50,6 @@ module r2m_tests_control;
         r2m_tb.u_seq.assert_core_reset();
       end
     join
-    r2m_tb.u_router0.send_left = 0;
-    r2m_tb.u_router1.send_left = 0;
     if (!error)
       r2m_tb.u_score.fail("core register read cut by a core reset completed without pslverr");
 
@@ -58,18 +69,18 @@ module r2m_tests_control;
     for (int l = 0; l < LANES; l++)
       r2m_tb.u_score.traffic[l].fill_local = 0;
 
-    // First access after the reset: refused or served, then served
+    // First access after the reset: refused or served with the value kept
     r2m_tb.u_apb.read(ADDR_INJECT_LIMIT, data, error);
-    if (!error && data != INJECT_LIMIT_RESET)
-      r2m_tb.u_score.fail($sformatf("INJECT_LIMIT read %0d right after core reset", data));
+    if (!error && data != 5)
+      r2m_tb.u_score.fail($sformatf("INJECT_LIMIT read %0d right after core reset, expected 5", data));
     r2m_tb.u_seq.wait_running();
     r2m_tb.u_seq.check_registers("after core reset");
 
-    // Traffic resumes on every VC once the table is programmed again
+    // Traffic resumes on every VC with no software action
+    r2m_tb.u_router0.junk_in_reset = 0;
+    r2m_tb.u_router1.junk_in_reset = 0;
     r2m_tb.u_router0.clear_counts();
     r2m_tb.u_router1.clear_counts();
-    r2m_tb.u_seq.program_standard_routes();
-    start_traffic();
     r2m_tb.u_seq.ring_cycles(2000);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "after core reset");
@@ -119,20 +130,11 @@ module r2m_tests_control;
     r2m_tb.u_seq.check_registers("end of APB reset test");
   endtask
 
-  task automatic expect_status(int ratio, string what);
-    r2m_tb.u_apb.expect_read(ADDR_STATUS, ratio == 4 ? 32'h1 : 32'h0, 0, what);
-  endtask
-
-  task automatic traffic_burst(int cycles, string what);
-    r2m_tb.u_seq.program_standard_routes();
-    start_traffic();
-    r2m_tb.u_seq.ring_cycles(cycles);
-    r2m_tb.u_seq.quiet();
-    r2m_tb.u_seq.wait_drained(5000, what);
-  endtask
-
-  // A ratio change takes effect at the next core reset, and survives an APB reset alone
+  // A ratio change takes effect at the next core reset and needs a div_sync pulse, and it survives an APB
+  // reset alone
   task automatic ratio_change();
+    logic [31:0] data;
+    bit error;
     start_traffic();
     r2m_tb.u_seq.ring_cycles(500);
     r2m_tb.u_seq.set_ratio(4);
@@ -140,7 +142,25 @@ module r2m_tests_control;
     expect_status(2, "STATUS before the core reset");
     r2m_tb.u_seq.ring_cycles(500);
 
-    r2m_tb.u_seq.core_reset(24);
+    // With no pulse after the new ratio loads, the core waits with the rings still passing traffic
+    r2m_tb.sync_hold = 1;
+    r2m_tb.u_seq.assert_core_reset();
+    r2m_tb.u_seq.ring_cycles(24);
+    r2m_tb.u_seq.release_core();
+    r2m_tb.u_seq.ring_cycles(200);
+    if (!r2m_tb.core_waiting || r2m_tb.u_router0.link.up || r2m_tb.u_router1.link.up)
+      r2m_tb.u_score.fail("mesh links left reset after a ratio change with no div_sync pulse");
+    r2m_tb.u_apb.read(ADDR_STATUS, data, error);
+    if (error || !data[1])
+      r2m_tb.u_score.fail($sformatf("STATUS read %h while the core waits for div_sync", data));
+    r2m_tb.u_apb.read(ADDR_PACK_WAIT, data, error);
+    if (!error)
+      r2m_tb.u_score.fail("core register read served while the core waits for div_sync");
+
+    // The pulse that comes sets a new phase and ends the reset
+    r2m_tb.sync_offset = 2;
+    r2m_tb.sync_hold = 0;
+    r2m_tb.u_seq.wait_running();
     expect_status(4, "STATUS after the core reset");
     traffic_burst(1500, "first run at 4:1");
 
@@ -161,11 +181,22 @@ module r2m_tests_control;
     expect_status(2, "STATUS back at 2:1");
     traffic_burst(1000, "back at 2:1");
 
-    // Power-on clears the ratio select
+    // presetn pulsed while the core is in reset is a power-on: the ratio select and the configuration
+    // go back to their reset values
     r2m_tb.u_seq.set_ratio(4);
-    r2m_tb.u_seq.power_on();
-    r2m_tb.u_apb.expect_read(ADDR_CTRL, 32'h0, 0, "CTRL after power-on");
-    expect_status(2, "STATUS after power-on");
+    r2m_tb.u_seq.set_inject_limit(3);
+    r2m_tb.u_seq.set_pack_wait(5);
+    r2m_tb.u_seq.set_reserve_period(90);
+    r2m_tb.u_seq.program_route(40, ROUTE_PORT1);
+    r2m_tb.u_seq.assert_core_reset();
+    r2m_tb.u_seq.ring_cycles(30);
+    r2m_tb.u_seq.apb_reset(6);
+    r2m_tb.u_seq.ring_cycles(24);
+    r2m_tb.u_seq.release_core();
+    r2m_tb.u_seq.wait_running();
+    r2m_tb.u_seq.check_registers("after presetn during core reset");
+    expect_status(2, "STATUS after presetn during core reset");
+    r2m_tb.u_seq.program_standard_routes();
     traffic_burst(800, "after power-on");
   endtask
 
@@ -197,25 +228,15 @@ module r2m_tests_control;
     end
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(5000, "injection limit");
-
-    // A ring whose cores fill every free slot: only the reserved slot takes flits from the mesh
-    r2m_tb.u_seq.set_inject_limit(1);
-    r2m_tb.u_score.traffic[6].fill_local = 1;
-    r2m_tb.u_score.traffic[6].local_permille = 1000;
-    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 500, 40, 0, 16, 2);
-    r2m_tb.u_seq.ring_cycles(2000);
-    r2m_tb.u_score.traffic[6].fill_local = 0;
-    r2m_tb.u_seq.quiet();
-    r2m_tb.u_seq.wait_drained(5000, "reserved slot only");
-    $display("lane 6 with no free slot but the reserved one: %0d flits injected", r2m_tb.u_score.stop[6].injections);
     r2m_tb.u_seq.set_inject_limit(INJECT_LIMIT_RESET);
+    r2m_tb.u_corners.jammed_class();
     r2m_tb.u_seq.check_registers("end of injection limit");
   endtask
 
   // Read-write patterns on every register, refused addresses, reset values and the error bits
   task automatic registers();
-    logic [31:0] data;
     bit error;
+    int ejections;
     logic [31:0] patterns[] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
     logic [11:0] refused[] = '{12'h008, 12'h00c, 12'h020, 12'h024, 12'h100, 12'h3fc, 12'h500, 12'h800, 12'hffc};
 
@@ -255,6 +276,9 @@ module r2m_tests_control;
       r2m_tb.u_apb.expect_read(ADDR_ROUTE + 12'(4 * (63 - i)), ~patterns[i] & 32'h3, 0, "ROUTE pattern");
     end
 
+    r2m_tb.u_apb.expect_reads_chained(ADDR_PACK_WAIT, 32'h5a, ADDR_RESERVE_PERIOD, 32'h5a);
+    r2m_tb.u_apb.expect_reads_chained(ADDR_ROUTE + 12'(4 * 3), 32'h2, ADDR_ROUTE + 12'(4 * 60), 32'h1);
+
     // Bits 1:0 of the address are ignored
     r2m_tb.u_seq.set_inject_limit(6);
     r2m_tb.u_apb.expect_read(ADDR_INJECT_LIMIT | 12'h3, 32'h6, 0, "INJECT_LIMIT at byte 3");
@@ -264,11 +288,30 @@ module r2m_tests_control;
     r2m_tb.u_seq.routes[9] = ROUTE_PORT1;
     r2m_tb.u_seq.check_registers("after the register patterns");
 
-    // Core reset puts back every core register and route entry, so no flit leaves before software asks
-    r2m_tb.u_seq.core_reset(16);
+    // A short core reset alone in mid-traffic keeps every core register and route entry, and traffic goes
+    // on with them. PACK_WAIT is longer than the reset, so only the reset can close the open words.
+    r2m_tb.u_seq.program_standard_routes();
     r2m_tb.u_seq.mixed_traffic(400, 100);
     r2m_tb.u_seq.ring_cycles(300);
+    r2m_tb.u_seq.core_reset(16);
     r2m_tb.u_seq.check_registers("after core reset");
+    r2m_tb.u_seq.ring_cycles(300);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "after core reset");
+
+    // Power-on puts them all back, so no flit leaves before software programs the table
+    r2m_tb.u_seq.power_on_reset();
+    r2m_tb.u_seq.check_registers("after power-on");
+    ejections = 0;
+    for (int l = 0; l < LANES; l++)
+      ejections -= r2m_tb.u_score.stop[l].ejections;
+    r2m_tb.u_seq.mixed_traffic(400, 100);
+    r2m_tb.u_seq.ring_cycles(300);
+    for (int l = 0; l < LANES; l++)
+      ejections += r2m_tb.u_score.stop[l].ejections;
+    if (ejections != 0)
+      r2m_tb.u_score.fail($sformatf("%0d flits ejected after power-on before the route table was programmed",
+                                    ejections));
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.program_standard_routes();
     r2m_tb.u_seq.wait_drained(4000, "after the route table came back");
@@ -321,10 +364,13 @@ module r2m_tests_control;
     r2m_tb.u_seq.ring_cycles(int'(target - r2m_tb.cycle) + 4);
   endtask
 
-  task automatic sync_and_links();
-    logic [31:0] data;
-    bit error;
+  function automatic void report_link_fall(string what);
+    $display("%s: ring logic out of reset from cycle %0d or %0d, link_rst fell at cycles %0d and %0d", what,
+             r2m_tb.u_score.run_first, r2m_tb.u_score.run_sure, r2m_tb.u_router0.link.fall_cycle,
+             r2m_tb.u_router1.link.fall_cycle);
+  endfunction
 
+  task automatic sync_and_links();
     // A pulse that agrees with the running phase changes nothing, and one that disagrees sets ERROR.SYNC
     start_traffic();
     r2m_tb.u_seq.ring_cycles(300);
@@ -336,48 +382,50 @@ module r2m_tests_control;
     r2m_tb.u_seq.check_error("after a disagreeing div_sync");
     r2m_tb.u_seq.clear_error(3'b001);
     r2m_tb.u_seq.check_error("after clearing ERROR.SYNC");
-    r2m_tb.u_seq.quiet();
-    r2m_tb.u_seq.wait_drained(4000, "around div_sync pulses");
 
-    // rst_n rising alone does not end the core reset
+    // The phase stays valid through a core reset alone, so the core leaves it with no pulse at all
+    r2m_tb.sync_hold = 1;
+    r2m_tb.u_seq.core_reset(20);
+    report_link_fall("core reset with no div_sync");
+    r2m_tb.sync_hold = 0;
+    r2m_tb.u_seq.ring_cycles(1000);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "after a core reset with no div_sync");
+    r2m_tb.u_seq.check_error("after a core reset with no div_sync");
+
+    // Pulses at a new offset during the reset move the phase without ERROR.SYNC
     start_traffic();
     r2m_tb.u_seq.assert_core_reset();
-    r2m_tb.u_router0.send_left = 0;
-    r2m_tb.u_router1.send_left = 0;
-    r2m_tb.u_seq.ring_cycles(20);
-    r2m_tb.sync_hold = 1;
-    r2m_tb.u_seq.release_core();
-    r2m_tb.u_seq.ring_cycles(200);
-    if (!r2m_tb.core_waiting || r2m_tb.u_router0.link.up || r2m_tb.u_router1.link.up)
-      r2m_tb.u_score.fail("core or mesh links left reset with no div_sync pulse");
-    r2m_tb.u_apb.expect_read(ADDR_STATUS, 32'h2, 0, "STATUS with rst_n high and no div_sync");
-    r2m_tb.u_apb.read(ADDR_PACK_WAIT, data, error);
-    if (!error)
-      r2m_tb.u_score.fail("core register read served with the core still in reset");
-
-    // The releasing pulse sets a new phase, one ring cycle later than before
+    r2m_tb.u_seq.ring_cycles(12);
     r2m_tb.sync_offset = 1;
-    r2m_tb.sync_hold = 0;
+    r2m_tb.u_seq.ring_cycles(16);
+    r2m_tb.u_seq.release_core();
     r2m_tb.u_seq.wait_running();
-    r2m_tb.u_seq.program_standard_routes();
-    start_traffic();
+    report_link_fall("core reset with a new phase");
     r2m_tb.u_seq.ring_cycles(1500);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "on the new phase");
     r2m_tb.u_seq.check_error("on the new phase");
 
-    // Words and credits driven while link_rst is high are ignored
+    // Words and credits driven while link_rst is high are ignored, and a router that only counts from
+    // its eighth mesh cycle after link_rst falls still gets every credit
     r2m_tb.u_router0.junk_in_reset = 1;
     r2m_tb.u_router1.junk_in_reset = 1;
+    r2m_tb.u_router1.link.count_from = LINK_WAIT - 1;
     r2m_tb.u_seq.core_reset(40);
     r2m_tb.u_router0.junk_in_reset = 0;
     r2m_tb.u_router1.junk_in_reset = 0;
-    r2m_tb.u_seq.program_standard_routes();
+    r2m_tb.u_seq.ring_cycles((LINK_WAIT + TRANSIT_CREDITS + 4) * r2m_tb.u_score.clock.ratio);
+    for (int vc = 0; vc < CLASSES; vc++)
+      if (r2m_tb.u_router1.link.credits[vc] != TRANSIT_CREDITS || r2m_tb.u_router1.link.missed[vc] != 0)
+        r2m_tb.u_score.fail($sformatf("late router on port 1 holds %0d credits on VC %0d and missed %0d",
+                                      r2m_tb.u_router1.link.credits[vc], vc, r2m_tb.u_router1.link.missed[vc]));
+    r2m_tb.u_router1.link.count_from = 0;
     start_traffic();
     r2m_tb.u_seq.ring_cycles(1200);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "after link reset");
-    if (r2m_tb.u_router0.link.ups != 3 || r2m_tb.u_router1.link.ups != 3)
+    if (r2m_tb.u_router0.link.ups != 4 || r2m_tb.u_router1.link.ups != 4)
       r2m_tb.u_score.fail("mesh links did not come up after every core reset");
   endtask
 

@@ -1,6 +1,7 @@
 // Traffic tests: the workload at both ratios, one class from both ports, packing and refusals
 module r2m_tests_traffic;
   import r2m_model_pkg::*;
+  import r2m_bench_pkg::*;
 
   localparam int WINDOW_WARMUP = 100;
   localparam int WINDOW_MESH_CYCLES = 200;
@@ -128,6 +129,17 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
   endtask
 
+  // Port 1 sends class 3 at full rate while rings 6 and 7 have few free slots, so both inject buffers fill
+  task automatic inject_pressure();
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_score.traffic[6].set(0, 750, 0, 0, 0);
+    r2m_tb.u_score.traffic[7].set(0, 750, 0, 0, 0);
+    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.ring_cycles(1200);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "inject buffers full");
+  endtask
+
   task automatic workload(int target_ratio);
     real lowest;
     real burst;
@@ -138,6 +150,10 @@ module r2m_tests_traffic;
     steady_window(lowest);
     lane_burst(target_ratio == 4 ? 24 : 64, burst);
     credit_return(credit);
+    if (target_ratio == 4) begin
+      inject_pressure();
+      r2m_tb.u_corners.starvation();
+    end
     if (target_ratio == 2) begin
       $display("FIGURE lane_burst_flits_per_cycle %.3f", burst);
       $display("FIGURE mesh_words_per_cycle %.3f", lowest);
@@ -218,8 +234,8 @@ module r2m_tests_traffic;
   // Refusals for want of a credit and of a ratio-buffer entry, the starved mark and its timeout, and the
   // reserved slot's marking
   task automatic refusals();
-    int marks;
     int reserves;
+    int lane_marks[LANES];
 
     // Port 0 holds VC 1, so lanes 2 and 3 run out of queue credits
     r2m_tb.u_seq.quiet();
@@ -248,20 +264,29 @@ module r2m_tests_traffic;
     if (r2m_tb.u_score.stop[4].refusals == 0)
       r2m_tb.u_score.fail("lane 4 never refused a flit for want of a ratio-buffer entry");
 
-    // The marked flit leaves the ring, so the mark must time out before another flit is marked
-    r2m_tb.u_seq.router_drain(0, 4'b1110);
-    r2m_tb.u_score.traffic[0].set(500, 0, 32, 3, 0);
+    // Every lane runs out of credits and its marked flit then leaves the ring, so each mark must lapse
+    // MARK_TIMEOUT cycles after the flit's last pass and no earlier
+    r2m_tb.u_seq.router_drain(0, 4'h0);
+    r2m_tb.u_seq.router_drain(1, 4'h0);
+    for (int l = 0; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].set(500, 0, 32 + 3 * l, 3, 0);
     r2m_tb.u_seq.ring_cycles(500);
-    r2m_tb.u_score.traffic[0].drop_starved = 1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_marks[l] = r2m_tb.u_score.stop[l].marks;
+      r2m_tb.u_score.traffic[l].drop_starved = 1;
+    end
     r2m_tb.u_seq.ring_cycles(30);
-    r2m_tb.u_score.traffic[0].drop_starved = 0;
-    marks = r2m_tb.u_score.stop[0].marks;
+    for (int l = 0; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].drop_starved = 0;
     r2m_tb.u_seq.ring_cycles(400);
-    if (r2m_tb.u_score.stop[0].marks == marks)
-      r2m_tb.u_score.fail("no flit was marked after the marked flit left the ring");
+    for (int l = 0; l < LANES; l++)
+      if (r2m_tb.u_score.stop[l].marks == lane_marks[l])
+        r2m_tb.u_score.fail($sformatf("lane %0d marked no flit after its marked flit left the ring", l));
     r2m_tb.u_seq.router_drain(0, 4'hf);
+    r2m_tb.u_seq.router_drain(1, 4'hf);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "mark timeout");
+    r2m_tb.u_corners.mark_lapse();
 
     // With no reserved slot on the ring, one is marked after RESERVE_PERIOD, and none with the period at 0
     r2m_tb.u_score.traffic[5].set(0, 300, 0, 0, 0);
@@ -281,7 +306,32 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.ring_cycles(200);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(2000, "reserved slot");
+    long_full_rings();
     r2m_tb.u_seq.check_registers("end of refusals");
+  endtask
+
+  // Rings full of local flits for longer than 255 cycles with no reserved slot. The first free slot after
+  // that must be reserved at once, however long the wait was.
+  task automatic long_full_rings();
+    int lane_reserves[LANES];
+    for (int l = 0; l < LANES; l++) begin
+      r2m_tb.u_score.traffic[l].fill_local = 1;
+      r2m_tb.u_score.traffic[l].strip_reserved = 1;
+    end
+    r2m_tb.u_seq.ring_cycles(RING_SLOTS + 8);
+    for (int l = 0; l < LANES; l++) begin
+      r2m_tb.u_score.traffic[l].strip_reserved = 0;
+      lane_reserves[l] = r2m_tb.u_score.stop[l].reserves;
+    end
+    r2m_tb.u_seq.ring_cycles(270);
+    for (int l = 0; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].fill_local = 0;
+    r2m_tb.u_seq.ring_cycles(2 * RING_SLOTS);
+    for (int l = 0; l < LANES; l++)
+      if (r2m_tb.u_score.stop[l].reserves == lane_reserves[l])
+        r2m_tb.u_score.fail($sformatf("lane %0d reserved no slot after its ring was full for 270 cycles", l));
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(2000, "long full rings");
   endtask
 
   task automatic strip_ring(int lane);
