@@ -17,16 +17,26 @@ LANE_FLOW = $(PROJECT_ROOT)/flow
 LANE_STAGE = python3 $(LANE_FLOW)/common/stage_hash.py
 LANE_OPENROAD = openroad -no_splash -exit -threads $(LANE_THREADS)
 LANE_TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
-LANE_KIT = $(LANE_FLOW)/common/kit.tcl
+LANE_KIT = $(LANE_FLOW)/common/kit.tcl $(LANE_FLOW)/common/reports.tcl
 LANE_SETTINGS = $(LANE_FLOW)/lane/settings.tcl
+LANE_SDC_FLOW = $(LANE_FLOW)/common/constraints.tcl
+LANE_REPAIR = $(LANE_FLOW)/common/repair.tcl
+LANE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+LANE_VTS = L R SL
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is added here
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-early lane-check lane-check-bad lane-all
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final
+.PHONY: lane-abstract lane-early lane-check lane-check-bad lane-all
 lane-synth: $(LANE_BUILD)/synth/.stamp
 lane-floorplan: $(LANE_BUILD)/scan/.stamp
 lane-place: $(LANE_BUILD)/place/.stamp
+lane-cts: $(LANE_BUILD)/cts/.stamp
+lane-groute: $(LANE_BUILD)/groute/.stamp
+lane-route: $(LANE_BUILD)/route/.stamp
+lane-eco: $(LANE_BUILD)/eco/.stamp
+lane-final: $(LANE_BUILD)/final/.stamp
 lane-abstract: $(LANE_BUILD)/abstract/.stamp
 lane-all: lane-abstract lane-check
 
@@ -78,19 +88,72 @@ $(LANE_BUILD)/place/.stamp: $(LANE_BUILD)/scan/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=place \
 	     SCRIPT=$(LANE_FLOW)/lane/place.tcl INPUT=$(LANE_BUILD)/scan/r2m_lane.odb
 
-# Abstract for the top, one corner a session
-$(LANE_BUILD)/abstract/.stamp: $(LANE_BUILD)/place/.stamp FORCE
+# Clock tree, global route, detailed route and ECO, each from the stage before
+$(LANE_BUILD)/cts/.stamp: $(LANE_BUILD)/place/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/place/r2m_lane.odb $(LANE_FLOW)/common/abstract.tcl $(LANE_SDC) \
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/place/r2m_lane.odb $(LANE_FLOW)/lane/cts.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.odb \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=cts \
+	     SCRIPT=$(LANE_FLOW)/lane/cts.tcl INPUT=$(LANE_BUILD)/place/r2m_lane.odb
+
+$(LANE_BUILD)/groute/.stamp: $(LANE_BUILD)/cts/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/cts/r2m_lane.odb $(LANE_FLOW)/lane/groute.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_REPAIR) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.odb \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=groute \
+	     SCRIPT=$(LANE_FLOW)/lane/groute.tcl INPUT=$(LANE_BUILD)/cts/r2m_lane.odb
+
+$(LANE_BUILD)/route/.stamp: $(LANE_BUILD)/groute/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/groute/r2m_lane.odb $(LANE_FLOW)/lane/route.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.odb $(@D)/r2m_lane.spef \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=route \
+	     SCRIPT=$(LANE_FLOW)/lane/route.tcl INPUT=$(LANE_BUILD)/groute/r2m_lane.odb
+
+$(LANE_BUILD)/eco/.stamp: $(LANE_BUILD)/route/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/route/r2m_lane.odb $(LANE_BUILD)/route/r2m_lane.spef $(LANE_FLOW)/lane/eco.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_REPAIR) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.odb \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=eco \
+	     SCRIPT=$(LANE_FLOW)/lane/eco.tcl INPUT=$(LANE_BUILD)/route/r2m_lane.odb
+
+# Final database and GDS
+$(LANE_BUILD)/final/.stamp: $(LANE_BUILD)/eco/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/eco/r2m_lane.odb $(LANE_FLOW)/lane/final.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS) $(shell klayout -v 2>/dev/null)" \
+	  --out $(@D)/r2m_lane.odb $(@D)/r2m_lane.def $(@D)/r2m_lane.spef $(@D)/r2m_lane.gds \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-final-run
+
+# The stream-out reads the technology from a .lyt whose LEF paths count from
+# the DEF's folder, and keeps the kit's cells as instances.
+.PHONY: lane-final-run
+lane-final-run:
+	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=final \
+	  SCRIPT=$(LANE_FLOW)/lane/final.tcl INPUT=$(LANE_BUILD)/eco/r2m_lane.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(LANE_BUILD)/final/klayout.lyt --reference-dir $(LANE_BUILD)/final \
+	  --lef-files $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	cd $(LANE_BUILD)/final && rm -f r2m_lane.gds && klayout -zz -rd design_name=r2m_lane -rd in_def=r2m_lane.def \
+	  -rd in_files="$(foreach vt,$(LANE_VTS),$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=r2m_lane.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 || (tail -30 stream.log; exit 1)
+
+# Abstract for the top from the routed lane, one corner a session
+LANE_ABSTRACT_SOURCE = $(LANE_BUILD)/final/r2m_lane.odb
+$(LANE_BUILD)/abstract/.stamp: $(LANE_BUILD)/final/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_ABSTRACT_SOURCE) $(LANE_BUILD)/final/r2m_lane.spef $(LANE_FLOW)/common/abstract.tcl $(LANE_SDC) \
 	  $(LANE_KIT) --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.lef $(@D)/r2m_lane_ss.lib $(@D)/r2m_lane_ff.lib \
 	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-abstract-run
 
 .PHONY: lane-abstract-run
 lane-abstract-run:
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=abstract CORNER=ss \
-	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_BUILD)/place/r2m_lane.odb
+	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_ABSTRACT_SOURCE)
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=abstract CORNER=ff \
-	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_BUILD)/place/r2m_lane.odb
+	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_ABSTRACT_SOURCE)
 
 # One openroad stage: STAGE, SCRIPT, INPUT (and CORNER for the abstract)
 .PHONY: lane-run

@@ -30,9 +30,12 @@ proc kit_liberty_files {corner} {
 
 # corners is a list of ss and ff, extra_libs a dict of corner to macro views.
 # The kit's SIMPLE libraries put timing groups on output pins, which OpenSTA
-# reports thousands of times (STA-1212) and ignores.
+# reports thousands of times (STA-1212) and ignores. The fast RVT SIMPLE file
+# is a later release that groups the XOR and half-adder arcs differently from
+# the slow one, which OpenSTA reports for every cell (STA-1111).
 proc read_kit_libs {corners {extra_libs {}}} {
   suppress_message STA 1212
+  suppress_message STA 1111
   define_corners {*}$corners
   foreach corner $corners {
     set files [kit_liberty_files $corner]
@@ -52,4 +55,16 @@ proc set_kit_dont_use {} {
 proc set_kit_parasitics {} {
   global kit_dir
   source $kit_dir/setRC.tcl
+}
+
+# Parasitics of the routed wires, written once and read into every corner,
+# because the kit has one set of extraction rules
+proc extract_kit_parasitics {spef corners} {
+  global kit_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }

@@ -9,17 +9,19 @@ read_verilog $::env(STAGE_INPUT)
 link_design r2m_lane
 
 # Outline
-# The core is sized for 58% utilization once scan, tree and repair cells are in:
-#   synthesized cells                        1,844.8 um2 (11,507 cells, 4,265 flops)
-#   scan flops, 4,265 x (0.3645 - 0.2916)   +  310.9 um2 (SDFHx1 for DFFHQNx1)
-#   port buffers, tree, hold and repair 15%  +  323.4 um2
-#   taps and end caps, 641 x 0.0292         +   18.7 um2
-#   cells at routing                         2,497.8 um2
-#   core at 58%                              4,306.6 um2
-# At 1.3:1 that is 74.8 x 57.6 um, or 1,386 sites of 0.054 um by 213 rows of
-# 0.27 um (4,304.3 um2). The 609 south pins then sit 0.123 um apart, 2.6 M5 tracks.
-set core_width 74.844
-set core_height 57.51
+# The core is sized for 58% utilization once scan, tree and repair cells are in.
+# The growth after scan comes from the first run on this netlist, 17% up to the
+# clock tree and about 1% at global route, rounded up to 20%:
+#   synthesized cells                        2,268.5 um2 (13,679 cells, 5,286 flops)
+#   scan flops, 5,286 x (0.3645 - 0.2916)   +  385.3 um2 (SDFHx1 for DFFHQNx1)
+#   port buffers, tree, hold and repair 20%  +  530.8 um2
+#   taps and end caps, 850 x 0.0292         +   24.8 um2
+#   cells at routing                         3,209.4 um2
+#   core at 58%                              5,533.4 um2
+# At 1.3:1 that is 84.8 x 65.2 um, or 1,570 sites of 0.054 um by 242 rows of
+# 0.27 um (5,539.5 um2). The 609 south pins then sit 0.139 um apart, 2.9 M5 tracks.
+set core_width 84.78
+set core_height 65.34
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

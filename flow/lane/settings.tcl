@@ -19,6 +19,30 @@ set sync_first_stage {*first_q*}
 # core empty. At 0.60 they fill it, with less congestion and more setup slack.
 set place_density 0.60
 
+# clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set insertion_delay 200
+set setup_margin 10
+set hold_margin 2
+set hold_buffer_percent 30
+
 # routing
 set signal_layers M2-M5
 set clock_layers M4-M5
+set routing_adjustment 0.25
+set route_iterations 64
+
+# A gap takes fill of the threshold voltage beside it, so each flavour needs its own
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Worst slack at global route below which detailed routing does not start, ps
+set route_setup_floor -150
+set route_hold_floor -30
+

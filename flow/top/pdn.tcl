@@ -1,0 +1,54 @@
+# r2m_top power grid
+read_db $::env(STAGE_INPUT)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid and M8/M9 mesh
+#
+# The top's own cells get rails on M1 and M2 and sparse M5 straps, and the
+# mesh on M8 and M9 is the only supply above M5, so M6 and M7 stay free for
+# signals. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7 \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 40.0 -offset 10.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays between M5 and M8 and between M8 and M9 break the
+# kit's cut spacing, so both stacks get an explicit cut pitch. A stack from
+# M5 to M8 is also held to two rows of cuts. A full-width stack under a
+# 1.6 um M8 strap would block 25 M6 tracks at every M5 strap it meets, and
+# M6 carries the long buses.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes
+#
+# A lane brings its supply up to M5 pins, and the M8 straps reach them
+# through stacked vias.
+define_pdn_grid -macro -name lane -cells r2m_lane -voltage_domains CORE
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2
+
+# SRAMs
+#
+# The SRAM supply pins run across the macro on M4, so M5 straps are laid over
+# each SRAM to pick them up.
+define_pdn_grid -macro -name sram -cells fakeram7_64x256 -voltage_domains CORE \
+  -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 2
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(STAGE_OUTPUT)
