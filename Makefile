@@ -18,7 +18,7 @@ help:
 test:
 	scripts/run_checks.sh $(BUILD)/ci check-function-top check-function-lane check-lane check-top
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 check-function-top:
 	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top

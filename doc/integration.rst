@@ -24,16 +24,19 @@ Pin            Edge              What the chip supplies
 
 Both resets may be asserted asynchronously and are synchronized inside the
 block. The flip-flops have synchronous resets, so the clocks must run while a
-reset is held. At power-on both resets are asserted together for at least 8
-``pclk`` cycles. ``CTRL.RATIO`` is reset only where the two synchronized
-resets overlap in the APB domain, and a shorter overlap can leave it
-unchanged.
+reset is held. Any overlap of the two resets is a power-on, which resets
+``CTRL.RATIO`` and the configuration (``ROUTE``, ``INJECT_LIMIT``,
+``PACK_WAIT`` and ``RESERVE_PERIOD``). At power-on the chip holds both resets
+together for at least 8 ``pclk`` cycles, so that the overlap is seen through
+the synchronizers of both domains. A core reset alone keeps the
+configuration and clears the queues, credits, open words, ratio buffers and
+``ERROR``.
 
 The chip's clock tree must deliver ``clk_ring`` to the neighbouring core
 stops and mesh routers with the latency that the block's Liberty view gives
 for its clock pin, because the port budgets count from the clock's arrival at
-the block's port registers and not from the pin. Inside the block that latency is at most 595 ps for ``clk_ring`` and
-714 ps for ``clk_mesh``.
+the block's port registers and not from the pin. Inside the block that
+latency is at most 595 ps for ``clk_ring`` and 714 ps for ``clk_mesh``.
 
 ``clk_mesh`` exists only inside the block. The routers run on the chip's own
 divided clock, which must come from the same ``clk_ring`` source at the same
@@ -51,34 +54,42 @@ generator is phased to the routers' dividers. For example, at ÷4 with the
 routers' mesh edges on ring edges 0, 4, 8 and so on, the pulse is driven
 after edge 7 and sampled high at edge 8.
 
-At least one pulse must follow every release of ``rst_n``. The core leaves
-reset only at that pulse, and until then it also holds the mesh links in
-reset. A pulse in the first few ring cycles after ``rst_n`` rises can arrive
-before the synchronized reset ends, and it then sets the phase but does not
-end the reset. The first pulse should therefore come at least 4 ring cycles
-after the release. The simplest
-generator pulses periodically, every 4 ring cycles or a multiple of 4 at the
-routers' phase, which suits both ratios. A pulse that agrees with the running
-phase changes nothing. One that disagrees while the core runs sets
-``ERROR.SYNC`` and is ignored.
+The divider keeps a phase-valid flag. Power-on and a change of the loaded
+ratio clear it, and a ``div_sync`` pulse during core reset sets it. While the
+flag is set, the core leaves reset at the next mesh edge after the
+synchronized ``rst_n`` rises, with no pulse needed. While it is clear, the
+core stays in reset, with the mesh links held down, until a pulse arrives.
+The chip must therefore pulse ``div_sync`` at least once after power-on and
+after each ratio change, and it may pulse at any other time.
+
+Note that a pulse sampled in the first ``R``-1 ring cycles of a core reset is
+ignored. This is a known limit. The divider moves neither ratio nor phase
+until the mesh ports have entered reset, which they do at the first mesh edge
+of the core reset, because until then a router can still take a word from the
+block. A generator that pulses periodically, every 4 ring cycles or a multiple
+of 4 at the routers' phase, suits both ratios, and a pulse lost in those
+first cycles is soon followed by one that counts.
+A pulse that agrees with the running phase changes nothing. One that disagrees
+while the core runs sets ``ERROR.SYNC`` and is ignored.
 
 Mesh routers
 ------------
 
 The router port facing each mesh port of the block must:
 
-* hold itself in reset, with its credits and buffers for that link cleared,
-  while ``mesh{p}_link_rst`` is high
+* hold itself in reset, with its credits cleared and the words it holds from
+  the block discarded, while ``mesh{p}_link_rst`` is high
 * be out of reset and counting credits within 8 mesh cycles after
-  ``mesh{p}_link_rst`` falls, because the block then starts returning 32
-  credits per VC, one per mesh cycle
+  ``mesh{p}_link_rst`` falls, because the block then starts returning the 32
+  credits per VC that it owes, one per VC in each mesh cycle
 * return its receive depth, at most 63 per VC, on ``mesh{p}_tx_credit`` only
   after ``mesh{p}_link_rst`` has fallen, because credits returned while it is
   high are not counted
 * send a word only with a credit for its VC, and use the word's class as its
   VC
 
-The block ignores ``mesh{p}_rx_valid`` while ``mesh{p}_link_rst`` is high. A
+``mesh{p}_link_rst`` rises at the first mesh edge of a core reset. While it
+is high the block ignores ``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``. A
 router port that is reset on its own, without ``mesh{p}_link_rst``, leaves
 the credit counts at the two ends apart. The chip must therefore reset a
 router port only through ``mesh{p}_link_rst`` or together with the gateway's
@@ -99,7 +110,9 @@ must:
 
 The gateway's stop adds two ring cycles to the ring's round trip.
 ``RESERVE_PERIOD`` must exceed that round trip in ring cycles, so a ring of
-more than 64 cycles needs a larger value than the reset one.
+more than 64 cycles needs a larger value than the reset one. A smaller value
+is a known limit, because the stop then reserves a further slot on every
+period and never clears the marks.
 
 Programming
 -----------
@@ -107,11 +120,12 @@ Programming
 At power-on, software brings the block up in this order:
 
 #. Assert ``rst_n`` and ``presetn`` together, as above. ``CTRL.RATIO``
-   returns to 0 (÷2).
+   returns to 0 (÷2) and the configuration to its reset values.
 #. Release ``presetn``. For a mesh at ÷4, write ``CTRL.RATIO`` = 1 while
    ``rst_n`` is still low. ``CTRL`` and ``STATUS`` answer during core reset.
-#. Release ``rst_n`` and send ``div_sync``. Poll ``STATUS.CORE_RESET`` until
-   it reads 0, and check ``STATUS.RATIO_LOADED``.
+#. Release ``rst_n``. The core leaves reset once ``div_sync`` has pulsed, as
+   described under "Divider sync". Poll ``STATUS.CORE_RESET`` until it reads
+   0, and check ``STATUS.RATIO_LOADED``.
 #. Write ``ROUTE[d]`` = 0 or 1 for each core behind mesh port 0 or 1, as
    dimension-order routing decides. The entries of the cluster's own cores
    stay at 2 (clockwise), or are set to 3 where the counter-clockwise way is
@@ -125,9 +139,9 @@ with ``apb_pslverr`` and have no effect.
 
 A ratio change is written to ``CTRL.RATIO`` first and takes effect at the
 next core reset. Hold ``rst_n`` low, switch the routers to the new ratio,
-then release ``rst_n`` and send ``div_sync`` at the routers' new phase. The
-core reset clears the route table and the limits, so steps 3 to 5 are
-repeated.
+then release ``rst_n``. The core stays in reset until ``div_sync`` pulses at
+the routers' new phase. The route table and the limits survive the core
+reset, so only step 3 is repeated.
 
 The route table can be rewritten while traffic runs. Words already queued for
 a destination that moves between the mesh and the ring are still sent, but an

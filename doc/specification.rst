@@ -36,7 +36,7 @@ A flit leaving the cluster takes these steps:
    head, its route entry names mesh port 0 or 1, and that port's allocator
    picks it once its VC (the word's class) has a credit.
 #. The crossbar carries the word to the port register and it leaves on
-   ``mesh{p}_tx``. The queue returns a credit to the lane as the word is read.
+   ``mesh{p}_tx``. The queue returns a credit to the lane as the word leaves.
 
 A word arriving on ``mesh{p}_rx`` goes the other way. It is written into the
 transit queue of its class ``c``, and at the head its route entry picks lane
@@ -62,19 +62,24 @@ that class. Because credits bound every backlog, no word is dropped.
 Levels and units
 ----------------
 
-=================  ==========  ===========================  ===========================
-Level              Module      Instances                    Planned cells
-=================  ==========  ===========================  ===========================
-top                r2m_top     1                            17,000 of its own, 12 SRAMs
-lane partition     r2m_lane    ``u_lane0`` to ``u_lane7``   22,000 each
-=================  ==========  ===========================  ===========================
+==============  ==========  ===========================  =============  ============================
+Level           Module      Instances                    Planned cells  First synthesis
+==============  ==========  ===========================  =============  ============================
+top             r2m_top     1                            17,000         about 25,400 of its own,
+                                                                        and 12 SRAMs
+lane partition  r2m_lane    ``u_lane0`` to ``u_lane7``   13,870 each    13,870 each
+==============  ==========  ===========================  =============  ============================
 
 The eight lanes are one module, hardened once and placed eight times, with no
 parameter override. Its sizing parameter is ``RATIO_DEPTH``, the depth of both
-ratio buffers, planned at 6 and accepted from 4 to 8. The first synthesis sets
-it within that range to come nearest 22,000 lane cells. If the count is still
-off, the planned size is corrected. Nothing is added or removed to reach a
-size.
+ratio buffers, which may be set from 4 to 8. The plan sized the lane at 22,000
+cells and left the depth to the first synthesis, which was to pick the value
+nearest that size. The first synthesis run record gives 11,507 lane cells at a
+depth of 6 and 13,870 at a depth of 8, both well short of 22,000. We therefore
+set ``RATIO_DEPTH`` to 8 and corrected the planned lane size to the measured
+13,870. The same run gave about 25,400 cells for the top's own logic against
+the planned 17,000. Nothing was added or removed to reach a size. Every other
+size in this document is an estimate.
 
 Units of the lane:
 
@@ -159,7 +164,8 @@ else they need (credit available, buffer space, the open words' destinations
 and ages, the limit counts) is precomputed into registers in the cycle
 before.
 
-The credit counter runs on ``clk_ring`` from 0 to 64 and starts at 0. The
+The credit counter runs on ``clk_ring`` from 0 to 64 and leaves the core
+reset at 64, because the ejection queue is empty then. The
 queue returns credits as a toggle rather than a pulse, because a pulse one
 mesh cycle long would be counted two or four times by a counter on
 ``clk_ring``. The toggle is sampled on ``clk_ring`` directly, since the clocks
@@ -201,9 +207,13 @@ its falling edge.
 
 The chip's divider-sync pulse ``div_sync`` sets the counter's phase so that
 our mesh edges fall on the mesh routers' edges. The divider takes a new phase
-or ratio only while the core is in reset, and the pulse that sets the phase
-also ends the core reset. The rules for later pulses are in *Interface of
-r2m_top*, "Clocking and the divider".
+or ratio only while the core is in reset, and only once the mesh links are
+down. The mesh ports enter reset at the first mesh edge of a core reset, and
+until that edge a router can still take a word from us, so neither the ratio
+nor the phase may move before it. The divider keeps a phase-valid flag, which
+a ``div_sync`` pulse in reset sets and which power-on or a change of the
+loaded ratio clears. The rules for pulses while the core runs are in
+*Interface of r2m_top*, "Clocking and the divider".
 
 The ratio select ``CTRL.RATIO`` lives in the APB domain and is reset only at
 power-on, so that it survives either reset alone. It reaches the divider
@@ -222,13 +232,23 @@ Resets
 =============  ===============================  ==============================  ===================================
 Reset          Synchronized                     Reaches                         Released
 =============  ===============================  ==============================  ===================================
-``rst_n``      two flops on ``clk_ring``        ``rst_ring_n`` (registered) to  ring logic at the edge that samples
-               in ``u_clock_div``               the lanes and the top's ring    ``div_sync`` high after the
-                                                logic, ``rst_mesh_n`` retimed   synchronized reset ends, mesh logic
-                                                at a ``clk_mesh`` edge          at the next mesh edge
+``rst_n``      two flops on ``clk_ring``        ``rst_ring_n`` (registered) to  ring logic at the first mesh edge
+               in ``u_clock_div``               the lanes and the top's ring    after the synchronized ``rst_n``
+                                                logic, ``rst_mesh_n`` retimed   rises with the phase valid, mesh
+                                                at a ``clk_mesh`` edge          logic one mesh cycle later
 ``presetn``    two flops on ``pclk``            the APB logic                   after the synchronizer
-both at once   (power-on)                       ``CTRL.RATIO``                  with the later of the two
+both at once   (power-on)                       ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
+                                                ``INJECT_LIMIT``,
+                                                ``PACK_WAIT``,
+                                                ``RESERVE_PERIOD``
 =============  ===============================  ==============================  ===================================
+
+When the phase is valid, the core leaves reset at the next mesh edge after
+the synchronized ``rst_n`` rises. After power-on or a ratio change it waits
+for a ``div_sync`` pulse instead, so the chip must pulse ``div_sync`` at least
+once after each of them. A core reset alone clears the queues, credits, open
+words, ratio buffers and ``ERROR``, and keeps the configuration, so traffic
+resumes without software.
 
 Every functional flip-flop has a synchronous reset or none, because ASAP7 has
 no scan flip-flop with an asynchronous reset. The slot registers and the
@@ -280,8 +300,9 @@ Ring edge                      Ejection queue    Transit queue
 A transit queue can be written by both mesh ports in one mesh cycle (review
 finding R1). It takes both writes, port 0's first, and its read waits a mesh
 cycle. Writes come before reads, so a word that a router was allowed to send
-is never refused. At ÷4 the extra ring edges leave room for two writes and a
-read in every mesh cycle.
+is never refused. At ÷4 the extra ring edges leave room for two writes in
+every mesh cycle, but the queue still reads one word per mesh cycle (see
+Limits).
 
 An ejection queue's write data is sampled only at the edge one ring cycle
 after a mesh edge. The constraints state this as a hold multicycle with its
@@ -294,36 +315,51 @@ Limits
 The design has three limits on rate and order. Each comes from keeping the
 block small, and the testbench measures or checks each one.
 
-* Two mesh ports that send one class share that class's single-port SRAM. At
-  ÷2 they reach one word per mesh cycle together, and at ÷4 both run at full
-  rate (R1).
 * The packer pairs flits for at most two interleaved destinations. Flits to
   three or more interleaved destinations travel one to a word, at half the
   flit rate (R6).
 * At ÷4 a queue takes one word per mesh cycle, which is half a flit per ring
   cycle. A lane's burst at one flit per ring cycle then lasts only until its
-  eject buffer fills, about four flits per entry (24 flits at a depth of 6).
-  Later flits are refused and circle the ring. Order is kept only among the
-  flits that the gateway accepts, per destination, and a refused flit loses
-  its place behind later flits to the same destination (R7).
+  eject buffer fills, about four flits per entry (about 32 flits at a depth
+  of 8). Later flits are refused and circle the ring. Order is kept only
+  among the flits that the gateway accepts, per destination, and a refused
+  flit loses its place behind later flits to the same destination (R7).
+* Two mesh ports that send one class share that class's transit queue, which
+  reads one word per mesh cycle. This is a known limit (R1). Together the two
+  ports reach 1.0 word per mesh cycle at both ratios, not 1.0 each. At ÷4 the
+  SRAM has the ring edges for a second read, but the queue would also need a
+  second read path and head register, and that change is still open.
 
-Five more rules protect the ring and the links. Their exact form is in
+Two more known limits concern the reset and the reserved slot:
+
+* A ``div_sync`` pulse sampled in the first ``R``-1 ring cycles of a core
+  reset, before its first mesh edge, is ignored, because the divider moves no
+  phase until the links are down. The chip must pulse again after that edge.
+* A ``RESERVE_PERIOD`` below the ring's round trip reserves a further slot on
+  every period, and the marks stay until the ring itself is reset.
+
+Five rules protect the ring and the links. Their exact form is in
 *Interface of r2m_top*.
 
 * One slot of each ring is kept reserved for flits from the mesh ("Reserved
   slot"). Without it, two clusters whose rings are full of flits for each
   other deadlock, because neither gateway finds a slot to drain its transit
-  queue.
+  queue. The stop marks the next free slot, not the next empty one, because
+  under full load no slot may arrive empty.
 * A refused flit is marked ``starved`` and credits are held back for it
   ("Refused flits"). Otherwise one flit can meet a zero credit count on every
-  round trip while later flits take each returned credit.
+  round trip while later flits take each returned credit. The mark lapses
+  after 255 ring cycles without a refused pass of a starved flit, and every
+  such pass restarts that count.
 * The route table resets to 2, ring clockwise ("Formats"), so nothing is
   ejected until software says which destinations lie behind the mesh.
-* The core stays in reset until ``div_sync`` after ``rst_n`` rises ("Core
-  reset"), so no mesh cycle runs at an unknown phase.
-* After ``mesh{p}_link_rst`` falls, the port waits 8 mesh cycles before it
-  returns its initial credits ("Receive"), so that the router port is out of
-  reset and counting when they arrive.
+* After power-on or a ratio change the core stays in reset until a
+  ``div_sync`` pulse makes the phase valid ("Core reset"), so no mesh cycle
+  runs at an unknown phase.
+* When ``mesh{p}_link_rst`` falls, the port owes the router 32 credits on
+  every VC, and it returns none for 8 mesh cycles so that the router port is
+  out of reset and counting when they arrive ("Receive"). From then on it
+  returns one credit per VC in every mesh cycle in which one is owed.
 
 Floorplan
 ---------
@@ -387,26 +423,26 @@ Liberty view states. The bump pitch is our assumption of the chip's bump map.
 Sizes and margins
 -----------------
 
-All figures in this section are estimates. The real cell counts and outlines
-come from the first synthesis, and the outlines are fixed at RTL freeze.
+The figures in this section are estimates, except the lane's cell count,
+which the first synthesis measured. The outlines are fixed at RTL freeze.
 
-The lane's flip-flops are mostly its ratio buffers (2 × 6 × 256 = 3,072).
+The lane's flip-flops are mostly its ratio buffers (2 × 8 × 256 = 4,096).
 The slot registers (272), the open words (about 280), the word registers at
 its edge to the top (514) and the unpacker, configuration and control (about
-360) bring the total to about 4,500. The outline is sized for the cells at
-routing, so it allows for the clock tree, hold buffers and repair as well.
+360) bring the total to about 5,500. The outline is sized for the cells at
+routing, so it allows for the port buffers, clock tree, hold buffers and
+repair as well.
 
 =========================================  ============  ==========  =================
 Lane                                       Count         Area each   Area
 =========================================  ============  ==========  =================
-flip-flops, as ``SDFHx1`` after scan       4,500         0.365 um²   1,640 um²
-other cells (average estimated)            17,500        0.07 um²    1,230 um²
-all cells after scan                       22,000                    2,870 um²
-tree, hold and repair, 15%                                           430 um²
-cells at routing                                                     3,300 um²
-outline at 58% utilization                                           5,690 um²
+flip-flops, as ``SDFHx1`` after scan       5,500         0.365 um²   2,010 um²
+other cells (average estimated)            8,370         0.09 um²    750 um²
+all cells (measured count)                 13,870                    2,760 um²
+port buffers, tree, hold and repair, 20%                             550 um²
+cells at routing                                                     3,310 um²
+outline at 58% utilization                                           5,710 um²
 outline at 1.3:1                                                     86 by 66 um
-real cell count and outline                                          set at RTL freeze
 =========================================  ============  ==========  =================
 
 The lane's north edge carries its 272 ring pins at about 0.32 um. The south

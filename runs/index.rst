@@ -1,0 +1,50 @@
+Run records
+===========
+
+Each record in this folder covers one run of the flow on the gateway, what it
+reported and what it left open. The table gives the last figures in each
+record. Slack is in ps, setup at SS and hold at FF, and the top's timing is the
+placed timing with ideal clocks. "not run" means the run had no such figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cells
+   * - ``synthesis.rst``
+     - lane, top
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 13,870 (lane, depth 8), 28,368 (top's own)
+   * - ``lane_place.rst``
+     - lane
+     - placement, depth 8
+     - -96.0
+     - -704.5
+     - -44.4
+     - not run
+     - not run
+     - 14,288 (2,708.5 um2)
+   * - ``top_place.rst``
+     - top
+     - global route
+     - -203.1
+     - -1,893.1
+     - -3.4
+     - 198,876
+     - not run
+     - 36,945 (4,657.3 um2)
+
+Cell counts after placement leave out the taps, and the top's leave out the
+lanes and the SRAMs. No level has been through a detailed route or a DRC run.
