@@ -221,8 +221,16 @@ module r2m_queue
 
     // The constraints give the ejection write data a hold multicycle, which is safe only while the SRAM
     // never writes at a ring edge that is also a mesh edge.
+    // rst_mesh_n comes from a flop with no reset and may power up high, so the check also waits for a mesh
+    // edge inside a core reset. The flag is read by the assertion alone, so synthesis removes it.
+    bit core_reset_seen = 1'b0;
+
+    always @(posedge clk_mesh)
+      if (!rst_mesh_n && !rst_ring_n)
+        core_reset_seen <= 1'b1;
+
     write_between_mesh_edges: assert property (
-      @(posedge clk_mesh) disable iff (!rst_mesh_n) !(sram_ce && sram_we)
+      @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !(sram_ce && sram_we)
     );
   end
 

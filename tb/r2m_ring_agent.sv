@@ -109,13 +109,22 @@ module r2m_ring_agent #(
     slot_t in_slot;
     slot_t next_slot;
     string fault;
+    bit defined;
 
     traffic = r2m_tb.u_score.traffic[LANE];
     now = r2m_tb.cycle;
     out_slot = {out_tag, out_flit};
+    defined = r2m_tb.u_score.outputs_defined(now - 2);
+
+    // A slot that left before the reset acted goes back onto the ring empty, so no flit is counted from it
+    if (!defined) begin
+      out_slot.tag.valid = 1'b0;
+      out_slot.tag.reserved = 1'b0;
+      out_slot.tag.starved = 1'b0;
+    end
 
     // Check the slot that entered two cycles ago
-    if (now >= 2) begin
+    if (defined) begin
       in_slot = driven[(now - 2) % HISTORY];
       if (trace_lane == LANE)
         $display("lane %0d cycle %0d: in %s, out %s", LANE, now - 2, slot_text(in_slot), slot_text(out_slot));

@@ -33,6 +33,10 @@ module r2m_scoreboard;
   longint run_before;
   bit clear_due;
 
+  // First ring cycle whose slots are judged, just past the edge window of the first core reset. Flops and our
+  // own variables may start at any value, so nothing the block drives is looked at before that reset has acted.
+  longint outputs_from;
+
   mesh_word_t tx_pending[$];
   mesh_word_t rx_pending[$];
   int tx_words[PORTS];
@@ -64,6 +68,7 @@ module r2m_scoreboard;
     run_sure = NEVER;
     run_before = NEVER;
     clear_due = 0;
+    outputs_from = NEVER;
   end
 
   function automatic void fail(string text);
@@ -83,6 +88,10 @@ module r2m_scoreboard;
     return n >= run_sure ? CORE_RUN : CORE_RESET;
   endfunction
 
+  function automatic bit outputs_defined(longint n);
+    return n >= outputs_from;
+  endfunction
+
   function automatic bit core_settled_in_reset(longint n);
     return n > reset_from + 4 + reset_ratio && n < run_first - 1;
   endfunction
@@ -92,6 +101,8 @@ module r2m_scoreboard;
   function automatic void reset_asserted(longint cycle);
     reset_from = cycle;
     reset_ratio = clock.ratio;
+    if (outputs_from == NEVER)
+      outputs_from = cycle + 4 + reset_ratio;
     run_before = run_sure;
     run_first = NEVER;
     run_sure = NEVER;
