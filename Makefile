@@ -7,16 +7,16 @@ SIGNOFF_CORES ?= 4
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test check-function-top check-function-lane check-lane check-top
+.PHONY: help test check-function-top check-function-lane check-lane check-top check-own
 
 help:
-	@echo "make test      checks that CI runs (function, lane placement, early sign-off)"
+	@echo "make test      checks that CI runs (function, lane placement, early sign-off, own simulations)"
 	@echo "make model     protocol models (Murphi, outside CI)"
 	@echo "make signoff   every level to GDS, then the sign-off runs"
 
 # CI: function checks at both levels, the lane through placement, early sign-off of both levels
 test:
-	scripts/run_checks.sh $(BUILD)/ci check-function-top check-function-lane check-lane check-top
+	scripts/run_checks.sh $(BUILD)/ci check-function-top check-function-lane check-lane check-top check-own
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
@@ -28,6 +28,10 @@ check-function-lane:
 
 check-lane:
 	$(MAKE) --no-print-directory -f mk/lane.mk lane-place lane-check lane-check-bad lane-early
+	$(MAKE) --no-print-directory -j 2 check-scan-shift check-scan-shift-bad
+
+check-own:
+	$(MAKE) --no-print-directory check-four-state check-four-state-bad
 
 check-top:
 	$(MAKE) --no-print-directory -f mk/top.mk top-synth
