@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 4
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help test check-function-top check-function-lane check-lane check-top check-own
+.PHONY: help test signoff check-function-top check-function-lane check-lane check-top check-own
 
 help:
 	@echo "make test      checks that CI runs (function, lane placement, early sign-off, own simulations)"
@@ -36,3 +36,11 @@ check-own:
 check-top:
 	$(MAKE) --no-print-directory -f mk/top.mk top-synth
 	signoff run signoff/r2m_top.toml -j 3 --early $(BUILD)/top/synth/r2m_top.v --out $(BUILD)/signoff/early_top
+
+# Every level to GDS and its sign-off run. The top has no clock tree, route or final stage yet, so this stops
+# after the lane's run with a failure that says so.
+signoff:
+	$(MAKE) --no-print-directory -f mk/lane.mk lane-final lane-abstract
+	signoff run signoff/r2m_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/r2m_lane
+	@echo "r2m_top: no route or final stage yet, so no GDS and no sign-off run"
+	@false
