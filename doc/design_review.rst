@@ -27,7 +27,10 @@ First review of the plan
      - A transit queue takes two writes per mesh cycle, port 0's first, and
        its read waits. Two ports on one class share one word per mesh cycle
        at 2:1, a stated limit.
-     - ``shared_class`` (2:1 and 4:1, every word and its order)
+     - ``shared_class`` (2:1 and 4:1, every word and its order). At 4:1 the
+       design reaches 1.0 word per mesh cycle in total, not one per port,
+       because the transit queue reads one word per mesh cycle. This run
+       fails and is listed as open.
    * - R2
      - A core reset of 16 ring cycles drove empty slots and lost flits that
        only passed through.
@@ -100,15 +103,16 @@ Second set of cases
      - high
      - One reserved slot per ring (tag bit 7) that only the gateway fills.
        Core stops must honour it.
-     - Murphi model of two gateways; ``refusals`` (marking and use of the
-       reserved slot)
+     - Murphi model of two gateways; ``inject_limit`` (a jammed class drains
+       through the reserved slot, and stalls with ``RESERVE_PERIOD`` at 0)
    * - S2
      - At 4:1 with a 12-cycle ring, one slot always meets a zero credit
        count and its flit never leaves.
      - medium
      - One refused flit at a time carries the starved mark (tag bit 8), and
        credits collect for it.
-     - Murphi ring-stop model; ``refusals``
+     - Murphi ring-stop model; ``workload_r4`` (passes of a refused flit at
+       4:1, bound 24); ``refusals``
    * - S3
      - A ratio change through a core reset leaves the divider in the wrong
        phase when no ``div_sync`` falls after the load.
@@ -122,7 +126,8 @@ Second set of cases
      - medium
      - Credits are returned only 8 mesh cycles after ``link_rst`` falls, a
        stated duty of the router.
-     - ``sync_and_links``
+     - Murphi credit model; ``sync_and_links`` (a router that counts from its
+       8th cycle ends with 32 credits per VC)
    * - S5
      - A route table that resets to zero ejects local flits after a core
        reset.
@@ -163,7 +168,7 @@ Review of the changed plan
      - medium
      - The lapse timer restarts on each refused pass of a starved flit. A
        starved flit routed to the ring loses the mark.
-     - ``refusals``
+     - ``refusals`` (new words resume after the marked flit's route moves)
    * - D4
      - A ``RESERVE_PERIOD`` below the ring's round trip reserves a further
        slot every period.
