@@ -122,7 +122,7 @@ M7    vertical   18.8%        5,870
 Of the 198,876 overflowed edges, 188,117 are horizontal. The wirelength was
 1,771,192 um over 44,847 nets.
 
-The congestion map of that run (``runs/top_congestion.png``) shows the
+The congestion map of that run (``runs/top_congestion.png``) shows usage at or
 above capacity over the whole lane row and the SRAMs, not at a few hot spots.
 Over the lanes only M6 and M7 are free to the top, so every horizontal wire
 that crosses a lane, the long-axis buses among them, competes for M6. The
