@@ -37,7 +37,10 @@ ran on the RTL just before e9f4b37, which rewrote one line of the route table.
 | Lane setup, SS, after global route | 0 ps or better | -23.9 ps on clk_ring (miss) | `runs/index.rst` |
 | Top setup, SS, after placement (ideal clocks) | within 5% of each period (project's aim) | -160 ps clk_ring, -203 ps clk_mesh (miss) | `runs/top_place.rst` |
 | SLVT share | at most 28% of cells | 14.0% (lane), 13.9% (top) at synthesis | `runs/synthesis.rst` |
-| Insertion delay, skew, IR drop, flat timing, crossing lists | see the specification | not measured yet | |
+| Scan shift through every lane chain | every flop on a chain | 2,980 and 2,307 flops shift a 256-bit-longer pattern | `make check-scan-shift` |
+| No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
+| Lane insertion delay after global route, SS | both clocks equal, about 200 ps | 221.5 ps `clk_ring`, 227.7 ps `clk_mesh` | lane global route, `runs/index.rst` |
+| Skew, IR drop, flat timing, crossing lists with slack | see the specification | not measured yet | |
 
 What is open is listed in `signoff/pending` and in `runs/index.rst`.
 
@@ -50,7 +53,7 @@ Python 3. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design and bench at both levels, the lane through placement with its floorplan check, and early sign-off of both levels |
+| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, and the four-state simulation (about 8 minutes) |
 | `make model` | the Murphi models of the credit protocol and the ring stop (about 3 minutes, not in CI) |
 | `make -f mk/lane.mk lane-final` | the lane from RTL to a routed database and GDS |
 | `make -f mk/top.mk top-place` | the top from RTL to placement on the lane's abstract |
