@@ -36,6 +36,15 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - not run
      - not run
      - 14,288 (2,708.5 um2)
+   * - ``lane_groute.rst``
+     - lane
+     - global route, depth 8
+     - +5.6
+     - 0.0
+     - -14.6
+     - not recorded
+     - not run
+     - not recorded
    * - ``top_place.rst``
      - top
      - global route
