@@ -25,23 +25,6 @@ module r2m_eject_buffer
   output logic [WORD_W-1:0] eject_word
 );
 
-  // Pointers hold a wrap bit above a 3-bit index
-  function automatic logic [3:0] advance(input logic [3:0] pointer);
-    if (pointer[2:0] == 3'(DEPTH - 1)) begin
-      advance = {~pointer[3], 3'd0};
-    end else begin
-      advance = {pointer[3], pointer[2:0] + 3'd1};
-    end
-  endfunction
-
-  function automatic logic [3:0] occupancy(input logic [3:0] write_pointer, input logic [3:0] read_pointer);
-    if (write_pointer[3] == read_pointer[3]) begin
-      occupancy = {1'b0, write_pointer[2:0]} - {1'b0, read_pointer[2:0]};
-    end else begin
-      occupancy = {1'b0, write_pointer[2:0]} + 4'(DEPTH) - {1'b0, read_pointer[2:0]};
-    end
-  endfunction
-
   logic [3:0]        write_pointer_q;
   logic [3:0]        read_pointer_q;
   logic [WORD_W-2:0] selected [DEPTH];
@@ -55,7 +38,7 @@ module r2m_eject_buffer
     if (!rst_ring_n) begin
       write_pointer_q <= '0;
     end else if (write) begin
-      write_pointer_q <= advance(write_pointer_q);
+      write_pointer_q <= ratio_advance(write_pointer_q, 4'(DEPTH));
     end
   end
 
@@ -77,7 +60,7 @@ module r2m_eject_buffer
     assign selected[entry] = word_q & {(WORD_W - 1){read_pointer_q[2:0] == 3'(entry)}};
   end
 
-  assign used = occupancy(write_pointer_q, read_pointer_q);
+  assign used = ratio_occupancy(write_pointer_q, read_pointer_q, 4'(DEPTH));
 
   // Read side
   assign not_empty = write_pointer_q != read_pointer_q;
@@ -96,7 +79,7 @@ module r2m_eject_buffer
     end else begin
       eject_valid_q <= not_empty;
       if (not_empty) begin
-        read_pointer_q <= advance(read_pointer_q);
+        read_pointer_q <= ratio_advance(read_pointer_q, 4'(DEPTH));
       end
     end
   end

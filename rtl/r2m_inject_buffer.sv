@@ -26,23 +26,6 @@ module r2m_inject_buffer
   output logic              filled_after_pop
 );
 
-  // Pointers hold a wrap bit above a 3-bit index
-  function automatic logic [3:0] advance(input logic [3:0] pointer);
-    if (pointer[2:0] == 3'(DEPTH - 1)) begin
-      advance = {~pointer[3], 3'd0};
-    end else begin
-      advance = {pointer[3], pointer[2:0] + 3'd1};
-    end
-  endfunction
-
-  function automatic logic [3:0] occupancy(input logic [3:0] write_pointer, input logic [3:0] read_pointer);
-    if (write_pointer[3] == read_pointer[3]) begin
-      occupancy = {1'b0, write_pointer[2:0]} - {1'b0, read_pointer[2:0]};
-    end else begin
-      occupancy = {1'b0, write_pointer[2:0]} + 4'(DEPTH) - {1'b0, read_pointer[2:0]};
-    end
-  endfunction
-
   logic [3:0]        write_pointer_q;
   logic [3:0]        read_pointer_q;
   logic [WORD_W-2:0] selected [DEPTH];
@@ -54,7 +37,7 @@ module r2m_inject_buffer
 
   // Write side
   assign write = inject_valid && ready_q;
-  assign used = occupancy(write_pointer_q, read_pointer_q);
+  assign used = ratio_occupancy(write_pointer_q, read_pointer_q, 4'(DEPTH));
 
   // Flit 0 is valid in every word that the mesh sends, so its bit is not stored
   assign write_data = {inject_word[WORD_W-1:WORD_VALID1], inject_word[WORD_VALID0-1:0]};
@@ -66,7 +49,7 @@ module r2m_inject_buffer
       write_pointer_q <= '0;
       ready_q <= 1'b0;
     end else if (write) begin
-      write_pointer_q <= advance(write_pointer_q);
+      write_pointer_q <= ratio_advance(write_pointer_q, 4'(DEPTH));
       ready_q <= used < 4'(DEPTH - 1);
     end else begin
       ready_q <= used < 4'(DEPTH);
@@ -98,12 +81,12 @@ module r2m_inject_buffer
     if (!rst_ring_n) begin
       read_pointer_q <= '0;
     end else if (pop) begin
-      read_pointer_q <= advance(read_pointer_q);
+      read_pointer_q <= ratio_advance(read_pointer_q, 4'(DEPTH));
     end
   end
 
   assign filled = write_pointer_q != read_pointer_q;
-  assign filled_after_pop = write_pointer_q != advance(read_pointer_q);
+  assign filled_after_pop = write_pointer_q != ratio_advance(read_pointer_q, 4'(DEPTH));
 
   always_comb begin
     head = '0;

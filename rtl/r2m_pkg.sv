@@ -32,4 +32,22 @@ package r2m_pkg;
   localparam logic [1:0] ROUTE_CW = 2'd2;
   localparam logic [1:0] ROUTE_CCW = 2'd3;
 
+  // Ratio-buffer pointers: a wrap bit above a 3-bit index, compared directly across the aligned clocks
+  function automatic logic [3:0] ratio_advance(input logic [3:0] pointer, input logic [3:0] depth);
+    if (pointer[2:0] == 3'(depth - 4'd1)) begin
+      ratio_advance = {~pointer[3], 3'd0};
+    end else begin
+      ratio_advance = {pointer[3], pointer[2:0] + 3'd1};
+    end
+  endfunction
+
+  function automatic logic [3:0] ratio_occupancy(input logic [3:0] write_pointer, input logic [3:0] read_pointer,
+                                                 input logic [3:0] depth);
+    if (write_pointer[3] == read_pointer[3]) begin
+      ratio_occupancy = {1'b0, write_pointer[2:0]} - {1'b0, read_pointer[2:0]};
+    end else begin
+      ratio_occupancy = {1'b0, write_pointer[2:0]} + depth - {1'b0, read_pointer[2:0]};
+    end
+  endfunction
+
 endpackage
