@@ -18,7 +18,7 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - Overflow
      - DRC
      - Cells
-   * - ``synthesis.rst``
+   * - Synthesis, first run of each level
      - lane, top
      - synthesis
      - not run
@@ -27,7 +27,7 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - not run
      - not run
      - 13,870 (lane, depth 8), 28,368 (top's own)
-   * - ``lane_place.rst``
+   * - Lane placement, first run on the RTL
      - lane
      - placement, depth 8
      - -96.0
@@ -36,7 +36,7 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - not run
      - not run
      - 14,288 (2,708.5 um2)
-   * - ``lane_groute.rst``
+   * - Lane clock tree and global route
      - lane
      - global route, depth 8
      - +5.6
@@ -45,7 +45,7 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - not recorded
      - not run
      - not recorded
-   * - ``top_place.rst``
+   * - Top placement, first run with the lane abstracts
      - top
      - global route
      - -203.1

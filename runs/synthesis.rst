@@ -91,7 +91,7 @@ Open points
 * The report of the depth-6 run was not kept, so its SLVT share is unknown.
 * The top figures come from a synthesis after the last change to
   ``r2m_route_table``, which is newer than the netlist placed in
-  ``runs/top_place.rst``.
+  the run record *Top placement, first run with the lane abstracts*.
 * The top's count is well above its plan, and its planned size has not been
   corrected. The specification's rule for correcting a size covers the lane.
 * Synthesis timing was not recorded, and equivalence between the RTL and the

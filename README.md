@@ -13,7 +13,7 @@ mode is `scan_shift` at 100 MHz.
 ![Top level after placement: eight lanes along the north edge, the SRAM row below](runs/top_placed.png)
 
 The picture is the top after placement, with the lanes as abstracts (run
-recorded in `runs/top_place.rst`).
+recorded in the run record *Top placement, first run with the lane abstracts*).
 
 ## Status
 
@@ -31,18 +31,19 @@ ran on the RTL just before e9f4b37, which rewrote one line of the route table.
 | Ring pass-through | at most 3 ring cycles | 2 | bench, every run |
 | Credit return to the lane | at most 3 mesh cycles | 1 | bench `+test=workload` |
 | One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class` |
-| Lane cells (planned 22,000, ceiling 44,000) | | 13,870 at synthesis | `runs/synthesis.rst` |
-| Top's own cells (planned 17,000, ceiling 34,000) | | 28,368 at synthesis (over plan) | `runs/synthesis.rst` |
-| Lane utilization | 58% | 49.4% after placement, before the clock tree and repair | `runs/lane_place.rst` |
-| Lane setup, SS, after global route | 0 ps or better | +5.6 ps on clk_ring, +109 ps on clk_mesh | `runs/lane_groute.rst` |
-| Top setup, SS, after placement (ideal clocks) | within 5% of each period (project's aim) | -160 ps clk_ring, -203 ps clk_mesh (miss) | `runs/top_place.rst` |
-| SLVT share | at most 28% of cells | 14.0% (lane), 13.9% (top) at synthesis | `runs/synthesis.rst` |
+| Lane cells (planned 22,000, ceiling 44,000) | | 13,870 at synthesis | run record *Synthesis, first run of each level* |
+| Top's own cells (planned 17,000, ceiling 34,000) | | 28,368 at synthesis (over plan) | run record *Synthesis, first run of each level* |
+| Lane utilization | 58% | 49.4% after placement, before the clock tree and repair | run record *Lane placement, first run on the RTL* |
+| Lane setup, SS, after global route | 0 ps or better | +5.6 ps on clk_ring, +109 ps on clk_mesh | run record *Lane clock tree and global route* |
+| Top setup, SS, after placement (ideal clocks) | within 5% of each period (project's aim) | -160 ps clk_ring, -203 ps clk_mesh (miss) | run record *Top placement, first run with the lane abstracts* |
+| SLVT share | at most 28% of cells | 14.0% (lane), 13.9% (top) at synthesis | run record *Synthesis, first run of each level* |
 | Scan shift through every lane chain | every flop on a chain | 2,980 and 2,307 flops shift a 256-bit-longer pattern | `make check-scan-shift` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
-| Lane insertion delay after global route, SS | both clocks equal, about 200 ps | 221.5 ps `clk_ring`, 227.7 ps `clk_mesh` | `runs/lane_groute.rst` |
+| Lane insertion delay after global route, SS | both clocks equal, about 200 ps | 221.5 ps `clk_ring`, 227.7 ps `clk_mesh` | run record *Lane clock tree and global route* |
 | Skew, IR drop, flat timing, crossing lists with slack | see the specification | not measured yet | |
 
-What is open is listed in `signoff/pending` and in `runs/index.rst`.
+What is open is listed in `signoff/pending` and in the table of *Run records*
+(`runs/`).
 
 ## Using the repository
 
