@@ -129,17 +129,14 @@ set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Held registers
-# Left alone, the placer draws every queue's head register to the crossbar at
-# the south centre and runs the 256-bit read words from all twelve SRAMs along
-# M6. Each queue's registers are therefore held in the column on the pin side
-# of its SRAM, between the south edge and the lane row. The divider's
-# registers and clock gate are held in the channel between lanes 3 and 4,
-# under the clk_ring pin. A plain placement gives their positions, they are
-# moved into their areas, legalized and locked, and the timing-driven
-# placement then places everything else around them. Locked cells that
-# overlap make the placer diverge. The placer's own regions are not used,
-# because with the rows cut around the macros it counts the whole die's gaps
-# against each region.
+# Left free, every queue's head register is pulled to the crossbar at the
+# south centre, and the 256-bit read words of all twelve SRAMs then run along
+# M6. The queue registers are held in the column on the pin side of their
+# SRAM, and the divider's in the channel under clk_ring: a plain placement
+# gives their positions, which are clamped into those areas, legalized and
+# locked. Locked cells that overlap make the placer diverge. The placer's own
+# regions are not used, because it counts every gap in the cut rows of the
+# die against each region.
 set column_width [ord::microns_to_dbu 20.0]
 set core_bottom [[$block getCoreArea] yMin]
 set lane_bottom [lindex [[$block findInst u_lane0] getLocation] 1]
