@@ -127,8 +127,18 @@ above capacity over the whole lane row and the SRAMs, not at a few hot spots.
 Over the lanes only M6 and M7 are free to the top, so every horizontal wire
 that crosses a lane, the long-axis buses among them, competes for M6. The
 channels between the lanes are the only vertical passages to the south row.
-This points at the bus plan over the lanes rather than at local placement
-density, and it is the first thing to study before the top's clock tree.
+The crossbar is the main cause. Synthesis turned each port's chain of AND-OR
+stages into one balanced tree, which the placer puts at the south centre, so
+every queue's 256-bit head word runs to the centre rather than along one bus.
+Holding the queue registers in their columns beside the SRAMs, as the plan
+wants, raised the overflow from 154,447 to 201,699 on a later netlist for that
+reason. The crossbar has to be kept as one tap per queue, chained toward the
+centre (kept hierarchy or an instantiated structure), before the top's clock
+tree is worth building.
+
+The outline came out at 693.5 x 121.8 um, 5.7:1 against the 6:1 of the
+plan, because of the port-buffer strip along the north edge and the mesh strip
+along the south edge.
 
 Early sign-off
 --------------
