@@ -33,6 +33,7 @@ ran on the RTL just before e9f4b37, which rewrote one line of the route table.
 | One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class` |
 | Lane cells (planned 22,000, ceiling 44,000) | | 13,870 at synthesis | run record *Synthesis, first run of each level* |
 | Top's own cells (planned 17,000, ceiling 34,000) | | 28,368 at synthesis (over plan) | run record *Synthesis, first run of each level* |
+| Top outline | 6:1, channels at most 10 um | 693.5 x 121.8 um (5.7:1, miss), channels 9.8 um | run record *Top placement, first run with the lane abstracts* |
 | Lane utilization | 58% | 49.4% after placement, before the clock tree and repair | run record *Lane placement, first run on the RTL* |
 | Lane setup, SS, after global route | 0 ps or better | +5.6 ps on clk_ring, +109 ps on clk_mesh | run record *Lane clock tree and global route* |
 | Top setup, SS, after placement (ideal clocks) | within 5% of each period (project's aim) | -160 ps clk_ring, -203 ps clk_mesh (miss) | run record *Top placement, first run with the lane abstracts* |
