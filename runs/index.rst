@@ -45,6 +45,15 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - not recorded
      - not run
      - not recorded
+   * - Lane routing, first run to GDS
+     - lane
+     - detailed route, extracted; sign-off FAIL
+     - -1.9 (sign-off, SS)
+     - -1.9
+     - -8.3 (FF); -58.9 in scan_shift
+     - 0
+     - 0 after 7 iterations
+     - 20,471, 59%
    * - Top placement, first run with the lane abstracts
      - top
      - global route
