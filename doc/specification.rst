@@ -169,7 +169,11 @@ reset at 64, because the ejection queue is empty then. The
 queue returns credits as a toggle rather than a pulse, because a pulse one
 mesh cycle long would be counted two or four times by a counter on
 ``clk_ring``. The toggle is sampled on ``clk_ring`` directly, since the clocks
-share a source and their edges align.
+share a source and their edges align. The port feeds one flip-flop and nothing
+else, and the count takes the credit at the next ring edge. When the port also
+fed the count, its path had to be slow enough for the 60 ps hold allowance
+between the two clock spines at FF and fast enough for setup at SS, and the
+first routed lane missed both.
 
 In each ratio buffer the write pointer is in the writer's domain and the read
 pointer in the reader's. They are compared directly, with no Gray code and no
@@ -327,8 +331,15 @@ block small, and the testbench measures or checks each one.
 * Two mesh ports that send one class share that class's transit queue, which
   reads one word per mesh cycle. This is a known limit (R1). Together the two
   ports reach 1.0 word per mesh cycle at both ratios, not 1.0 each. At ÷4 the
-  SRAM has the ring edges for a second read, but the queue would also need a
-  second read path and head register, and that change is still open.
+  SRAM has the ring edges for a second read, but a second head alone does not
+  reach full rate. The class's words leave through two lanes that take one
+  word per mesh cycle each, so two words leave together only when they turn
+  different ways. With the shared-class run's random destinations, a queue
+  that keeps order per lane drains 1.50 words per mesh cycle with two heads
+  and 1.87 with eight, and only one linked list per lane in the SRAM reaches
+  1.99 (``make transit-drain``). Such lists cost about 900 flip-flops per
+  transit queue, which the top's cell ceiling does not allow, so this limit
+  stays open.
 
 Two more known limits concern the reset and the reserved slot:
 
@@ -385,6 +396,20 @@ the divider sit in the channel between lanes 3 and 4 (``*`` above), under the
 ``clk_ring`` pin. The allocators, the crossbar ends and the mesh port
 registers sit at the south centre, so no queue is more than half the block's
 length from a port. APB, configuration and scan logic sit at the west end.
+
+The crossbar is a chain of taps, one per lane, and each tap is placed beside
+its ejection queue. A tap ANDs its queue's head word with the grant of each
+port and ORs the result into that port's passing bus. Lanes 0 to 3 form a
+half-chain from the west end and lanes 7 to 4 one from the east end, and the
+two halves of each port's bus are ORed at the port. Every bus therefore runs
+along the long axis over half the block, and near the centre each side
+carries two 256-bit buses. The taps are kept as their own instances
+(``u_xbar.tap[i].chain.u_tap``) through synthesis, because a flat netlist
+lets synthesis fold each port's chain into one balanced OR tree, which is
+placed at the south centre and draws all eight head words there. The write
+data of the transit queues is a multiplexer per class between the two port
+words. It is left free, so it is placed near the ports and only one word per
+class runs out to each transit SRAM.
 
 Pins by edge:
 

@@ -7,34 +7,27 @@ module r2m_credit (
   output logic available
 );
 
+  logic       credit_q;
   logic       toggle_q;
   logic       returned;
-  logic       returned_q;
   logic [6:0] count_q;
   logic [6:0] credits;
   logic       available_q;
 
   // The queue toggles eject_credit on clk_mesh, but every mesh edge is a ring edge, so we sample
   // it on clk_ring with no synchronizer and each change is counted exactly once at either ratio.
+  // The port goes straight into credit_q and nowhere else: driving the count as well, it missed setup
+  // at SS by 2 ps while its hold buffers for FF were still short by 8 ps.
   always_ff @(posedge clk_ring) begin
-    toggle_q <= eject_credit;
+    credit_q <= eject_credit;
+    toggle_q <= credit_q;
   end
 
-  assign returned = eject_credit ^ toggle_q;
+  assign returned = credit_q ^ toggle_q;
 
   // Count
-  // The port arrives late from the top, so at the first edge a returned credit only sets the
-  // available flag, and it joins count_q one cycle later through returned_q. The credits held
-  // are count_q + returned_q in every cycle.
-  assign credits = count_q + {6'd0, returned_q};
-
-  always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      returned_q <= 1'b0;
-    end else begin
-      returned_q <= returned;
-    end
-  end
+  // credit_q takes the late port, so the count can take a returned credit at once.
+  assign credits = count_q + {6'd0, returned};
 
   // The queue starts empty in the same core reset, so the lane holds all its credits
   always_ff @(posedge clk_ring) begin
@@ -43,7 +36,7 @@ module r2m_credit (
       available_q <= 1'b1;
     end else begin
       count_q <= credits - {6'd0, take};
-      available_q <= returned || (take ? credits > 7'd1 : credits != 7'd0);
+      available_q <= take ? credits > 7'd1 : credits != 7'd0;
     end
   end
 
