@@ -33,11 +33,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets, half the shift period on every port
+# Each input counts from the clock that launches it at the top, as in the functional modes, so that the
+# 60 ps between the spines falls only on paths that cross between the two trees.
 source /opt/signoff/sdc.tcl
-set shift_clock [at_mean_arrival clk_ring]
+set ring_clock [at_mean_arrival clk_ring]
+set mesh_clock [at_mean_arrival clk_mesh]
 
-set inputs [all_inputs -no_clocks]
-set_input_delay {*}$shift_clock -max 5000 $inputs
-set_input_delay {*}$shift_clock -min 0 $inputs
-set_output_delay {*}$shift_clock -max 5000 [all_outputs]
-set_output_delay {*}$shift_clock -min 0 [all_outputs]
+set mesh_inputs [get_ports {inject_valid inject_word* rst_mesh_n eject_credit scan_in[1]}]
+set ring_inputs [get_ports {ring_in_flit* ring_in_tag* cfg_* rst_ring_n scan_en scan_in[0]}]
+set_input_delay {*}$ring_clock -max 5000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_input_delay {*}$mesh_clock -max 5000 $mesh_inputs
+set_input_delay {*}$mesh_clock -min 0 $mesh_inputs
+set_output_delay {*}$ring_clock -max 5000 [all_outputs]
+set_output_delay {*}$ring_clock -min 0 [all_outputs]

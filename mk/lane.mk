@@ -11,7 +11,7 @@ export FLOW_HOME
 LANE_BUILD ?= $(PROJECT_ROOT)/build/lane
 LANE_SDC ?= $(PROJECT_ROOT)/constraints/r2m_lane_func_r2.sdc
 LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
-LANE_THREADS = 4
+LANE_THREADS = 8
 
 LANE_FLOW = $(PROJECT_ROOT)/flow
 LANE_STAGE = python3 $(LANE_FLOW)/common/stage_hash.py
@@ -127,10 +127,11 @@ $(LANE_BUILD)/final/.stamp: $(LANE_BUILD)/eco/.stamp FORCE
 
 # The stream-out reads the technology from a .lyt whose LEF paths count from
 # the DEF's folder, and keeps the kit's cells as instances.
+LANE_FINAL_INPUT ?= $(LANE_BUILD)/eco/r2m_lane.odb
 .PHONY: lane-final-run
 lane-final-run:
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=final \
-	  SCRIPT=$(LANE_FLOW)/lane/final.tcl INPUT=$(LANE_BUILD)/eco/r2m_lane.odb
+	  SCRIPT=$(LANE_FLOW)/lane/final.tcl INPUT=$(LANE_FINAL_INPUT)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(LANE_BUILD)/final/klayout.lyt --reference-dir $(LANE_BUILD)/final \
 	  --lef-files $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -145,12 +146,14 @@ LANE_ABSTRACT_SOURCE = $(LANE_BUILD)/final/r2m_lane.odb
 $(LANE_BUILD)/abstract/.stamp: $(LANE_BUILD)/final/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(LANE_STAGE) $@ --in $(LANE_ABSTRACT_SOURCE) $(LANE_BUILD)/final/r2m_lane.spef $(LANE_FLOW)/common/abstract.tcl $(LANE_SDC) \
-	  $(LANE_KIT) --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.lef $(@D)/r2m_lane_ss.lib $(@D)/r2m_lane_ff.lib \
+	  $(LANE_KIT) --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.lef $(@D)/r2m_lane_ss.lib $(@D)/r2m_lane_tt.lib $(@D)/r2m_lane_ff.lib \
 	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-abstract-run
 
 .PHONY: lane-abstract-run
 lane-abstract-run:
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=abstract CORNER=ss \
+	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_ABSTRACT_SOURCE)
+	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=abstract CORNER=tt \
 	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_ABSTRACT_SOURCE)
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=abstract CORNER=ff \
 	  SCRIPT=$(LANE_FLOW)/common/abstract.tcl INPUT=$(LANE_ABSTRACT_SOURCE)

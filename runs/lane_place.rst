@@ -109,8 +109,8 @@ What follows
 ------------
 
 The clock tree stage builds both trees, pads them to the same insertion delay
-and repairs setup and hold, and routing follows (run record *Lane clock tree
-and global route*). The
-credit path cannot be closed in layout, because its setup and its 60 ps hold
-need opposite changes on the same pins. It has to go back to the RTL, with
+and repairs setup and hold, and routing follows (run records *Lane clock tree
+and global route* and *Lane routing, first run to GDS*). The credit path
+cannot be closed in layout, because its setup and its 60 ps hold need opposite
+changes on the same pins. It has to go back to the RTL, with
 ``eject_credit`` sampled into a flop before the counter uses it.

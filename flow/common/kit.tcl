@@ -14,10 +14,11 @@ proc read_kit_lefs {{extra_lefs {}}} {
   }
 }
 
-# ss is the setup corner (SS, 0.63 V, 100 C), ff the hold corner (FF, 0.77 V, 25 C)
+# ss is the setup corner (SS, 0.63 V, 100 C), ff the hold corner (FF, 0.77 V, 25 C),
+# tt the typical one that simulation with delays and power read
 proc kit_liberty_files {corner} {
   global kit_dir kit_vts
-  set process [dict get {ss SS ff FF} $corner]
+  set process [dict get {ss SS ff FF tt TT} $corner]
   set files {}
   foreach vt $kit_vts {
     foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement along the die edges
 
 # Spread pins in the given order between start and end (um) along one side of
 # the die, each centred on a routing track of its layer

@@ -212,7 +212,8 @@ close $report
 # Scan enable tree
 # Left to repair_design, the enable became a chain of 25 buffers. Instead each
 # run of 24 loads along the serpentine gets a buffer at its centre, level by
-# level, until the port drives 24 at most.
+# level, until the port drives 24 at most. A net must not share its buffer's
+# name, or SPEF readers take its inner nodes for the buffer's pins (STA-1652).
 set fanout 24
 set level 0
 set loads {}
@@ -229,7 +230,7 @@ while {[llength $loads] > $fanout} {
     set group [lrange $order $first [expr {$first + $fanout - 1}]]
     set name scan_enable_${level}_[llength $next]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$flop_vt] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach iterm $group {

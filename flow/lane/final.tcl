@@ -33,6 +33,15 @@ if {$cell_area != $row_area} {
 global_connect
 check_placement -verbose
 
+# A net named like an instance reads as that instance's pins in SPEF, and Yosys
+# refuses the netlist, so such a net gets a suffix. The scan stage used to
+# give its enable tree such names.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # Outputs
 write_db $::env(STAGE_OUTPUT)
 write_def $stage_dir/r2m_lane.def

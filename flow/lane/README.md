@@ -57,7 +57,7 @@ A flop's clock is found by walking its clock net back through buffers, inverters
 
 Both trees are built in one `clock_tree_synthesis` call from LVT `BUFx4`, `BUFx8` and `BUFx12`, with a `BUFx12` root. The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 and M5 at about 19, so the clock wires are estimated with M5's values.
 
-The top brings both clocks to the lane over matched spines, so the lane must present the same insertion delay on both pins. After the tree is built, `cts.tcl` measures the mean clock arrival at each clock's registers at SS and puts buffers between the pin and the root of the earlier clock until it reaches the later one, or 200 ps if both are earlier. On the current netlist the tree gave 212 ps on `clk_ring` and 195 ps on `clk_mesh`, and one buffer in front of `clk_mesh` brought it to 219 ps.
+The top brings both clocks to the lane over matched spines, so the lane must present the same insertion delay on both pins. After the tree is built, `cts.tcl` measures the mean clock arrival at each clock's registers at SS and puts buffers between the pin and the root of the earlier clock until it reaches the later one, or 200 ps if both are earlier. On the current netlist the tree gave 212 ps on `clk_ring` and 196 ps on `clk_mesh`, and one `BUFx4` in front of `clk_mesh` brought it to 217 ps. The padding is judged on placement estimates, and the routed lane came out at 198 ps and 213 ps, so the two clocks can drift apart by about 15 ps between the tree and the routes.
 
 The SDC is then read a second time with `::clock_tree_built` set, so that the port budgets count from the mean clock arrival (through reference pins), and the stage repairs setup and then hold. Hold is repaired to zero here and to a margin of 2 ps at global route, where the wire estimates come closer to the routed ones.
 
@@ -71,11 +71,11 @@ Detailed routing takes most of the run, so `groute.tcl` writes its database and 
 
 ## ECO
 
-`eco.tcl` fixes what extraction shows on the routed database without running the earlier stages again. It reads the route stage's SPEF into both corners, removes the fill, repairs setup and then hold with the same margin, and inserts buffers in front of single pins where `repair_timing` leaves a hold miss because the driver also feeds a failing setup path. Cells that the repair left alone are locked during legalization, so that only new and resized cells move. Every net on a new, resized or moved cell loses its wires, and after an incremental global route, fill and detailed routing put them back. Buffer removal, cloning and pin swaps are switched off in this stage, because they change nets of cells that keep their master.
+`eco.tcl` fixes what extraction shows on the routed database without running the earlier stages again. It reads the route stage's SPEF into both corners, removes the fill, repairs setup and then hold with the same margin, and inserts buffers in front of single pins where `repair_timing` leaves a hold miss because the driver also feeds a failing setup path. Cells that the repair left alone are locked during legalization, so that only new and resized cells move. Every net on a new, resized or moved cell loses its wires, and after an incremental global route, fill and detailed routing put them back. If detailed routing still stops on a routed pin without an access point (DRT-1231), the stage removes every signal wire, keeps the guides and routes the whole block again, which takes as long as the route stage. `make -f mk/lane.mk lane-final-run LANE_FINAL_INPUT=build/lane/route/r2m_lane.odb` makes the final database, GDS and reports from the routed database without the ECO, outside the stage stamps. Buffer removal, cloning and pin swaps are switched off in this stage, because they change nets of cells that keep their master.
 
 ## Final database and GDS
 
-`final.tcl` checks that the cells cover every site of every row, connects the supplies, and writes the database, the DEF and a netlist without taps and fill, before it extracts parasitics for the final timing reports. `mk/lane.mk` then streams the DEF to `final/r2m_lane.gds` with the flow's `def2stream.py` and a `klayout.lyt` made from the platform's template, which holds the layer map. The LEF paths in that file count from the DEF's folder, so it is written into `build/lane/final/` next to the DEF. The kit's cells stay instances of their own GDS cells.
+`final.tcl` checks that the cells cover every site of every row, connects the supplies, renames any net that shares its name with an instance (SPEF readers and Yosys both trip on those), and writes the database, the DEF and a netlist without taps and fill, before it extracts parasitics for the final timing reports. `mk/lane.mk` then streams the DEF to `final/r2m_lane.gds` with the flow's `def2stream.py` and a `klayout.lyt` made from the platform's template, which holds the layer map. The LEF paths in that file count from the DEF's folder, so it is written into `build/lane/final/` next to the DEF. The kit's cells stay instances of their own GDS cells.
 
 ## Abstract
 
