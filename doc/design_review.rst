@@ -30,7 +30,8 @@ First review of the plan
      - ``shared_class`` (2:1 and 4:1, every word and its order). At 4:1 the
        design reaches 1.0 word per mesh cycle in total, not one per port,
        because the transit queue reads one word per mesh cycle. This run
-       fails and is listed as open.
+       fails and is listed as open. ``make transit-drain`` models the queue's
+       drain: two heads reach 1.50, and only one list per lane reaches 1.9.
    * - R2
      - A core reset of 16 ring cycles drove empty slots and lost flits that
        only passed through.

@@ -96,3 +96,8 @@ $(foreach run,$(MODEL_RUNS),$(eval $(call MODEL_RUN,$(run))))
 model: $(MODEL_RUNS:%=$(MODEL_OUT)/%.result)
 	@cat $^
 	@echo "model: $(words $^) passed, 0 failed"
+
+# Drain rate of a transit queue at 4:1 by queue organisation (shared-class limit)
+.PHONY: transit-drain
+transit-drain:
+	python3 model/transit_drain.py
