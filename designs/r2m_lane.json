@@ -46,6 +46,8 @@
       "rtl/r2m_queue.sv",
       "rtl/r2m_route_table.sv",
       "rtl/r2m_alloc.sv",
+      "rtl/r2m_xbar_tap.sv",
+      "rtl/r2m_xbar_end_tap.sv",
       "rtl/r2m_xbar.sv",
       "rtl/r2m_mesh_port.sv",
       "rtl/r2m_apb.sv",

@@ -406,7 +406,10 @@ along the long axis over half the block, and near the centre each side
 carries two 256-bit buses. The taps are kept as their own instances
 (``u_xbar.tap[i].chain.u_tap``) through synthesis, because a flat netlist
 lets synthesis fold each port's chain into one balanced OR tree, which is
-placed at the south centre and draws all eight head words there. The write
+placed at the south centre and draws all eight head words there. Each bit of
+a tap is one RVT kit cell (``AO21x1``, or ``AND2x2`` in the two end taps).
+Mapped on its own, a kept module has only critical paths, and synthesis gave
+the plain-logic taps an SLVT gate and an inverter per bit. The write
 data of the transit queues is a multiplexer per class between the two port
 words. It is left free, so it is placed near the ports and only one word per
 class runs out to each transit SRAM.

@@ -1,4 +1,8 @@
-// Crossbar: an AND-OR bus from the ejection heads to each mesh port, and the write data of each transit queue
+// Crossbar from the ejection heads to the mesh ports, and the write data of each transit queue.
+// Each lane has a tap that ORs its head word into the passing bus of every port whose grant it holds. The
+// taps are kept as their own instances and chained in two halves, lanes 0 to 3 from the west end and lanes
+// 7 to 4 from the east end, which meet at the ports in the south centre. If synthesis could see through the
+// taps, it would fold each port's chain into one OR tree at the centre and pull every head word there.
 module r2m_xbar
   import r2m_pkg::*;
 (
@@ -11,15 +15,37 @@ module r2m_xbar
   output logic [CLASSES-1:0][WORD_W-1:0] transit_word
 );
 
-  // Ejection heads to mesh ports, one tap per lane along the bus
-  for (genvar port = 0; port < PORTS; port++) begin : port_bus
-    logic [LANES:0][WORD_W-1:0] chain;
+  localparam int HALF = LANES / 2;
 
-    assign chain[0] = '0;
-    for (genvar lane = 0; lane < LANES; lane++) begin : lane_tap
-      assign chain[lane+1] = chain[lane] | ({WORD_W{grant[port][lane]}} & head_word[lane]);
+  logic [LANES-1:0][PORTS-1:0][WORD_W-1:0] bus;
+
+  // Ejection heads to mesh ports
+  for (genvar lane = 0; lane < LANES; lane++) begin : tap
+    logic [PORTS-1:0] lane_grant;
+
+    for (genvar port = 0; port < PORTS; port++) begin : port_grant
+      assign lane_grant[port] = grant[port][lane];
     end
-    assign send_word[port] = chain[LANES];
+
+    if (lane == 0 || lane == LANES - 1) begin : chain
+      r2m_xbar_end_tap u_tap (
+        .head_word(head_word[lane]),
+        .grant(lane_grant),
+        .bus_out(bus[lane])
+      );
+    end else begin : chain
+      r2m_xbar_tap u_tap (
+        .head_word(head_word[lane]),
+        .grant(lane_grant),
+        .bus_in(bus[lane < HALF ? lane - 1 : lane + 1]),
+        .bus_out(bus[lane])
+      );
+    end
+  end
+
+  // The two half-chains meet at the ports
+  for (genvar port = 0; port < PORTS; port++) begin : port_join
+    assign send_word[port] = bus[HALF-1][port] | bus[HALF][port];
   end
 
   // Mesh ports to transit queues

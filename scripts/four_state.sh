@@ -14,9 +14,9 @@ rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[
       "$root/designs/r2m_top.json")
 
 # Kit cells as library files
-# Only ICGx1 is used. Its UDPs live in the INVBUF file, so both are read as libraries
-# and nothing else from the kit is elaborated.
+# The RTL instantiates ICGx1 and the crossbar's AO21x1 and AND2x2, and only those are elaborated.
 sources=(-l "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" -l "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+         -l "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" -l "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
          "$root/model/fakeram7_64x256.sv")
 for file in $rtl; do
   sources+=("$root/$file")
