@@ -612,3 +612,15 @@ In ``scan_shift``, ``test_mode`` and ``scan_en`` are high. ``test_mode`` opens
 the divider's gate and clocks the APB logic from ``clk_ring``, and
 ``scan_en`` also opens the ratio buffers' entry gates, so all 20 chains shift
 on the ``clk_ring`` pin at 100 MHz.
+
+The shift is checked in simulation at both levels (``make check-scan-shift``
+for the lane's two chains, ``make check-scan-shift-top`` for the top's chains
+16 to 19). The check walks each chain in the database from ``scan_out`` back
+to ``scan_in``, compares the order with the scan report and requires a lockup
+latch wherever the clock domain changes. It then keeps only the cells that can
+reach ``scan_out`` with ``scan_en`` and ``test_mode`` high and shifts a
+pattern 256 bits longer than the chain through them in Icarus, on the kit's
+cell models. Every bit must come out, inverted when the chain has an odd
+length. At the top the lanes are black boxes. Their chains are shifted on the
+lane's own database, and the top check requires each of ``scan_in[0..15]``
+and ``scan_out[0..15]`` to meet its lane pin through buffers and wires alone.

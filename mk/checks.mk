@@ -2,8 +2,16 @@
 
 CHECKS_BUILD ?= build/checks
 
-# The scan check reads the placement as it stands, so run lane-place first when the lane has changed
+# The lane's scan check reads the placement as it stands, so run lane-place first when the lane has changed.
+# SCAN_DB=build/lane/final/r2m_lane.odb checks the routed lane, which must come from the scan stage whose
+# report is in build/lane/scan.
 SCAN_DB ?= build/lane/place/r2m_lane.odb
+SCAN_REPORT ?= $(dir $(SCAN_DB))../scan/scan_chains.txt
+
+# The top's check reads the final database once there is one, and the placement until then
+SCAN_TOP_DB ?= $(firstword $(wildcard build/top/final/r2m_top.odb) build/top/place/r2m_top.odb)
+SCAN_TOP_REPORT ?= $(dir $(SCAN_TOP_DB))../place/scan_chains.txt
+SCAN_JOBS ?= 4
 
 .PHONY: check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad
 
@@ -19,12 +27,31 @@ check-four-state-bad:
 	grep '^FAIL four-state' $(CHECKS_BUILD)/four_state_bad.log
 
 check-scan-shift:
-	scripts/scan_shift.sh $(CHECKS_BUILD)/scan_shift $(SCAN_DB)
+	SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh lane $(CHECKS_BUILD)/scan_shift $(SCAN_DB) $(SCAN_REPORT)
 
 # Must fail when one flop of chain 1 is bypassed
 check-scan-shift-bad:
 	mkdir -p $(CHECKS_BUILD)
-	! scripts/scan_shift.sh $(CHECKS_BUILD)/scan_shift_bad $(SCAN_DB) \
+	! SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh lane $(CHECKS_BUILD)/scan_shift_bad $(SCAN_DB) $(SCAN_REPORT) \
 	  tests/cases/scan_shift_bypass.tcl > $(CHECKS_BUILD)/scan_shift_bad.log 2>&1
-	grep '^PASS scan-shift chain 0' $(CHECKS_BUILD)/scan_shift_bad/chain0/run.log
-	grep '^FAIL scan-shift chain 1' $(CHECKS_BUILD)/scan_shift_bad/chain1/run.log
+	grep '^PASS scan-shift chain 0$$' $(CHECKS_BUILD)/scan_shift_bad/chain0/run.log
+	grep '^FAIL scan-shift chain 1$$' $(CHECKS_BUILD)/scan_shift_bad/chain1/run.log
+
+.PHONY: check-scan-shift-top check-scan-shift-top-bad
+
+check-scan-shift-top:
+	SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh top $(CHECKS_BUILD)/scan_shift_top $(SCAN_TOP_DB) $(SCAN_TOP_REPORT)
+
+# Must fail on a bypassed flop in chain 16, an APB flop on clk_ring in chain 19 and lane 2's chains crossed
+check-scan-shift-top-bad:
+	mkdir -p $(CHECKS_BUILD)
+	! SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh top $(CHECKS_BUILD)/scan_shift_top_bad $(SCAN_TOP_DB) \
+	  $(SCAN_TOP_REPORT) tests/cases/scan_shift_top_miswired.tcl > $(CHECKS_BUILD)/scan_shift_top_bad.log 2>&1
+	grep '^FAIL scan-shift top$$' $(CHECKS_BUILD)/scan_shift_top_bad.log
+	grep '^FAIL scan-shift chain 16$$' $(CHECKS_BUILD)/scan_shift_top_bad/chain16/run.log
+	grep '^PASS scan-shift chain 17$$' $(CHECKS_BUILD)/scan_shift_top_bad/chain17/run.log
+	grep '^structure: .*apb_pready.* (clk_ring) follows .* (apb) without a lockup latch' \
+	  $(CHECKS_BUILD)/scan_shift_top_bad/chain19/netlist.log
+	grep '^FAIL scan-shift chain 19 structure$$' $(CHECKS_BUILD)/scan_shift_top_bad/chain19/netlist.log
+	grep '^lane ports: scan_in\[4\] reaches u_lane2/scan_in\[1\], not' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
+	grep '^FAIL scan-shift lane ports' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log

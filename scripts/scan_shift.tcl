@@ -1,4 +1,6 @@
-# Writes the scan path of one chain of a lane database as a netlist for scripts/scan_shift.sh
+# Scan path of one chain as a netlist for scripts/scan_shift.sh, or the lane chains' ports at the top
+source [file dirname [info script]]/../flow/common/clock_domains.tcl
+source $::env(SCAN_SETTINGS)
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
@@ -6,9 +8,213 @@ if {$::env(SCAN_CASE) ne ""} {
   source $::env(SCAN_CASE)
 }
 
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Driving pin of a net, through buffers. Returns an output iterm, {port NAME}
+# for an input port, or "".
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Lane chains at the top
+# Each lane pin must meet its port through buffers and wires alone. Any other
+# load on the way is a fault too, because the RTL joins them directly.
+if {$::env(SCAN_CHAIN) eq "lanes"} {
+  set faults 0
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set inst [$block findInst u_lane$lane]
+    if {$inst eq "NULL"} {
+      puts "lane ports: no instance u_lane$lane"
+      incr faults
+      continue
+    }
+    foreach chain {0 1} {
+      set port [expr {2 * $lane + $chain}]
+      set lane_in [$inst findITerm "scan_in\[$chain\]"]
+      set lane_out [$inst findITerm "scan_out\[$chain\]"]
+
+      set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+      set buffers 0
+      set reached "an open net"
+      while {$net ne "NULL" && $buffers < 100} {
+        set loads [lmap iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {set iterm} else continue
+        }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]] != ($buffers == 0)} {
+          set reached "[llength $loads] loads on [$net getName]"
+          break
+        }
+        set load [lindex $loads 0]
+        if {$load eq $lane_in} {
+          set reached ok
+          break
+        }
+        if {![is_buffer [$load getInst]] || [[$load getMTerm] getName] ne "A"} {
+          set reached [pin_name $load]
+          break
+        }
+        incr buffers
+        set net [[[$load getInst] findITerm Y] getNet]
+      }
+      if {$reached eq "ok"} {
+        puts "lane ports: scan_in\[$port\] reaches u_lane$lane/scan_in\[$chain\] through $buffers buffers"
+      } else {
+        puts "lane ports: scan_in\[$port\] reaches $reached, not u_lane$lane/scan_in\[$chain\]"
+        incr faults
+      }
+
+      set driver [scan_driver [[$block findBTerm "scan_out\[$port\]"] getNet]]
+      if {$driver eq $lane_out} {
+        puts "lane ports: scan_out\[$port\] is driven from u_lane$lane/scan_out\[$chain\]"
+      } else {
+        set source nothing
+        if {[lindex $driver 0] eq "port"} {
+          set source [lindex $driver 1]
+        } elseif {$driver ne ""} {
+          set source [pin_name $driver]
+        }
+        puts "lane ports: scan_out\[$port\] is driven from $source, not u_lane$lane/scan_out\[$chain\]"
+        incr faults
+      }
+    }
+  }
+  if {$faults == 0} {
+    puts "PASS scan-shift lane ports"
+  } else {
+    puts "FAIL scan-shift lane ports ($faults faults)"
+  }
+  exit
+}
+
+set chain $::env(SCAN_CHAIN)
+
+# Chain as stitched
+# Walked back from scan_out through buffers, one QN or lockup Q at a time, to
+# scan_in.
+set elements {}
+set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+set start ""
+while {[llength $elements] < 100000} {
+  set driver [scan_driver $net]
+  if {$driver eq "" || [lindex $driver 0] eq "port"} {
+    set start [lindex $driver 1]
+    break
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$driver getMTerm] getName]
+  if {[string match SDF* $master] && $pin eq "QN"} {
+    set net [[$inst findITerm SI] getNet]
+  } elseif {[string match DLL* $master] && $pin eq "Q"} {
+    set net [[$inst findITerm D] getNet]
+  } else {
+    set start [pin_name $driver]
+    break
+  }
+  set elements [linsert $elements 0 $inst]
+}
+
+# Chain as reported
+set reported {}
+set handle [open $::env(SCAN_REPORT)]
+while {[gets $handle line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign [split $line " "] index position name domain
+  if {$index eq $chain} {
+    lappend reported $name
+  }
+}
+close $handle
+
+# Order and lockup latches
+set faults {}
+if {$start ne "scan_in\[$chain\]"} {
+  lappend faults "walk from scan_out\[$chain\] ends at [expr {$start eq "" ? "an undriven net" : $start}]"
+}
+set names [lmap inst $elements {plain_name $inst}]
+for {set position 0} {$position < max([llength $names], [llength $reported])} {incr position} {
+  if {[lindex $names $position] ne [lindex $reported $position]} {
+    lappend faults "position $position is '[lindex $names $position]' in the database, '[lindex $reported $position]' in the scan report"
+    break
+  }
+}
+
+# A lockup latch must sit wherever the clock domain changes, clocked by the
+# launching side.
+set flops 0
+set latches 0
+set crossings 0
+set domains {}
+set last_domain ""
+set latch_domain ""
+foreach inst $elements {
+  set domain [clock_domain [$inst findITerm CLK] $clock_roots]
+  if {$domain eq ""} {
+    lappend faults "no clock root found for [plain_name $inst]"
+    continue
+  }
+  if {[string match DLL* [[$inst getMaster] getName]]} {
+    incr latches
+    set latch_domain $domain
+    if {$domain ne $last_domain} {
+      lappend faults "lockup latch [plain_name $inst] is clocked from $domain, the flop before it from $last_domain"
+    }
+    continue
+  }
+  incr flops
+  if {$domain ni $domains} {
+    lappend domains $domain
+  }
+  if {$last_domain ne "" && $domain ne $last_domain} {
+    incr crossings
+    if {$latch_domain eq ""} {
+      lappend faults "[plain_name $inst] ($domain) follows [plain_name $last_flop] ($last_domain) without a lockup latch"
+    }
+  }
+  set last_domain $domain
+  set last_flop $inst
+  set latch_domain ""
+}
+puts "structure: chain $chain has $flops flops and $latches lockup latches, $crossings domain changes ([join $domains {, }])"
+foreach fault $faults {
+  puts "structure: $fault"
+}
+if {[llength $faults] == 0} {
+  puts "PASS scan-shift chain $chain structure"
+} else {
+  puts "FAIL scan-shift chain $chain structure"
+}
+
 # Scan path cone
 # With scan_en high every flop takes SI and every clock gate is open whatever ENA does, so the D and
-# ENA cones cannot reach scan_out. We drop them, and the other chain, because Icarus spends its time
+# ENA cones cannot reach scan_out. We drop them, and the other chains, because Icarus spends its time
 # on every clocked flop and the whole lane took about five minutes.
 proc scan_inputs {inst} {
   set master [[$inst getMaster] getName]
@@ -28,8 +234,7 @@ proc scan_inputs {inst} {
 }
 
 set kept [dict create]
-set pending {}
-set pending [list [[$block findBTerm "scan_out\[$::env(SCAN_CHAIN)\]"] getNet]]
+set pending [list [[$block findBTerm "scan_out\[$chain\]"] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
@@ -39,6 +244,9 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     if {[dict exists $kept [$inst getName]]} continue
     dict set kept [$inst getName] 1
+    if {[[$inst getMaster] isBlock]} {
+      puts "scan path: runs through [plain_name $inst], a [[$inst getMaster] getName] with no cell model"
+    }
     foreach pin [scan_inputs $inst] {
       lappend pending [[$inst findITerm $pin] getNet]
     }

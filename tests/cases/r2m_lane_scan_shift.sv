@@ -1,6 +1,14 @@
 // Scan shift testbench for one chain of the r2m_lane netlist, with scan_en held high
 `timescale 1ns / 10ps
-module r2m_lane_scan_shift;
+
+// Clock, pattern and comparison, shared with the r2m_top testbench
+module scan_shift_driver #(
+  parameter int PORTS = 2
+) (
+  output logic             clk,
+  output logic [PORTS-1:0] scan_in,
+  input  logic [PORTS-1:0] scan_out
+);
 
   localparam int MAX_BITS = 16384;
 
@@ -12,23 +20,9 @@ module r2m_lane_scan_shift;
   int compared = 0;
   int mismatches = 0;
 
-  logic       clk = 1'b0;
-  logic [1:0] scan_in = 2'b00;
-  logic [1:0] scan_out;
-  logic       low = 1'b0;
-
-  // 100 MHz, clk_ring and clk_mesh in phase
+  // 100 MHz
+  initial clk = 1'b0;
   always #5 clk = ~clk;
-
-  r2m_lane dut (
-    .clk_ring(clk), .clk_mesh(clk),
-    .rst_ring_n(low), .rst_mesh_n(low),
-    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
-    .ring_in_flit(124'd0), .ring_in_tag(12'd0), .ring_out_flit(), .ring_out_tag(),
-    .cfg_eject_mask(64'd0), .cfg_inject_limit(4'd0), .cfg_pack_wait(8'd0), .cfg_reserve_period(8'd0),
-    .eject_valid(), .eject_word(), .eject_credit(low),
-    .inject_valid(low), .inject_word(256'd0), .inject_ready()
-  );
 
   // Pattern: a walking one, alternating bits, then a 31-bit LFSR
   task automatic make_pattern();
@@ -50,8 +44,13 @@ module r2m_lane_scan_shift;
     int source;
     bit inverted;
 
+    scan_in = '0;
     if (!$value$plusargs("chain=%d", chain) || !$value$plusargs("length=%d", chain_length)) begin
       $display("FAIL scan-shift (no chain or length given)");
+      $finish;
+    end
+    if (chain < 0 || chain >= PORTS) begin
+      $display("FAIL scan-shift (no port for chain %0d)", chain);
       $finish;
     end
     pattern_bits = chain_length + 256;
@@ -89,5 +88,27 @@ module r2m_lane_scan_shift;
       $display("FAIL scan-shift chain %0d", chain);
     $finish;
   end
+
+endmodule
+
+// clk_ring and clk_mesh in phase, as the top's divider gives them in scan_shift
+module r2m_lane_scan_shift;
+
+  logic       clk;
+  logic [1:0] scan_in;
+  logic [1:0] scan_out;
+  logic       low = 1'b0;
+
+  scan_shift_driver #(.PORTS(2)) driver (.clk(clk), .scan_in(scan_in), .scan_out(scan_out));
+
+  r2m_lane dut (
+    .clk_ring(clk), .clk_mesh(clk),
+    .rst_ring_n(low), .rst_mesh_n(low),
+    .scan_en(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .ring_in_flit(124'd0), .ring_in_tag(12'd0), .ring_out_flit(), .ring_out_tag(),
+    .cfg_eject_mask(64'd0), .cfg_inject_limit(4'd0), .cfg_pack_wait(8'd0), .cfg_reserve_period(8'd0),
+    .eject_valid(), .eject_word(), .eject_credit(low),
+    .inject_valid(low), .inject_word(256'd0), .inject_ready()
+  );
 
 endmodule
