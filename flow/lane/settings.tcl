@@ -25,10 +25,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set insertion_delay 200
 # The first routed run missed setup by 2 ps from a 10 ps margin, and hold by
-# 8 ps at FF and 2 ps at TT (not repaired) from 2 ps. Flat timing reads a
-# block's hold a few ps worse than the block alone.
+# 2 ps at TT (not repaired) from 2 ps. Flat timing reads a block's hold 4 to
+# 6 ps worse than the block alone. A 15 ps hold margin asked for a buffer on
+# nearly every scan path and ran out of buffers (RSZ-0060).
 set setup_margin 20
-set hold_margin 15
+set hold_margin 6
 set eco_setup_margin 5
 set hold_buffer_percent 30
 
