@@ -65,8 +65,10 @@ set_input_delay {*}$mesh_clock -max 1200 $transit_inputs
 set_input_delay {*}$mesh_clock -min 0 $transit_inputs
 
 # Queue credit, launched on clk_mesh and sampled at the next ring edge
+# Its -min is the clock-to-output of the top's credit flop at FF. From 0 ps, the 60 ps between the spines
+# asked for more hold delay than the setup budget left room for.
 set_input_delay {*}$mesh_clock -max 700 [get_ports eject_credit]
-set_input_delay {*}$mesh_clock -min 0 [get_ports eject_credit]
+set_input_delay {*}$mesh_clock -min 15 [get_ports eject_credit]
 
 # Ejection words and inject ready
 # Both leave on clk_mesh and are captured at the top by the next ring edge (the ejection SRAM and the transit

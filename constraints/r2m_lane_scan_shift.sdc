@@ -39,11 +39,13 @@ source /opt/signoff/sdc.tcl
 set ring_clock [at_mean_arrival clk_ring]
 set mesh_clock [at_mean_arrival clk_mesh]
 
-set mesh_inputs [get_ports {inject_valid inject_word* rst_mesh_n eject_credit scan_in[1]}]
+set mesh_inputs [get_ports {inject_valid inject_word* rst_mesh_n scan_in[1]}]
 set ring_inputs [get_ports {ring_in_flit* ring_in_tag* cfg_* rst_ring_n scan_en scan_in[0]}]
 set_input_delay {*}$ring_clock -max 5000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_input_delay {*}$mesh_clock -max 5000 $mesh_inputs
 set_input_delay {*}$mesh_clock -min 0 $mesh_inputs
+set_input_delay {*}$mesh_clock -max 5000 [get_ports eject_credit]
+set_input_delay {*}$mesh_clock -min 15 [get_ports eject_credit]
 set_output_delay {*}$ring_clock -max 5000 [all_outputs]
 set_output_delay {*}$ring_clock -min 0 [all_outputs]

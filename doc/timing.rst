@@ -264,13 +264,21 @@ set to them:
 ``name``                                                    ``modes``          Budget
 ==========================================================  =================  =========================
 ``ring_*``                                                  func_r2, func_r4   in 0 to 0.52, out 0 to 0.54
-``cfg_*``, ``rst_ring_n``, ``eject_credit``                 func_r2, func_r4   in 0 to 0.7
+``cfg_*``, ``rst_ring_n``                                   func_r2, func_r4   in 0 to 0.7
+``eject_credit``                                            func_r2, func_r4   in 0.015 to 0.7
 ``eject_valid``, ``eject_word``, ``inject_ready``           func_r2, func_r4   out 0 to 0.7
 ``inject_valid``, ``inject_word``, ``rst_mesh_n``           func_r2            in 0 to 1.2
 ``inject_valid``, ``inject_word``, ``rst_mesh_n``           func_r4            in 0 to 3.2
 ``scan_*``                                                  func_r2, func_r4   50% in and out
-``*``                                                       scan_shift         50% in and out
+``eject_credit``                                            scan_shift         in 0.015 to 5.0
+every other port                                            scan_shift         50% in and out
 ==========================================================  =================  =========================
+
+``eject_credit`` is the one input whose ``-min`` is not zero. The top drives
+it straight from its credit flop, whose clock-to-output at FF is about 30 ps,
+and the lane counts on half of that. With a zero ``-min``, the 60 ps hold
+allowance between the spines asked the lane for more delay on this path than
+its 1000 ps window left after the 700 ps input budget.
 
 Crossing lists
 --------------

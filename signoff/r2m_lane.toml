@@ -29,9 +29,15 @@ input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.54]
 
 [[timing.port]]
-name = ["cfg_*", "rst_ring_n", "eject_credit"]
+name = ["cfg_*", "rst_ring_n"]
 modes = ["func_r2", "func_r4"]
 input_ns = [0.0, 0.7]
+
+# The top's credit flop gives at least its clock-to-output at FF
+[[timing.port]]
+name = ["eject_credit"]
+modes = ["func_r2", "func_r4"]
+input_ns = [0.015, 0.7]
 
 [[timing.port]]
 name = ["eject_valid", "eject_word", "inject_ready"]
@@ -55,10 +61,15 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = ["*"]
+name = ["ring_*", "cfg_*", "rst_*", "scan_*", "inject_*", "eject_valid", "eject_word"]
 modes = ["scan_shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["eject_credit"]
+modes = ["scan_shift"]
+input_ns = [0.015, 5.0]
 
 [[timing.port]]
 name = ["*"]
