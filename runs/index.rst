@@ -54,6 +54,15 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - 0
      - 0 after 7 iterations
      - 20,471, 59%
+   * - Lane, second run to GDS and its sign-off
+     - lane
+     - GDS; sign-off OPEN (shared-class items only)
+     - +16.3 (sign-off, SS)
+     - 0.0
+     - +1.3 (FF, every mode)
+     - 0
+     - 0; deck clean beside stock classes
+     - 13,783 at synthesis, 3,427.6 um2, 62%
    * - Top placement, first run with the lane abstracts
      - top
      - global route
@@ -65,4 +74,4 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - 36,945 (4,657.3 um2)
 
 Cell counts after placement leave out the taps, and the top's leave out the
-lanes and the SRAMs. No level has been through a detailed route or a DRC run.
+lanes and the SRAMs.
