@@ -15,4 +15,6 @@ Document                                                   Contents
                                                            reasons, crossing lists
 `Protocol models <protocol_models.rst>`_                   the Murphi models of the credit and ordering rules
 `Design review <design_review.rst>`_                       the review's findings and the tests that cover them
+`Checks across the hierarchy <hierarchy_checks.rst>`_      flat timing, clock trees through both levels,
+                                                           crossing lists, utilization, channels, SLVT share
 =========================================================  ==================================================
