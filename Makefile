@@ -32,6 +32,7 @@ check-lane:
 
 check-own:
 	$(MAKE) --no-print-directory check-four-state check-four-state-bad
+	$(MAKE) --no-print-directory -f mk/hierarchy.mk hierarchy-checks-bad
 
 check-top:
 	$(MAKE) --no-print-directory -f mk/top.mk top-synth
