@@ -452,7 +452,23 @@ Sizes and margins
 -----------------
 
 The figures in this section are estimates, except the lane's cell count,
-which the first synthesis measured. The outlines are fixed at RTL freeze.
+which the first synthesis measured. The outlines were fixed at RTL freeze:
+
+=====  ===========================  ===========  ================================
+Level  Die                          Die area     Derivation
+=====  ===========================  ===========  ================================
+lane   86.94 by 67.50 um            5,868.5 um²  core of 84.78 by 65.34 um
+                                                 (5,539.5 um²) for the cells at
+                                                 routing at 58%, with a 1.08 um
+                                                 margin on every side
+top    772.956 by 129.600 um        100,175 um²  eight lanes at a pitch of
+                                                 96.768 um (9.828 um channels),
+                                                 height from the strips below,
+                                                 5.96:1
+=====  ===========================  ===========  ================================
+
+The lane's second routed run used 3,452 um² of its core (62%), more than the
+20% of growth that the outline allows for, because hold repair alone added 7%.
 
 The lane's flip-flops are mostly its ratio buffers (2 × 8 × 256 = 4,096).
 The slot registers (272), the open words (about 280), the word registers at
@@ -493,7 +509,7 @@ mesh port buffers and registers            32 rows                          8.6 
 height                                     sum                              128 um
 width                                      6 × height                       768 um
 lane row                                   8 lanes × 86 + 7 channels × 10   758 um
-outline                                                                     set at RTL freeze
+outline                                                                     773.0 by 129.6 um
 =========================================  ===============================  =================
 
 Each queue's logic beside its SRAM (a 256-bit head register, pointers, credit
