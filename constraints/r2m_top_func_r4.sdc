@@ -73,13 +73,32 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# West: scan, half a ring period
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports {scan_out*}]
+# West and south: scan, half a period of the clock of each chain's flops
+# Chain 19 holds the APB flops, which run on pclk in these modes. Counted from
+# the ring clock's mean arrival, its ports fell under the 1000 ps bound on
+# the crossing from clk_ring to pclk, which the input delay alone used up.
+set apb_scan_inputs [get_ports {scan_in[19]}]
+set apb_scan_outputs [get_ports {scan_out[19]}]
+set scan_inputs {}
+set scan_outputs {}
+foreach port [get_ports {scan_en scan_in* scan_out*}] {
+  set name [get_full_name $port]
+  if {$name in {scan_in[19] scan_out[19]}} {
+    continue
+  } elseif {[string match scan_out* $name]} {
+    lappend scan_outputs $port
+  } else {
+    lappend scan_inputs $port
+  }
+}
 set_input_delay {*}$ring_clock -max 500 $scan_inputs
 set_input_delay {*}$ring_clock -min 0 $scan_inputs
 set_output_delay {*}$ring_clock -max 500 $scan_outputs
 set_output_delay {*}$ring_clock -min 0 $scan_outputs
+set_input_delay {*}$apb_clock -max 5000 $apb_scan_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_scan_inputs
+set_output_delay {*}$apb_clock -max 5000 $apb_scan_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
 
 # Asynchronous resets
 # rst_n and presetn may fall at any time and meet only two-flop synchronizers. Bound their delay to one

@@ -173,6 +173,7 @@ Ports                                   Clock                  Budget outside th
 ``mesh{p}_*``                           ``clk_mesh``           40% of the mesh period (800 ps at ÷2, 1.6 ns at ÷4)
 ``apb_*``                               ``pclk``               5 ns
 ``scan_en``, ``scan_in``, ``scan_out``  ``clk_ring`` in test   50% of the period (5 ns)
+``scan_in[19]``, ``scan_out[19]``       ``pclk`` in operation  50% of the period (5 ns)
 ======================================  =====================  ====================================================
 
 ``rst_n`` and ``presetn`` are asynchronous and ``test_mode`` is static. Each

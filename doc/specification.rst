@@ -422,8 +422,16 @@ Edge             Ports                                             Count  Layer 
 north            ``ring{i}_*`` above lane ``i``                    2,176  M5     0.32 um, 272 over 86 um
 north, middle    ``clk_ring``, ``div_sync``, ``rst_n``             3      M5     in the lane 3/4 channel
 south            ``mesh0_*`` left of centre, ``mesh1_*`` right     1,054  M5     0.32 um, 170 um per port
-west             APB, ``test_mode``, ``scan_en``, ``scan_*``       125    M4     1 um over 128 um
+south, by lane   ``scan_in`` and ``scan_out`` 0 to 15, under the   32     M5     under each lane's scan pins
+                 scan pins of lane ``n/2``
+west             APB, ``test_mode``, ``scan_en``, ``scan_*`` 16    93     M4     1 um over 128 um
+                 to 19
 ===============  ================================================  =====  =====  ==========================
+
+The lanes' scan ports sit under their lanes because a lane's two chains run
+through the lane alone. Where a lane's scan pins lie above the mesh ports, its
+scan ports move just outside the mesh ports' span. From the west edge the far lanes' ports were 780 um
+away, and ``scan_in[15]`` missed setup by 289 ps after placement.
 
 Layers and supply:
 

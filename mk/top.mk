@@ -13,12 +13,13 @@ TOP_BUILD ?= $(PROJECT_ROOT)/build/top
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_func_r2.sdc
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_top.json))
 TOP_LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
-TOP_THREADS = 3
+TOP_THREADS = 6
 
 # The lanes' abstract
 LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/lane/abstract
 LANE_LEF ?= $(LANE_ABSTRACT)/r2m_lane.lef
 LANE_LIB_SS ?= $(LANE_ABSTRACT)/r2m_lane_ss.lib
+LANE_LIB_TT ?= $(LANE_ABSTRACT)/r2m_lane_tt.lib
 LANE_LIB_FF ?= $(LANE_ABSTRACT)/r2m_lane_ff.lib
 
 TOP_FLOW = $(PROJECT_ROOT)/flow
@@ -26,17 +27,26 @@ TOP_STAGE = python3 $(TOP_FLOW)/common/stage_hash.py
 TOP_OPENROAD = openroad -no_splash -exit -threads $(TOP_THREADS)
 TOP_TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 TOP_KIT = $(TOP_FLOW)/common/kit.tcl $(TOP_FLOW)/top/settings.tcl
+TOP_TIMING = $(TOP_SDC) $(TOP_FLOW)/common/constraints.tcl $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl \
+  $(LANE_LIB_SS) $(LANE_LIB_FF)
+TOP_REPAIR = $(TOP_FLOW)/common/repair.tcl
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_VTS = L R SL
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is added here
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
+top-cts: $(TOP_BUILD)/cts/.stamp
 top-groute: $(TOP_BUILD)/groute/.stamp
-top-all: top-groute top-early
+top-route: $(TOP_BUILD)/route/.stamp
+top-eco: $(TOP_BUILD)/eco/.stamp
+top-final: $(TOP_BUILD)/final/.stamp
+top-all: top-final top-early
 
 # Synthesis
 $(TOP_BUILD)/synth/.stamp: FORCE
@@ -94,12 +104,62 @@ $(TOP_BUILD)/place/.stamp: $(TOP_BUILD)/scan/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=place \
 	     SCRIPT=$(TOP_FLOW)/top/place.tcl INPUT=$(TOP_BUILD)/scan/r2m_top.odb
 
-$(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/place/.stamp FORCE
+# Clock tree, global route, detailed route and ECO, each from the stage before
+$(TOP_BUILD)/cts/.stamp: $(TOP_BUILD)/place/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/place/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_KIT) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/place/r2m_top.odb $(TOP_FLOW)/top/cts.tcl $(TOP_FLOW)/common/clock_domains.tcl \
+	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=cts \
+	     SCRIPT=$(TOP_FLOW)/top/cts.tcl INPUT=$(TOP_BUILD)/place/r2m_top.odb
+
+$(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/cts/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=groute \
-	     SCRIPT=$(TOP_FLOW)/top/groute.tcl INPUT=$(TOP_BUILD)/place/r2m_top.odb
+	     SCRIPT=$(TOP_FLOW)/top/groute.tcl INPUT=$(TOP_BUILD)/cts/r2m_top.odb ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW)
+
+$(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/groute/r2m_top.odb $(TOP_FLOW)/top/route.tcl $(TOP_TIMING) $(TOP_KIT) \
+	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=route \
+	     SCRIPT=$(TOP_FLOW)/top/route.tcl INPUT=$(TOP_BUILD)/groute/r2m_top.odb ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+$(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl \
+	  $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=eco \
+	     SCRIPT=$(TOP_FLOW)/top/eco.tcl INPUT=$(TOP_BUILD)/route/r2m_top.odb
+
+# Final database and GDS
+$(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco/r2m_top.odb $(TOP_FLOW)/top/final.tcl $(TOP_TIMING) $(TOP_KIT) \
+	  --value="$(TOP_TOOLS) $(shell klayout -v 2>/dev/null)" \
+	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.def $(@D)/r2m_top.spef $(@D)/r2m_top.v $(@D)/r2m_top.gds \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-final-run
+
+# The stream-out reads the technology from a .lyt whose LEF paths count from
+# the DEF's folder. The lanes and the SRAMs stay empty cells under their LEF
+# names, to be filled from the lane's own GDS where the levels are merged
+# (the kit has no layout of the SRAM).
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco/r2m_top.odb
+.PHONY: top-final-run
+top-final-run:
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=final \
+	  SCRIPT=$(TOP_FLOW)/top/final.tcl INPUT=$(TOP_FINAL_INPUT)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final/klayout.lyt --reference-dir $(TOP_BUILD)/final \
+	  --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(TOP_PLATFORM)/lef/fakeram7_64x256.lef $(LANE_LEF)
+	cd $(TOP_BUILD)/final && rm -f r2m_top.gds && GDS_ALLOW_EMPTY='^(r2m_lane|fakeram7_64x256)$$' \
+	  klayout -zz -rd design_name=r2m_top -rd in_def=r2m_top.def \
+	  -rd in_files="$(foreach vt,$(TOP_VTS),$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=r2m_top.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 || (tail -30 stream.log; exit 1)
 
 # One openroad stage: STAGE, SCRIPT, INPUT
 .PHONY: top-run
@@ -107,8 +167,9 @@ top-run:
 	cd $(TOP_BUILD)/$(STAGE) && \
 	  STAGE_INPUT=$(INPUT) STAGE_OUTPUT=$(TOP_BUILD)/$(STAGE)/r2m_top.odb \
 	  LEVEL_SETTINGS=$(TOP_FLOW)/top/settings.tcl SDC_FILE=$(TOP_SDC) \
-	  LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_FF=$(LANE_LIB_FF) \
-	  DESIGN_NAME=r2m_top QT_QPA_PLATFORM=offscreen \
+	  LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) \
+	  DESIGN_NAME=r2m_top ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW) \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) $(SCRIPT) > $(TOP_BUILD)/$(STAGE)/$(STAGE).log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/$(STAGE)/$(STAGE).log; exit 1)
 

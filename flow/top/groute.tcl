@@ -1,38 +1,71 @@
-# r2m_top first global route, to judge congestion on the placed design
+# r2m_top global route: guides, repair on routed wire estimates, fill
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/kit.tcl
+source $flow_dir/common/constraints.tcl
+source $flow_dir/common/repair.tcl
+source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/views.tcl
 
-read_kit_lefs
+read_top_libs {ss ff}
 read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC_FILE) $scan_enable
+set_kit_parasitics
+set_kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
-# The platform's own derating of 0.25 on every layer is kept, so that the
-# overflow reads as it would in the stock flow.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-
-# The route is kept where it overflows, because the overflow is what this
-# stage measures. A few rounds of rip-up are enough to show whether it
-# clears, and each round takes one to two minutes here.
-global_route -allow_congestion -verbose -congestion_iterations 5 \
+# Global route
+# The platform's derating of 0.25 on every layer is kept. The route is kept
+# where it overflows so that the stage can report it, and it stops there
+# unless the settings, or ROUTE_WITH_OVERFLOW=1 on make's command line, let
+# detailed routing start on an overflowing route.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+file delete $stage_dir/congestion.rpt
+pin_access
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
   -congestion_report_file $stage_dir/congestion.rpt
+set overflow 0
+if {[file exists $stage_dir/congestion.rpt]} {
+  set handle [open $stage_dir/congestion.rpt]
+  set overflow [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+puts "global route: $overflow congested tiles"
+if {[info exists ::env(ROUTE_WITH_OVERFLOW)] && $::env(ROUTE_WITH_OVERFLOW) ne ""} {
+  set route_with_overflow $::env(ROUTE_WITH_OVERFLOW)
+}
+if {$overflow > 0 && !$route_with_overflow} {
+  write_db $::env(STAGE_OUTPUT)
+  error "global route: $overflow congested tiles left after $congestion_iterations rounds"
+}
+estimate_parasitics -global_routing
+write_timing_summary $stage_dir/timing_before.txt flow/top/groute.tcl
 
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold_at_pins groute_hold $hold_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Fill
+# Fill goes in ahead of detailed routing, because the decap cells hold M1
+# shapes that wires routed before them could come too close to.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Reports
+report_design_area
+write_stage_reports $stage_dir flow/top/groute.tcl
+write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/groute.tcl
 write_db $::env(STAGE_OUTPUT)
 
-# Congestion pictures
-# The heat map needs the router's data and the GUI, so the pictures are
-# taken in a GUI session opened on this one.
-set pictures {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_heatmap Routing ShowLegend 1
-  save_image -resolution 0.2 $stage_dir/r2m_top_congestion.png
-  gui::set_heatmap Routing Layer M6
-  gui::set_heatmap Routing rebuild
-  save_image -resolution 0.2 $stage_dir/r2m_top_congestion_m6.png
-}
-gui::show [string map [list \$stage_dir $stage_dir] $pictures] false
+set setup_worst [sta::worst_slack -max]
+set hold_worst [sta::worst_slack -min]
+puts [format "global route: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup_worst $hold_worst]

@@ -14,9 +14,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7 \
+#
+# The rows of the north strip reach the grid only through M5 straps in the
+# channels between the lanes, so the strap pitch is a ninth of the lane pitch
+# and one pair stands in the middle of every channel. The lane pitch follows
+# the lane's LEF.
+set block [ord::get_db_block]
+set lane_0 [[$block findInst u_lane0] getBBox]
+set lane_1 [[$block findInst u_lane1] getBBox]
+set lane_pitch [ord::dbu_to_microns [expr {[$lane_1 xMin] - [$lane_0 xMin]}]]
+set channel_middle [ord::dbu_to_microns [expr {([$lane_0 xMax] + [$lane_1 xMin]) / 2}]]
+set strap_pitch [expr {round($lane_pitch / 9.0 * 1000) / 1000.0}]
+set strap_offset [expr {fmod($channel_middle - 0.156, $strap_pitch)}]
+puts [format "M5 straps every %.3f um from %.3f um" $strap_pitch $strap_offset]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 4.0
+
+# An M8 strap over the north strip finds no room there for the M5 straps
+# that would feed it, so the pairs are set to end just below the lanes' top.
+set lanes_top [ord::dbu_to_microns [$lane_0 yMax]]
+set pair_offset [expr {fmod($lanes_top - 0.3 - (2.4 + 2 * 1.6), 20.0)}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset $pair_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 40.0 -offset 10.0
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -24,6 +24,29 @@ set sync_first_stage {*first_q*}
 # placement
 set place_density 0.60
 
+# clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set spine_piece 50.0
+set mesh_gate u_clock_div.u_mesh_gate.u_icg
+set setup_margin 20
+set hold_margin 15
+set eco_setup_margin 5
+set hold_buffer_percent 30
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
+set congestion_iterations 10
+set route_with_overflow 0
+set route_iterations 64
+
+# A gap takes fill of the threshold voltage beside it, so each flavour needs its own
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
