@@ -38,10 +38,12 @@ check-top:
 	$(MAKE) --no-print-directory -f mk/top.mk top-synth
 	signoff run signoff/r2m_top.toml -j 3 --early $(BUILD)/top/synth/r2m_top.v --out $(BUILD)/signoff/early_top
 
-# Every level to GDS and its sign-off run. The top has no clock tree, route or final stage yet, so this stops
-# after the lane's run with a failure that says so.
+# Every level to GDS and its sign-off run, the lane first because the top is built on its abstract
 signoff:
 	$(MAKE) --no-print-directory -f mk/lane.mk lane-final lane-abstract
 	signoff run signoff/r2m_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/r2m_lane
-	@echo "r2m_top: no route or final stage yet, so no GDS and no sign-off run"
-	@false
+	$(MAKE) --no-print-directory check-scan-shift SCAN_DB=$(BUILD)/lane/final/r2m_lane.odb
+	$(MAKE) --no-print-directory -f mk/top.mk top-final
+	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/r2m_top
+	$(MAKE) --no-print-directory check-scan-shift-top
+	$(MAKE) --no-print-directory -f mk/hierarchy.mk hierarchy-checks

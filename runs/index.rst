@@ -3,8 +3,9 @@ Run records
 
 Each record in this folder covers one run of the flow on the gateway, what it
 reported and what it left open. The table gives the last figures in each
-record. Slack is in ps, setup at SS and hold at FF, and the top's timing is the
-placed timing with ideal clocks. "not run" means the run had no such figure.
+record. Slack is in ps, setup at SS and hold at FF. The top's first row gives
+placed timing with ideal clocks, and its second the timing after the clock
+tree. "not run" means the run had no such figure.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +73,15 @@ placed timing with ideal clocks. "not run" means the run had no such figure.
      - 198,876
      - not run
      - 36,945 (4,657.3 um2)
+   * - Top routing, first run: clock tree built, global route not converged
+     - top
+     - clock tree; global route stopped
+     - +12.9 (after the tree, SS)
+     - 0.0
+     - -3.7 (FF)
+     - 325,166 before rip-up
+     - not run
+     - 27,133 at synthesis (top's own)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

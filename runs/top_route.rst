@@ -48,6 +48,9 @@ The new outline also broke the power grid (PDN-0179 in the north strip). The
 M5 straps are now a ninth of the lane pitch apart (10.752 um), with a pair in
 the middle of every channel, and the M8 pairs end below the lanes' top edge.
 
+The picture ``runs/top_placed_second.png`` is this placement, with the lanes
+as abstracts along the north edge and the twelve SRAMs below them.
+
 Clock tree
 ----------
 
@@ -171,5 +174,5 @@ What failed or went unchecked
   slow corner's latency from the port to the gate at FF. The root buffers
   are gone from that stretch, but the wire of the ``clk_ring`` channel
   remains in it.
-* The lane scan ports now stand on the south edge, which the specification's
-  table of pins by edge does not show yet.
+* Early sign-off on the clock-tree database (``signoff run signoff/r2m_top.toml
+  --early``) passes lock, placement, exceptions, constrained and sdc.

@@ -10,38 +10,54 @@ at 1.0 GHz, `clk_mesh` is divided from it at the clock root (2:1 in
 `func_r2`, 4:1 in `func_r4`), and the APB port has its own `pclk`. The third
 mode is `scan_shift` at 100 MHz.
 
-![Top level after placement: eight lanes along the north edge, the SRAM row below](runs/top_placed.png)
+![Top level after its second placement: eight lanes along the north edge, the SRAM row below](runs/top_placed_second.png)
 
 The picture is the top after placement, with the lanes as abstracts (run
-recorded in the run record *Top placement, first run with the lane abstracts*).
+record *Top routing, first run: clock tree built, global route not
+converged*). The routed lane is in `runs/lane_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is not frozen. Both levels are
-synthesized and placed at full size, the lane goes on through the clock tree
-and global route, and no level has been through a whole `signoff run` yet.
-Figures below come from the runs named in the table. The bench figures and the
-lane's synthesis and placement come from commit bde12f3. The top's placement
-ran on the RTL just before e9f4b37, which rewrote one line of the route table.
+The design is **not signed off**. The RTL is frozen at commit 3810899: a
+later RTL change needs a reason from a report, a review or a failing test.
+The lane has been through a whole `signoff run`, which ends SIGNOFF OPEN: every
+check passes except the four items that fail on the shared-class run (bench,
+coverage, mutants and gatesim), which stand in `signoff/pending`. The top is
+placed and has its clock tree, but its global route did not converge (325,166
+overflowed edges before rip-up), so it has no detailed route, GDS or sign-off
+run, and flat timing across the hierarchy could not run.
+
+The lane's figures come from the run record *Lane, second run to GDS and its
+sign-off* (flow at commit 3cdc05c, sign-off at 548743b); the bench figures
+from that sign-off run. The top's figures come from the run record *Top
+routing, first run: clock tree built, global route not converged* (commit
+f904e82).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane burst, two destinations, 2:1 | at least 1.0 flit per ring cycle | 1.0 | bench `+test=workload` |
 | Mesh port rate, 2:1, four port-directions | at least 1.0 word per mesh cycle | 1.0 | bench `+test=workload` |
 | Ring pass-through | at most 3 ring cycles | 2 | bench, every run |
-| Credit return to the lane | at most 3 mesh cycles | 1 | bench `+test=workload` |
-| One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class` |
-| Lane cells (planned 22,000, ceiling 44,000) | | 13,870 at synthesis | run record *Synthesis, first run of each level* |
-| Top's own cells (planned 17,000, ceiling 34,000) | | 28,368 at synthesis (over plan) | run record *Synthesis, first run of each level* |
-| Top outline | 6:1, channels at most 10 um | 693.5 x 121.8 um (5.7:1, miss), channels 9.8 um | run record *Top placement, first run with the lane abstracts* |
-| Lane utilization | 58% | 49.4% after placement, before the clock tree and repair | run record *Lane placement, first run on the RTL* |
-| Lane setup, SS, after global route | 0 ps or better | +5.6 ps on clk_ring, +109 ps on clk_mesh | run record *Lane clock tree and global route* |
-| Top setup, SS, after placement (ideal clocks) | within 5% of each period (project's aim) | -160 ps clk_ring, -203 ps clk_mesh (miss) | run record *Top placement, first run with the lane abstracts* |
-| SLVT share | at most 28% of cells | 14.0% (lane), 13.9% (top) at synthesis | run record *Synthesis, first run of each level* |
-| Scan shift through every lane chain | every flop on a chain | 2,980 and 2,307 flops shift a 256-bit-longer pattern | `make check-scan-shift` |
+| Credit return to the lane | at most 3 mesh cycles | 3 | bench `+test=workload` |
+| One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class`; `make transit-drain` |
+| Coverage, lines and branches | at least 90% | not measured by sign-off while the shared-class run fails (100% and 99.06% on a copy without it) | lane sign-off run |
+| Lane cells (planned 22,000, ceiling 44,000) | | 13,783 at synthesis | lane sign-off run |
+| Top's own cells (planned 17,000, ceiling 34,000) | | 27,133 at synthesis (over plan) | synthesis at commit 3810899 |
+| Lane sign-off, every mode, SS, TT and FF | no negative slack | setup +16.3 ps (SS), hold +1.3 ps (FF) | lane sign-off run |
+| Lane IR drop (its share) | at most 1% | 0.11% VDD, 0.10% VSS | lane sign-off run |
+| Lane DRC, LVS, routing | clean beside stock classes | clean | lane sign-off run |
+| Lane utilization | 58% | 62% at sign-off (miss) | lane sign-off run, `scripts/utilization.tcl` |
+| Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 772.956 x 129.600 um (5.96:1), channels 9.83 um | specification, *Sizes and margins* |
+| SLVT share | at most 28% of cells | 6.6% (lane at sign-off), 2.3% (top after its clock tree), 5.8% over the hierarchy (223,524 cells) | `scripts/vt_share.tcl` |
+| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top 263, 2,369, 2,369 and 40 on its first placement | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
-| Lane insertion delay after global route, SS | both clocks equal, about 200 ps | 221.5 ps `clk_ring`, 227.7 ps `clk_mesh` | run record *Lane clock tree and global route* |
-| Skew, IR drop, flat timing, crossing lists with slack | see the specification | not measured yet | |
+| Lane insertion delay, SS | both clocks equal | 198.6 ps `clk_ring`, 212.1 ps `clk_mesh` (mean) | lane sign-off run |
+| Top setup, SS, after the clock tree | 0 ps or better | +32.5 ps `clk_ring`, +12.9 ps `clk_mesh` | top run record |
+| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 556.6 ps and 574.9 ps to the lanes' registers; the top's latest registers and SRAMs 673.2 ps `clk_ring` (miss) and 648.5 ps `clk_mesh` | top run record |
+| Skew within each clock, registers and SRAMs | at most 100 ps | 117 ps `clk_ring`, 110 ps `clk_mesh` at SS (miss) | top run record |
+| Top global route | no overflow | 325,166 edges before rip-up, not converged (miss) | top run record |
+| Top early sign-off (clock-tree database) | pass | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` |
+| Flat timing, crossing lists with slack, channels measured on the routed top | see the specification | not run: the top is not routed | `make -f mk/hierarchy.mk hierarchy-checks` |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
 (`runs/`).
@@ -55,10 +71,14 @@ Python 3. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, and the four-state simulation (about 8 minutes) |
+| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation and the hierarchy checks' bad inputs (about 6 minutes) |
+| `make signoff` | every level to GDS and its sign-off run, the lane first |
+| `make -f mk/lane.mk lane-abstract` | the lane from RTL to GDS, and its LEF and Liberty at SS, TT and FF |
+| `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract |
+| `make -f mk/hierarchy.mk hierarchy-checks` | flat timing, insertion and skew, crossing lists, utilization, channels and SLVT share on both final databases |
+| `make check-scan-shift-top` | scan shift through the top's own chains, and its lane ports |
 | `make model` | the Murphi models of the credit protocol and the ring stop (about 3 minutes, not in CI) |
-| `make -f mk/lane.mk lane-final` | the lane from RTL to a routed database and GDS |
-| `make -f mk/top.mk top-place` | the top from RTL to placement on the lane's abstract |
+| `make transit-drain` | drain rate of one transit queue at 4:1 by queue organisation (the shared-class limit) |
 
 CI runs `.ci/run`, which checks the tools and runs `make test`.
 
