@@ -74,31 +74,29 @@ set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # West and south: scan, half a period of the clock of each chain's flops
-# Chain 19 holds the APB flops, which run on pclk in these modes. Counted from
-# the ring clock's mean arrival, its ports fell under the 1000 ps bound on
-# the crossing from clk_ring to pclk, which the input delay alone used up.
-set apb_scan_inputs [get_ports {scan_in[19]}]
-set apb_scan_outputs [get_ports {scan_out[19]}]
-set scan_inputs {}
-set scan_outputs {}
+# Each chain's ports count from the clock of its flops in these modes: clk_mesh for the lanes' odd chains and
+# the top's chains 17 and 18, pclk for chain 19 (the APB flops), clk_ring for the rest. Counted from clk_ring,
+# chain 19's input delay alone used up the 1000 ps bound on the crossing into pclk.
+set scan_ports {}
 foreach port [get_ports {scan_en scan_in* scan_out*}] {
   set name [get_full_name $port]
-  if {$name in {scan_in[19] scan_out[19]}} {
-    continue
-  } elseif {[string match scan_out* $name]} {
-    lappend scan_outputs $port
-  } else {
-    lappend scan_inputs $port
+  set domain ring
+  if {[regexp {\[([0-9]+)\]$} $name match chain]} {
+    if {$chain == 19} {
+      set domain apb
+    } elseif {$chain == 17 || $chain == 18 || ($chain < 16 && $chain % 2 == 1)} {
+      set domain mesh
+    }
   }
+  set direction [expr {[string match scan_out* $name] ? "out" : "in"}]
+  dict lappend scan_ports $domain,$direction $port
 }
-set_input_delay {*}$ring_clock -max 500 $scan_inputs
-set_input_delay {*}$ring_clock -min 0 $scan_inputs
-set_output_delay {*}$ring_clock -max 500 $scan_outputs
-set_output_delay {*}$ring_clock -min 0 $scan_outputs
-set_input_delay {*}$apb_clock -max 5000 $apb_scan_inputs
-set_input_delay {*}$apb_clock -min 0 $apb_scan_inputs
-set_output_delay {*}$apb_clock -max 5000 $apb_scan_outputs
-set_output_delay {*}$apb_clock -min 0 $apb_scan_outputs
+foreach {domain clock half} [list ring $ring_clock 500 mesh $mesh_clock 1000 apb $apb_clock 5000] {
+  set_input_delay {*}$clock -max $half [dict get $scan_ports $domain,in]
+  set_input_delay {*}$clock -min 0 [dict get $scan_ports $domain,in]
+  set_output_delay {*}$clock -max $half [dict get $scan_ports $domain,out]
+  set_output_delay {*}$clock -min 0 [dict get $scan_ports $domain,out]
+}
 
 # Asynchronous resets
 # rst_n and presetn may fall at any time and meet only two-flop synchronizers. Bound their delay to one

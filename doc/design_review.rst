@@ -200,3 +200,56 @@ Review of the changed plan
      - low
      - South pins are placed at 0.123 um on M5.
      - Lane floorplan check
+
+Review of the lanes' scan ports on the south edge
+-------------------------------------------------
+
+After the top's first placement, the lanes' 32 scan ports moved from the west
+edge to the south edge, under each lane's scan pins, and chain 19's ports were
+counted from ``pclk`` in the functional modes. This change was reviewed from
+the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The chip must reach ``scan_in[15:0]`` and ``scan_out[15:0]`` along
+       the south edge, which also carries the 1,054 mesh port pins and
+       faces the mesh tiles, and the block leaves no channel over it (256
+       scan wires over eight gateways).
+     - high
+     - Open. From the west edge, lane 7's ``clk_ring`` chain misses its
+       functional-mode budget of 500 ps (``scan_in[14]`` at -108.5 ps
+       after the first placement), so the ports stay south until chip
+       integration accepts them or the functional-mode scan budgets
+       change.
+     - Integration notes, *Test*; ``signoff/pending``
+   * - P2
+     - Scan ports carry data only in ``scan_shift`` (5,000 ps budget), so
+       the functional-mode budgets that motivated the move bind nothing
+       that the chip uses.
+     - medium
+     - Open. The specification's limits give the scan ports a 50% budget
+       in the functional modes, which the constraints keep.
+     - Top early sign-off, ``sdc``
+   * - P3
+     - The lanes' odd chains and the top's chains 17 and 18 are on
+       ``clk_mesh`` but were timed against ``clk_ring``. ``scan_in[15]``,
+       whose 289 ps miss motivated the move, is lane 7's ``clk_mesh``
+       chain and has 1,000 ps at 2:1 against its own clock.
+     - medium
+     - Fixed. Each chain's ports count from the clock of its flops in the
+       functional modes.
+     - Top early sign-off, ``sdc``
+   * - P4
+     - Chain 16's ports need about 350 um of route from the west edge, and
+       no slack was reported for chains 16 to 18.
+     - low
+     - Open until the top is routed.
+     - Top sign-off, ``slack``

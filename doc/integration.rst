@@ -160,6 +160,13 @@ test. The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered as in
 *Selkirk-R2M specification*, "Scan". Note that every stage inverts, because
 the scan flip-flop has only a ``QN`` output.
 
+The ports of chains 16 to 19, ``scan_en`` and ``test_mode`` are on the west
+edge. The lanes' ports ``scan_in[0..15]`` and ``scan_out[0..15]`` are on the
+south edge, each lane's four under that lane (lanes 3 and 4 just outside the
+mesh ports' span), so the chip must route 32 scan wires to the south edge
+beside the mesh ports. In operation chains 16, 17 and 18 and the lanes' chains
+count their budgets from the clock of their flops, and chain 19 from ``pclk``.
+
 Port budgets, drivers and loads
 -------------------------------
 
@@ -173,7 +180,7 @@ Ports                                   Clock                  Budget outside th
 ``mesh{p}_*``                           ``clk_mesh``           40% of the mesh period (800 ps at ÷2, 1.6 ns at ÷4)
 ``apb_*``                               ``pclk``               5 ns
 ``scan_en``, ``scan_in``, ``scan_out``  ``clk_ring`` in test   50% of the period (5 ns)
-``scan_in[19]``, ``scan_out[19]``       ``pclk`` in operation  50% of the period (5 ns)
+``scan_in``, ``scan_out`` in operation  each chain's clock     50% of that clock's period
 ======================================  =====================  ====================================================
 
 ``rst_n`` and ``presetn`` are asynchronous and ``test_mode`` is static. Each

@@ -146,15 +146,16 @@ Ports                                              Clock        Input and output
 ``ring{i}_*``, ``div_sync``                        clk_ring     450                            0
 ``mesh{p}_*``                                      clk_mesh     40%: 800 (2:1), 1600 (4:1)     0
 ``apb_*``                                          pclk         5000                           0
-``scan_en``, ``scan_in``, ``scan_out``             clk_ring     50%: 500                       0
-``scan_in[19]``, ``scan_out[19]``                  pclk         50%: 5000                      0
+``scan_en``, chains 16 and even lane chains        clk_ring     50%: 500                       0
+chains 17, 18 and odd lane chains                  clk_mesh     50%: 1000 (2:1), 2000 (4:1)    0
+chain 19                                           pclk         50%: 5000                      0
 every port in ``scan_shift``                       clk_ring     50%: 5000                      0
 =================================================  ===========  =============================  ====
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-10 fF. Chain 19 holds the APB flops, which run on ``pclk`` in the functional
-modes, so its two ports count from ``pclk``. Counted from ``clk_ring``, the
-input delay alone used up the 1000 ps bound on the crossing into ``pclk``.
+10 fF. In the functional modes each chain's ports count from the clock of its
+flops. Counted from ``clk_ring``, chain 19's input delay alone used up the
+1000 ps bound on the crossing into ``pclk``.
 
 Port budgets of the lane
 ------------------------
