@@ -160,6 +160,33 @@ lower edge, where the lanes' 610 south pins each come up through M6. The
 first run's figure (198,876) was taken after five rounds and cannot be set
 against this one.
 
+Development flat run
+--------------------
+
+To try the hierarchy checks before the top is routed, we ran the flat
+sessions on the clock-tree database with the top's parasitics estimated from
+placement and the routed lane's SPEF in every lane copy::
+
+    make -f mk/hierarchy.mk hierarchy-dev HIERARCHY_DEV_TOP_DB=<clock-tree database>
+
+This is not a sign-off result, because the top had no global-route repair and
+no extracted wires. It shows where the flat checks will look first:
+
+========  ======  =========  =======  ========  =======
+Mode      Corner  Setup ps   Failing  Hold ps   Failing
+========  ======  =========  =======  ========  =======
+func_r2   SS        -81.2         23     -20.2       24
+func_r2   FF        185.8          0     -66.7    2,124
+func_r4   SS        -81.2         53     -20.2       24
+func_r4   FF        125.8          0     -66.7    2,124
+========  ======  =========  =======  ========  =======
+
+Through the hierarchy the flat sessions read ``clk_ring`` at 582.9 to 746.8 ps
+at SS (the latest at ``u_eq7``'s SRAM) and ``clk_mesh`` at 570.3 to 751.7 ps,
+with 164 and 181 ps of skew, more than the tree stage's own report, because
+they include every top register and the receive ports' registers. The
+``scan_shift`` sessions had not finished when this record was written.
+
 What failed or went unchecked
 -----------------------------
 

@@ -49,14 +49,14 @@ f904e82).
 | Lane utilization | 58% | 62% at sign-off (miss) | lane sign-off run, `scripts/utilization.tcl` |
 | Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 772.956 x 129.600 um (5.96:1), channels 9.83 um | specification, *Sizes and margins* |
 | SLVT share | at most 28% of cells | 6.6% (lane at sign-off), 2.3% (top after its clock tree), 5.8% over the hierarchy (223,524 cells) | `scripts/vt_share.tcl` |
-| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top 263, 2,369, 2,369 and 40 on its first placement | `make check-scan-shift`, `make check-scan-shift-top` |
+| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top 263, 2,369, 2,369 and 40 on its second placement, the lanes' 32 ports through buffers alone | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Lane insertion delay, SS | both clocks equal | 198.6 ps `clk_ring`, 212.1 ps `clk_mesh` (mean) | lane sign-off run |
 | Top setup, SS, after the clock tree | 0 ps or better | +32.5 ps `clk_ring`, +12.9 ps `clk_mesh` | top run record |
 | Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 556.6 ps and 574.9 ps to the lanes' registers; the top's latest registers and SRAMs 673.2 ps `clk_ring` (miss) and 648.5 ps `clk_mesh` | top run record |
 | Skew within each clock, registers and SRAMs | at most 100 ps | 117 ps `clk_ring`, 110 ps `clk_mesh` at SS (miss) | top run record |
 | Top global route | no overflow | 325,166 edges before rip-up, not converged (miss) | top run record |
-| Top early sign-off (clock-tree database) | pass | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` |
+| Top early sign-off (clock-tree database) | pass | lock, placement, exceptions, constrained, sdc pass (constraints at 97e0c70) | `signoff run --early` |
 | Flat timing, crossing lists with slack, channels measured on the routed top | see the specification | not run: the top is not routed | `make -f mk/hierarchy.mk hierarchy-checks` |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
