@@ -253,3 +253,75 @@ the requirements and the changed plan alone.
      - low
      - Open until the top is routed.
      - Top sign-off, ``slack``
+
+Review of the route-table copies and a shared receive bus
+---------------------------------------------------------
+
+The second top run could not be routed (run record *Top routing, second
+run*), so two changes to the plan were reviewed from the requirements and the
+changed plan alone. Each class pair would keep its own copy of the route
+table, and the two ports' receive words would share one 256-bit bus at the
+ring rate, with port 1's word held for a mesh cycle when port 0's word took
+the first write edge. The review found the faults below. The receive bus was
+withdrawn, and only the route-table copies were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Port 0 sends classes A, B, A, B and port 1 sends B, A, B, A at 2:1.
+       Each held port 1 word meets port 0's next word of its class, so
+       every transit queue takes two writes in every other mesh cycle and
+       reads only once in two. Both ports fall to 0.5 words per mesh cycle.
+     - medium
+     - The receive bus was withdrawn. Both receive words stay, and a
+       transit queue takes its writes in the mesh cycle in which they
+       arrive.
+     - Not built. A first form of the bus also lost rate on
+       ``shared_class`` at 2:1 (0.815 words per mesh cycle).
+   * - C2
+     - Two ports on one class share one word per mesh cycle at 4:1 too,
+       because a transit queue reads one word per mesh cycle.
+     - low
+     - Unchanged by these changes. This is finding R1, still open.
+     - ``shared_class`` (listed miss)
+   * - C3
+     - A west transit queue needs port 1's word and an east queue port 0's,
+       so between the two ports the bus still needs 512 wires, as many as
+       two receive words. Only the route table's 128 wires come off there.
+     - high
+     - The receive bus was withdrawn.
+     - Global route without rip-up on the placed top: 256,189 overflowed
+       edges before, 226,146 with the bus (the route table's copies were
+       merged by synthesis in that run), 168,762 with the copies alone
+   * - C4
+     - The plan's count of 780 wires leaves out about 850 that the second
+       run found at the same section, and a placement with about 2,000
+       wires there did not route, so the usable capacity is below 2,000.
+     - medium
+     - The specification gives the tracks for the real 129.6 um height and
+       says that routing is judged by global route on each placement, not
+       by the count.
+     - Run record *Top routing, third run*
+   * - C5
+     - The bus adds hold checks at two ring edges and about 3,000 to 5,800
+       cells, against the top's ceiling of 34,000.
+     - medium
+     - Withdrawn with the bus. The four route-table copies bring the top to
+       30,060 cells at synthesis (27,133 before).
+     - Synthesis statistics; sign-off ``size``
+   * - C6
+     - A scan shift loads the four copies with unrelated values, so they
+       differ after test until the table is rewritten or reset.
+     - low
+     - The equality assertion waits for the first power-on reset after
+       ``test_mode``. The specification says that the table must be
+       rewritten or reset after scan test, as every register must.
+     - ``route_copies_equal`` in every run; it fired when copy 2 missed its
+       writes

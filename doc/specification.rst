@@ -105,8 +105,9 @@ Instance                      Module             Function
                                                  synchronizer, APB test clock mux
 ``u_apb``                     r2m_apb            APB3 slave, ``CTRL`` and ``STATUS``,
                                                  crossing to the core registers
-``u_route_table``             r2m_route_table    64 entries of 2 bits, eject mask, head
-                                                 lookups
+``route_copy[c]``             r2m_route_table    copy ``c`` of the route table (64 entries
+``.u_route_table``                               of 2 bits), eject mask and head lookups
+                                                 of class pair ``c``
 ``u_eq0`` to ``u_eq7``        r2m_queue          ejection queue of each lane
 ``u_tq0`` to ``u_tq3``        r2m_queue          transit queue of each class
 ``u_alloc0``, ``u_alloc1``    r2m_alloc          VC and queue choice for each mesh port
@@ -414,6 +415,16 @@ data of the transit queues is a multiplexer per class between the two port
 words. It is left free, so it is placed near the ports and only one word per
 class runs out to each transit SRAM.
 
+Each class pair has its own copy of the route table beside its lanes and
+queues. The table's 128-bit output reaches all twelve queue heads and all
+eight lanes' eject masks, and a single central table made it cross every
+section of the die with its buffer trees. The four copies take every write in
+the same ring cycle and APB reads copy 0, so software sees one table.
+``r2m_top`` asserts that the copies never differ from the first power-on reset
+after test mode. A scan shift loads them with unrelated values, so after scan
+test the table must be rewritten or the block reset at power-on, as for every
+other register.
+
 Pins by edge:
 
 ===============  ================================================  =====  =====  ==========================
@@ -541,17 +552,23 @@ Bus                                                Wires
 =================================================  ============
 crossbar, ejection heads to each port              2 × 259
 port words to the transit queues                   2 × 259
-route table to the lanes and the queue heads       128
+route-table write port                             9
 head status, grants and credits                    about 50
-total                                              about 1,200
+total                                              about 1,100
 =================================================  ============
 
 M6 is the only horizontal signal layer above the lanes and the SRAMs, whose
-obstructions end at M4. Over the block's 128 um height it has about 2,000
-tracks at its 64 nm pitch, so the buses take about three fifths of them
-before the power grid's via stacks take their share. Routing is therefore
-judged at global route on the first top placement, before anything else is
-tuned.
+obstructions end at M4. Over the block's 129.6 um height it has about 2,025
+tracks, and M2 and M4 add about 744 in the strips that the lanes and SRAMs
+leave open, 2,769 in all or 2,077 after the platform's derating of a quarter
+for global route. Besides the buses, each section carries wires that stay
+within one lane pair or run between the two ports (head words to the lanes,
+the lanes' word pins, the port registers and buffer trees), so the count
+from the netlist is higher than the table. The second top placement, with one
+central route table, put about 2,000 wires across a section beside lane 4
+and could not be routed (run record *Top routing, second run*). Routing is
+therefore judged at global route on each top placement, before anything else
+is tuned.
 
 Clock tree and timing budget
 ----------------------------

@@ -1,4 +1,8 @@
 // Route table: one 2-bit entry per destination core, reset only at power-on
+//
+// The top keeps four identical copies, and synthesis would merge their flops into one table, so each copy
+// is kept as an instance of its own.
+(* keep_hierarchy *)
 module r2m_route_table
   import r2m_pkg::*;
 (
@@ -7,8 +11,6 @@ module r2m_route_table
   input  logic               write_enable,
   input  logic [DEST_W-1:0]  write_index,
   input  logic [1:0]         write_value,
-  input  logic [DEST_W-1:0]  read_index,
-  output logic [1:0]         read_value,
   output logic [2*CORES-1:0] route,
   output logic [CORES-1:0]   eject_mask
 );
@@ -24,7 +26,6 @@ module r2m_route_table
           route_q[2*dest +: 2] <= write_value;
   end
 
-  assign read_value = route_q[2*read_index +: 2];
   assign route = route_q;
 
   // Destinations served by a mesh port

@@ -99,8 +99,8 @@ module r2m_top
   logic [DEST_W-1:0]                  route_index;
   logic [1:0]                         route_value;
   logic [1:0]                         route_read;
-  logic [2*CORES-1:0]                 route;
-  logic [CORES-1:0]                   eject_mask;
+  logic [CLASSES-1:0][2*CORES-1:0]    route;
+  logic [CLASSES-1:0][CORES-1:0]      eject_mask;
 
   logic [LANES-1:0][FLIT_W-1:0]       ring_in_flit;
   logic [LANES-1:0][TAG_W-1:0]        ring_in_tag;
@@ -230,17 +230,39 @@ module r2m_top
     .route_read(route_read)
   );
 
-  r2m_route_table u_route_table (
-    .clk_ring(clk_ring),
-    .power_on(power_on),
-    .write_enable(route_write),
-    .write_index(route_index),
-    .write_value(route_value),
-    .read_index(route_index),
-    .read_value(route_read),
-    .route(route),
-    .eject_mask(eject_mask)
-  );
+  // Route tables
+  // Each class pair keeps a copy of the table beside its lanes and queues, because one table's 128-bit
+  // output would cross the whole die. Every copy takes every write, and APB reads copy 0.
+  for (genvar vc = 0; vc < CLASSES; vc++) begin : route_copy
+    r2m_route_table u_route_table (
+      .clk_ring(clk_ring),
+      .power_on(power_on),
+      .write_enable(route_write),
+      .write_index(route_index),
+      .write_value(route_value),
+      .route(route[vc]),
+      .eject_mask(eject_mask[vc])
+    );
+  end
+
+  assign route_read = route[0][2*route_index +: 2];
+
+  // The copies reset together at power-on and take the same writes, so they never differ. A scan shift
+  // loads them with unrelated values, so the check waits for the next power-on. The flag is read by the
+  // assertion alone, so synthesis removes it.
+  bit route_reset_seen = 1'b0;
+
+  always @(posedge clk_ring)
+    if (test_mode)
+      route_reset_seen <= 1'b0;
+    else if (power_on)
+      route_reset_seen <= 1'b1;
+
+  for (genvar vc = 1; vc < CLASSES; vc++) begin : route_copy_check
+    route_copies_equal: assert property (
+      @(posedge clk_ring) disable iff (!route_reset_seen) route[vc] == route[0]
+    );
+  end
 
   // Lanes
   r2m_lane u_lane0 (
@@ -255,7 +277,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[0]),
     .ring_out_flit(ring_out_flit[0]),
     .ring_out_tag(ring_out_tag[0]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[0]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -279,7 +301,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[1]),
     .ring_out_flit(ring_out_flit[1]),
     .ring_out_tag(ring_out_tag[1]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[0]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -303,7 +325,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[2]),
     .ring_out_flit(ring_out_flit[2]),
     .ring_out_tag(ring_out_tag[2]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[1]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -327,7 +349,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[3]),
     .ring_out_flit(ring_out_flit[3]),
     .ring_out_tag(ring_out_tag[3]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[1]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -351,7 +373,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[4]),
     .ring_out_flit(ring_out_flit[4]),
     .ring_out_tag(ring_out_tag[4]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[2]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -375,7 +397,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[5]),
     .ring_out_flit(ring_out_flit[5]),
     .ring_out_tag(ring_out_tag[5]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[2]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -399,7 +421,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[6]),
     .ring_out_flit(ring_out_flit[6]),
     .ring_out_tag(ring_out_tag[6]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[3]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -423,7 +445,7 @@ module r2m_top
     .ring_in_tag(ring_in_tag[7]),
     .ring_out_flit(ring_out_flit[7]),
     .ring_out_tag(ring_out_tag[7]),
-    .cfg_eject_mask(eject_mask),
+    .cfg_eject_mask(eject_mask[3]),
     .cfg_inject_limit(inject_limit),
     .cfg_pack_wait(pack_wait),
     .cfg_reserve_period(reserve_period),
@@ -456,7 +478,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[0]),
-    .route(route),
+    .route(route[0]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[0]),
     .head_valid(eject_head_valid[0]),
@@ -482,7 +504,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[1]),
-    .route(route),
+    .route(route[0]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[1]),
     .head_valid(eject_head_valid[1]),
@@ -508,7 +530,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[2]),
-    .route(route),
+    .route(route[1]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[2]),
     .head_valid(eject_head_valid[2]),
@@ -534,7 +556,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[3]),
-    .route(route),
+    .route(route[1]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[3]),
     .head_valid(eject_head_valid[3]),
@@ -560,7 +582,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[4]),
-    .route(route),
+    .route(route[2]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[4]),
     .head_valid(eject_head_valid[4]),
@@ -586,7 +608,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[5]),
-    .route(route),
+    .route(route[2]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[5]),
     .head_valid(eject_head_valid[5]),
@@ -612,7 +634,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[6]),
-    .route(route),
+    .route(route[3]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[6]),
     .head_valid(eject_head_valid[6]),
@@ -638,7 +660,7 @@ module r2m_top
     .write_second(1'b0),
     .write_first_source(1'b0),
     .write_word(eject_word[7]),
-    .route(route),
+    .route(route[3]),
     .head_may_leave(1'b1),
     .head_taken(eject_taken[7]),
     .head_valid(eject_head_valid[7]),
@@ -677,7 +699,7 @@ module r2m_top
     .write_second(transit_write_second[0]),
     .write_first_source(transit_first_source[0]),
     .write_word(transit_word[0]),
-    .route(route),
+    .route(route[0]),
     .head_may_leave(transit_may_leave[0]),
     .head_taken(transit_taken[0]),
     .head_valid(transit_head_valid[0]),
@@ -703,7 +725,7 @@ module r2m_top
     .write_second(transit_write_second[1]),
     .write_first_source(transit_first_source[1]),
     .write_word(transit_word[1]),
-    .route(route),
+    .route(route[1]),
     .head_may_leave(transit_may_leave[1]),
     .head_taken(transit_taken[1]),
     .head_valid(transit_head_valid[1]),
@@ -729,7 +751,7 @@ module r2m_top
     .write_second(transit_write_second[2]),
     .write_first_source(transit_first_source[2]),
     .write_word(transit_word[2]),
-    .route(route),
+    .route(route[2]),
     .head_may_leave(transit_may_leave[2]),
     .head_taken(transit_taken[2]),
     .head_valid(transit_head_valid[2]),
@@ -755,7 +777,7 @@ module r2m_top
     .write_second(transit_write_second[3]),
     .write_first_source(transit_first_source[3]),
     .write_word(transit_word[3]),
-    .route(route),
+    .route(route[3]),
     .head_may_leave(transit_may_leave[3]),
     .head_taken(transit_taken[3]),
     .head_valid(transit_head_valid[3]),

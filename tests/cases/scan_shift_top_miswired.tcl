@@ -6,7 +6,7 @@
 # drives an SI directly is taken.
 set candidates {}
 foreach inst [$block getInsts] {
-  if {[string match u_route_table.route* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match {route_copy*u_route_table*route*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
     lappend candidates $inst
   }
 }
