@@ -471,7 +471,8 @@ Sizes and margins
 -----------------
 
 The figures in this section are estimates, except the lane's cell count,
-which the first synthesis measured. The outlines were fixed at RTL freeze:
+which the first synthesis measured. The outlines were fixed at RTL freeze, and
+the top's was made taller after its global routes overflowed (below):
 
 =====  ===========================  ===========  ================================
 Level  Die                          Die area     Derivation
@@ -480,10 +481,10 @@ lane   86.94 by 67.50 um            5,868.5 um²  core of 84.78 by 65.34 um
                                                  (5,539.5 um²) for the cells at
                                                  routing at 58%, with a 1.08 um
                                                  margin on every side
-top    772.956 by 129.600 um        100,175 um²  eight lanes at a pitch of
+top    838.620 by 139.860 um        117,289 um²  eight lanes at a pitch of
                                                  96.768 um (9.828 um channels),
                                                  height from the strips below,
-                                                 5.96:1
+                                                 width from 6:1
 =====  ===========================  ===========  ================================
 
 The lane's second routed run used 3,452 um² of its core (62%), more than the
@@ -521,15 +522,24 @@ which gives the ring ports a strip of their own above the lanes.
 Top                                        Derivation                       Size
 =========================================  ===============================  =================
 ring port buffers                          8 rows                           2.2 um
-lane row                                   lane height                      66 um
-lane pins to the SRAM row                                                   4.5 um
+lane row                                   lane height                      67.5 um
+lane pins to the SRAM row                  36 rows                          9.9 um
 SRAM row                                   SRAM height                      46.8 um
-mesh port buffers and registers            32 rows                          8.6 um
-height                                     sum                              128 um
-width                                      6 × height                       768 um
-lane row                                   8 lanes × 86 + 7 channels × 10   758 um
-outline                                                                     773.0 by 129.6 um
+mesh port buffers and registers            50 rows                          13.5 um
+height                                     sum                              139.9 um
+width                                      6 × height                       839 um
+lane row                                   8 × 86.94 + 7 × 9.828            764.3 um
+outline                                                                     838.6 by 139.9 um
 =========================================  ===============================  =================
+
+The two strips below the lanes were first 4.5 and 8.6 um high. Because the
+SRAMs block M1 to M4 and the lanes M1 to M5, those strips hold all of the
+top's M2 and M4 tracks that run the length of the die, and the second top
+run could not be routed (run record *Top routing, second run*). Even with the
+route-table copies, global route of the placed top began with 168,762
+overflowed edges. With 5 um more in each strip it began with 85,815 (run
+record *Top routing, third run*). The width then grows with the 6:1 outline,
+and the lanes stay at their pitch with wider ends.
 
 Each queue's logic beside its SRAM (a 256-bit head register, pointers, credit
 logic and hold delay cells) is about 280 um² of cells, which at 58% fills a
@@ -558,10 +568,10 @@ total                                              about 1,100
 =================================================  ============
 
 M6 is the only horizontal signal layer above the lanes and the SRAMs, whose
-obstructions end at M4. Over the block's 129.6 um height it has about 2,025
-tracks, and M2 and M4 add about 744 in the strips that the lanes and SRAMs
-leave open, 2,769 in all or 2,077 after the platform's derating of a quarter
-for global route. Besides the buses, each section carries wires that stay
+obstructions end at M4. Over the block's 139.9 um height it has about 2,185
+tracks, and M2 and M4 add about 1,240 in the strips that the lanes and SRAMs
+leave open, about 3,430 in all or 2,570 after the platform's derating of a
+quarter for global route. Besides the buses, each section carries wires that stay
 within one lane pair or run between the two ports (head words to the lanes,
 the lanes' word pins, the port registers and buffer trees), so the count
 from the netlist is higher than the table. The second top placement, with one

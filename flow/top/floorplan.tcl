@@ -48,24 +48,26 @@ proc size_um {master} {
 # (8 sites and 9 M5 tracks) so that the lanes' M5 pins fall on the top's
 # tracks, and the channel is the smallest that the grid allows above 9.5 um.
 # The sizes are taken from the LEFs, so a new lane abstract moves the outline.
-# With the lane at 77.004 x 59.67 um:
+# With the lane at 86.94 x 67.5 um, from the south edge up:
 #
-#   lane pitch = 77.004 + 9.5, rounded up to 0.432    =  86.832 (channel 9.828)
-#   width      = 4.32 + 7 x 86.832 + 77.004 + 4.32    = 693.468
-#
-# From the south edge up:
-#
-#   mesh port strip (mesh pins, their buffers, port registers)   8.64
+#   mesh port strip (mesh pins, their buffers, port registers)   13.5
 #   SRAM row                                                     46.8
-#   lane pins to SRAM row, 4.32 rounded up to whole rows          4.5
-#   lane                                                         59.67
+#   lane pins to SRAM row, rounded up to whole rows              9.9
+#   lane                                                         67.5
 #   ring port buffers                                            2.16
-#   height                                                      121.77
+#   height                                                      139.86
 #
-# That is 5.7:1. The SRAM row fits under the lanes with room for the queue
-# logic: each class pair spans 2 x 77.004 + 9.828 = 163.836 um and holds
-# three SRAMs, so every SRAM gets a third (54.612 um), of which 33.25 um is
-# the SRAM and 21.36 um the queue column on its pin side.
+# The two strips carry most of the top's horizontal wires, because the SRAMs
+# block M1 to M4 and the lanes M1 to M5. At 8.64 and 4.5 um, global route of
+# the placed top started with 168,762 overflowed edges, and at the sizes above
+# with 85,815. The ends then take the width that keeps the outline at 6:1:
+#
+#   lanes      = 7 x 96.768 + 86.94                        = 764.316
+#   width      = 6 x 139.86, end margins on the 0.432 grid = 838.62
+#
+# Each class pair spans 2 x 86.94 + 9.828 = 183.708 um and holds three SRAMs,
+# so every SRAM gets a third (61.236 um), of which 33.25 um is the SRAM and
+# the rest the queue column on its pin side.
 set lane_master [$db findMaster r2m_lane]
 set sram_master [$db findMaster fakeram7_64x256]
 lassign [size_um $lane_master] lane_width lane_height
@@ -74,19 +76,22 @@ lassign [size_um $sram_master] sram_width sram_height
 set x_grid 0.432
 set row_height 0.27
 set end_margin 4.32
-set south_strip 8.64
-set sram_gap 4.32
+set south_strip 13.5
+set sram_gap 9.72
 set north_strip 2.16
+set aspect 6.0
 
 set lane_pitch [snap_up [expr {$lane_width + 9.5}] $x_grid]
 set channel [expr {$lane_pitch - $lane_width}]
 if {$channel > 10.0} {
   error "lane channel of $channel um is over 10 um"
 }
-set die_width [expr {2 * $end_margin + 7 * $lane_pitch + $lane_width}]
 set sram_y $south_strip
 set lane_y [snap_up [expr {$sram_y + $sram_height + $sram_gap}] $row_height]
 set die_height [snap_up [expr {$lane_y + $lane_height + $north_strip}] $row_height]
+set lanes_width [expr {7 * $lane_pitch + $lane_width}]
+set end_margin [expr {max($end_margin, floor(($aspect * $die_height - $lanes_width) / 2 / $x_grid) * $x_grid)}]
+set die_width [expr {2 * $end_margin + $lanes_width}]
 
 # The core stops one row short of the south and north edges, so that the
 # outer M1 and M2 rails lie inside the die and keep their vias.
