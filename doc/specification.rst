@@ -594,6 +594,16 @@ a cell and its registers would go untimed. Inside a lane both trees are built
 to the same insertion delay from the lane's pins, so the top can deliver both
 clocks with equal latency.
 
+The top's own sinks hang on the spines too. Each clock's registers get one
+small tree per lane column, and every clock gate a tree of its own, each
+rooted on the spine at its lane's pins and padded with delay buffers until its
+registers see the clock with the lanes' registers of the same clock. One
+register tree over the whole die had put registers 140 um apart on one leaf
+and spread the top's ``clk_ring`` registers over 106 ps. The APB test clock is
+taken from the ``clk_ring`` spine at lane 0 and padded to the mean of the
+``clk_ring`` registers, so that in ``scan_shift`` the APB registers shift with
+the rest of the top.
+
 =============================================  ============  ============
 Insertion delay                                ``clk_ring``  ``clk_mesh``
 =============================================  ============  ============
@@ -614,7 +624,9 @@ the mean, so the spine delivers ``clk_ring`` to every lane's pin at the same
 latency.
 
 The SRAMs' clock pins hang on the register tree, balanced with their queue's
-flip-flops (R8). An SRAM clock built early to meet its 50 ps hold would run
+flip-flops (R8). Each SRAM has a clock buffer of its own beside its pin, fed
+from its column's ``clk_ring`` tree and padded to midway between its queue's
+``clk_ring`` and ``clk_mesh`` registers. An SRAM clock built early to meet its 50 ps hold would run
 ahead of the pointer flip-flops by about 45 ps at FF and 77 ps at SS. With the
 derates that pair would show about 127 ps of skew against the limit of 100.
 Hold at the SRAM is therefore met in the data path. Ejection write data needs

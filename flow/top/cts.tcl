@@ -35,12 +35,10 @@ foreach sram [sram_insts] {
 }
 
 # Root
-# The divider's gate takes clk_ring from the port. Behind the port and behind
-# the gate, one buffer drives the top's own registers, and for clk_mesh
-# another drives the queues' and ports' clock gates: at the leaves of the
-# register tree those gates put the 3,600 gated flops about 200 ps behind the
-# rest. Each branch is balanced apart below. Sinks that share one spot lost
-# their connection in the tree builder, so the buffers stand apart.
+# The divider's gate takes clk_ring from the port. Every other sink of either
+# clock hangs on a head buffer that is moved onto its lane's spine once the
+# tree is built. Sinks that share one spot lost their connection in the tree
+# builder, so the buffers stand apart.
 proc add_clock_buffer {name input_net place dx dy} {
   global db clock_root_buffer
   set block [ord::get_db_block]
@@ -59,37 +57,94 @@ proc add_clock_buffer {name input_net place dx dy} {
 # once the tree is built. Left to the tree builder, the east half of the
 # lanes' tree climbed a channel to the north strip and back, and reached
 # lanes 6 and 7 up to 150 ps after lane 2.
+set sram_top 0
+foreach sram [sram_insts] {
+  set sram_top [expr {max($sram_top, [[$sram getBBox] yMax])}]
+}
+set lane_bottom [[[lindex [lane_insts] 0] getBBox] yMin]
+set spine_y [expr {($sram_top + $lane_bottom) / 2}]
+set spine_row [ord::microns_to_dbu 0.54]
+set spine_rows [dict create clk_ring [expr {round($spine_y - $spine_row / 2.0)}] \
+  clk_mesh [expr {round($spine_y + $spine_row / 2.0)}]]
+
+# Columns
+# The top's registers of each clock get one tree per lane column, and every
+# clock gate a head of its own, all rooted beside the spine at that lane's
+# pins. A single register tree over the 773 um die put registers 140 um apart
+# on one leaf and spread the top's clk_ring registers over 106 ps, and the
+# single tree of the gates spread them over 60 ps.
+set columns [lmap lane [lane_insts] {lindex [[$lane findITerm clk_ring] getAvgXY] 1}]
+proc column_of {x} {
+  global columns
+  set best 0
+  for {set index 1} {$index < [llength $columns]} {incr index} {
+    if {abs($x - [lindex $columns $index]) < abs($x - [lindex $columns $best])} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# APB test clock
+# The gate in front of the test clock mux comes off clk_ring and is fed from
+# the spine once it is built. On a leaf of the register tree it put the APB
+# registers 200 ps after the rest of clk_ring in scan_shift.
+set apb_clock_input ""
+foreach iterm [[$block findInst $apb_clock_mux] getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  foreach driver [[$iterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input getNet] eq [[$block findBTerm clk_ring] getNet]} {
+        set apb_clock_input $input
+      }
+    }
+  }
+}
+if {$apb_clock_input eq ""} {
+  error "no clk_ring input in front of $apb_clock_mux"
+}
+
 set gate [$block findInst $mesh_gate]
 set gate_place [$gate getLocation]
 set sources [dict create clk_ring [[$block findBTerm clk_ring] getNet] clk_mesh [[$gate findITerm GCLK] getNet]]
 set lane_pins {}
-set branches {}
-set offset 0
+set heads {}
+set gate_count 0
+set column_gates {}
 dict for {clock source} $sources {
-  set nets [dict create registers [add_clock_buffer ${clock}_registers $source $gate_place $offset -2.0]]
-  if {$clock eq "clk_mesh"} {
-    dict set nets gates [add_clock_buffer ${clock}_gates $source $gate_place $offset -5.0]
-  }
   foreach iterm [$source getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || $inst eq $gate || [string match ${clock}_* [$inst getName]]} continue
+    if {[$iterm isOutputSignal] || $inst eq $gate} continue
     set master [[$inst getMaster] getName]
     $iterm disconnect
     if {$master eq "r2m_lane"} {
       dict lappend lane_pins $clock $iterm
-    } elseif {[string match ICG* $master] && [dict exists $nets gates]} {
-      $iterm connect [dict get $nets gates]
-    } else {
-      $iterm connect [dict get $nets registers]
+      continue
     }
+    if {$iterm eq $apb_clock_input} continue
+    set column [column_of [lindex [$iterm getAvgXY] 1]]
+    set branch registers
+    set head ${clock}_registers_$column
+    set offset 2.0
+    if {[string match ICG* $master]} {
+      set branch gates
+      set head ${clock}_gate_[incr gate_count]
+      dict incr column_gates $column
+      set offset [expr {-2.0 * [dict get $column_gates $column]}]
+    }
+    if {![dict exists $heads $head]} {
+      set place [list [lindex $columns $column] [dict get $spine_rows $clock]]
+      add_clock_buffer $head $source $place $offset 0
+      dict set heads $head [list $clock $branch $column]
+    }
+    $iterm connect [[[$block findInst $head] findITerm Y] getNet]
   }
   puts "$clock: [llength [dict get $lane_pins $clock]] lane pins for the spine"
-  lappend branches $clock lanes
-  dict for {branch net} $nets {
-    puts "$clock: [expr {[llength [$net getITerms]] - 1}] sinks on the branch of the $branch"
-    lappend branches $clock $branch
-  }
-  set offset 2.0
+}
+dict for {head where} $heads {
+  set net [[[$block findInst $head] findITerm Y] getNet]
+  puts "$head: [expr {[llength [$net getITerms]] - 1}] sinks"
 }
 
 # Tree
@@ -102,12 +157,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Root buffers
-# The builder puts two buffers between the port and the gate, and two between
-# the gate and the branches. With both corners loaded, the timer gives the
-# divided clock the slow corner's latency up to the gate at the fast corner
-# too, which showed 50 ps of false hold misses from clk_ring to clk_mesh and
-# hid as much on the way back. The port and the gate drive their three
-# branch buffers directly instead.
+# The builder puts buffers between the port and the gate, and between the
+# gate and the heads. With both corners loaded, the timer gives the divided
+# clock the slow corner's latency up to the gate at the fast corner too,
+# which showed 50 ps of false hold misses from clk_ring to clk_mesh and hid
+# as much on the way back. The port and the gate drive the gate and the heads
+# directly instead, until the heads move to the spines.
 proc bypass_root {source heads} {
   set block [ord::get_db_block]
   set removed {}
@@ -152,9 +207,13 @@ proc bypass_root {source heads} {
   puts "[$source getName]: [dict size $removed] root buffers taken out"
 }
 
-bypass_root [dict get $sources clk_ring] [list [$gate findITerm CLK] [[$block findInst clk_ring_registers] findITerm A]]
-bypass_root [dict get $sources clk_mesh] [list [[$block findInst clk_mesh_registers] findITerm A] \
-  [[$block findInst clk_mesh_gates] findITerm A]]
+set roots [dict create clk_ring [list [$gate findITerm CLK]] clk_mesh {}]
+dict for {head where} $heads {
+  dict lappend roots [lindex $where 0] [[$block findInst $head] findITerm A]
+}
+dict for {clock pins} $roots {
+  bypass_root [dict get $sources $clock] $pins
+}
 
 # Lane spines
 # Each clock runs east and west along the strip between the SRAM row and the
@@ -162,12 +221,6 @@ bypass_root [dict get $sources clk_mesh] [list [[$block findInst clk_mesh_regist
 # sits at the middle of the pins it serves, and every wire is cut into equal
 # pieces of at most 50 um by repeaters. Both clocks get the same tree, a row
 # apart, so every lane pin of either clock sees the same cells and wire.
-set sram_top 0
-foreach sram [sram_insts] {
-  set sram_top [expr {max($sram_top, [[$sram getBBox] yMax])}]
-}
-set lane_bottom [[[lindex [lane_insts] 0] getBBox] yMin]
-set spine_y [expr {($sram_top + $lane_bottom) / 2}]
 set spine_buffers 0
 
 proc spine_wire {name net from to y pieces} {
@@ -199,61 +252,64 @@ proc spine {name net from pins y} {
   }
 }
 
-set spine_row [ord::microns_to_dbu 0.54]
-set row 0
 dict for {clock pins} $lane_pins {
   set points [lsort -integer -index 1 [lmap iterm $pins {list $iterm [lindex [$iterm getAvgXY] 1]}]]
-  set y [expr {round($spine_y + ($row - 0.5) * $spine_row)}]
+  set y [dict get $spine_rows $clock]
   set root [add_clock_buffer ${clock}_lanes [dict get $sources $clock] $gate_place 0 0]
   set root_x [lindex $gate_place 0]
   [$block findInst ${clock}_lanes] setLocation $root_x $y
   spine ${clock}_spine_ $root $root_x $points $y
-  incr row
 }
+
+# Column heads on the spine
+# Each head takes the spine's net at its lane's pin, so every column starts
+# at the lane's own arrival.
+foreach lane [lane_insts] {
+  set column [column_of [lindex [[$lane findITerm clk_ring] getAvgXY] 1]]
+  dict for {head where} $heads {
+    lassign $where clock branch head_column
+    if {$head_column != $column} continue
+    set input [[$block findInst $head] findITerm A]
+    $input disconnect
+    $input connect [[$lane findITerm $clock] getNet]
+  }
+}
+
+# The APB test clock buffer sits on the spine and drives the wire to the gate
+set apb_column [column_of [lindex [$apb_clock_input getAvgXY] 1]]
+set apb_net [[[lindex [lane_insts] $apb_column] findITerm clk_ring] getNet]
+set apb_place [list [lindex $columns $apb_column] [dict get $spine_rows clk_ring]]
+$apb_clock_input connect [add_clock_buffer clk_ring_apb $apb_net $apb_place -2.0 0]
 puts "lane spines: $spine_buffers buffers"
 detailed_placement
 estimate_parasitics -placement
 
 # SRAMs on the register tree
-# Each SRAM takes the net of the nearest leaf buffer that clocks clk_ring
-# registers. The leaf of its own queue's nearest register could lie 100 um
-# away and left 200 ps of wire on the SRAM's clock.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {[clock_domain $clock_pin $clock_roots] ne "clk_ring"} continue
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leaves $iterm 1
-    }
-  }
-}
+# Every SRAM gets a buffer of its own beside its clock pin, fed from the head
+# of its column's clk_ring registers and padded later to its own queue's
+# registers. Hung on the nearest leaf, an SRAM got up to 60 um of wire after
+# it and saw the clock 30 to 40 ps after the registers.
+set sram_buffers {}
 foreach sram $sram_clocks {
   lassign [[$sram findITerm clk] getAvgXY] found sram_x sram_y
-  set best ""
-  foreach leaf [dict keys $leaves] {
-    lassign [$leaf getAvgXY] found x y
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+  set head clk_ring_registers_[column_of $sram_x]
+  if {[$block findInst $head] eq "NULL"} {
+    error "no $head for [$sram getName]"
   }
-  if {$best eq ""} {
-    error "no clk_ring leaf buffer for [$sram getName]"
-  }
-  [$sram findITerm clk] connect [$best getNet]
-  puts [format "%s/clk on %s, %.1f um from its buffer" [$sram getName] [[$best getNet] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set name clk_ring_sram_[dict size $sram_buffers]
+  set parent [[[$block findInst $head] findITerm Y] getNet]
+  [$sram findITerm clk] connect [add_clock_buffer $name $parent [list $sram_x $sram_y] 0 1.0]
+  dict set sram_buffers $name [$sram getName]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Balance
-# The lanes' pins of both clocks are brought to one arrival, and the mean
-# arrival at each branch's registers to that plus the mean of the lane view's
-# own two latencies, so that the top's registers and the lanes' see the clock
-# together. Delay buffers go in front of a branch's first buffer.
+# The lanes' pins of both clocks are brought to one arrival first. Every
+# column head then gets delay buffers in front of it until the mean arrival
+# at its registers reaches the lanes' registers of the same clock (pin plus
+# the lane view's own latency), so that the top's registers and the lanes'
+# see each clock together.
 proc lane_pin_mean {clock} {
   set arrivals [lmap lane [lane_insts] {pin_clock_arrival [$lane getName]/$clock $clock ss}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -284,94 +340,143 @@ proc branch_registers {buffer} {
   return $pins
 }
 
-proc branch_mean {clock pins} {
-  lassign [::clock_arrival::measure $clock] name arrivals means
-  set total 0.0
-  set count 0
-  dict for {pin corners} $arrivals {
-    if {[dict exists $pins [sta::sta_to_db_pin $pin]]} {
-      set total [expr {$total + [dict get $corners ss]}]
-      incr count
-    }
+set head_of {}
+dict for {head where} $heads {
+  dict for {pin found} [branch_registers $head] {
+    dict set head_of $pin $head
   }
-  if {!$count} {
-    error "$clock: no registers found on the branch"
-  }
-  return [expr {$total / $count * 1e12}]
 }
 
-# One buffer is put in and measured, and the rest that its step suggests go
-# in together, because each measurement times the whole tree.
+# Mean arrival at ss under every head, from one walk over the registers
+proc head_means {} {
+  global head_of
+  set totals {}
+  dict for {clock arrivals} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $arrivals {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[dict exists $head_of $iterm]} {
+        dict lappend totals [dict get $head_of $iterm] [expr {[dict get $corners ss] * 1e12}]
+      }
+    }
+  }
+  return [dict map {head arrivals} $totals {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+}
+
+# One buffer goes in front of each early head and is measured, and the rest
+# that its step suggests go in together, because each measurement times the
+# whole tree.
 set delay_count 0
-proc pad_branch {head measure target buffer} {
+proc pad_heads {measure targets buffer} {
   global delay_count
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  set step 0
-  set arrival [{*}$measure]
-  while {$target - $arrival > ($step > 0 ? $step : 20.0) / 2} {
-    set batch [expr {$step > 0 ? max(1, int(($target - $arrival) / $step)) : 1}]
-    lassign [[[sta::sta_to_db_pin [get_pins $head]] getInst] getLocation] x y
-    for {set index 0} {$index < $batch} {incr index} {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins $head] -buffer_name clock_delay_$delay_count \
-        -net_name clock_delay_${delay_count}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      incr delay_count
+  set steps {}
+  set counts {}
+  set arrivals [{*}$measure]
+  set first $arrivals
+  for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    dict for {head target} $targets {
+      set arrival [dict get $arrivals $head]
+      set step [expr {[dict exists $steps $head] ? [dict get $steps $head] : 0}]
+      if {$target - $arrival <= ($step > 0 ? $step : 25.0) / 2} continue
+      set batch [expr {$step > 0 ? max(1, int(($target - $arrival) / $step)) : 1}]
+      lassign [[[ord::get_db_block] findInst $head] getLocation] x y
+      for {set index 0} {$index < $batch} {incr index} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $head/A] -buffer_name clock_delay_$delay_count \
+          -net_name clock_delay_${delay_count}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr delay_count
+      }
+      dict incr counts $head $batch
+      dict set steps $head -$batch
+      incr padded
     }
-    incr count $batch
+    if {!$padded} break
     estimate_parasitics -placement
-    set before $arrival
-    set arrival [{*}$measure]
-    set step [expr {max(5.0, ($arrival - $before) / $batch)}]
-    if {$count > 40} {
-      error "$head stays at $arrival ps after $count delay buffers"
+    set before $arrivals
+    set arrivals [{*}$measure]
+    dict for {head step} $steps {
+      if {$step < 0} {
+        dict set steps $head [expr {max(5.0, ([dict get $arrivals $head] - [dict get $before $head]) / -$step)}]
+      }
     }
   }
-  puts [format "%s: %d delay buffers, %.1f ps at ss against %.1f" $head $count $arrival $target]
+  dict for {head target} $targets {
+    puts [format "%s: %.1f ps at ss, %d delay buffers, %.1f against %.1f" $head [dict get $first $head] \
+      [expr {[dict exists $counts $head] ? [dict get $counts $head] : 0}] [dict get $arrivals $head] $target]
+  }
 }
 
-set measures {}
-foreach {clock branch} $branches {
-  if {$branch eq "lanes"} {
-    dict set measures $clock $branch [list lane_pin_mean $clock]
-  } else {
-    dict set measures $clock $branch [list branch_mean $clock [branch_registers ${clock}_$branch]]
+proc lane_means {} {
+  return [dict create clk_ring_lanes [lane_pin_mean clk_ring] clk_mesh_lanes [lane_pin_mean clk_mesh]]
+}
+proc report_heads {when} {
+  dict for {head arrival} [dict merge [lane_means] [head_means]] {
+    puts [format "%s at ss %s: %.1f ps" $head $when $arrival]
   }
 }
-proc report_branches {when} {
-  global measures
-  dict for {clock branches} $measures {
-    dict for {branch measure} $branches {
-      puts [format "%s %s at ss %s: %.1f ps" $clock $branch $when [{*}$measure]]
-    }
-  }
-}
-report_branches "after the tree"
 
-set lane_latency [expr {([lane_view_latency ss clk_ring] + [lane_view_latency ss clk_mesh]) / 2.0}]
-set lanes 0
-set registers 0
-dict for {clock branches} $measures {
-  dict for {branch measure} $branches {
-    if {$branch eq "lanes"} {
-      set lanes [expr {max($lanes, [{*}$measure])}]
-    } else {
-      set registers [expr {max($registers, [{*}$measure])}]
-    }
-  }
+set lanes [tcl::mathfunc::max {*}[dict values [lane_means]]]
+pad_heads lane_means [dict create clk_ring_lanes $lanes clk_mesh_lanes $lanes] $clock_delay_buffer
+
+set lane_registers {}
+foreach clock {clk_ring clk_mesh} {
+  dict set lane_registers $clock [expr {[lane_pin_mean $clock] + [lane_view_latency ss $clock]}]
 }
-set lanes [expr {max($lanes, $registers - $lane_latency)}]
-dict for {clock branches} $measures {
-  dict for {branch measure} $branches {
-    set target [expr {$branch eq "lanes" ? $lanes : $lanes + $lane_latency}]
-    pad_branch ${clock}_$branch/A $measure $target $clock_delay_buffer
-  }
+set targets {}
+dict for {head where} $heads {
+  dict set targets $head [dict get $lane_registers [lindex $where 0]]
 }
+
+# A clock gate whose flops the tree leaves late takes the spine one repeater
+# earlier, and moves to that repeater so that the spine keeps its loads. The
+# receive gate of u_port1 drives flops spread over 60 by 30 um and came 45 ps
+# after the lanes' mesh registers.
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  dict for {head arrival} [head_means] {
+    if {[lindex [dict get $heads $head] 1] ne "gates" || $arrival - [dict get $targets $head] < 15} continue
+    set input [[$block findInst $head] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_spine_* [[$driver getInst] getName]]} continue
+    set earlier [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $earlier
+    lassign [[$driver getInst] getLocation] x y
+    [$block findInst $head] setLocation $x $y
+    puts [format "%s at %.1f ps takes %s" $head $arrival [$earlier getName]]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+pad_heads head_means $targets $clock_delay_buffer
 detailed_placement
 estimate_parasitics -placement
-report_branches "balanced"
+
+# APB registers in scan_shift
+# The APB registers see clk_ring only with test_mode high, so it is set for
+# the measurement and put back. They are brought to the mean of the clk_ring
+# registers, which the scan and APB port budgets count from.
+set apb_registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_domain [$inst findITerm CLK] $clock_roots] eq "apb"} {
+    lappend apb_registers [$inst getName]/CLK
+  }
+}
+proc apb_mean {} {
+  global apb_registers
+  set_case_analysis 1 [get_ports test_mode]
+  set arrivals [lmap pin $apb_registers {pin_clock_arrival $pin clk_ring ss}]
+  set_case_analysis 0 [get_ports test_mode]
+  return [dict create clk_ring_apb [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+puts [format "APB registers at ss in scan_shift: %.1f ps" [dict get [apb_mean] clk_ring_apb]]
+lassign [::clock_arrival::measure clk_ring] name arrivals means
+pad_heads apb_mean [dict create clk_ring_apb [expr {[dict get $means ss] * 1e12}]] $clock_delay_buffer
+detailed_placement
+estimate_parasitics -placement
 
 # Leaves
-# The register trees still spread their leaves over about 120 ps at SS.
 # Every leaf buffer with a register that sees the clock more than
 # leaf_window ps before its clock's mean gets delay buffers in front of it,
 # about 25 ps each, so that the early leaves come up toward the mean.
@@ -411,7 +516,32 @@ foreach clock {clk_ring clk_mesh} {
 detailed_placement
 estimate_parasitics -placement
 puts "leaves: $leaf_buffers delay buffers"
-report_branches "with the leaves balanced"
+report_heads "with the leaves balanced"
+
+# SRAM pins
+# Each SRAM comes up to midway between its own queue's clk_ring and clk_mesh
+# registers, because its address and write data come from both.
+proc sram_arrivals {} {
+  global sram_buffers
+  return [dict map {buffer sram} $sram_buffers {pin_clock_arrival $sram/clk clk_ring ss}]
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set queues {}
+dict for {clock arrivals} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $arrivals {
+    set queue [lindex [split [get_full_name [$pin instance]] .] 0]
+    dict lappend queues "$queue $clock" [expr {[dict get $corners ss] * 1e12}]
+  }
+}
+set targets [dict map {buffer sram} $sram_buffers {
+  set queue [lindex [split $sram .] 0]
+  mean [lmap clock {clk_ring clk_mesh} {mean [dict get $queues "$queue $clock"]}]
+}]
+pad_heads sram_arrivals $targets $clock_delay_buffer
+detailed_placement
+estimate_parasitics -placement
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
