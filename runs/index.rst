@@ -91,6 +91,15 @@ tree. "not run" means the run had no such figure.
      - 268,130 before rip-up
      - 983,738 after the first pass (not clean)
      - 27,133 at synthesis (top's own)
+   * - Top routing, third run: route-table copies and a taller outline
+     - top
+     - clock tree; global route with rip-up, not converged
+     - +23.7 (after the tree, SS)
+     - 0.0 after the tree
+     - -0.9 (FF, after the tree)
+     - 85,815 before rip-up; about 15,000 summed over tiles after 7 to 11 rounds
+     - not run
+     - 30,060 at synthesis (top's own)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

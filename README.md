@@ -10,33 +10,41 @@ at 1.0 GHz, `clk_mesh` is divided from it at the clock root (2:1 in
 `func_r2`, 4:1 in `func_r4`), and the APB port has its own `pclk`. The third
 mode is `scan_shift` at 100 MHz.
 
-![Top level after its third placement: eight lanes along the north edge, the SRAM row below](runs/top_placed_third.png)
+![Top level after its fourth placement: eight lanes along the north edge, the SRAM row below](runs/top_placed_fourth.png)
 
-The picture is the top after placement, with the lanes as abstracts (run
-record *Top routing, second run: shared lane inputs split, global route over
-capacity*). The routed lane is in `runs/lane_routed.png`.
+The picture is the top after placement in its taller outline, with the lanes
+as abstracts (run record *Top routing, third run: route-table copies and a
+taller outline*). The routed lane is in `runs/lane_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 3810899: a
+The design is **not signed off**. The RTL was frozen at commit 3810899, and a
 later RTL change needs a reason from a report, a review or a failing test.
-The lane has been through a whole `signoff run`, which ends SIGNOFF OPEN: every
-check passes except the four items that fail on the shared-class run (bench,
-coverage, mutants and gatesim), which stand in `signoff/pending`. The top is
-placed and has its clock tree, but it cannot be routed clean: about 2,000
-horizontal wires cross the middle of the die, where the outline leaves 2,077
-derated tracks over the full height. The plan has to cut the wires that
-cross it first, above all the route table's 128-bit vector, which runs to
-every queue (run record *Top routing, second run*). The top was taken on
-through a first detailed-route pass of an overflowing route (983,738
-violations), so it has no GDS or sign-off run, and flat timing ran only as a
-development run on estimated wires.
+One such change followed (commit f3a9eb8): each class pair now keeps its own
+copy of the route table, because the second top run traced the largest user
+of the die's middle to the table's 128-bit vector (run record *Top routing,
+second run*, design review C1 to C6).
+
+The lane has been through a whole `signoff run`, which ends SIGNOFF OPEN:
+every check passes except the four items that fail on the shared-class run
+(bench, coverage, mutants and gatesim), which stand in `signoff/pending`.
+
+The top is placed and has its clock tree, but it is not routed. With the
+route-table copies and an outline 5 um taller in each strip below the lanes
+(838.62 by 139.86 um, still 6:1), global route of the placed top begins with
+85,815 overflowed edges instead of 256,189. Rip-up rounds still level off at
+about 15,000 over two sections near the centre, so the route does not
+converge. The clock tree now meets the specification's insertion delay and
+skew on placement estimates (38.0 and 39.8 ps of spread). The top has no
+detailed route, GDS or sign-off run, and flat timing ran only as a
+development run on estimated wires of the second placement.
 
 The lane's figures come from the run record *Lane, second run to GDS and its
 sign-off* (flow at commit 3cdc05c, sign-off at 548743b); the bench figures
 from that sign-off run. The top's figures come from the run record *Top
-routing, second run: shared lane inputs split, global route over capacity*
-(flow at commit 8760a67, global route stage at ffda9d4).
+routing, third run: route-table copies and a taller outline* (RTL at
+f3a9eb8, outline at 91cc152, clock-tree stage at 09f4acf), except the flat
+development run, which is in the second run's record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,21 +55,21 @@ routing, second run: shared lane inputs split, global route over capacity*
 | One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class`; `make transit-drain` |
 | Coverage, lines and branches | at least 90% | not measured by sign-off while the shared-class run fails (100% and 99.06% on a copy without it) | lane sign-off run |
 | Lane cells (planned 22,000, ceiling 44,000) | | 13,783 at synthesis | lane sign-off run |
-| Top's own cells (planned 17,000, ceiling 34,000) | | 27,133 at synthesis (over plan) | synthesis at commit 3810899 |
+| Top's own cells (planned 17,000, ceiling 34,000) | | 30,060 at synthesis (over plan) | synthesis at commit f3a9eb8 |
 | Lane sign-off, every mode, SS, TT and FF | no negative slack | setup +16.3 ps (SS), hold +1.3 ps (FF) | lane sign-off run |
 | Lane IR drop (its share) | at most 1% | 0.11% VDD, 0.10% VSS | lane sign-off run |
 | Lane DRC, LVS, routing | clean beside stock classes | clean | lane sign-off run |
 | Lane utilization | 58% | 62% at sign-off (miss) | lane sign-off run, `scripts/utilization.tcl` |
-| Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 772.956 x 129.600 um (5.96:1), channels 9.83 um | specification, *Sizes and margins* |
+| Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 838.620 x 139.860 um (6.00:1), channels 9.83 um | specification, *Sizes and margins* |
 | SLVT share | at most 28% of cells | 6.6% (lane at sign-off), 2.3% (top after its clock tree), 5.8% over the hierarchy (223,524 cells) | `scripts/vt_share.tcl` |
 | Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top chains 16 to 19 pass on its third placement, the lanes' 32 ports through buffers alone | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Lane insertion delay, SS | both clocks equal | 198.6 ps `clk_ring`, 212.1 ps `clk_mesh` (mean) | lane sign-off run |
-| Top setup, SS, after the clock tree | 0 ps or better | +24.4 ps `clk_ring`, +6.0 ps `clk_mesh` | top run record |
-| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 555.1 to 557.1 ps and 573.2 to 573.9 ps to the lanes' registers; the top's latest registers and SRAMs 681.8 ps `clk_ring` (miss) and 637.3 ps `clk_mesh` | top run record |
-| Skew within each clock, registers and SRAMs | at most 100 ps | 156 ps `clk_ring`, 101 ps `clk_mesh` at SS (miss) | top run record |
-| Top global route | no overflow | 268,130 edges before rip-up; about 2,000 wires across the middle against 2,077 derated tracks (miss) | top run record |
-| Top early sign-off (global-route database) | pass | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` |
+| Top setup, SS, after the clock tree | 0 ps or better | +23.7 ps `clk_ring`, +58.7 ps `clk_mesh` | top run record |
+| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | latest sink 554.5 ps `clk_ring` (an SRAM), 579.7 ps `clk_mesh`, on placement estimates | top run record |
+| Skew within each clock, registers and SRAMs | at most 100 ps | 38.0 ps `clk_ring`, 39.8 ps `clk_mesh` at SS, on placement estimates | top run record |
+| Top global route | no overflow | 85,815 edges before rip-up; about 15,000 summed over tiles after rip-up, in two sections at x = 300 to 350 and 450 to 500 um (miss) | top run record |
+| Top early sign-off (clock-tree database, taller outline) | pass | lock, placement, exceptions, constrained, sdc pass | `signoff run --early` |
 | Flat timing, crossing lists with slack, channels measured on the routed top | see the specification | not run: the top is not routed. A development run on the global-route database (not a result) reads -31.1 ps setup at SS and -4.9 ps hold at FF inside the lanes in the functional modes, and -282.9 ps hold in scan_shift | `make -f mk/hierarchy.mk hierarchy-checks`, `hierarchy-dev` |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
