@@ -167,6 +167,20 @@ mesh ports' span), so the chip must route 32 scan wires to the south edge
 beside the mesh ports. In operation chains 16, 17 and 18 and the lanes' chains
 count their budgets from the clock of their flops, and chain 19 from ``pclk``.
 
+A scan shift leaves every register with unrelated values, the route table's
+four copies included, and the copies then differ from each other. Before
+traffic starts again, reset the block at power-on (``rst_n`` and ``presetn``
+together) or write every ``ROUTE`` entry and the limits.
+
+Outline
+-------
+
+The block is 838.620 by 139.860 um (6:1), with the cluster ring on the north
+edge and the mesh tiles on the south edge. The outline grew from 772.956 by
+129.600 um after the top's global routes overflowed below the lanes (run
+record *Top routing, third run*). The pins by edge are listed in
+*Selkirk-R2M specification*, "Floorplan".
+
 Port budgets, drivers and loads
 -------------------------------
 

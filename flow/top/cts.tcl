@@ -70,7 +70,7 @@ set spine_rows [dict create clk_ring [expr {round($spine_y - $spine_row / 2.0)}]
 # Columns
 # The top's registers of each clock get one tree per lane column, and every
 # clock gate a head of its own, all rooted beside the spine at that lane's
-# pins. A single register tree over the 773 um die put registers 140 um apart
+# pins. A single register tree over the whole die put registers 140 um apart
 # on one leaf and spread the top's clk_ring registers over 106 ps, and the
 # single tree of the gates spread them over 60 ps.
 set columns [lmap lane [lane_insts] {lindex [[$lane findITerm clk_ring] getAvgXY] 1}]
