@@ -168,6 +168,28 @@ the same database, which the traced nets suggested. It made the route worse
 22,864, 20,396 and 17,530), most likely because the registers' outputs then
 fan out from the whole span of the pins, and it was not kept.
 
+What a half-width crossbar would gain was measured the way the second run
+did: bits 128 to 255 of both crossbar chains were taken out of the same
+clock-tree database, each net followed on through buffers (2,660 nets), and
+the same global route was run with a report after each round. The route
+then converges:
+
+=====  =========================  =========================
+Round  Overflow sum, as built     Overflow sum, crossbar's
+                                  upper half taken out
+=====  =========================  =========================
+2      25,862                     21,754
+3      22,864                     11,029
+4      20,396                     9,313
+5      17,530                     6,038
+6      16,205                     4,941
+7      15,338                     4,096
+=====  =========================  =========================
+
+After round 7 the router took the non-default rule off a clock net and began
+again at 3,657. Carrying the crossbar at the ring rate on half its wires is
+therefore the change that the plan needs next.
+
 The global-route stage itself (five rounds, then repair and a second route)
 was run on the same database and stopped unfinished, because the trend above
 had already given its answer. So the top has no global-route database in this
@@ -181,12 +203,11 @@ What failed or went unchecked
 -----------------------------
 
 * The top is still over capacity at two sections, and its route does not
-  converge. The demand there comes from the crossbar chains, the two receive
-  words and the wires between the mesh pins and the port logic. Carrying the
-  crossbar at the ring rate on half the wires would need the allocator's
-  grant a ring cycle earlier (its path from a queue's head flag to the far
-  tap took about 1.7 ns at SS on the second run's clock-tree database), so it
-  is a change of the plan and has not been designed.
+  converge. A crossbar of half the width converges in the measurement above,
+  but carrying it at the ring rate needs the allocator's grant a ring cycle
+  earlier (its path from a queue's head flag to the far tap took about 1.7 ns
+  at SS on the second run's clock-tree database). That is a change of the
+  plan, with its own design review, and it has not been designed.
 * The shared receive bus and the gathered lane pins were judged on placement
   alone and were not built.
 * The taller outline was placed with ``TOP_THREADS=4`` and the clock trees

@@ -34,7 +34,9 @@ route-table copies and an outline 5 um taller in each strip below the lanes
 (838.62 by 139.86 um, still 6:1), global route of the placed top begins with
 85,815 overflowed edges instead of 256,189. Rip-up rounds still level off at
 about 15,000 over two sections near the centre, so the route does not
-converge. The clock tree now meets the specification's insertion delay and
+converge. With half of the crossbar's wires taken out of the same database,
+the rip-up rounds do converge (4,096 after seven rounds), so the next change
+of the plan is a crossbar of half the width at the ring rate. The clock tree now meets the specification's insertion delay and
 skew on placement estimates (38.0 and 39.8 ps of spread). The top has no
 detailed route, GDS or sign-off run, and flat timing ran only as a
 development run on estimated wires of the second placement.
