@@ -120,3 +120,13 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks pclk]
 # edge therefore needs no hold at that same edge, so we move the hold check back one ring cycle.
 set_multicycle_path -hold 1 -end -from [get_clocks clk_mesh] \
   -to [get_pins {u_eq*.u_sram.u_macro/wd_in*}]
+
+# Queue reads
+# Every queue reads its SRAM only at a ring edge that is also a mesh edge (assertion read_at_mesh_edge in
+# r2m_queue), and rd_out holds between reads, so a read word has a whole mesh cycle to reach the clk_mesh
+# registers. Its path runs through the route lookup and the allocator into the grant registers. We move the
+# setup launch one ring cycle earlier, to that mesh edge, and keep hold at the shared edge.
+set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
+  -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
+set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
+  -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]

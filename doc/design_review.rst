@@ -325,3 +325,103 @@ withdrawn, and only the route-table copies were built.
        rewritten or reset after scan test, as every register must.
      - ``route_copies_equal`` in every run; it fired when copy 2 missed its
        writes
+
+Review of the half-width crossbar
+---------------------------------
+
+The third top run could not be routed with two 256-bit crossbar buses on each
+side of the centre (run record *Top routing, third run*). The changed plan
+moves each word in two 128-bit halves at the ring rate, with the grant
+decided one mesh cycle ahead and registered. It was reviewed from the
+requirements and the changed plan alone, with a cycle model of the taps, the
+staging register, the heads, the allocator, the credits and both resets. The
+model found no fault in back-to-back words from one lane, two lanes of a class
+alternating on one port, an empty queue taking a word, a credit arriving at a
+zero count, a route-table write at the edge that registers a grant, and idle
+ports, at 2:1 and 4:1. The faults it found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X1
+     - The SRAM's read word launches at every ring edge in the timer, so the
+       new path from the read word through the route lookup and the
+       allocator to the grant registers gets one ring period, not the mesh
+       period that the plan counted on.
+     - high
+     - A setup multicycle of two ring cycles from the read word to
+       ``clk_mesh``, with hold at the shared edge (*Timing budgets and
+       exceptions*, "Queue reads"). Reads fall only on mesh edges.
+     - ``read_at_mesh_edge`` in every run; it fired when a mutant read at
+       the first ring edge of the mesh cycle
+   * - X2
+     - If the staging register or ``phase_first`` took the core reset, or the
+       divider moved its phase while a word crossed, a port could send a word
+       with mismatched halves and ``tx_valid`` set.
+     - high
+     - Neither register has a reset. The port registers take the
+       ring-domain core reset at its first mesh edge, so a crossing word is
+       dropped whole, and the divider moves no phase before that edge.
+     - Bench run ``core_reset``, one reset in mid-traffic at a phase that
+       the APB crossing sets. A reset at every ring phase with a word in
+       flight is not run.
+   * - X3
+     - A staging clock gate without a test enable shifts only while a chain
+       holds a one in ``phase_first``.
+     - medium
+     - The gate's test enable is ``scan_en``, as at every clock gate.
+     - ``make check-scan-shift-top`` on the placed top
+   * - X4
+     - Both halves now cross the block in one ring period at both ratios.
+       With the grant register at the south centre the low half of lane 0
+       to port 1 was estimated about 20 ps short at SS with 100 ps of skew.
+     - medium
+     - Judged on the placed top, where the placer puts each grant register
+       between the allocator and its tap.
+     - Top placement and clock-tree timing (run record *Top routing, fourth
+       run*)
+   * - X5
+     - The plan's claim that 32 credits per VC hide the longer credit loop
+       uses the wrong depth. The router's buffers per VC set the rate, and
+       with two buffers a VC reached 0.67 words per mesh cycle in the model.
+     - medium
+     - *Interface of r2m_top* now states that a router which drives a credit
+       ``d`` mesh cycles after taking a word needs ``d`` + 4 buffers per VC.
+     - The testbench's router has 16 buffers per VC. No run uses a router at
+       the bound.
+   * - X6
+     - The plan did not say whether ``mesh{p}_tx_credit`` is registered
+       before the allocator, which decides when a credit can first be used.
+     - low
+     - It is registered. A credit sampled at edge N is claimed in cycle N and
+       its word leaves at edge N+2.
+     - Bench runs ``sync_and_links`` and ``workload``, which count every
+       credit
+   * - X7
+     - Hold from the staging register to the port register is checked at the
+       mesh edge, on short paths at the centre.
+     - low
+     - Repaired by the flow with the other crossing paths.
+     - Crossing lists and hold at FF in every mode
+   * - X8
+     - The route lookup runs on a stale or unknown SRAM word when nothing
+       follows the head, and must not set the head flags or the sticky
+       route error.
+     - low
+     - The next head takes the lookup only when it loads the word.
+     - ``make check-four-state`` for the unknown word after reset. A stale
+       word whose entry names a ring direction is not run.
+   * - X9
+     - The high-half select needs ``phase_first`` inverted, and a route
+       change for a live destination keeps the order of words only, since
+       words to it may then leave on either port.
+     - low
+     - One inverter drives every tap's high-half select. The order rule is
+       unchanged by the crossbar.
+     - Wording only

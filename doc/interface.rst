@@ -271,6 +271,12 @@ starts with no credits, so the router must return its buffer depth (at most
 first mesh cycle after ``mesh{p}_link_rst`` falls. When ``mesh{p}_tx_valid``
 is low, ``mesh{p}_tx_vc`` and ``mesh{p}_tx_word`` are zero.
 
+A credit sampled at a mesh edge can be used for a word that leaves two mesh
+edges later. A router that drives a credit ``d`` mesh cycles after the edge at
+which it takes the word therefore sees each credit come back for reuse after
+``d`` + 4 mesh cycles, and needs at least ``d`` + 4 buffers per VC to keep one
+word per mesh cycle on one VC.
+
 The VC of a word is its class. Each port's allocator takes the head words of
 the ejection queues whose route entry names that port. It chooses round-robin
 among the VCs that have a credit and a word, and round-robin between the two

@@ -110,9 +110,11 @@ Instance                      Module             Function
                                                  of class pair ``c``
 ``u_eq0`` to ``u_eq7``        r2m_queue          ejection queue of each lane
 ``u_tq0`` to ``u_tq3``        r2m_queue          transit queue of each class
-``u_alloc0``, ``u_alloc1``    r2m_alloc          VC and queue choice for each mesh port
-``u_xbar``                    r2m_xbar           ejection heads to ports, ports to transit
-                                                 queues
+``u_alloc0``, ``u_alloc1``    r2m_alloc          VC and queue choice for each mesh port,
+                                                 one mesh cycle ahead, and the grant
+                                                 registers
+``u_xbar``                    r2m_xbar           ejection heads to ports in two halves,
+                                                 ports to transit queues
 ``u_port0``, ``u_port1``      r2m_mesh_port      port registers, VC credits, link reset
 ============================  =================  ==========================================
 
@@ -289,7 +291,7 @@ lane bursts while its port drains, and the SRAM has one port. We therefore
 clock the SRAM with ``clk_ring``, which offers two edges per mesh cycle at ÷2
 and four at ÷4. The pointers, the head register and the credit logic stay on
 ``clk_mesh``. Read data is captured in a ``clk_mesh`` head register beside the
-SRAM, so the crossbar gets a full mesh cycle. Because ``rd_out`` holds through
+SRAM, and the word crosses to its port in the mesh cycle after it is loaded. Because ``rd_out`` holds through
 a write, a word read at a mesh edge stays on ``rd_out`` until the head
 register takes it at the next one.
 
@@ -312,7 +314,10 @@ Limits).
 An ejection queue's write data is sampled only at the edge one ring cycle
 after a mesh edge. The constraints state this as a hold multicycle with its
 reason, and ``r2m_queue`` asserts that an ejection queue's SRAM never writes at
-a ring edge that coincides with a mesh edge.
+a ring edge that coincides with a mesh edge. Every queue reads only at a ring
+edge that is also a mesh edge, so a read word has a whole mesh cycle to reach
+the ``clk_mesh`` registers, which a setup multicycle states and
+``read_at_mesh_edge`` asserts.
 
 Limits
 ------
@@ -399,16 +404,52 @@ registers sit at the south centre, so no queue is more than half the block's
 length from a port. APB, configuration and scan logic sit at the west end.
 
 The crossbar is a chain of taps, one per lane, and each tap is placed beside
-its ejection queue. A tap ANDs its queue's head word with the grant of each
-port and ORs the result into that port's passing bus. Lanes 0 to 3 form a
+its ejection queue. Each port's bus is 128 bits wide and carries a word in two
+halves in every mesh cycle: the low half in the first ring cycle, while the
+divider's ``phase_first`` is high, and the high half in the rest of the mesh
+cycle. A tap selects the half of its head word that is due and ORs it into
+the passing bus of the port whose grant it holds. Lanes 0 to 3 form a
 half-chain from the west end and lanes 7 to 4 one from the east end, and the
-two halves of each port's bus are ORed at the port. Every bus therefore runs
-along the long axis over half the block, and near the centre each side
-carries two 256-bit buses. The taps are kept as their own instances
+two halves of each port's bus are ORed at the port. There a ``clk_ring``
+staging register takes the low half at the ring edge that ends the first
+ring cycle, and the port register takes it together with the high half at
+the next mesh edge. The staging register takes the bus in every mesh cycle,
+so an idle port sends a zero word.
+
+A full-width crossbar could not be routed. Its two 256-bit buses on each side
+of the centre took most of the horizontal tracks there, and global routing
+levelled off at about 15,000 overflow (run record *Top routing, third run*).
+
+The grant has to reach the far taps at the start of the cycle in which the
+word crosses, so the allocators decide one mesh cycle ahead and register the
+grant. Each ejection queue offers the head it will hold in the next cycle
+(the input of its head-valid register), which is either the waiting head,
+with its route looked up again, or the word behind it on the SRAM output if
+the head leaves now. A decision takes the VC's credit at once, and
+``mesh{p}_tx_valid`` and ``mesh{p}_tx_vc`` follow the registered grant. For
+example, a word loaded into ``u_eq4``'s head register at mesh edge 10 is
+chosen in cycle 9, crosses in cycle 10 and leaves on ``mesh1_tx`` at edge 11,
+as with the full-width crossbar. A credit that the port samples from
+``mesh1_tx_credit`` at edge 9 is claimed in cycle 9, and its word leaves at
+edge 11, one cycle later than before. The transmit credit loop therefore
+takes four mesh cycles with a router that returns a credit right after the
+edge at which it takes a word, and such a router needs at least four buffers
+per VC for one word per mesh cycle on one VC (the testbench's router has 16).
+``r2m_top`` asserts that every grant finds its head in place
+(``grant_finds_head``).
+
+The staging register and ``phase_first`` have no reset. A word that is
+crossing at the first mesh edge of a core reset is dropped whole, because
+the port registers take the ring-domain core reset at that edge, and
+the divider moves no phase until then. The staging clock gate opens on
+``scan_en`` in shift, like every other clock gate.
+
+The taps are kept as their own instances
 (``u_xbar.tap[i].chain.u_tap``) through synthesis, because a flat netlist
 lets synthesis fold each port's chain into one balanced OR tree, which is
 placed at the south centre and draws all eight head words there. Each bit of
-a tap is one RVT kit cell (``AO21x1``, or ``AND2x2`` in the two end taps).
+a tap is one RVT kit cell (``AO221x1``, or ``AO22x1`` in the two end taps),
+and each half select one ``AND2x2``.
 Mapped on its own, a kept module has only critical paths, and synthesis gave
 the plain-logic taps an SLVT gate and an inverter per bit. The write
 data of the transit queues is a multiplexer per class between the two port
@@ -560,11 +601,11 @@ Buses along the long axis, at the busiest cross-section near the centre:
 =================================================  ============
 Bus                                                Wires
 =================================================  ============
-crossbar, ejection heads to each port              2 × 259
+crossbar, ejection heads to each port              2 × 131
 port words to the transit queues                   2 × 259
 route-table write port                             9
 head status, grants and credits                    about 50
-total                                              about 1,100
+total                                              about 840
 =================================================  ============
 
 M6 is the only horizontal signal layer above the lanes and the SRAMs, whose

@@ -76,11 +76,19 @@ Path                                        Setup, launch to        Hold, launch
 ==========================================  ======================  ======================
 eject buffer entry to ``eject_word``        1000 to 2000            2000 to 2000
 ``eject_word`` to an ejection SRAM          0 to 1000               0 to -1000 (*)
-SRAM read word to a head register           1000 to 2000            2000 to 2000
+SRAM read word to a head register           0 to 2000 (*)           2000 to 2000
 ``eject_credit`` toggle to the lane         0 to 1000               0 to 0
+grant register to a staging register        0 to 1000               0 to 0
+``phase_first`` to a port register          1000 to 2000            2000 to 2000
+staging register to a port register         1000 to 2000            2000 to 2000
 ==========================================  ======================  ======================
 
-(*) The one timing exception between the two clocks, described below.
+(*) One of the two timing exceptions between the clocks, described below.
+
+The last three rows are the half-width crossbar's. A tap's select is the
+registered grant ANDed with ``phase_first`` or its inverse, so the low half
+has the first ring cycle of the mesh cycle to reach the staging register and
+the high half the last ring cycle to reach the port register.
 
 Ejection SRAM writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -101,8 +109,31 @@ This covers the write data of the eight ejection SRAMs only. Their address,
 mesh edges, so they keep the full hold check and get delay cells like the
 transit SRAMs' write data. The property behind the exception is asserted in
 ``r2m_queue`` as ``write_between_mesh_edges``: sampled at every mesh edge, an
-ejection queue's SRAM has ``ce_in`` and ``we_in`` not both high. The setup
-check stays at the nearer ring edge, so there is no setup multicycle anywhere.
+ejection queue's SRAM has ``ce_in`` and ``we_in`` not both high.
+
+Queue reads
+~~~~~~~~~~~
+
+Every queue reads its SRAM only at a ring edge that is also a mesh edge, and
+``rd_out`` holds between reads. The timer launches the read word at any ring
+edge, which gives it one ring period to the next mesh edge, but it really
+changes only at a mesh edge and has the whole mesh cycle. Since the
+allocators decide one cycle ahead, the word's destination runs through the
+route lookup and the allocator into the grant registers, which can stand at
+the far end of the block, and one ring period is not enough for that. We move
+the setup launch back to the mesh edge and keep the hold check at the shared
+edge::
+
+    set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
+      -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
+    set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
+      -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
+
+The multiplier of 2 is right at 2:1 and leaves two ring cycles unused at 4:1.
+The property behind it is asserted in ``r2m_queue`` as ``read_at_mesh_edge``:
+at every ring edge at which the SRAM reads, ``phase_last`` is high, so that
+edge is a mesh edge. Paths from the read word to ``clk_ring`` registers keep
+the nearer ring edge.
 
 APB domain
 ----------

@@ -19,6 +19,8 @@ module r2m_mesh_port
   output logic                       link_rst,
 
   // Allocator and crossbar
+  input  logic                       claim_valid,
+  input  logic [1:0]                 claim_vc,
   input  logic                       send_valid,
   input  logic [1:0]                 send_vc,
   input  logic [WORD_W-1:0]          send_word,
@@ -72,6 +74,7 @@ module r2m_mesh_port
   end
 
   // Transmit credits, counted from the first cycle after link_rst falls
+  // The allocator claims a credit one mesh cycle before its word crosses to tx_word_q.
   always_ff @(posedge clk_mesh) begin
     if (!rst_mesh_n || link_rst_q)
       credit_in_q <= '0;
@@ -82,7 +85,7 @@ module r2m_mesh_port
   for (genvar vc = 0; vc < CLASSES; vc++) begin : tx_credits
     logic sent;
 
-    assign sent = send_valid && send_vc == 2'(vc);
+    assign sent = claim_valid && claim_vc == 2'(vc);
 
     always_ff @(posedge clk_mesh) begin
       if (!rst_mesh_n || link_rst_q)

@@ -34,6 +34,7 @@ module r2m_queue
   input  logic               head_may_leave,
   input  logic               head_taken,
   output logic [1:0]         head_valid,
+  output logic [1:0]         head_valid_next,
   output logic [WORD_W-1:0]  head_word,
   output logic               head_source,
   output logic               credit_toggle,
@@ -44,6 +45,8 @@ module r2m_queue
   logic [6:0]        load_pointer_q;
   logic              read_valid_q;
   logic [1:0]        head_valid_q;
+  logic [1:0]        head_valid_d;
+  logic              head_wrong_d;
   logic [WORD_W-1:0] head_word_q;
   logic              head_wrong_q;
   logic              route_error_q;
@@ -110,6 +113,12 @@ module r2m_queue
                         second_slot ? write_pointer_q[5:0] + 6'd1 :
                         read_address_q;
 
+  // The constraints give every path from the read word to clk_mesh a whole mesh cycle, which is safe only
+  // while reads fall on ring edges that are also mesh edges.
+  read_at_mesh_edge: assert property (
+    @(posedge clk_ring) disable iff (!rst_ring_n) !sram_ce || sram_we || phase_last
+  );
+
   r2m_sram_64x256 u_sram (
     .clk(clk_ring),
     .chip_enable(sram_ce),
@@ -138,6 +147,23 @@ module r2m_queue
     assign head_wrong_route = head_route == ROUTE_CW || head_route == ROUTE_CCW;
   end
 
+  // Next head
+  // The allocators decide from this one mesh cycle ahead.
+  always_comb begin
+    head_valid_d = head_valid_q;
+    head_wrong_d = head_wrong_q;
+    if (load) begin
+      head_valid_d = load_target ? 2'b10 : 2'b01;
+      head_wrong_d = load_wrong_route;
+    end else if (head_taken) begin
+      head_valid_d = 2'b00;
+      head_wrong_d = 1'b0;
+    end else if (|head_valid_q) begin
+      head_valid_d = head_target ? 2'b10 : 2'b01;
+      head_wrong_d = head_wrong_route;
+    end
+  end
+
   // Pointers and head
   always_ff @(posedge clk_mesh) begin
     if (!rst_mesh_n) begin
@@ -154,16 +180,8 @@ module r2m_queue
         read_valid_q <= ~read_valid_q | head_free;
       else
         read_valid_q <= read_valid_q & ~head_free;
-      if (load) begin
-        head_valid_q <= load_target ? 2'b10 : 2'b01;
-        head_wrong_q <= load_wrong_route;
-      end else if (head_taken) begin
-        head_valid_q <= 2'b00;
-        head_wrong_q <= 1'b0;
-      end else if (|head_valid_q) begin
-        head_valid_q <= head_target ? 2'b10 : 2'b01;
-        head_wrong_q <= head_wrong_route;
-      end
+      head_valid_q <= head_valid_d;
+      head_wrong_q <= head_wrong_d;
       route_error_q <= head_taken & head_wrong_q;
     end
   end
@@ -180,6 +198,7 @@ module r2m_queue
   end
 
   assign head_valid = head_valid_q;
+  assign head_valid_next = head_valid_d;
   assign head_word = head_word_q;
   assign route_error = route_error_q;
 

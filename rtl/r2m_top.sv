@@ -115,6 +115,7 @@ module r2m_top
   logic [LANES-1:0]                   inject_ready;
 
   logic [LANES-1:0][1:0]              eject_head_valid;
+  logic [LANES-1:0][1:0]              eject_head_next;
   logic [LANES-1:0][WORD_W-1:0]       eject_head_word;
   logic [LANES-1:0]                   eject_taken;
   logic [LANES-1:0]                   eject_route_error;
@@ -132,6 +133,8 @@ module r2m_top
 
   logic [PORTS-1:0][LANES-1:0]        request;
   logic [PORTS-1:0][LANES-1:0]        grant;
+  logic [PORTS-1:0]                   claim_valid;
+  logic [PORTS-1:0][1:0]              claim_vc;
   logic [PORTS-1:0]                   grant_valid;
   logic [PORTS-1:0][1:0]              grant_vc;
   logic [PORTS-1:0][CLASSES-1:0]      credit_available;
@@ -143,6 +146,7 @@ module r2m_top
   logic [3:0]                         unused_scan_in;
   logic [LANES-1:0]                   unused_eject_source;
   logic [CLASSES-1:0]                 unused_transit_toggle;
+  logic [CLASSES-1:0][1:0]            unused_transit_next;
 
   // Ring ports
   assign ring_in_flit[0] = ring0_in_flit;
@@ -482,6 +486,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[0]),
     .head_valid(eject_head_valid[0]),
+    .head_valid_next(eject_head_next[0]),
     .head_word(eject_head_word[0]),
     .head_source(unused_eject_source[0]),
     .credit_toggle(eject_credit[0]),
@@ -508,6 +513,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[1]),
     .head_valid(eject_head_valid[1]),
+    .head_valid_next(eject_head_next[1]),
     .head_word(eject_head_word[1]),
     .head_source(unused_eject_source[1]),
     .credit_toggle(eject_credit[1]),
@@ -534,6 +540,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[2]),
     .head_valid(eject_head_valid[2]),
+    .head_valid_next(eject_head_next[2]),
     .head_word(eject_head_word[2]),
     .head_source(unused_eject_source[2]),
     .credit_toggle(eject_credit[2]),
@@ -560,6 +567,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[3]),
     .head_valid(eject_head_valid[3]),
+    .head_valid_next(eject_head_next[3]),
     .head_word(eject_head_word[3]),
     .head_source(unused_eject_source[3]),
     .credit_toggle(eject_credit[3]),
@@ -586,6 +594,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[4]),
     .head_valid(eject_head_valid[4]),
+    .head_valid_next(eject_head_next[4]),
     .head_word(eject_head_word[4]),
     .head_source(unused_eject_source[4]),
     .credit_toggle(eject_credit[4]),
@@ -612,6 +621,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[5]),
     .head_valid(eject_head_valid[5]),
+    .head_valid_next(eject_head_next[5]),
     .head_word(eject_head_word[5]),
     .head_source(unused_eject_source[5]),
     .credit_toggle(eject_credit[5]),
@@ -638,6 +648,7 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[6]),
     .head_valid(eject_head_valid[6]),
+    .head_valid_next(eject_head_next[6]),
     .head_word(eject_head_word[6]),
     .head_source(unused_eject_source[6]),
     .credit_toggle(eject_credit[6]),
@@ -664,16 +675,24 @@ module r2m_top
     .head_may_leave(1'b1),
     .head_taken(eject_taken[7]),
     .head_valid(eject_head_valid[7]),
+    .head_valid_next(eject_head_next[7]),
     .head_word(eject_head_word[7]),
     .head_source(unused_eject_source[7]),
     .credit_toggle(eject_credit[7]),
     .route_error(eject_route_error[7])
   );
 
+  // The allocators decide from the heads of the next mesh cycle, so a grant must find its head in place.
   for (genvar lane = 0; lane < LANES; lane++) begin : eject_heads
-    assign request[0][lane] = eject_head_valid[lane][0];
-    assign request[1][lane] = eject_head_valid[lane][1];
+    assign request[0][lane] = eject_head_next[lane][0];
+    assign request[1][lane] = eject_head_next[lane][1];
     assign eject_taken[lane] = grant[0][lane] | grant[1][lane];
+
+    for (genvar port = 0; port < PORTS; port++) begin : head_check
+      grant_finds_head: assert property (
+        @(posedge clk_mesh) disable iff (!rst_mesh_n) !grant[port][lane] || eject_head_valid[lane][port]
+      );
+    end
   end
 
   // Transit queues
@@ -703,6 +722,7 @@ module r2m_top
     .head_may_leave(transit_may_leave[0]),
     .head_taken(transit_taken[0]),
     .head_valid(transit_head_valid[0]),
+    .head_valid_next(unused_transit_next[0]),
     .head_word(transit_head_word[0]),
     .head_source(transit_head_source[0]),
     .credit_toggle(unused_transit_toggle[0]),
@@ -729,6 +749,7 @@ module r2m_top
     .head_may_leave(transit_may_leave[1]),
     .head_taken(transit_taken[1]),
     .head_valid(transit_head_valid[1]),
+    .head_valid_next(unused_transit_next[1]),
     .head_word(transit_head_word[1]),
     .head_source(transit_head_source[1]),
     .credit_toggle(unused_transit_toggle[1]),
@@ -755,6 +776,7 @@ module r2m_top
     .head_may_leave(transit_may_leave[2]),
     .head_taken(transit_taken[2]),
     .head_valid(transit_head_valid[2]),
+    .head_valid_next(unused_transit_next[2]),
     .head_word(transit_head_word[2]),
     .head_source(transit_head_source[2]),
     .credit_toggle(unused_transit_toggle[2]),
@@ -781,6 +803,7 @@ module r2m_top
     .head_may_leave(transit_may_leave[3]),
     .head_taken(transit_taken[3]),
     .head_valid(transit_head_valid[3]),
+    .head_valid_next(unused_transit_next[3]),
     .head_word(transit_head_word[3]),
     .head_source(transit_head_source[3]),
     .credit_toggle(unused_transit_toggle[3]),
@@ -805,6 +828,8 @@ module r2m_top
     .rst_mesh_n(rst_mesh_n),
     .request(request[0]),
     .credit_available(credit_available[0]),
+    .claim_valid(claim_valid[0]),
+    .claim_vc(claim_vc[0]),
     .grant(grant[0]),
     .grant_valid(grant_valid[0]),
     .grant_vc(grant_vc[0])
@@ -815,16 +840,20 @@ module r2m_top
     .rst_mesh_n(rst_mesh_n),
     .request(request[1]),
     .credit_available(credit_available[1]),
+    .claim_valid(claim_valid[1]),
+    .claim_vc(claim_vc[1]),
     .grant(grant[1]),
     .grant_valid(grant_valid[1]),
     .grant_vc(grant_vc[1])
   );
 
   r2m_xbar u_xbar (
+    .clk_ring(clk_ring),
+    .scan_en(scan_en),
+    .phase_first(phase_first),
     .head_word(eject_head_word),
     .grant(grant),
     .send_word(send_word),
-    .phase_first(phase_first),
     .port0_valid(receive_valid[0]),
     .receive_word(receive_word),
     .transit_word(transit_word)
@@ -845,6 +874,8 @@ module r2m_top
     .rx_word(mesh0_rx_word),
     .rx_credit(mesh0_rx_credit),
     .link_rst(mesh0_link_rst),
+    .claim_valid(claim_valid[0]),
+    .claim_vc(claim_vc[0]),
     .send_valid(grant_valid[0]),
     .send_vc(grant_vc[0]),
     .send_word(send_word[0]),
@@ -868,6 +899,8 @@ module r2m_top
     .rx_word(mesh1_rx_word),
     .rx_credit(mesh1_rx_credit),
     .link_rst(mesh1_link_rst),
+    .claim_valid(claim_valid[1]),
+    .claim_vc(claim_vc[1]),
     .send_valid(grant_valid[1]),
     .send_vc(grant_vc[1]),
     .send_word(send_word[1]),

@@ -142,15 +142,27 @@ proc read_cone {sram} {
   return $gates
 }
 
-set head_gates 0
+# The allocators decide from the head flags of all eight ejection queues, so
+# their gates, and the credit counters behind them, lie in several cones. Those
+# gates belong at the ports and are left free.
+set cone_owner [dict create]
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne "fakeram7_64x256" || ![regexp {^(u_[et]q\d)[./]} [$sram getName] -> queue]} continue
   foreach inst [read_cone $sram] {
-    lappend held $inst [dict get $areas $queue]
-    incr head_gates
+    dict lappend cone_owner $inst $queue
   }
 }
-puts "head logic gates held beside their SRAMs: $head_gates"
+set head_gates 0
+set shared_gates 0
+dict for {inst owners} $cone_owner {
+  if {[llength [lsort -unique $owners]] > 1} {
+    incr shared_gates
+    continue
+  }
+  lappend held $inst [dict get $areas [lindex $owners 0]]
+  incr head_gates
+}
+puts "head logic gates held beside their SRAMs: $head_gates, left free in several cones: $shared_gates"
 
 # Lane inputs shared by several lanes
 # A class's transit head word feeds the same input of both lanes of its pair,
