@@ -130,3 +130,13 @@ set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
   -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
 set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
   -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
+
+# Allocator decisions
+# The allocators decide from the route table's lookups of the heads. The core registers, the route table
+# among them, take APB accesses only at a ring edge that is also a mesh edge (assertion access_at_mesh_edge
+# in r2m_apb), and the read words change only there too, so every clk_ring path into the allocators' and
+# credit counters' registers has a whole mesh cycle. Hold stays at the shared edge.
+set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
+  -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
+set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
+  -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]

@@ -273,6 +273,12 @@ acknowledge to fall before it starts again, and a stale acknowledge cannot
 complete the next access. The exact rules at the ports, including the first
 access after each reset, are in *Interface of r2m_top*, "Resets".
 
+On the core side an access takes effect only at a ring edge that is also a
+mesh edge, up to three ring cycles after the synchronized request. The route
+table then changes only at mesh edges, so its lookups in the allocators'
+decisions get a whole mesh cycle (*Timing budgets and exceptions*,
+"Allocator decisions"). ``r2m_apb`` asserts this as ``access_at_mesh_edge``.
+
 Memories
 --------
 

@@ -135,6 +135,26 @@ at every ring edge at which the SRAM reads, ``phase_last`` is high, so that
 edge is a mesh edge. Paths from the read word to ``clk_ring`` registers keep
 the nearer ring edge.
 
+Allocator decisions
+~~~~~~~~~~~~~~~~~~~
+
+The allocators decide from the route table's lookups of the heads, and the
+table's flops are on ``clk_ring``. The core side of the APB crossing performs
+an access only at a ring edge that is also a mesh edge, so the table changes
+only there, and the read words change only there as well. Every
+``clk_ring`` path into the allocators' registers and the transmit credit
+counters therefore has a whole mesh cycle::
+
+    set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
+      -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
+    set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
+      -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
+
+The route table's flops and the SRAMs' read words are the only ``clk_ring``
+start points of these paths. The table's power-on reset can fall on any ring
+edge, but the allocators are held in reset by then. The property is asserted
+in ``r2m_apb`` as ``access_at_mesh_edge``.
+
 APB domain
 ----------
 

@@ -14,6 +14,8 @@ TOP_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_func_r2.sdc
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_top.json))
 TOP_LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
 TOP_THREADS = 6
+# Detailed routing is most of the run and scales with threads, so it gets more of them.
+TOP_ROUTE_THREADS = 12
 
 # The lanes' abstract
 LANE_ABSTRACT ?= $(PROJECT_ROOT)/build/lane/abstract
@@ -24,7 +26,7 @@ LANE_LIB_FF ?= $(LANE_ABSTRACT)/r2m_lane_ff.lib
 
 TOP_FLOW = $(PROJECT_ROOT)/flow
 TOP_STAGE = python3 $(TOP_FLOW)/common/stage_hash.py
-TOP_OPENROAD = openroad -no_splash -exit -threads $(TOP_THREADS)
+TOP_OPENROAD = openroad -no_splash -exit -threads $(or $(STAGE_THREADS),$(TOP_THREADS))
 TOP_TOOLS := $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
 TOP_KIT = $(TOP_FLOW)/common/kit.tcl $(TOP_FLOW)/top/settings.tcl
 TOP_TIMING = $(TOP_SDC) $(TOP_FLOW)/common/constraints.tcl $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl \
@@ -123,9 +125,10 @@ $(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
 $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/groute/r2m_top.odb $(TOP_FLOW)/top/route.tcl $(TOP_TIMING) $(TOP_KIT) \
-	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=route \
-	     SCRIPT=$(TOP_FLOW)/top/route.tcl INPUT=$(TOP_BUILD)/groute/r2m_top.odb ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+	     SCRIPT=$(TOP_FLOW)/top/route.tcl INPUT=$(TOP_BUILD)/groute/r2m_top.odb ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	     STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
 $(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
 	@mkdir -p $(@D)

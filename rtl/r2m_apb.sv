@@ -25,6 +25,7 @@ module r2m_apb
   // Divider, clk_ring
   input  logic               core_reset,
   input  logic               ratio_loaded,
+  input  logic               phase_last,
   output logic               ratio_select,
 
   // Core registers, clk_ring
@@ -203,14 +204,20 @@ module r2m_apb
     .q(request_ring)
   );
 
+  // Core accesses wait for the ring edge that is also a mesh edge, so the route table changes only there and
+  // the allocators' lookups of it get a whole mesh cycle.
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n)
       acknowledge_q <= 1'b0;
     else
-      acknowledge_q <= request_ring;
+      acknowledge_q <= request_ring & (acknowledge_q | phase_last);
   end
 
-  assign perform = request_ring & ~acknowledge_q;
+  assign perform = request_ring & ~acknowledge_q & phase_last;
+
+  access_at_mesh_edge: assert property (
+    @(posedge clk_ring) disable iff (!rst_ring_n) !perform || phase_last
+  );
   assign core_route = address_q[9:6] == ROUTE_PAGE;
 
   always_comb begin

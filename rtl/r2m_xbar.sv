@@ -12,6 +12,7 @@ module r2m_xbar
   input  logic                           clk_ring,
   input  logic                           scan_en,
   input  logic                           phase_first,
+  input  logic                           phase_last,
   input  logic [LANES-1:0][WORD_W-1:0]   head_word,
   input  logic [PORTS-1:0][LANES-1:0]    grant,
   output logic [PORTS-1:0][WORD_W-1:0]   send_word,
@@ -26,10 +27,7 @@ module r2m_xbar
   logic [LANES-1:0][PORTS-1:0][BUS_W-1:0] bus;
   logic [PORTS-1:0][BUS_W-1:0]            bus_end;
   logic [PORTS-1:0][BUS_W-1:0]            low_half_q;
-  logic                                   high_half;
   logic                                   staging_clk;
-
-  assign high_half = ~phase_first;
 
   // Ejection heads to mesh ports
   for (genvar lane = 0; lane < LANES; lane++) begin : tap
@@ -43,16 +41,16 @@ module r2m_xbar
       r2m_xbar_end_tap u_tap (
         .head_word(head_word[lane]),
         .grant(lane_grant),
-        .low_half(phase_first),
-        .high_half(high_half),
+        .clk_ring(clk_ring),
+        .phase_last(phase_last),
         .bus_out(bus[lane])
       );
     end else begin : chain
       r2m_xbar_tap u_tap (
         .head_word(head_word[lane]),
         .grant(lane_grant),
-        .low_half(phase_first),
-        .high_half(high_half),
+        .clk_ring(clk_ring),
+        .phase_last(phase_last),
         .bus_in(bus[lane < HALF ? lane - 1 : lane + 1]),
         .bus_out(bus[lane])
       );

@@ -7,10 +7,23 @@ module r2m_xbar_end_tap
 (
   input  logic [WORD_W-1:0]              head_word,
   input  logic [PORTS-1:0]               grant,
-  input  logic                           low_half,
-  input  logic                           high_half,
+  input  logic                           clk_ring,
+  input  logic                           phase_last,
   output logic [PORTS-1:0][WORD_W/2-1:0] bus_out
 );
+
+  logic low_half_q;
+  logic high_half_q;
+
+  // Half selects
+  // Each tap keeps its own copy of the divider's phase, taken from phase_last one ring cycle ahead, because
+  // a single phase_first net across the block left the far taps' low halves 130 ps short of the staging
+  // register. The copies follow phase_first while the divider runs undisturbed, as it does outside a core
+  // reset.
+  always_ff @(posedge clk_ring) begin
+    low_half_q <= phase_last;
+    high_half_q <= ~phase_last;
+  end
 
   for (genvar port = 0; port < PORTS; port++) begin : port_bus
     logic select_low;
@@ -18,13 +31,13 @@ module r2m_xbar_end_tap
 
     AND2x2_ASAP7_75t_R u_select_low (
       .A(grant[port]),
-      .B(low_half),
+      .B(low_half_q),
       .Y(select_low)
     );
 
     AND2x2_ASAP7_75t_R u_select_high (
       .A(grant[port]),
-      .B(high_half),
+      .B(high_half_q),
       .Y(select_high)
     );
 

@@ -17,11 +17,16 @@ module r2m_tb;
     forever #(period_ns / 2.0) clk_ring = ~clk_ring;
   end
 
-  // pclk is asynchronous to clk_ring, so its edges are offset from every ring edge
+  // pclk is asynchronous to clk_ring, so its edges are offset from every ring edge. Its phase to clk_ring
+  // walks 3 ns forward over eight cycles and back over the next eight, so that the core side sees APB
+  // requests at every phase of clk_mesh, while the mean period stays 10 ns.
   initial begin
     pclk = 1'b0;
     #3.3;
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      repeat (16) #5.1875 pclk = ~pclk;
+      repeat (16) #4.8125 pclk = ~pclk;
+    end
   end
 
   initial cycle = 0;
