@@ -11,6 +11,7 @@ export FLOW_HOME
 
 TOP_BUILD ?= $(PROJECT_ROOT)/build/top
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_func_r2.sdc
+TOP_SCAN_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_scan_shift.sdc
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_top.json))
 TOP_LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
 TOP_THREADS = 6
@@ -39,11 +40,12 @@ TOP_VTS = L R SL
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
 top-cts: $(TOP_BUILD)/cts/.stamp
+top-scan-hold: $(TOP_BUILD)/scan_hold/.stamp
 top-groute: $(TOP_BUILD)/groute/.stamp
 top-route: $(TOP_BUILD)/route/.stamp
 top-eco: $(TOP_BUILD)/eco/.stamp
@@ -106,7 +108,7 @@ $(TOP_BUILD)/place/.stamp: $(TOP_BUILD)/scan/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=place \
 	     SCRIPT=$(TOP_FLOW)/top/place.tcl INPUT=$(TOP_BUILD)/scan/r2m_top.odb
 
-# Clock tree, global route, detailed route and ECO, each from the stage before
+# Clock tree, scan_shift hold, global route, detailed route and ECO, each from the stage before
 $(TOP_BUILD)/cts/.stamp: $(TOP_BUILD)/place/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/place/r2m_top.odb $(TOP_FLOW)/top/cts.tcl $(TOP_FLOW)/common/clock_domains.tcl \
@@ -114,12 +116,22 @@ $(TOP_BUILD)/cts/.stamp: $(TOP_BUILD)/place/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=cts \
 	     SCRIPT=$(TOP_FLOW)/top/cts.tcl INPUT=$(TOP_BUILD)/place/r2m_top.odb
 
-$(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
+# The hold stage reads the scan_shift set in a session of its own, because a
+# second read_sdc adds to the first set instead of replacing it.
+$(TOP_BUILD)/scan_hold/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/cts/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/cts/r2m_top.odb $(TOP_FLOW)/top/scan_hold.tcl $(TOP_SCAN_SDC) \
+	  $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_KIT) \
+	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=scan_hold \
+	     SCRIPT=$(TOP_FLOW)/top/scan_hold.tcl INPUT=$(TOP_BUILD)/cts/r2m_top.odb TOP_SDC=$(TOP_SCAN_SDC)
+
+$(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/scan_hold/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/scan_hold/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=groute \
-	     SCRIPT=$(TOP_FLOW)/top/groute.tcl INPUT=$(TOP_BUILD)/cts/r2m_top.odb ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW) \
+	     SCRIPT=$(TOP_FLOW)/top/groute.tcl INPUT=$(TOP_BUILD)/scan_hold/r2m_top.odb ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW) \
 	     CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS)
 
 $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE

@@ -53,10 +53,12 @@ write_timing_summary $stage_dir/timing_before.txt flow/top/groute.tcl
 # On an overflowing route, repair with incremental routing had made no step
 # after 40 minutes, and the route's wires say little about the final ones.
 # Repair then works on placement estimates, and the route is made again.
+# Setup repair keeps every buffer, because this stage times func_r2 alone and
+# would not see a scan_shift hold miss if it took out one of that stage's.
 if {$overflow > 0} {
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   repair_hold_at_pins groute_hold $hold_margin $setup_margin
   detailed_placement
@@ -65,7 +67,7 @@ if {$overflow > 0} {
 } else {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   repair_hold_at_pins groute_hold $hold_margin $setup_margin
   detailed_placement
