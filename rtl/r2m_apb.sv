@@ -265,7 +265,9 @@ module r2m_apb
       error_q <= (error_q & ~error_clear) | {transit_route_error, eject_route_error, sync_error};
   end
 
-  assign route_write = perform & write_q & core_route;
+  // The route table copies take the write at the mesh edge that ends this request, each from its own copy
+  // of the phase.
+  assign route_write = request_ring & ~acknowledge_q & write_q & core_route;
   assign route_index = address_q[DEST_W-1:0];
   assign route_value = wdata_q[1:0];
   assign inject_limit = inject_limit_q;

@@ -20,7 +20,8 @@ module r2m_clock_div (
   output logic sync_error,
   output logic phase_first,
   output logic phase_second,
-  output logic phase_last
+  output logic phase_last,
+  output logic phase_last_next
 );
 
   logic       reset_sync_n;
@@ -172,5 +173,6 @@ module r2m_clock_div (
   assign phase_first = phase_first_q;
   assign phase_second = phase_second_q;
   assign phase_last = gate_enable_q;
+  assign phase_last_next = count_next == last_count;
 
 endmodule

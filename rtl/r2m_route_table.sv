@@ -8,6 +8,8 @@ module r2m_route_table
 (
   input  logic               clk_ring,
   input  logic               power_on,
+  input  logic               phase_last,
+  input  logic               phase_last_next,
   input  logic               write_enable,
   input  logic [DEST_W-1:0]  write_index,
   input  logic [1:0]         write_value,
@@ -16,15 +18,28 @@ module r2m_route_table
 );
 
   logic [2*CORES-1:0] route_q;
+  logic               mesh_edge_q;
+
+  // Writes land only at a ring edge that is also a mesh edge, so the allocators' lookups get a whole mesh
+  // cycle. Each copy takes the divider's phase into a flop of its own, because one phase_last net to all
+  // four copies ran across the whole die within a ring cycle.
+  always_ff @(posedge clk_ring) begin
+    mesh_edge_q <= phase_last_next;
+  end
 
   always_ff @(posedge clk_ring) begin
     if (power_on)
       route_q <= {CORES{ROUTE_CW}};
     else
       for (int dest = 0; dest < CORES; dest++)
-        if (write_enable && write_index == DEST_W'(dest))
+        if (write_enable && mesh_edge_q && write_index == DEST_W'(dest))
           route_q[2*dest +: 2] <= write_value;
   end
+
+  // The copy of the phase is registered from the divider's own next value, so it never differs.
+  phase_copy_equal: assert property (
+    @(posedge clk_ring) disable iff (power_on) mesh_edge_q == phase_last
+  );
 
   assign route = route_q;
 

@@ -91,6 +91,7 @@ module r2m_top
   logic                               phase_first;
   logic                               phase_second;
   logic                               phase_last;
+  logic                               phase_last_next;
 
   logic [3:0]                         inject_limit;
   logic [7:0]                         pack_wait;
@@ -201,7 +202,8 @@ module r2m_top
     .sync_error(sync_error),
     .phase_first(phase_first),
     .phase_second(phase_second),
-    .phase_last(phase_last)
+    .phase_last(phase_last),
+    .phase_last_next(phase_last_next)
   );
 
   // Registers
@@ -242,6 +244,8 @@ module r2m_top
     r2m_route_table u_route_table (
       .clk_ring(clk_ring),
       .power_on(power_on),
+      .phase_last(phase_last),
+      .phase_last_next(phase_last_next),
       .write_enable(route_write),
       .write_index(route_index),
       .write_value(route_value),

@@ -23,8 +23,11 @@ set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 # detailed routing start on an overflowing route.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# The half-width crossbar's route converges in more rip-up rounds than the ten
+# that the shared settings give, and the rounds stop once the overflow is gone.
 # CONGESTION_ITERATIONS on make's command line shortens the rip-up rounds of a
 # route that is known not to converge.
+set congestion_iterations 50
 if {[info exists ::env(CONGESTION_ITERATIONS)] && $::env(CONGESTION_ITERATIONS) ne ""} {
   set congestion_iterations $::env(CONGESTION_ITERATIONS)
 }
