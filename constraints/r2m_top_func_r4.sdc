@@ -121,21 +121,12 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks pclk]
 set_multicycle_path -hold 1 -end -from [get_clocks clk_mesh] \
   -to [get_pins {u_eq*.u_sram.u_macro/wd_in*}]
 
-# Queue reads
-# Every queue reads its SRAM only at a ring edge that is also a mesh edge (assertion read_at_mesh_edge in
-# r2m_queue), and rd_out holds between reads, so a read word has a whole mesh cycle to reach the clk_mesh
-# registers. Its path runs through the route lookup and the allocator into the grant registers. We move the
-# setup launch one ring cycle earlier, to that mesh edge, and keep hold at the shared edge.
-set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
-  -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
-set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
-  -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
-
 # Allocator decisions
-# The allocators decide from the route table's lookups of the heads. The core registers, the route table
-# among them, take APB accesses only at a ring edge that is also a mesh edge (assertion access_at_mesh_edge
-# in r2m_apb), and the read words change only there too, so every clk_ring path into the allocators' and
-# credit counters' registers has a whole mesh cycle. Hold stays at the shared edge.
+# The allocators decide from the queues' next heads, which come from the SRAMs' read words and the route
+# table's lookups of them. A queue reads its SRAM only at a ring edge that is also a mesh edge (assertion
+# read_at_mesh_edge in r2m_queue), and the route table takes APB writes only there (access_at_mesh_edge in
+# r2m_apb, phase_copy_equal in r2m_route_table), so every clk_ring path into the allocators' and credit
+# counters' registers has a whole mesh cycle. Hold stays at the shared edge.
 set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
   -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
 set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \

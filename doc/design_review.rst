@@ -355,9 +355,10 @@ ports, at 2:1 and 4:1. The faults it found are below.
        allocator to the grant registers gets one ring period, not the mesh
        period that the plan counted on.
      - high
-     - A setup multicycle of two ring cycles from the read word to
-       ``clk_mesh``, with hold at the shared edge (*Timing budgets and
-       exceptions*, "Queue reads"). Reads fall only on mesh edges.
+     - A setup multicycle of two ring cycles from ``clk_ring`` into the
+       allocators' and credit counters' registers, with hold at the shared
+       edge (*Timing budgets and exceptions*, "Allocator decisions"). Reads
+       fall only on mesh edges.
      - ``read_at_mesh_edge`` in every run; it fired when a mutant read at
        the first ring edge of the mesh cycle
    * - X2

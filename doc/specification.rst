@@ -277,7 +277,10 @@ On the core side an access takes effect only at a ring edge that is also a
 mesh edge, up to three ring cycles after the synchronized request. The route
 table then changes only at mesh edges, so its lookups in the allocators'
 decisions get a whole mesh cycle (*Timing budgets and exceptions*,
-"Allocator decisions"). ``r2m_apb`` asserts this as ``access_at_mesh_edge``.
+"Allocator decisions"). Each copy of the table gates its write with a flop of
+its own that copies ``phase_last``, since one ``phase_last`` net to the four
+copies could not cross the die within a ring cycle. ``r2m_apb`` asserts
+``access_at_mesh_edge``, and each copy ``phase_copy_equal``.
 
 Memories
 --------
@@ -322,7 +325,7 @@ after a mesh edge. The constraints state this as a hold multicycle with its
 reason, and ``r2m_queue`` asserts that an ejection queue's SRAM never writes at
 a ring edge that coincides with a mesh edge. Every queue reads only at a ring
 edge that is also a mesh edge, so a read word has a whole mesh cycle to reach
-the ``clk_mesh`` registers, which a setup multicycle states and
+the allocators' registers, which a setup multicycle states and
 ``read_at_mesh_edge`` asserts.
 
 Limits

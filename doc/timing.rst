@@ -76,14 +76,14 @@ Path                                        Setup, launch to        Hold, launch
 ==========================================  ======================  ======================
 eject buffer entry to ``eject_word``        1000 to 2000            2000 to 2000
 ``eject_word`` to an ejection SRAM          0 to 1000               0 to -1000 (*)
-SRAM read word to a head register           0 to 2000 (*)           2000 to 2000
+SRAM read word to a head register           1000 to 2000            2000 to 2000
 ``eject_credit`` toggle to the lane         0 to 1000               0 to 0
 grant register to a staging register        0 to 1000               0 to 0
 ``phase_first`` to a port register          1000 to 2000            2000 to 2000
 staging register to a port register         1000 to 2000            2000 to 2000
 ==========================================  ======================  ======================
 
-(*) One of the two timing exceptions between the clocks, described below.
+(*) The first of two timing exceptions between the clocks, described below.
 
 The last three rows are the half-width crossbar's. A tap's select is the
 registered grant ANDed with ``phase_first`` or its inverse, so the low half
@@ -111,39 +111,21 @@ transit SRAMs' write data. The property behind the exception is asserted in
 ``r2m_queue`` as ``write_between_mesh_edges``: sampled at every mesh edge, an
 ejection queue's SRAM has ``ce_in`` and ``we_in`` not both high.
 
-Queue reads
-~~~~~~~~~~~
-
-Every queue reads its SRAM only at a ring edge that is also a mesh edge, and
-``rd_out`` holds between reads. The timer launches the read word at any ring
-edge, which gives it one ring period to the next mesh edge, but it really
-changes only at a mesh edge and has the whole mesh cycle. Since the
-allocators decide one cycle ahead, the word's destination runs through the
-route lookup and the allocator into the grant registers, which can stand at
-the far end of the block, and one ring period is not enough for that. We move
-the setup launch back to the mesh edge and keep the hold check at the shared
-edge::
-
-    set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
-      -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
-    set_multicycle_path -hold 1 -start -from [get_clocks clk_ring] \
-      -through [get_pins {u_*q*.u_sram.u_macro/rd_out*}] -to [get_clocks clk_mesh]
-
-The multiplier of 2 is right at 2:1 and leaves two ring cycles unused at 4:1.
-The property behind it is asserted in ``r2m_queue`` as ``read_at_mesh_edge``:
-at every ring edge at which the SRAM reads, ``phase_last`` is high, so that
-edge is a mesh edge. Paths from the read word to ``clk_ring`` registers keep
-the nearer ring edge.
-
 Allocator decisions
 ~~~~~~~~~~~~~~~~~~~
 
-The allocators decide from the route table's lookups of the heads, and the
-table's flops are on ``clk_ring``. The core side of the APB crossing performs
-an access only at a ring edge that is also a mesh edge, so the table changes
-only there, and the read words change only there as well. Every
-``clk_ring`` path into the allocators' registers and the transmit credit
-counters therefore has a whole mesh cycle::
+The allocators decide one mesh cycle ahead from the heads that the queues
+will hold next, which come from the SRAMs' read words and the route table's
+lookups of them, and both are on ``clk_ring``. The timer launches them at any
+ring edge, which leaves one ring period to the next mesh edge, too little for
+a lookup, the allocator and the wire to a far tap's grant register. But every
+queue reads its SRAM only at a ring edge that is also a mesh edge, and
+``rd_out`` holds between reads. The core side of the APB crossing performs an
+access only at such an edge too, and each copy of the route table takes its
+write only there, gated by a copy of ``phase_last`` in a flop of its own.
+Every ``clk_ring`` path into the allocators' registers and the transmit
+credit counters therefore has a whole mesh cycle. We move the setup launch
+back to the mesh edge and keep the hold check at the shared edge::
 
     set_multicycle_path -setup 2 -start -from [get_clocks clk_ring] \
       -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
@@ -151,9 +133,19 @@ counters therefore has a whole mesh cycle::
       -to [get_pins {u_alloc*/D u_port*.tx_count_q*/D}]
 
 The route table's flops and the SRAMs' read words are the only ``clk_ring``
-start points of these paths. The table's power-on reset can fall on any ring
-edge, but the allocators are held in reset by then. The property is asserted
-in ``r2m_apb`` as ``access_at_mesh_edge``.
+start points of these paths. The multiplier of 2 is right at 2:1 and leaves
+two ring cycles unused at 4:1. The table's power-on reset can fall on any ring
+edge, but the allocators are held in reset by then. The properties are
+asserted as ``read_at_mesh_edge`` in ``r2m_queue`` (at every ring edge at
+which an SRAM reads, ``phase_last`` is high), ``access_at_mesh_edge`` in
+``r2m_apb`` and ``phase_copy_equal`` in ``r2m_route_table``, which checks
+every copy of the phase against the divider's. The read word's other paths,
+into the head registers, keep the nearer ring edge.
+
+A first form of the constraint covered every path through the SRAMs'
+``rd_out`` pins as well. Sign-off's exceptions check found that it matched no
+path in any mode, so it was dropped, and its paths to the allocators fall
+under the one above.
 
 APB domain
 ----------

@@ -15,7 +15,8 @@ TOP_SCAN_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_scan_shift.sdc
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_top.json))
 TOP_LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
 TOP_THREADS = 6
-# Detailed routing is most of the run and scales with threads, so it gets more of them.
+# Detailed routing, in the route and ECO stages, is most of the run and scales with threads, so it gets
+# more of them.
 TOP_ROUTE_THREADS = 12
 
 # The lanes' abstract
@@ -145,9 +146,10 @@ $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
 $(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl \
-	  $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
+	  $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
+	  --out $(@D)/r2m_top.odb \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=eco \
-	     SCRIPT=$(TOP_FLOW)/top/eco.tcl INPUT=$(TOP_BUILD)/route/r2m_top.odb
+	     SCRIPT=$(TOP_FLOW)/top/eco.tcl INPUT=$(TOP_BUILD)/route/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
 # Final database and GDS
 $(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco/.stamp FORCE

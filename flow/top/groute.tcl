@@ -23,11 +23,27 @@ set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 # detailed routing start on an overflowing route.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# The half-width crossbar's route converges in more rip-up rounds than the ten
-# that the shared settings give, and the rounds stop once the overflow is gone.
+# With the half-width crossbar the overflow summed over tiles fell from 21,000
+# to 3,900 in eight rip-up rounds, at three to four minutes a round, and was
+# 5,200 after the ninth. Detailed routing starts after eight rounds on what is
+# left, which lies in two sections near the centre.
 # CONGESTION_ITERATIONS on make's command line shortens the rip-up rounds of a
 # route that is known not to converge.
-set congestion_iterations 50
+set congestion_iterations 8
+set route_with_overflow 1
+
+# Clock nets without their non-default rule
+# Where the overflow stays after the last round, the router takes the rule off
+# one congested clock net and starts every round again, which would cost
+# another hour each time. The rule comes off every clock net beforehand.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+puts "global route: non-default rule taken off $rule_nets nets"
 if {[info exists ::env(CONGESTION_ITERATIONS)] && $::env(CONGESTION_ITERATIONS) ne ""} {
   set congestion_iterations $::env(CONGESTION_ITERATIONS)
 }
@@ -54,19 +70,13 @@ write_timing_summary $stage_dir/timing_before.txt flow/top/groute.tcl
 
 # Repair on global routes
 # On an overflowing route, repair with incremental routing had made no step
-# after 40 minutes, and the route's wires say little about the final ones.
-# Repair then works on placement estimates, and the route is made again.
+# after 40 minutes, and a second route from scratch costs as long as the
+# first. The route is then kept as it is, and the ECO stage repairs on the
+# routed wires.
 # Setup repair keeps every buffer, because this stage times func_r2 alone and
 # would not see a scan_shift hold miss if it took out one of that stage's.
 if {$overflow > 0} {
-  estimate_parasitics -placement
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  repair_hold_at_pins groute_hold $hold_margin $setup_margin
-  detailed_placement
-  global_route -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $stage_dir/congestion_repair.rpt
+  puts "global route: repair left to the ECO stage"
 } else {
   global_route -start_incremental
   repair_design

@@ -33,6 +33,5 @@ write_db $::env(STAGE_OUTPUT)
 extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/route.tcl
-write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/route.tcl
 save_image -resolution 0.55 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $stage_dir/r2m_top_routed.png
