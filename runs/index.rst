@@ -100,6 +100,15 @@ tree. "not run" means the run had no such figure.
      - 85,815 before rip-up; about 15,000 summed over tiles after 7 to 11 rounds
      - not run
      - 30,060 at synthesis (top's own)
+   * - Top routing, fourth run: half-width crossbar
+     - top
+     - scan_shift hold; global route, eight rounds; detailed route stopped in its third pass
+     - +7.6 (clk_ring), -19.2 (clk_mesh) after the tree, SS
+     - -91.8 after the tree
+     - -1.7 (FF, after the tree)
+     - 59,550 before rip-up; 5,053 after eight rounds
+     - 6,492 router violations after two passes
+     - 31,056 at synthesis (top's own)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

@@ -17,15 +17,14 @@ Three placements were needed before the placed timing was clean enough for a
 clock tree. Each was judged with ideal clocks on placement estimates
 (``build/top/place/timing_summary.txt``, worst setup at SS).
 
-==========================================================  ==========  ==========
-Placement                                                   clk_ring    clk_mesh
-==========================================================  ==========  ==========
-third run, full-width crossbar                              0.0         0.0
-half width, grant a cycle ahead (commit 44d09f7)            -127.5      -328.2
-with the phase copies and core accesses at mesh edges       -63.4       0.0
-  (commit 15d2b5c)
-with a phase copy in each route-table copy (commit 4c63542)  0.0         0.0
-==========================================================  ==========  ==========
+================================================================  ==========  ==========
+Placement                                                         clk_ring    clk_mesh
+================================================================  ==========  ==========
+third run, full-width crossbar                                    0.0         0.0
+half width, grant a cycle ahead (commit 44d09f7)                  -127.5      -328.2
+phase copies in the taps, core accesses at mesh edges (15d2b5c)   -63.4       0.0
+a phase copy in each route-table copy (4c63542)                   0.0         0.0
+================================================================  ==========  ==========
 
 The first placement showed two faults of the change. On ``clk_ring`` the
 divider's single ``phase_first`` net ran from the centre to the far taps and
@@ -135,9 +134,9 @@ Global route runs on the scan_shift hold stage's database with the
 platform's derating of 0.25. A copy of the same route with a congestion report
 after every rip-up round gave the overflow summed over congested tiles:
 
-=====  ==============  ==========
+=====  ===============  ==========
 Round  Congested tiles  Overflow
-=====  ==============  ==========
+=====  ===============  ==========
 2      10,023          20,984
 4      6,863           10,454
 6      4,041           5,197
@@ -147,7 +146,7 @@ Round  Congested tiles  Overflow
 12     1,233           1,570
 13     1,120           1,404
 14     1,547           1,892
-=====  ==============  ==========
+=====  ===============  ==========
 
 In the third run the same measure levelled off at about 15,000 after seven to
 eleven rounds. Round 8 placed 3,842 of its 3,878 tracks on horizontal edges,
@@ -165,3 +164,64 @@ fifteen rounds again, and that run was stopped too. The stage now takes the
 rule off all 92 clock nets that carry one before it routes, stops after eight
 rounds and lets detailed routing start on what is left. The repair at global
 route is then left to the ECO stage.
+
+With the rules off and eight rounds, the stage's route ended with 5,053
+overflowed edges (M6 2,451, M4 1,770, M2 746) in 3,526 tiles, 3,278 of the
+summed overflow at x = 450 to 500 um and 1,314 at x = 300 to 350 um. Global
+routing took 17 minutes of the stage's 49. On the global-route wires, setup
+read -212.5 ps (clk_ring) and -218.5 ps (clk_mesh) at SS and hold -96.2 ps,
+much of it on scan paths into ``u_port0``'s receive registers, whose gated
+clock the router's wires put about 200 ps late (``u_port0.u_receive_gate``).
+These figures rest on the router's wire estimates for the clock nets, which
+put the latest ``clk_ring`` sink at 761 ps, against 568 ps on placement
+estimates. They are judged again on extracted wires after detailed routing.
+
+An early sign-off run on the global-route database passed lock, placement,
+constrained and sdc, and failed exceptions: a multicycle through the SRAMs'
+``rd_out`` pins, which the stages had used, matched no path in any mode. It
+was dropped (commit bfd6f18, *Timing budgets and exceptions*, "Allocator
+decisions"), and the early run on the synthesized netlist, which CI makes,
+then passed all four checks.
+
+Detailed route
+--------------
+
+Detailed routing ran on 12 threads. Its first pass took 30 minutes and left
+23,694 violations (the third run's first pass: 983,738 in 79 minutes):
+
+==============  ======  ======  ======  ======  ======  ======
+Violation       M2      M3      M4      M5      M6      vias
+==============  ======  ======  ======  ======  ======  ======
+short           2,082   727     780     293     148     155
+eolKeepOut      5,769   1,287   1,377   562     115     0
+EOL             1,056   390     283     100     18      0
+metal spacing   560     655     427     168     165     0
+cut spacing     0       0       0       0       0       845
+==============  ======  ======  ======  ======  ======  ======
+
+The table leaves out 5,703 markers that the router only rechecks. The wire
+length was 1,291 mm, with 622,995 vias.
+
+The second pass took 32 minutes and brought the violations to 6,492 (996
+shorts, 3,266 eolKeepOut, 718 EOL, 800 metal spacing, 303 cut spacing, 408
+rechecks). The third pass had begun when the run was stopped, at 20:27, so
+that the session could close with its records. The route stage had not
+finished, so there is no routed database, SPEF, ECO, GDS or sign-off run of
+the top, and the layout picture is the placed top (``top_placed_fifth.png``).
+
+What stays open
+---------------
+
+* Detailed routing must run to its end: at 30 minutes a pass on 12 threads
+  and a fall from 23,694 to 6,492 in one pass, the remaining passes should
+  take about another hour. The ECO stage then repairs setup (-19.2 ps after
+  the tree) and hold on the extracted wires.
+* The global route keeps 5,053 overflowed edges in the two sections near the
+  centre (route-table vectors, eject masks, lane inputs and eject words).
+* The stages up to detailed routing ran with the constraints of commit
+  4c63542, whose multicycle through ``rd_out`` was later dropped. The stage
+  hashes include the constraints, so the next ``make`` runs the top again
+  from synthesis.
+* scan_shift hold is repaired on placement estimates only, and the global
+  route's clock wires read 761 ps for the latest ``clk_ring`` sink, which only
+  extracted wires can confirm or clear.
