@@ -137,15 +137,15 @@ after every rip-up round gave the overflow summed over congested tiles:
 =====  ===============  ==========
 Round  Congested tiles  Overflow
 =====  ===============  ==========
-2      10,023          20,984
-4      6,863           10,454
-6      4,041           5,197
-8      3,063           3,878
-9      3,645           5,187
-11     2,487           3,139
-12     1,233           1,570
-13     1,120           1,404
-14     1,547           1,892
+2      10,023           20,984
+4      6,863            10,454
+6      4,041            5,197
+8      3,063            3,878
+9      3,645            5,187
+11     2,487            3,139
+12     1,233            1,570
+13     1,120            1,404
+14     1,547            1,892
 =====  ===============  ==========
 
 In the third run the same measure levelled off at about 15,000 after seven to
