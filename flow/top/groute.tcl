@@ -25,11 +25,12 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # With the half-width crossbar the overflow summed over tiles fell from 21,000
 # to 3,900 in eight rip-up rounds, at three to four minutes a round, and was
-# 5,200 after the ninth. Detailed routing starts after eight rounds on what is
-# left, which lies in two sections near the centre.
+# 5,200 after the ninth, then 3,100, 1,600 and 1,400 after the 11th, 12th and
+# 13th, and 1,900 after the 14th. Detailed routing starts after 13 rounds on
+# what is left, which lies in two sections near the centre.
 # CONGESTION_ITERATIONS on make's command line shortens the rip-up rounds of a
 # route that is known not to converge.
-set congestion_iterations 8
+set congestion_iterations 13
 set route_with_overflow 1
 
 # Clock nets without their non-default rule
