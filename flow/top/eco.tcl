@@ -139,4 +139,5 @@ write_db $::env(STAGE_OUTPUT)
 extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/eco.tcl
-write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/eco.tcl
+# Arrivals through the hierarchy are written at the final stage alone, since
+# they take about 12 minutes at each stage.

@@ -99,7 +99,8 @@ check_placement -verbose
 # Reports
 report_design_area
 write_stage_reports $stage_dir flow/top/groute.tcl
-write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/groute.tcl
+# Arrivals through the hierarchy are written at the final stage alone, since
+# they take about 12 minutes at each stage.
 write_db $::env(STAGE_OUTPUT)
 
 set setup_worst [sta::worst_slack -max]

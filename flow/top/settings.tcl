@@ -41,7 +41,10 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 set congestion_iterations 10
 set route_with_overflow 0
-set route_iterations 64
+# The fourth run's detailed route took about 30 minutes for each of its first
+# two passes on 12 threads. The route stops after 24 passes, clean or not, and
+# the ECO stage's own route goes on with what is left.
+set route_iterations 24
 
 # A gap takes fill of the threshold voltage beside it, so each flavour needs its own
 set fill_cells {}
