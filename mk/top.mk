@@ -41,7 +41,7 @@ TOP_VTS = L R SL
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-final top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
@@ -50,6 +50,7 @@ top-scan-hold: $(TOP_BUILD)/scan_hold/.stamp
 top-groute: $(TOP_BUILD)/groute/.stamp
 top-route: $(TOP_BUILD)/route/.stamp
 top-eco: $(TOP_BUILD)/eco/.stamp
+top-eco-scan: $(TOP_BUILD)/eco_scan/.stamp
 top-final: $(TOP_BUILD)/final/.stamp
 top-all: top-final top-early
 
@@ -121,7 +122,7 @@ $(TOP_BUILD)/cts/.stamp: $(TOP_BUILD)/place/.stamp FORCE
 # second read_sdc adds to the first set instead of replacing it.
 $(TOP_BUILD)/scan_hold/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/cts/r2m_top.odb $(TOP_FLOW)/top/scan_hold.tcl $(TOP_SCAN_SDC) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/cts/r2m_top.odb $(TOP_FLOW)/top/scan_hold.tcl $(TOP_FLOW)/top/scan_mode.tcl $(TOP_SCAN_SDC) \
 	  $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=scan_hold \
@@ -145,16 +146,27 @@ $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
 
 $(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl $(TOP_FLOW)/top/eco_route.tcl \
 	  $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
-	  --out $(@D)/r2m_top.odb \
+	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=eco \
 	     SCRIPT=$(TOP_FLOW)/top/eco.tcl INPUT=$(TOP_BUILD)/route/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
-# Final database and GDS
-$(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
+# scan_shift hold on the routed wires, in a session of its own as after the clock tree
+$(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco/r2m_top.odb $(TOP_FLOW)/top/final.tcl $(TOP_TIMING) $(TOP_KIT) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco/r2m_top.odb $(TOP_BUILD)/eco/r2m_top.spef $(TOP_FLOW)/top/eco_scan.tcl \
+	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_FLOW)/top/scan_mode.tcl $(TOP_SCAN_SDC) \
+	  $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_KIT) \
+	  --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=eco_scan \
+	     SCRIPT=$(TOP_FLOW)/top/eco_scan.tcl INPUT=$(TOP_BUILD)/eco/r2m_top.odb TOP_SDC=$(TOP_SCAN_SDC) \
+	     STAGE_THREADS=$(TOP_ROUTE_THREADS)
+
+# Final database and GDS
+$(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_FLOW)/top/final.tcl $(TOP_TIMING) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS) $(shell klayout -v 2>/dev/null)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.def $(@D)/r2m_top.spef $(@D)/r2m_top.v $(@D)/r2m_top.gds \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-final-run
@@ -163,7 +175,7 @@ $(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 # the DEF's folder. The lanes and the SRAMs stay empty cells under their LEF
 # names, to be filled from the lane's own GDS where the levels are merged
 # (the kit has no layout of the SRAM).
-TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco/r2m_top.odb
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco_scan/r2m_top.odb
 .PHONY: top-final-run
 top-final-run:
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=final \

@@ -4,6 +4,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/scan_mode.tcl
 
 read_top_libs {ss ff}
 read_db $::env(STAGE_INPUT)
@@ -25,37 +26,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Clock gates held open
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
-# and scan_shift holds every gate so. That leaves the mesh tree, the lanes'
-# clk_mesh pins and every gated register untimed, the eject words into the
-# SRAMs among them. Marking each held pin as rising only keeps the gate open.
-set held_pins {}
-foreach gate [get_cells *] {
-  if {![string match ICG* [get_property $gate ref_name]]} continue
-  foreach name {ENA SE} {
-    set pin [get_pins [get_full_name $gate]/$name]
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held_pins $pin
-    }
-  }
-}
-# Each such pin then disagrees with the 1 propagated from its port (STA-1521).
-suppress_message STA 1521
-foreach pin $held_pins {
-  set_case_analysis rising $pin
-}
-puts "[llength $held_pins] clock gate pins held open"
-
-set unclocked 0
-foreach pin [all_registers -clock_pins] {
-  if {![llength [get_property $pin clocks]]} {
-    incr unclocked
-  }
-}
-if {$unclocked} {
-  error "$unclocked register clock pins have no clock in scan_shift"
-}
+open_held_clock_gates
 write_timing_summary $stage_dir/timing_before.txt flow/top/scan_hold.tcl
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $stage_dir/hold_before.rpt
 
