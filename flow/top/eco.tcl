@@ -33,7 +33,10 @@ set routed [eco_cells]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Hold repair stops at 5% of the cells (about 3,000 buffers), where the hold
+# stage after the clock tree needed 2,033 in scan_shift. More would point to a
+# clock fault, and would reroute most of the block.
+eco_repair_hold $hold_margin 5
 repair_hold_at_pins eco_hold $hold_margin $setup_margin
 
 # Legalization and rerouting
@@ -46,5 +49,6 @@ write_db $::env(STAGE_OUTPUT)
 extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/eco.tcl
-# Arrivals through the hierarchy are written at the final stage alone, since
-# they take about 12 minutes at each stage.
+# Arrivals through the hierarchy are written after the clock tree alone, since
+# they take about 12 minutes; the hierarchy checks measure them on the final
+# databases.

@@ -5,6 +5,15 @@
 # that repair added, resized or moved, and of the cells beside them, lose
 # their wires.
 
+# Hold repair that keeps what it added when it meets its ceiling of buffers
+# (RSZ-0060), so that the stage goes on to route them and the misses that are
+# left show in its reports and in sign-off's
+proc eco_repair_hold {margin percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+}
+
 # Master and placement status of every cell, by name
 proc eco_cells {} {
   set cells {}

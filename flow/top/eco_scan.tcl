@@ -36,14 +36,18 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 # tree: the second read counts the port budgets from the mean over every
 # register, with the gates open.
 # The margin covers the difference between this extraction and sign-off's.
+# On the fourth run's global-route wires the repair met its ceiling of 30% of
+# the cells (18,415 buffers) with misses left at the SRAMs' write data. Here
+# it stops at 5% (about 3,000 buffers).
 set scan_hold_margin 5
+set scan_buffer_percent 5
 set routed [eco_cells]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
+eco_repair_hold $scan_hold_margin $scan_buffer_percent
 read_sdc $::env(SDC_FILE)
 write_timing_summary $stage_dir/timing_every_register.txt flow/top/eco_scan.tcl
-repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
+eco_repair_hold $scan_hold_margin $scan_buffer_percent
 
 # Legalization and rerouting
 set changed [eco_legalize $routed]

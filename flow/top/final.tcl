@@ -52,4 +52,5 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/r2m_top.v
 extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/final.tcl
-write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/final.tcl
+# Arrivals through the hierarchy are measured by the hierarchy checks on the
+# final databases.

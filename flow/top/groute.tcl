@@ -99,8 +99,9 @@ check_placement -verbose
 # Reports
 report_design_area
 write_stage_reports $stage_dir flow/top/groute.tcl
-# Arrivals through the hierarchy are written at the final stage alone, since
-# they take about 12 minutes at each stage.
+# Arrivals through the hierarchy are written after the clock tree alone, since
+# they take about 12 minutes; the hierarchy checks measure them on the final
+# databases.
 write_db $::env(STAGE_OUTPUT)
 
 set setup_worst [sta::worst_slack -max]
