@@ -32,6 +32,12 @@ set routed [eco_cells]
 # their master, which the rerouting below does not look for.
 remove_fillers
 global_route -start_incremental
+# The global-route stage leaves repair to this stage when its route overflows.
+# On the fifth run's global-route wires, long nets that the router had put on
+# M2 and M4 or led round the congested sections gave -1,392.8 ps of setup at
+# SS; repair_design's buffers took that to -361.7 ps in six minutes, before
+# any repair_timing.
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 # Hold repair stops at 5% of the cells (about 3,000 buffers), where the hold
 # stage after the clock tree needed 2,033 in scan_shift. More would point to a

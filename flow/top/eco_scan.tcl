@@ -42,27 +42,47 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 set scan_hold_margin 5
 set scan_buffer_percent 5
 set routed [eco_cells]
-remove_fillers
-global_route -start_incremental
-eco_repair_hold $scan_hold_margin $scan_buffer_percent
+
+# The routed database is opened for changes only where a miss is found
+set repairing 0
+proc repair_scan_hold {} {
+  global repairing scan_hold_margin scan_buffer_percent
+  if {[sta::worst_slack -min] >= $scan_hold_margin} {
+    return
+  }
+  if {!$repairing} {
+    remove_fillers
+    global_route -start_incremental
+    set repairing 1
+  }
+  eco_repair_hold $scan_hold_margin $scan_buffer_percent
+}
+repair_scan_hold
 read_sdc $::env(SDC_FILE)
 write_timing_summary $stage_dir/timing_every_register.txt flow/top/eco_scan.tcl
-eco_repair_hold $scan_hold_margin $scan_buffer_percent
+repair_scan_hold
 
 # Legalization and rerouting
-set changed [eco_legalize $routed]
-set added {}
-foreach inst $changed {
-  if {![dict exists $routed [$inst getName]]} {
-    dict incr added [[$inst getMaster] getName]
+set stage_spef $stage_dir/r2m_top.spef
+if {$repairing} {
+  set changed [eco_legalize $routed]
+  set added {}
+  foreach inst $changed {
+    if {![dict exists $routed [$inst getName]]} {
+      dict incr added [[$inst getMaster] getName]
+    }
   }
+  puts "eco_scan: [llength $changed] new or resized cells, added [tcl::mathop::+ 0 {*}[dict values $added]] ($added)"
+  eco_reroute $changed $stage_dir $fill_cells $route_iterations
+  write_db $::env(STAGE_OUTPUT)
+  extract_kit_parasitics $stage_spef {ss ff}
+} else {
+  puts "eco_scan: no hold miss in scan_shift, database unchanged"
+  write_db $::env(STAGE_OUTPUT)
+  file copy -force $routed_spef $stage_spef
 }
-puts "eco_scan: [llength $changed] new or resized cells, added [tcl::mathop::+ 0 {*}[dict values $added]] ($added)"
-eco_reroute $changed $stage_dir $fill_cells $route_iterations
-write_db $::env(STAGE_OUTPUT)
 
 # Timing after
-extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/eco_scan.tcl
 
