@@ -48,7 +48,11 @@ repair_hold_at_pins eco_hold $hold_margin $setup_margin
 # Legalization and rerouting
 set changed [eco_legalize $routed]
 puts "eco: [llength $changed] new or resized cells"
-eco_reroute $changed $stage_dir $fill_cells $route_iterations
+# The fifth run's route stage left about 380 violations after its ninth pass
+# and gained under 2% a pass from the seventh on, at about four minutes a
+# pass. The ECO's route stops after ten passes.
+set eco_route_iterations 10
+eco_reroute $changed $stage_dir $fill_cells $eco_route_iterations
 write_db $::env(STAGE_OUTPUT)
 
 # Timing after

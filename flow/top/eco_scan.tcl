@@ -73,7 +73,8 @@ if {$repairing} {
     }
   }
   puts "eco_scan: [llength $changed] new or resized cells, added [tcl::mathop::+ 0 {*}[dict values $added]] ($added)"
-  eco_reroute $changed $stage_dir $fill_cells $route_iterations
+  # Ten passes, as in the ECO stage before this one
+eco_reroute $changed $stage_dir $fill_cells 10
   write_db $::env(STAGE_OUTPUT)
   extract_kit_parasitics $stage_spef {ss ff}
 } else {
