@@ -109,6 +109,15 @@ tree. "not run" means the run had no such figure.
      - 59,550 before rip-up; 5,053 after eight rounds
      - 6,492 router violations after two passes
      - 31,056 at synthesis (top's own)
+   * - Top routing, fifth run: first routed top
+     - top
+     - detailed route, extracted, before the ECO stage
+     - -1,134.5 (clk_mesh, SS, extracted)
+     - -285,691.2
+     - -111.4 (FF, extracted)
+     - 1,960 after 13 rounds
+     - 44 router violations after 24 passes
+     - 31,056 at synthesis (top's own)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

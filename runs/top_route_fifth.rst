@@ -1,0 +1,147 @@
+Top routing, fifth run: first routed top
+========================================
+
+The fourth run stopped in its third pass of detailed routing. This run takes
+the same RTL and constraints (commit 4c63542, with the ``rd_out`` multicycle
+dropped in bfd6f18) through every stage of the top's flow. The flow changed
+in four places before it ran (commits 1cbef23 to 1aafbd4):
+
+* global route makes 13 rip-up rounds, where the fourth run's summed overflow
+  was lowest, instead of eight;
+* detailed routing stops after 24 passes, clean or not, and the ECO stage's
+  route after ten;
+* the ECO stage runs ``repair_design`` before ``repair_timing``, and its hold
+  repair stops at 5% of the cells and keeps what it added;
+* a new stage, ``eco_scan`` (``flow/top/eco_scan.tcl``), repairs scan_shift
+  hold on the routed wires in a session of its own, and leaves the database
+  as it is where scan_shift has no hold miss.
+
+The stages ran with ``make -f mk/top.mk top-final`` from 20:52 on 6 threads,
+12 for detailed routing and the ECO stages. Synthesis, floorplan, power grid
+and scan were up to date or reran unchanged.
+
+Placement, clock tree and scan_shift hold
+-----------------------------------------
+
+Placement took 11 minutes and met setup with ideal clocks (0.0 ps on every
+clock at SS; hold -42.7 ps at FF before the tree, as before). The clock tree
+took 23 minutes. From ``build/top/cts/clock_hierarchy.txt`` and
+``timing_summary.txt``, at SS on placement estimates:
+
+===========================================  ===============  ===============
+Figure                                       clk_ring         clk_mesh
+===========================================  ===============  ===============
+lanes' registers (pin arrival + lane view)   530.8 to 534.2   558.3 to 562.6
+top's registers                              515.4 to 555.6   538.4 to 589.2
+SRAM clock pins                              527.0 to 558.5   (none)
+spread over all sinks (limit 100)            43.1             50.8
+latest sink (limits 595 and 714)             558.5 (u_tq2)    589.2
+setup after the tree                         +5.7             -20.3
+===========================================  ===============  ===============
+
+The scan_shift hold stage added 1,801 buffers and took hold from -35.7 to
++0.2 ps at SS and from -23.1 to +0.1 ps at FF.
+
+Global route
+------------
+
+With 13 rip-up rounds the global route took 36.5 minutes of the stage's 48
+and ended with 1,960 overflowed edges (the fourth run: 5,053 after eight
+rounds), from the router's final congestion report:
+
+=======  ==========  ========  ==========
+Layer    Resource    Usage     Overflow
+=======  ==========  ========  ==========
+M2       1,430,766   34.98%    310
+M3       1,853,645   26.98%    5
+M4       1,420,012   33.64%    434
+M5       1,586,469   24.13%    10
+M6       1,737,601   26.82%    1,191
+M7       2,153,692   3.19%     10
+=======  ==========  ========  ==========
+
+Of the 1,580 congested tiles, 1,128 lie at x = 450 to 500 um and 331 at
+x = 300 to 350 um, the two sections of the earlier runs.
+
+On the global-route wires (``build/top/groute/timing_summary.txt``) setup was
+-527.2 ps on ``clk_ring`` and -1,392.8 ps on ``clk_mesh`` at SS, and hold
+-84.8 ps at FF. The worst path ran from ``route_copy[3].u_route_table`` to
+``u_alloc0.grant[6]``, with single stages of 801.8 ps (an ``INVx2``) and
+487.4 ps (a ``BUFx2``) driving long wires that the router had put on M2 and
+M4 or led round the congested sections::
+
+    route_copy[3].u_route_table/_0672_/Y (INVx1_ASAP7_75t_R)   211.26  1920.10
+    _27578_/Y (INVx2_ASAP7_75t_R)                              801.76  2721.86
+    place15062/Y (BUFx2_ASAP7_75t_L)                           487.38  3209.24
+    ...
+    u_alloc0.grant[6]$_SDFF_PN0_/D                                     4879.91
+    slack (VIOLATED)                                                  -1392.85
+
+The stage repairs nothing when the route overflows, so this is left to the
+ECO stage. A probe on a copy of the global-route database, with the
+router's wire estimates and without incremental routing, measured what the
+ECO's repair could do: ``repair_design`` added 966 buffers and resized 271
+cells in six minutes (setup -361.7 ps), and ``repair_timing`` then added 206
+buffers and resized 1,682 cells in twelve (setup -72.5 ps, 88 endpoints
+left, the worst a scan input of ``u_clock_div.u_ratio_sync``). The ECO stage
+had no ``repair_design`` before; it now runs it first.
+
+The clock estimates moved too: the mean register arrival at SS was 670.7 ps
+on ``clk_ring`` and 669.4 ps on ``clk_mesh``, against 531.2 and 558.5 ps on
+placement estimates. The root net of the ``clk_ring`` spines
+(``clk_ring_lanes_net``) has route guides over 328 um for a 96 um span, where
+its ``clk_mesh`` twin has under 1.8 times its span. The clock nets carry no
+non-default rule in global route (the fourth run's record), so the router
+leads them round the congested sections like any other net.
+
+Detailed route
+--------------
+
+Detailed routing ran all 24 of its passes on 12 threads in 2 hours 44
+minutes and left 44 violations (17 metal spacing, 14 end-of-line keep-out,
+13 end-of-line spacing), where the fourth run had 6,492 after its second
+pass:
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Pass       1       2       3       4       6       12      20      24
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Left       25,043  6,320   5,542   1,178   527     350     192     44
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+The first pass took 32 minutes, the second 36, the third 15, and the rest
+two to four minutes each. The wire length is 1,367 mm, with 710,301 vias.
+
+On the extracted wires (``build/top/route/timing_summary.txt``, before any
+repair):
+
+======  ==========  =====================  =====================
+Corner  Check       clk_ring               clk_mesh
+======  ==========  =====================  =====================
+SS      setup       -447.8 (TNS -192,765)  -1,134.5 (TNS -92,926)
+SS      hold        -94.3                  -53.8
+FF      setup       -47.3                  -140.7
+FF      hold        -111.4                 -49.9
+======  ==========  =====================  =====================
+
+The worst setup paths are the APB address into route-table copy 3 (-716.8 ps
+against its 1 ns ``max_delay``) and the route-table copies into the
+allocators; the worst hold paths end on ``u_port0``'s receive registers. The
+mean register arrival at SS is 639.2 ps on ``clk_ring`` and 642.2 ps on
+``clk_mesh``, about 108 and 84 ps later than on placement estimates.
+
+.. figure:: top_routed_fifth.png
+
+   The routed top before the ECO stage (``build/top/route/r2m_top_routed.png``,
+   reduced to 16 colours). The lanes are abstracts; the densest wiring lies
+   below lanes 3 and 4.
+
+What stays open
+---------------
+
+* The ECO stage, the scan_shift ECO, the final database, GDS and the top's
+  sign-off had not run when this part of the record was written; their
+  figures follow in this record once they have.
+* Clock arrival on the routed wires is about 100 ps later than the clock
+  tree planned, which puts the mean ``clk_ring`` register arrival over the
+  595 ps limit through the hierarchy at SS. The clock nets are routed like
+  any other net through the congested sections.
