@@ -111,12 +111,12 @@ tree. "not run" means the run had no such figure.
      - 31,056 at synthesis (top's own)
    * - Top routing, fifth run: first routed top
      - top
-     - detailed route, extracted, before the ECO stage
-     - -1,134.5 (clk_mesh, SS, extracted)
-     - -285,691.2
-     - -111.4 (FF, extracted)
+     - detailed route; ECO stopped; final and GDS from the routed database; sign-off without drc (PARTIAL)
+     - -1,108.8 (sign-off, func_r2, SS)
+     - -285,691.2 (flow's extraction)
+     - -111.4 (FF)
      - 1,960 after 13 rounds
-     - 44 router violations after 24 passes
+     - 44 router violations after 24 passes; deck not run
      - 31,056 at synthesis (top's own)
 
 Cell counts after placement leave out the taps, and the top's leave out the

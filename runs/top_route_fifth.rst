@@ -4,7 +4,8 @@ Top routing, fifth run: first routed top
 The fourth run stopped in its third pass of detailed routing. This run takes
 the same RTL and constraints (commit 4c63542, with the ``rd_out`` multicycle
 dropped in bfd6f18) through every stage of the top's flow. The flow changed
-in four places before it ran (commits 1cbef23 to 1aafbd4):
+in four places, each before the stage that reads it ran (commits 1cbef23
+to 1aafbd4):
 
 * global route makes 13 rip-up rounds, where the fourth run's summed overflow
   was lowest, instead of eight;
@@ -135,13 +136,142 @@ mean register arrival at SS is 639.2 ps on ``clk_ring`` and 642.2 ps on
    reduced to 16 colours). The lanes are abstracts; the densest wiring lies
    below lanes 3 and 4.
 
+ECO stage, stopped
+------------------
+
+The ECO stage read the routed database with its extracted wires and
+repaired in this order (``build/top/eco/eco.log``):
+
+==========================  ======================================  ==========================
+Step                        Changes                                 Worst slack after
+==========================  ======================================  ==========================
+``repair_design``           428 buffers in 692 nets, 292 resized    -440.6 ps setup
+``repair_timing -setup``    41 buffers, 2,074 resized (1,336 Vt)    -286.4 ps, 264 endpoints
+``repair_timing -hold``     3,078 buffers, then its 5% ceiling      -83.9 ps, from -112.9
+``repair_hold_at_pins``     2,189 buffers                           not reported
+==========================  ======================================  ==========================
+
+Hold missed at 5,159 endpoints at the start, most of them scan inputs and
+the port registers behind the late receive gates. The setup repair left the
+APB writes into route-table copy 3 and the copies' paths into the
+allocators: the resizer could not buffer the APB request synchronizer's
+output or the copy's decode nets (1,001 ``RSZ-0075`` warnings), and nets that
+it changed lose their extracted parasitics (``EST-0027``), so its own view of
+them is an estimate.
+
+The 7,232 new or resized cells lie all over the die. The stage reroutes
+every net on a changed cell and on any cell within 2 um of one, which came to
+52,749 cells and 52,452 of the 56,171 nets, a full detailed route of about
+three hours. The stage was stopped there at 01:26, since it could not end
+within the session, and nothing of it was kept.
+
+Final database from the routed database
+---------------------------------------
+
+So that the top could go through its first sign-off run in this session, the
+final stage was run on the route stage's database, with the ECO stages left
+out: ``make -f mk/top.mk top-final-run TOP_FINAL_INPUT=build/top/route/r2m_top.odb``
+(a variable of the flow). That writes the final database, DEF, netlist,
+SPEF and GDS in ``build/top/final`` without the stage's stamp, so the next
+``make -f mk/top.mk top-final`` runs the ECO stages and the final stage
+again. Its timing equals the route stage's.
+
+Sign-off of the top, every check but drc
+----------------------------------------
+
+``signoff run signoff/r2m_top.toml -j 8 --only`` with every check except
+``drc`` (verdict PARTIAL, so no sign-off), on the final database above, took
+about 30 minutes. drc was left out: at the lane's 36 windows for 5,868 um2
+the top's GDS with its eight lanes would take hours, and it runs once the
+rest passes.
+
+==============  =======  ==============================================================
+Check           Result   What failed
+==============  =======  ==============================================================
+lock, size,     pass
+design,
+placement,
+grid, equiv,
+rtl, macros,
+parasitics,
+corners, power
+structure       fail     24 constant outputs and 26 unread inputs: APB bits 31:8 and
+                         address bits 1:0, which the register map does not use. Listed
+                         under ``[[allow]]`` after this run.
+crossings       fail     the APB request's core-side synchronizer clears on the core
+                         reset; the crossing now names it under ``gated_by``.
+lvs             fail     ``r2m_lane is not drawn as in its library``: the lane cell in
+                         the top's GDS does not match, so no connection was traced.
+electrical      fail     slew over 0.32 ns at 1,389 pins at SS, the worst the mesh
+                         clock gate's SE pin (1.654 ns); 3 pins over capacitance
+slack           fail     setup -1.109 ns (func_r2, SS; 1,428 endpoints), hold -94.3 ps
+                         (SS) and -111.4 ps (FF)
+ir              fail     VSS drop 43% (301 mV) at one output buffer at the north edge
+                         (412.0, 139.6 um); VDD passes
+gatesim         fail     ``inject_limit`` fails on both netlists with the random initial
+                         state of seed 2 (lane 4 let a free slot pass after 12 of its
+                         15 injections); shared_class as listed
+bench,          open     the listed shared-class run
+coverage,
+mutants
+==============  =======  ==============================================================
+
+Routing check
+-------------
+
+Sign-off's routing check found the router's 44 violations again. 43 of them
+lie on M5 at the south edge (y = 0.237 um), between the ``mesh0_rx_word``
+pins and VSS metal; one is an M3 spacing beside ``u_eq4``'s SRAM. The pins
+and the supply metal need to stand further apart in the floorplan.
+
+The configuration's two failures were mended and judged again in a run of
+their own (``--only structure,crossings``): structure passes with the 24
+constant outputs and 26 unread inputs listed, and crossings passes with the
+core reset named as the clear of the core-side synchronizers.
+
+The project's own checks
+------------------------
+
+``make check-scan-shift-top`` on the final database passes: chains 16 to 19
+(923, 2,380, 2,380 and 40 flops) shift without a mismatch, and the lanes' 32
+ports pass through buffers alone.
+
+``make -f mk/hierarchy.mk hierarchy-checks`` on both final databases
+(``build/hierarchy``):
+
+=========================================  ==========================  =======================
+Check                                      Limit                       Routed top, no ECO
+=========================================  ==========================  =======================
+flat setup, func_r2 SS                     0 ps or better              -1,108.5 ps
+flat hold, FF (func_r2, func_r4)           0 ps or better              -111.5 ps
+flat hold, scan_shift SS and FF            0 ps or better              -94.8 and -111.5 ps
+insertion delay, clk_ring                  at most 595 ps              721.8 ps (a reset
+                                                                       synchronizer)
+insertion delay, clk_mesh                  at most 714 ps              739.2 ps
+skew within clk_ring and clk_mesh, SS      at most 100 ps              163.7 and 150.0 ps
+skew between the clocks at a crossing      at most 100 ps              261.7 ps
+crossing lists                             no negative slack           fail in every mode
+lane utilization                           58%                         61.9% (lane, unchanged)
+channels                                   at most 10 um               9.828 and 9.864 um
+SLVT share                                 at most 28%                 6.6% lane, 11.5% top,
+                                                                       7.6% over the hierarchy
+=========================================  ==========================  =======================
+
 What stays open
 ---------------
 
-* The ECO stage, the scan_shift ECO, the final database, GDS and the top's
-  sign-off had not run when this part of the record was written; their
-  figures follow in this record once they have.
-* Clock arrival on the routed wires is about 100 ps later than the clock
-  tree planned, which puts the mean ``clk_ring`` register arrival over the
-  595 ps limit through the hierarchy at SS. The clock nets are routed like
-  any other net through the congested sections.
+* The ECO stage must reroute only what it changed. With a reach of 2 um and
+  changes all over the die it reroutes everything; the next run tries the
+  changed cells' own nets and rerouting of whole nets only where the router
+  reports a pin without access.
+* Clock nets and long nets run round the two congested sections. The clock
+  roots need their own tracks (route guides, or the rule kept on the spine
+  nets alone), and the flat checks put insertion delay and skew over their
+  limits until then.
+* The VSS metal and the south-edge mesh pins on M5 (43 router violations),
+  the 43% VSS drop at one north-edge output buffer, and the lane cell that
+  LVS finds different from its library are new and not yet traced.
+* ``inject_limit`` fails on the top's netlists with the random initial state
+  of seed 2 and passes with the others. A register that no reset sets is the
+  first suspect; the cause has not been traced, and it is a listed miss.
+* drc has not run on the top, and the scan_shift ECO stage has not run.

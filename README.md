@@ -10,11 +10,10 @@ at 1.0 GHz, `clk_mesh` is divided from it at the clock root (2:1 in
 `func_r2`, 4:1 in `func_r4`), and the APB port has its own `pclk`. The third
 mode is `scan_shift` at 100 MHz.
 
-![Top level after its fifth placement: eight lanes along the north edge, the SRAM row below](runs/top_placed_fifth.png)
+![Top level routed in its fifth run: eight lanes along the north edge, the SRAM row below](runs/top_routed_fifth.png)
 
-The picture is the top after placement with the half-width crossbar, with the
-lanes as abstracts (run record *Top routing, fourth run: half-width
-crossbar*). The routed lane is in `runs/lane_routed.png`.
+The picture is the top after detailed routing, before any ECO, with the
+lanes as abstracts (run record *Top routing, fifth run: first routed top*). The routed lane is in `runs/lane_routed.png`.
 
 ## Status
 
@@ -40,25 +39,36 @@ The lane has been through a whole `signoff run`, which ends SIGNOFF OPEN:
 every check passes except the four items that fail on the shared-class run
 (bench, coverage, mutants and gatesim), which stand in `signoff/pending`.
 
-The top is placed, has its clock tree and its scan_shift hold repair, and
-is globally routed with the half-width crossbar. Global route of the placed
-top begins with 59,550 overflowed edges, against 85,815 with the full-width
-crossbar, and the rip-up rounds fall to about 1,400 summed overflow after 13
-rounds where the third run levelled off at about 15,000. The rounds take up
-to four minutes each, so the flow stops after eight (5,053 edges left, in
-the same two sections near the centre) and lets detailed routing start.
-Detailed routing then left 23,694 violations after its first pass and 6,492
-after its second (30 minutes a pass on 12 threads; the third run's first pass
-left 983,738), and was stopped in its third pass when the session closed. The
-top has no routed database, ECO, GDS or sign-off run yet, and flat timing ran
-only as a development run on estimated wires of the second run's placement.
+The top has been routed once, with the half-width crossbar (run record *Top
+routing, fifth run: first routed top*). Global route left 1,960 overflowed
+edges after 13 rip-up rounds, in the same two sections near the centre, and
+detailed routing ended with 44 violations after 24 passes. The ECO stage
+would have rerouted 52,452 of the 56,171 nets for its 7,232 changes and was
+stopped, so the final database and GDS were made from the routed database
+without any repair after routing. That database went through every sign-off
+check but drc (a partial run, so no sign-off) and through the project's own
+checks:
+
+* it misses setup by 1.109 ns and hold by 111.4 ps, has 1,389 pins over the
+  slew limit, a VSS drop of 43% at one cell, and fails LVS because the lane
+  cell in its GDS does not match its library;
+* flat timing and the crossing lists fail in every mode, insertion delay
+  reaches 721.8 ps (`clk_ring`) and 739.2 ps (`clk_mesh`) and skew up to
+  261.7 ps, because the routed clock roots and long nets run round the
+  congested sections;
+* `inject_limit` fails on the top's netlists with one random initial state,
+  a new miss whose cause is not yet found;
+* equivalence, RTL, placement, grid, power, parasitics, corners, the channel
+  width, the SLVT share and the top's scan shift pass.
+
+drc has not run on the top.
 
 The lane's figures come from the run record *Lane, second run to GDS and its
 sign-off* (flow at commit 3cdc05c, sign-off at 548743b); the bench figures
 from the bench run at commit 4c63542. The top's figures come from the run
-record *Top routing, fourth run: half-width crossbar* (RTL at 4c63542, flow
-at bfd6f18, the stages run with the constraints of 4c63542), except the flat development run, which is in the second
-run's record.
+record *Top routing, fifth run: first routed top* (RTL at 4c63542, flow at
+1aafbd4, sign-off configuration at the commit that adds the record), except
+the placement-estimate rows, which name the fourth run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,18 +84,18 @@ run's record.
 | Lane IR drop (its share) | at most 1% | 0.11% VDD, 0.10% VSS | lane sign-off run |
 | Lane DRC, LVS, routing | clean beside stock classes | clean | lane sign-off run |
 | Lane utilization | 58% | 62% at sign-off (miss) | lane sign-off run, `scripts/utilization.tcl` |
-| Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 838.620 x 139.860 um (6.00:1), channels 9.83 um | specification, *Sizes and margins* |
-| SLVT share | at most 28% of cells | 6.6% (lane at sign-off), 2.3% (top after its clock tree), 5.8% over the hierarchy (223,524 cells) | `scripts/vt_share.tcl` |
-| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top chains 16 to 19 (923, 2,380, 2,380 and 40 flops) pass on the fourth run's placement, the lanes' 32 ports through buffers alone | `make check-scan-shift`, `make check-scan-shift-top` |
+| Outlines | 6:1, channels at most 10 um | lane 86.94 x 67.50 um, top 838.620 x 139.860 um (6.00:1); channels 9.828 um between lanes and 9.864 um from lanes to SRAMs on the routed top | specification, *Sizes and margins*; `scripts/channels.tcl`, fifth run |
+| SLVT share | at most 28% of cells | 6.6% (lane at sign-off), 11.5% (routed top), 7.6% over the hierarchy (229,469 cells) | `scripts/vt_share.tcl`, fifth run |
+| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the final database; top chains 16 to 19 (923, 2,380, 2,380 and 40 flops) pass on the fifth run's final database, the lanes' 32 ports through buffers alone | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Lane insertion delay, SS | both clocks equal | 198.6 ps `clk_ring`, 212.1 ps `clk_mesh` (mean) | lane sign-off run |
-| Top setup, SS, after the clock tree | 0 ps or better | +7.6 ps `clk_ring`, -19.2 ps `clk_mesh` (core reset into the port registers, left to the ECO stage) | top run record, fourth run |
-| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | latest sink 568.0 ps `clk_ring` (an SRAM), 589.6 ps `clk_mesh`, on placement estimates after the tree | top run record, fourth run |
-| Skew within each clock, registers and SRAMs | at most 100 ps | 51.7 ps `clk_ring`, 51.2 ps `clk_mesh` at SS, on placement estimates after the tree | top run record, fourth run |
-| Top hold in scan_shift, placement estimates | 0 ps or better | +2.5 ps SS, 0.0 ps FF after the scan_shift hold stage (2,033 buffers), from -35.2 and -25.9 ps | top run record, fourth run |
-| Top global route | no overflow | 59,550 edges before rip-up (85,815 in the third run); 5,053 after eight rounds, in two sections at x = 300 to 350 and 450 to 500 um (miss) | top run record, fourth run |
-| Top early sign-off (global-route database) | pass | lock, placement, constrained and sdc pass; exceptions failed on a multicycle that matched no path, which was then dropped, and passes on the synthesized netlist | `signoff run --early` |
-| Flat timing, crossing lists with slack, channels measured on the routed top | see the specification | not run: the top is not routed. A development run on the global-route database (not a result) reads -31.1 ps setup at SS and -4.9 ps hold at FF inside the lanes in the functional modes, and -282.9 ps hold in scan_shift | `make -f mk/hierarchy.mk hierarchy-checks`, `hierarchy-dev` |
+| Top setup and hold, routed, no ECO | no negative slack | setup -1.109 ns (func_r2, SS), hold -94.3 ps (SS) and -111.4 ps (FF) (miss); +5.7 ps `clk_ring` and -20.3 ps `clk_mesh` after the clock tree on placement estimates | top sign-off run without drc, fifth run |
+| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 721.8 ps `clk_ring`, 739.2 ps `clk_mesh` on the routed top (miss); 558.5 and 589.2 ps on placement estimates after the tree | `hierarchy-checks`, fifth run |
+| Skew within each clock and between them | at most 100 ps | 163.7 ps `clk_ring`, 150.0 ps `clk_mesh`, up to 261.7 ps between them at SS on the routed top (miss); 43.1 and 50.8 ps on placement estimates after the tree | `hierarchy-checks`, fifth run |
+| Top hold in scan_shift | 0 ps or better | -94.8 ps SS, -111.5 ps FF on the routed top, flat (miss); +0.2 and +0.1 ps on placement estimates after the scan_shift hold stage (1,801 buffers) | `hierarchy-checks`, fifth run |
+| Top global route and detailed route | no overflow, no violation | 1,960 overflowed edges after 13 rounds, in two sections at x = 300 to 350 and 450 to 500 um; 44 router violations after 24 passes (miss) | top run record, fifth run |
+| Top sign-off, every check but drc (routed, no ECO) | pass | lock, size, design, placement, grid, equiv, rtl, macros, parasitics, corners and power pass; structure and crossings failed on configuration since mended; lvs, electrical, slack, ir and gatesim fail; bench, coverage and mutants open; drc not run | `signoff run --only`, fifth run |
+| Flat timing and crossing lists on the routed top | no negative slack | setup -1,108.5 ps (func_r2, SS), hold -111.5 ps (FF); the crossing lists fail in every mode (miss) | `make -f mk/hierarchy.mk hierarchy-checks`, fifth run |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
 (`runs/`).
