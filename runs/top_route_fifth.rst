@@ -180,8 +180,8 @@ Sign-off of the top, every check but drc
 ----------------------------------------
 
 ``signoff run signoff/r2m_top.toml -j 8 --only`` with every check except
-``drc`` (verdict PARTIAL, so no sign-off), on the final database above, took
-about 30 minutes. drc was left out: at the lane's 36 windows for 5,868 um2
+``drc`` (so no sign-off), on the final database above, took 32 minutes and
+ended SIGNOFF FAIL. drc was left out: at the lane's 36 windows for 5,868 um2
 the top's GDS with its eight lanes would take hours, and it runs once the
 rest passes.
 
@@ -194,7 +194,11 @@ placement,
 grid, equiv,
 rtl, macros,
 parasitics,
-corners, power
+corners,
+power,
+exceptions,
+constrained,
+sdc, goals
 structure       fail     24 constant outputs and 26 unread inputs: APB bits 31:8 and
                          address bits 1:0, which the register map does not use. Listed
                          under ``[[allow]]`` after this run.
@@ -211,6 +215,13 @@ ir              fail     VSS drop 43% (301 mV) at one output buffer at the north
 gatesim         fail     ``inject_limit`` fails on both netlists with the random initial
                          state of seed 2 (lane 4 let a free slot pass after 12 of its
                          15 injections); shared_class as listed
+routing         fail     the router's 44 violations (below)
+clocks          fail     two of the 13 port registers on ``clk_ring`` 83.2 ps from the
+                         mean (limit 50); clock slew 212.7 ps at TT at the reset
+                         synchronizer (limit 60), 119 clock pins over
+levels          fail     the lane's whole run predates the RTL changes since 4c63542
+record          error    ``runs/signoff.csv`` has no row for the top, which only a whole
+                         run can write
 bench,          open     the listed shared-class run
 coverage,
 mutants

@@ -50,8 +50,9 @@ check but drc (a partial run, so no sign-off) and through the project's own
 checks:
 
 * it misses setup by 1.109 ns and hold by 111.4 ps, has 1,389 pins over the
-  slew limit, a VSS drop of 43% at one cell, and fails LVS because the lane
-  cell in its GDS does not match its library;
+  slew limit, a VSS drop of 43% at one cell, 44 routing violations and port
+  registers 83 ps apart, and fails LVS because the lane cell in its GDS does
+  not match its library;
 * flat timing and the crossing lists fail in every mode, insertion delay
   reaches 721.8 ps (`clk_ring`) and 739.2 ps (`clk_mesh`) and skew up to
   261.7 ps, because the routed clock roots and long nets run round the
@@ -94,7 +95,7 @@ the placement-estimate rows, which name the fourth run.
 | Skew within each clock and between them | at most 100 ps | 163.7 ps `clk_ring`, 150.0 ps `clk_mesh`, up to 261.7 ps between them at SS on the routed top (miss); 43.1 and 50.8 ps on placement estimates after the tree | `hierarchy-checks`, fifth run |
 | Top hold in scan_shift | 0 ps or better | -94.8 ps SS, -111.5 ps FF on the routed top, flat (miss); +0.2 and +0.1 ps on placement estimates after the scan_shift hold stage (1,801 buffers) | `hierarchy-checks`, fifth run |
 | Top global route and detailed route | no overflow, no violation | 1,960 overflowed edges after 13 rounds, in two sections at x = 300 to 350 and 450 to 500 um; 44 router violations after 24 passes (miss) | top run record, fifth run |
-| Top sign-off, every check but drc (routed, no ECO) | pass | lock, size, design, placement, grid, equiv, rtl, macros, parasitics, corners and power pass; structure and crossings failed on configuration since mended; lvs, electrical, slack, ir and gatesim fail; bench, coverage and mutants open; drc not run | `signoff run --only`, fifth run |
+| Top sign-off, every check but drc (routed, no ECO) | pass | lock, size, design, placement, grid, equiv, rtl, macros, parasitics, corners, power, exceptions, constrained, sdc and goals pass; structure and crossings failed on configuration since mended; lvs, electrical, slack, ir, routing, clocks and gatesim fail; levels fails until the lane's whole run is on the current RTL; record has no row; bench, coverage and mutants open; drc not run | `signoff run --only`, fifth run |
 | Flat timing and crossing lists on the routed top | no negative slack | setup -1,108.5 ps (func_r2, SS), hold -111.5 ps (FF); the crossing lists fail in every mode (miss) | `make -f mk/hierarchy.mk hierarchy-checks`, fifth run |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
