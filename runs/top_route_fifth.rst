@@ -268,6 +268,20 @@ SLVT share                                 at most 28%                 6.6% lane
                                                                        7.6% over the hierarchy
 =========================================  ==========================  =======================
 
+The lane's whole run on the current RTL
+---------------------------------------
+
+The top's levels check failed because the lane's last whole run predates
+the RTL changes since 4c63542, so the lane's run was repeated on the same
+final database (``signoff run signoff/r2m_lane.toml -j 8``, 16 minutes). It
+ends SIGNOFF FAIL: every layout, timing and equivalence check passes again,
+drc included, but gatesim fails in all 22 items at the top's assertion
+``grant_finds_head`` (``r2m_top.sv`` line 697) with the lane's netlist in the
+top's RTL bench, and record finds the credit return at 1 mesh cycle where
+``runs/signoff.csv`` holds 3 from before the half-width crossbar. The lane's
+netlist and RTL are equivalent and the RTL bench passes the assertion; the
+cause has not been traced.
+
 What stays open
 ---------------
 

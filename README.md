@@ -35,9 +35,14 @@ Three such changes followed:
   15d2b5c and 4c63542), because the first placements of the new crossbar
   missed setup by up to 328 ps (run record *Top routing, fourth run*).
 
-The lane has been through a whole `signoff run`, which ends SIGNOFF OPEN:
-every check passes except the four items that fail on the shared-class run
-(bench, coverage, mutants and gatesim), which stand in `signoff/pending`.
+The lane's whole `signoff run` on its final database ended SIGNOFF OPEN
+before the half-width crossbar: every check passed except the four items
+that fail on the shared-class run (bench, coverage, mutants and gatesim). Run
+again on the current RTL at the end of the fifth top run, it ends SIGNOFF
+FAIL: its netlist in the top's RTL bench now trips the top's assertion
+`grant_finds_head` in every gate-level run (cause not yet traced), and the
+recorded credit return (3 mesh cycles) no longer matches the measured 1. All
+its layout and timing checks pass again, drc included.
 
 The top has been routed once, with the half-width crossbar (run record *Top
 routing, fifth run: first routed top*). Global route left 1,960 overflowed
@@ -113,7 +118,8 @@ Python 3. `make model` also needs `rumur` (Debian package).
 | `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation and the hierarchy checks' bad inputs (about 6 minutes) |
 | `make signoff` | every level to GDS and its sign-off run, the lane first |
 | `make -f mk/lane.mk lane-abstract` | the lane from RTL to GDS, and its LEF and Liberty at SS, TT and FF |
-| `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract |
+| `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract, through the ECO and scan_shift ECO stages |
+| `make -f mk/top.mk top-final-run TOP_FINAL_INPUT=DB` | the final database and GDS from another stage's database, with no stamp (the fifth run's came from the routed database) |
 | `make -f mk/hierarchy.mk hierarchy-checks` | flat timing, insertion and skew, crossing lists, utilization, channels and SLVT share on both final databases |
 | `make check-scan-shift-top` | scan shift through the top's own chains, and its lane ports |
 | `make model` | the Murphi models of the credit protocol and the ring stop (about 3 minutes, not in CI) |
