@@ -4,7 +4,7 @@ Top routing, fifth run: first routed top
 The fourth run stopped in its third pass of detailed routing. This run takes
 the same RTL and constraints (commit 4c63542, with the ``rd_out`` multicycle
 dropped in bfd6f18) through every stage of the top's flow. The flow changed
-in four places, each before the stage that reads it ran (commits 1cbef23
+in four places, each before the stage that reads it ran (commits 432691a
 to 1aafbd4):
 
 * global route makes 13 rip-up rounds, where the fourth run's summed overflow
