@@ -51,6 +51,41 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $sized_gates clock gates sized to [$gate_master getName]"
 
+# Each of those gates moves to the middle of the registers it clocks, so that
+# its column's head buffer drives the long wire from the spine and the gate
+# only its own tree. Where the placer left them, the staging gate stood 96 um
+# from its tree's first buffer (registers spread over x = 368 to 502 um at the
+# south edge), and the receive gates and queue head gates 20 to 40 um from
+# theirs, all driven by the gate alone.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [$gate_master getName]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "[$inst getName] clocks nothing"
+  }
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {round($sum_x / double($count))}]
+  set y [expr {round($sum_y / double($count))}]
+  $inst setLocation $x $y
+  puts [format "%s: %d registers, moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] $count \
+    [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr moved_gates
+}
+if {$moved_gates != $sized_gates} {
+  error "$moved_gates clock gates moved, $sized_gates sized"
+}
+detailed_placement
+
 # Root
 # The divider's gate takes clk_ring from the port. Every other sink of either
 # clock hangs on a head buffer that is moved onto its lane's spine once the
