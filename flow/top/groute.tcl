@@ -17,11 +17,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
 # Global route
-# The platform's derating of 0.25 on every layer is kept. The route is kept
+# The platform's derating of 0.25 is kept on M2 to M5. The route is kept
 # where it overflows so that the stage can report it, and it stops there
 # unless the settings, or ROUTE_WITH_OVERFLOW=1 on make's command line, let
 # detailed routing start on an overflowing route.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# M6 is the only horizontal layer over the SRAM row and the lanes, which block
+# M1 to M4 and M1 to M5, so every bus along the long axis crosses them on M6.
+# The sixth run's route overflowed 1,584 M6 edges (1,210 of its congested
+# tiles by one track, at a capacity of six) in the two sections where the
+# buses meet the port logic, with M6 used to 27% over the die. The upper
+# layers carry long straight wires with few vias, so they keep 0.10 of their
+# tracks back instead of a quarter.
+set upper_adjustment 0.10
+set_global_routing_layer_adjustment M6-M7 $upper_adjustment
 
 # With the half-width crossbar the overflow summed over tiles fell from 21,000
 # to 3,900 in eight rip-up rounds, at three to four minutes a round, and was
@@ -48,44 +58,69 @@ puts "global route: non-default rule taken off $rule_nets nets"
 if {[info exists ::env(CONGESTION_ITERATIONS)] && $::env(CONGESTION_ITERATIONS) ne ""} {
   set congestion_iterations $::env(CONGESTION_ITERATIONS)
 }
-file delete $stage_dir/congestion.rpt
-pin_access
-global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
-  -congestion_report_file $stage_dir/congestion.rpt
-set overflow 0
-if {[file exists $stage_dir/congestion.rpt]} {
-  set handle [open $stage_dir/congestion.rpt]
-  set overflow [regexp -all -line {^violation type:} [read $handle]]
+
+# Overflowed tiles in a congestion report. The router writes the report only
+# where a tile overflows, so a missing report means none.
+proc congested_tiles {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set handle [open $path]
+  set tiles [regexp -all -line {^violation type:} [read $handle]]
   close $handle
+  return $tiles
 }
-puts "global route: $overflow congested tiles"
+
+proc route_globally {stage_dir report iterations} {
+  file delete $stage_dir/$report
+  global_route -allow_congestion -congestion_iterations $iterations -verbose \
+    -congestion_report_file $stage_dir/$report
+  set tiles [congested_tiles $stage_dir/$report]
+  puts "global route: $tiles congested tiles"
+  return $tiles
+}
+
+pin_access
+set overflow [route_globally $stage_dir congestion.rpt $congestion_iterations]
 if {[info exists ::env(ROUTE_WITH_OVERFLOW)] && $::env(ROUTE_WITH_OVERFLOW) ne ""} {
   set route_with_overflow $::env(ROUTE_WITH_OVERFLOW)
-}
-if {$overflow > 0 && !$route_with_overflow} {
-  write_db $::env(STAGE_OUTPUT)
-  error "global route: $overflow congested tiles left after $congestion_iterations rounds"
 }
 estimate_parasitics -global_routing
 write_timing_summary $stage_dir/timing_before.txt flow/top/groute.tcl
 
 # Repair on global routes
-# On an overflowing route, repair with incremental routing had made no step
-# after 40 minutes, and a second route from scratch costs as long as the
-# first. The route is then kept as it is, and the ECO stage repairs on the
-# routed wires.
 # Setup repair keeps every buffer, because this stage times func_r2 alone and
 # would not see a scan_shift hold miss if it took out one of that stage's.
-if {$overflow > 0} {
-  puts "global route: repair left to the ECO stage"
-} else {
-  global_route -start_incremental
+# On a route without overflow the repair reroutes incrementally what it
+# changed. On an overflowing one, incremental routing had made no step after
+# 40 minutes (third run), and repair after detailed routing reroutes the whole
+# die (sixth run): the repair then works on the first route's wire estimates,
+# its database is kept, and the die is routed globally again from the start
+# on the repaired netlist.
+proc repair_on_estimates {} {
+  global setup_margin hold_margin hold_buffer_percent
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   repair_hold_at_pins groute_hold $hold_margin $setup_margin
   detailed_placement
+}
+file delete $stage_dir/congestion_repair.rpt
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_on_estimates
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+  set overflow [congested_tiles $stage_dir/congestion_repair.rpt]
+  puts "global route: $overflow congested tiles after the incremental route"
+} else {
+  repair_on_estimates
+  write_timing_summary $stage_dir/timing_repaired.txt flow/top/groute.tcl
+  write_db $stage_dir/repaired.odb
+  set overflow [route_globally $stage_dir congestion_repair.rpt $congestion_iterations]
+}
+if {$overflow > 0 && !$route_with_overflow} {
+  write_db $::env(STAGE_OUTPUT)
+  error "global route: $overflow congested tiles left after $congestion_iterations rounds"
 }
 estimate_parasitics -global_routing
 
