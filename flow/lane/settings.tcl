@@ -27,9 +27,13 @@ set insertion_delay 200
 # The first routed run missed setup by 2 ps from a 10 ps margin, and hold by
 # 2 ps at TT (not repaired) from 2 ps. Flat timing reads a block's hold 4 to
 # 6 ps worse than the block alone. A 15 ps hold margin asked for a buffer on
-# nearly every scan path and ran out of buffers (RSZ-0060).
+# nearly every scan path and ran out of buffers (RSZ-0060). With 6 ps, a flat
+# run on the top missed hold by 4.9 ps inside every lane (mesh_reset_n_q to
+# the inject buffer) where the lane alone had +1.3 ps, so the margin is 12 ps:
+# after the ECO the lane's worst register-to-register hold at FF went from
+# 3.7 to 9.5 ps, for 150 more hold buffers and 2% more of the core.
 set setup_margin 20
-set hold_margin 6
+set hold_margin 12
 set eco_setup_margin 5
 set hold_buffer_percent 30
 
