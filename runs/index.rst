@@ -127,6 +127,15 @@ tree. "not run" means the run had no such figure.
      - 2,533 after 13 rounds on the rebuilt placement
      - 44 router violations; 22 drc markers on 236 of 1,176 windows
      - 31,191 at synthesis (top's own)
+   * - Top global route with upper-layer derating, seventh run
+     - lane, top
+     - lane to its abstract; top to global route, stopped in hold repair before the second route
+     - -274.1 (clk_ring), -334.2 (clk_mesh) on global-route wires, SS
+     - -91,226.2 (clk_ring, SS)
+     - -107.4 (FF)
+     - 399 after 13 rounds
+     - not run
+     - not recorded
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

@@ -92,6 +92,23 @@ sized to `ICGx3` (commit 10f3668, tried in a scratch folder and not yet in
 on the rebuilt placement left 2,533 overflowed edges after the same 13 rounds, where
 the fifth run left 1,960.
 
+The seventh run (run record *Top global route with upper-layer derating,
+seventh run*) rebuilt the lane to its abstract and the top to global route
+on the flow of commit 757cd14. With the clock gates moved to the middle of
+their registers, the latest `clk_ring` sink reaches 591.5 ps after the tree
+on placement estimates, under the limit, while `clk_mesh` spreads 153.3 ps
+in network latency (limit 100 ps). With M6 and M7 derated by 0.10 instead of
+0.25, the first global route left 399 overflowed edges in 333 tiles, where
+the sixth run left 2,533 in 2,060; setup on its wires was -274.1 ps
+(`clk_ring`) and hold -107.4 ps (FF). The stage's hold repair on those
+estimates ran for about an hour without finishing a round and was stopped,
+so there is no second route and no detailed route from this run. The lane's
+hold margin is now 12 ps (commit 5e6d281), run so far in a scratch build
+only, where its whole sign-off run failed on the `record` check alone (cell
+area 3,525.9 um2, 64% utilization) beside the open shared-class items; the
+lane's recorded figures in `runs/signoff.csv` are still those of the 6 ps
+margin.
+
 The lane's figures come from its whole run on the RTL and testbench of
 commit e8c0091 (layout flow at 3cdc05c). The top's figures come from the run
 record *Top ECO and first whole sign-off, sixth run*: its whole sign-off run
