@@ -12,6 +12,7 @@ export FLOW_HOME
 TOP_BUILD ?= $(PROJECT_ROOT)/build/top
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_func_r2.sdc
 TOP_SCAN_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_scan_shift.sdc
+TOP_R4_SDC ?= $(PROJECT_ROOT)/constraints/r2m_top_func_r4.sdc
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_top.json))
 TOP_LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/r2m_lane.json))
 TOP_THREADS = 6
@@ -42,7 +43,7 @@ TOP_VTS = L R SL
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-final top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-setup top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
@@ -52,6 +53,7 @@ top-groute: $(TOP_BUILD)/groute/.stamp
 top-route: $(TOP_BUILD)/route/.stamp
 top-eco: $(TOP_BUILD)/eco/.stamp
 top-eco-scan: $(TOP_BUILD)/eco_scan/.stamp
+top-setup: $(TOP_BUILD)/setup_r4/.stamp
 top-final: $(TOP_BUILD)/final/.stamp
 top-all: top-final top-early
 
@@ -164,10 +166,26 @@ $(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 	     SCRIPT=$(TOP_FLOW)/top/eco_scan.tcl INPUT=$(TOP_BUILD)/eco/r2m_top.odb TOP_SDC=$(TOP_SCAN_SDC) \
 	     STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
-# Final database and GDS
-$(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
+# Setup by threshold-voltage swaps, func_r2 and then func_r4, each in a
+# session of its own
+$(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_FLOW)/top/final.tcl $(TOP_TIMING) $(TOP_KIT) $(LANE_GDS) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_setup.tcl \
+	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=setup_r2 \
+	     SCRIPT=$(TOP_FLOW)/top/eco_setup.tcl INPUT=$(TOP_BUILD)/eco_scan/r2m_top.odb
+
+$(TOP_BUILD)/setup_r4/.stamp: $(TOP_BUILD)/setup_r2/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/setup_r2/r2m_top.odb $(TOP_BUILD)/setup_r2/r2m_top.spef $(TOP_FLOW)/top/eco_setup.tcl \
+	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_R4_SDC) $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=setup_r4 \
+	     SCRIPT=$(TOP_FLOW)/top/eco_setup.tcl INPUT=$(TOP_BUILD)/setup_r2/r2m_top.odb TOP_SDC=$(TOP_R4_SDC)
+
+# Final database and GDS
+$(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/setup_r4/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/setup_r4/r2m_top.odb $(TOP_FLOW)/top/final.tcl $(TOP_TIMING) $(TOP_KIT) $(LANE_GDS) \
 	  --value="$(TOP_TOOLS) $(shell klayout -v 2>/dev/null)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.def $(@D)/r2m_top.spef $(@D)/r2m_top.v $(@D)/r2m_top.gds \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-final-run
@@ -176,7 +194,7 @@ $(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 # the DEF's folder. The lane's own GDS is merged last, so that the lane cell
 # is drawn as in its library. The SRAMs stay empty cells under their LEF
 # name, because the kit has no layout of them.
-TOP_FINAL_INPUT ?= $(TOP_BUILD)/eco_scan/r2m_top.odb
+TOP_FINAL_INPUT ?= $(TOP_BUILD)/setup_r4/r2m_top.odb
 .PHONY: top-final-run
 top-final-run:
 	$(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=final \

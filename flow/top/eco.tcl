@@ -1,4 +1,6 @@
-# r2m_top ECO on the routed database: repair on extracted parasitics, reroute only what changed
+# r2m_top ECO on the routed database: slew and hold repair on extracted
+# parasitics, reroute only what changed. Setup is repaired after the scan_shift
+# ECO, by threshold-voltage swaps alone (eco_setup.tcl).
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/constraints.tcl
@@ -29,17 +31,18 @@ write_timing_summary $stage_dir/timing_before.txt flow/top/eco.tcl
 set routed [eco_cells]
 
 # Repair
-# Buffer removal, cloning and pin swaps stay off, so that repair touches as
-# few routed nets as it can.
+# Setup is left to the swaps after the scan_shift ECO. Repaired here with
+# buffers and sizing, the ninth run's routed database went from -51.5 to
+# -98.1 ps once the new cells were routed, while swaps alone on the same
+# database reached -0.9 ps with every wire kept.
 remove_fillers
 global_route -start_incremental
-# The global-route stage leaves repair to this stage when its route overflows.
-# On the fifth run's global-route wires, long nets that the router had put on
-# M2 and M4 or led round the congested sections gave -1,392.8 ps of setup at
-# SS; repair_design's buffers took that to -361.7 ps in six minutes, before
-# any repair_timing.
+# test_mode is held low by case analysis, so repair_design would leave its net
+# alone, while sign-off still measures its slew: 0.731 ns at the mesh clock
+# gate's SE pin in the ninth run. The case is lifted for the repair.
+unset_case_analysis [get_ports test_mode]
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+set_case_analysis 0 [get_ports test_mode]
 # Hold repair stops at 5% of the cells (about 3,000 buffers), where the hold
 # stage after the clock tree needed 2,033 in scan_shift. More would point to a
 # clock fault. ECO_HOLD_PERCENT=0 on make's command line leaves hold to the
@@ -56,17 +59,23 @@ if {$hold_percent > 0} {
 }
 
 # Legalization and rerouting
-set changed [eco_legalize $routed]
-puts "eco: [llength $changed] new or resized cells"
 # The fifth run's route stage left about 380 violations after its ninth pass
 # and gained under 2% a pass from the seventh on, at about four minutes a
 # pass. The ECO's route stops after ten passes.
-set eco_route_iterations 10
-eco_reroute $routed $changed $stage_dir $fill_cells $eco_route_iterations
-write_db $::env(STAGE_OUTPUT)
+set changed [eco_legalize $routed]
+puts "eco: [llength $changed] new or resized cells"
+if {[llength $changed]} {
+  set eco_route_iterations 10
+  eco_reroute $routed $changed $stage_dir $fill_cells $eco_route_iterations
+  write_db $::env(STAGE_OUTPUT)
+  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
+} else {
+  filler_placement $fill_cells
+  write_db $::env(STAGE_OUTPUT)
+  file copy -force $routed_spef $stage_dir/r2m_top.spef
+}
 
 # Timing after
-extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 report_design_area
 write_stage_reports $stage_dir flow/top/eco.tcl
 # Arrivals through the hierarchy are written after the clock tree alone, since

@@ -32,7 +32,7 @@ set spine_piece 50.0
 set mesh_gate u_clock_div.u_mesh_gate.u_icg
 set setup_margin 20
 set hold_margin 15
-set eco_setup_margin 5
+set vt_setup_margin 10
 set hold_buffer_percent 30
 
 # routing
