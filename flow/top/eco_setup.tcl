@@ -28,10 +28,27 @@ write_timing_summary $stage_dir/timing_before.txt flow/top/eco_setup.tcl
 set routed [eco_cells]
 
 # Swaps
-# A swap calls the global router back for the cell's nets, and without a
+# Cells of the kinds that set_kit_dont_use bars, the hold buffers among them,
+# have their twins in the other flavours barred too, and the repair put a
+# buffer of another footprint in place of a hold buffer. They stay as they
+# are. A swap calls the global router back for the cell's nets, and without a
 # started router that call crashes.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+    if {[string match $pattern $master]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+      break
+    }
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $vt_setup_margin -sequence vt_swap -skip_last_gasp -repair_tns 100
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 
 # Every change must be a swap within one footprint
 set cells [dict get $routed cells]
