@@ -46,7 +46,6 @@ module r2m_mesh_port
   logic [WORD_W-1:0]         receive_word_q;
   logic [CLASSES-1:0][5:0]   rx_owed_q;
   logic [CLASSES-1:0]        rx_credit_q;
-  logic                      receive_clk;
   logic                      link_open;
   logic [CLASSES-1:0]        rx_send;
 
@@ -105,15 +104,21 @@ module r2m_mesh_port
       receive_valid_q <= CLASSES'(1) << rx_vc;
   end
 
-  r2m_clock_gate u_receive_gate (
-    .clk(clk_mesh),
-    .enable(rx_valid & ~link_rst_q),
-    .test_enable(scan_en),
-    .gated_clk(receive_clk)
-  );
+  // Each quarter of the word has a gate of its own. With one gate for all 256 flops, the ninth top run
+  // clocked them through three levels of tree below the gate and up to 90 ps after the other mesh registers.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : receive_quarter
+    logic receive_clk;
 
-  always_ff @(posedge receive_clk) begin
-    receive_word_q <= rx_word;
+    r2m_clock_gate u_gate (
+      .clk(clk_mesh),
+      .enable(rx_valid & ~link_rst_q),
+      .test_enable(scan_en),
+      .gated_clk(receive_clk)
+    );
+
+    always_ff @(posedge receive_clk) begin
+      receive_word_q[quarter*WORD_W/4 +: WORD_W/4] <= rx_word[quarter*WORD_W/4 +: WORD_W/4];
+    end
   end
 
   // Link wait
