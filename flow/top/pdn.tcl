@@ -35,7 +35,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 set lanes_top [ord::dbu_to_microns [$lane_0 yMax]]
 set pair_offset [expr {fmod($lanes_top - 0.3 - (2.4 + 2 * 1.6), 20.0)}]
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset $pair_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 40.0 -offset 10.0
+# With M9 pairs 40 um apart, VSS dropped 2.88% at u_eq5's SRAM in the ninth
+# run, about 20 um of M8 from the nearest VSS strap on each side. At 20 um
+# every SRAM has a pair within 10 um.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 10.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
