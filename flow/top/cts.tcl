@@ -572,8 +572,11 @@ puts "leaves: $leaf_buffers delay buffers"
 report_heads "with the leaves balanced"
 
 # SRAM pins
-# Each SRAM comes up to midway between its own queue's clk_ring and clk_mesh
-# registers, because its address and write data come from both.
+# Each SRAM comes up to midway between the clk_ring and clk_mesh registers
+# that drive its address and write data: its own queue's, and for a transit
+# SRAM also both ports' receive registers. Counted without the ports, the
+# ninth run's u_tq3 saw clk_ring 60 ps before the receive registers and
+# missed setup on its write data by 51.5 ps.
 proc sram_arrivals {} {
   global sram_buffers
   return [dict map {buffer sram} $sram_buffers {pin_clock_arrival $sram/clk clk_ring ss}]
@@ -584,13 +587,21 @@ proc mean {values} {
 set queues {}
 dict for {clock arrivals} [::clock_arrival::latencies [::clock_arrival::macros]] {
   dict for {pin corners} $arrivals {
-    set queue [lindex [split [get_full_name [$pin instance]] .] 0]
+    set name [get_full_name [$pin instance]]
+    set queue [lindex [split $name .] 0]
     dict lappend queues "$queue $clock" [expr {[dict get $corners ss] * 1e12}]
+    if {[regexp {^u_port[01]\.receive_} $name]} {
+      dict lappend queues "receive $clock" [expr {[dict get $corners ss] * 1e12}]
+    }
   }
 }
 set targets [dict map {buffer sram} $sram_buffers {
   set queue [lindex [split $sram .] 0]
-  mean [lmap clock {clk_ring clk_mesh} {mean [dict get $queues "$queue $clock"]}]
+  set mesh [dict get $queues "$queue clk_mesh"]
+  if {[string match u_tq* $queue]} {
+    lappend mesh {*}[dict get $queues "receive clk_mesh"]
+  }
+  expr {([mean [dict get $queues "$queue clk_ring"]] + [mean $mesh]) / 2}
 }]
 pad_heads sram_arrivals $targets $clock_delay_buffer
 detailed_placement
