@@ -175,10 +175,11 @@ together) or write every ``ROUTE`` entry and the limits.
 Outline
 -------
 
-The block is 838.620 by 139.860 um (6:1), with the cluster ring on the north
+The block is 861.408 by 143.640 um (6:1), with the cluster ring on the north
 edge and the mesh tiles on the south edge. The outline grew from 772.956 by
 129.600 um after the top's global routes overflowed below the lanes (run
-record *Top routing, third run*). The pins by edge are listed in
+record *Top routing, third run*), and again when the lane was made larger for
+58% utilization. The pins by edge are listed in
 *Selkirk-R2M specification*, "Floorplan".
 
 Port budgets, drivers and loads

@@ -533,24 +533,31 @@ Sizes and margins
 -----------------
 
 The figures in this section are estimates, except the lane's cell count,
-which the first synthesis measured. The outlines were fixed at RTL freeze, and
-the top's was made taller after its global routes overflowed (below):
+which the first synthesis measured, and the cell area that the second lane
+outline is sized for. The outlines were fixed at RTL freeze and redrawn
+twice since: the top was made taller after its global routes overflowed, and
+the lane was made larger after it measured 64% utilization at sign-off
+(below):
 
 =====  ===========================  ===========  ================================
 Level  Die                          Die area     Derivation
 =====  ===========================  ===========  ================================
-lane   86.94 by 67.50 um            5,868.5 um²  core of 84.78 by 65.34 um
-                                                 (5,539.5 um²) for the cells at
-                                                 routing at 58%, with a 1.08 um
-                                                 margin on every side
-top    838.620 by 139.860 um        117,289 um²  eight lanes at a pitch of
-                                                 96.768 um (9.828 um channels),
+lane   92.016 by 71.280 um          6,558.9 um²  core of 89.856 by 69.12 um
+                                                 (6,210.8 um²) for the eighth
+                                                 run's 3,525.9 um² of cells at
+                                                 sign-off at 58% or less, with a
+                                                 1.08 um margin on every side
+top    861.408 by 143.640 um        123,732.6    eight lanes at a pitch of
+                                    um²          101.52 um (9.504 um channels),
                                                  height from the strips below,
                                                  width from 6:1
 =====  ===========================  ===========  ================================
 
-The lane's second routed run used 3,452 um² of its core (62%), more than the
-20% of growth that the outline allows for, because hold repair alone added 7%.
+The first lane outline, 86.94 by 67.50 um around a core of 5,539.5 um²,
+allowed 20% of growth from the synthesized cells to the cells at routing.
+The netlist grew further, mostly by hold repair, and the eighth run's lane
+had 3,525.9 um² of cells at sign-off (63.7%). At 58% those cells need a core
+of 6,079 um², and at 1.3:1 the core became 1,664 sites by 256 rows.
 
 The lane's flip-flops are mostly its ratio buffers (2 × 8 × 256 = 4,096).
 The slot registers (272), the open words (about 280), the word registers at
@@ -573,7 +580,7 @@ outline at 1.3:1                                                     86 by 66 um
 
 The lane's north edge carries its 272 ring pins at about 0.32 um. The south
 edge carries about 610 pins (the eject and inject words, configuration,
-resets and scan) over 86 um, one on every third M5 track, and is the lane's
+resets and scan) over 90 um, one on every third M5 track, and is the lane's
 tightest edge.
 
 The top's height is set by what stands between its north and south edges,
@@ -584,14 +591,14 @@ which gives the ring ports a strip of their own above the lanes.
 Top                                        Derivation                       Size
 =========================================  ===============================  =================
 ring port buffers                          8 rows                           2.2 um
-lane row                                   lane height                      67.5 um
+lane row                                   lane height                      71.3 um
 lane pins to the SRAM row                  36 rows                          9.9 um
 SRAM row                                   SRAM height                      46.8 um
 mesh port buffers and registers            50 rows                          13.5 um
-height                                     sum                              139.9 um
-width                                      6 × height                       839 um
-lane row                                   8 × 86.94 + 7 × 9.828            764.3 um
-outline                                                                     838.6 by 139.9 um
+height                                     sum                              143.6 um
+width                                      6 × height                       861.8 um
+lane row                                   8 × 92.016 + 7 × 9.504           802.7 um
+outline                                                                     861.4 by 143.6 um
 =========================================  ===============================  =================
 
 The core stops two rows short of the north and south edges, so the M5
@@ -612,7 +619,7 @@ and the lanes stay at their pitch with wider ends.
 
 Each queue's logic beside its SRAM (a 256-bit head register, pointers, credit
 logic and hold delay cells) is about 280 um² of cells, which at 58% fills a
-strip about 10 um wide beside the 46.8 um SRAM. Under a lane pair (182 um)
+strip about 10 um wide beside the 46.8 um SRAM. Under a lane pair (193.5 um)
 three SRAMs with their strips need about 130 um, so each ejection SRAM can
 sit under its own lane and the transit SRAM under the channel. The twelve
 SRAMs and their strips take 12 × (33.25 + 10) = 520 um of the row, which

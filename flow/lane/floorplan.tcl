@@ -9,19 +9,17 @@ read_verilog $::env(STAGE_INPUT)
 link_design r2m_lane
 
 # Outline
-# The core is sized for 58% utilization once scan, tree and repair cells are in.
-# The growth after scan comes from the first run on this netlist, 17% up to the
-# clock tree and about 1% at global route, rounded up to 20%:
-#   synthesized cells                        2,268.5 um2 (13,679 cells, 5,286 flops)
-#   scan flops, 5,286 x (0.3645 - 0.2916)   +  385.3 um2 (SDFHx1 for DFFHQNx1)
-#   port buffers, tree, hold and repair 20%  +  530.8 um2
-#   taps and end caps, 850 x 0.0292         +   24.8 um2
-#   cells at routing                         3,209.4 um2
-#   core at 58%                              5,533.4 um2
-# At 1.3:1 that is 84.8 x 65.2 um, or 1,570 sites of 0.054 um by 242 rows of
-# 0.27 um (5,539.5 um2). The 609 south pins then sit 0.139 um apart, 2.9 M5 tracks.
-set core_width 84.78
-set core_height 65.34
+# The core is sized for 58% utilization at sign-off. The sized netlist grows
+# far more than the 20% first allowed for: on the eighth run, with the 12 ps
+# hold margin, 3,525.9 um2 of cells stood in the first core of 5,539.5 um2
+# (63.7%).
+#   cells at sign-off, eighth run            3,525.9 um2
+#   core at 58%                              6,079.1 um2
+# At 1.3:1 that is 1,664 sites of 0.054 um by 256 rows of 0.27 um, 89.856 by
+# 69.12 um (6,210.8 um2, 56.8% for the same cells). The 609 south pins then
+# sit 0.148 um apart, 3.1 M5 tracks.
+set core_width 89.856
+set core_height 69.12
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -48,25 +48,25 @@ proc size_um {master} {
 # (8 sites and 9 M5 tracks) so that the lanes' M5 pins fall on the top's
 # tracks, and the channel is the smallest that the grid allows above 9.5 um.
 # The sizes are taken from the LEFs, so a new lane abstract moves the outline.
-# With the lane at 86.94 x 67.5 um, from the south edge up:
+# With the lane at 92.016 x 71.28 um, from the south edge up:
 #
 #   mesh port strip (mesh pins, their buffers, port registers)   13.5
 #   SRAM row                                                     46.8
 #   lane pins to SRAM row, rounded up to whole rows              9.9
-#   lane                                                         67.5
+#   lane                                                         71.28
 #   ring port buffers                                            2.16
-#   height                                                      139.86
+#   height                                                      143.64
 #
 # The two strips carry most of the top's horizontal wires, because the SRAMs
 # block M1 to M4 and the lanes M1 to M5. At 8.64 and 4.5 um, global route of
 # the placed top started with 168,762 overflowed edges, and at the sizes above
 # with 85,815. The ends then take the width that keeps the outline at 6:1:
 #
-#   lanes      = 7 x 96.768 + 86.94                        = 764.316
-#   width      = 6 x 139.86, end margins on the 0.432 grid = 838.62
+#   lanes      = 7 x 101.52 + 92.016                       = 802.656
+#   width      = 6 x 143.64, end margins on the 0.432 grid = 861.408
 #
-# Each class pair spans 2 x 86.94 + 9.828 = 183.708 um and holds three SRAMs,
-# so every SRAM gets a third (61.236 um), of which 33.25 um is the SRAM and
+# Each class pair spans 2 x 92.016 + 9.504 = 193.536 um and holds three SRAMs,
+# so every SRAM gets a third (64.512 um), of which 33.25 um is the SRAM and
 # the rest the queue column on its pin side.
 set lane_master [$db findMaster r2m_lane]
 set sram_master [$db findMaster fakeram7_64x256]

@@ -34,7 +34,7 @@ Flops map to `DFFHQNx1` only, because it is the one flop with a scan twin (`SDFH
 
 ## Floorplan and power
 
-The outline is fixed at RTL freeze, and its derivation from the synthesized area sits beside the numbers in `floorplan.tcl`. The core is 84.78 x 65.34 um inside a margin of 1.08 um, for a die of 86.94 x 67.50 um. Ring pins are on the north edge and every other pin on the south edge, all on M5. Each flit bit `b` has its ring input and output side by side on the north edge, and the four word bits that carry it (`eject_word[b]`, `[b+124]`, `inject_word[b]`, `[b+124]`) sit under it on the south edge, so the datapath runs in columns. Clocks, resets, scan and handshakes are in the middle of the south edge, and the configuration inputs at its east end.
+The outline is fixed at RTL freeze, and its derivation from the synthesized area sits beside the numbers in `floorplan.tcl`. The core is 89.856 x 69.12 um inside a margin of 1.08 um, for a die of 92.016 x 71.28 um. Ring pins are on the north edge and every other pin on the south edge, all on M5. Each flit bit `b` has its ring input and output side by side on the north edge, and the four word bits that carry it (`eject_word[b]`, `[b+124]`, `inject_word[b]`, `[b+124]`) sit under it on the south edge, so the datapath runs in columns. Clocks, resets, scan and handshakes are in the middle of the south edge, and the configuration inputs at its east end.
 
 A band of 2.16 um along each pin edge is held to half density during global placement, which leaves room for the pin escapes. The detailed placer cannot take these partial blockages, so `place.tcl` removes them after global placement, and the check measures the band instead.
 
