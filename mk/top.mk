@@ -170,17 +170,26 @@ $(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 # session of its own
 $(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_setup.tcl \
-	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
-	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=setup_r2 \
-	     SCRIPT=$(TOP_FLOW)/top/eco_setup.tcl INPUT=$(TOP_BUILD)/eco_scan/r2m_top.odb
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
+	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r2 INPUT=$(TOP_BUILD)/eco_scan/r2m_top.odb
 
 $(TOP_BUILD)/setup_r4/.stamp: $(TOP_BUILD)/setup_r2/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/setup_r2/r2m_top.odb $(TOP_BUILD)/setup_r2/r2m_top.spef $(TOP_FLOW)/top/eco_setup.tcl \
-	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_R4_SDC) $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
-	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=setup_r4 \
-	     SCRIPT=$(TOP_FLOW)/top/eco_setup.tcl INPUT=$(TOP_BUILD)/setup_r2/r2m_top.odb TOP_SDC=$(TOP_R4_SDC)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/setup_r2/r2m_top.odb $(TOP_BUILD)/setup_r2/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
+	  $(TOP_R4_SDC) $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r4 INPUT=$(TOP_BUILD)/setup_r2/r2m_top.odb \
+	     TOP_SDC=$(TOP_R4_SDC)
+
+# The swaps are chosen in one session and made on the input database in
+# another, which keeps every wire (eco_setup_apply.tcl)
+TOP_SETUP_SCRIPTS = $(TOP_FLOW)/top/eco_setup.tcl $(TOP_FLOW)/top/eco_setup_apply.tcl $(TOP_FLOW)/top/eco_route.tcl
+.PHONY: top-setup-run
+top-setup-run:
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=$(STAGE) SCRIPT=$(TOP_FLOW)/top/eco_setup.tcl \
+	  INPUT=$(INPUT) STAGE_LOG=choose
+	$(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=$(STAGE) SCRIPT=$(TOP_FLOW)/top/eco_setup_apply.tcl \
+	  INPUT=$(INPUT)
 
 # Final database and GDS
 $(TOP_BUILD)/final/.stamp: $(TOP_BUILD)/setup_r4/.stamp FORCE
@@ -219,8 +228,8 @@ top-run:
 	  LANE_LEF=$(LANE_LEF) LANE_LIB_SS=$(LANE_LIB_SS) LANE_LIB_TT=$(LANE_LIB_TT) LANE_LIB_FF=$(LANE_LIB_FF) \
 	  DESIGN_NAME=r2m_top ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW) CONGESTION_ITERATIONS=$(CONGESTION_ITERATIONS) \
 	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ECO_HOLD_PERCENT=$(ECO_HOLD_PERCENT) QT_QPA_PLATFORM=offscreen \
-	  $(TOP_OPENROAD) $(SCRIPT) > $(TOP_BUILD)/$(STAGE)/$(STAGE).log 2>&1 \
-	  || (tail -30 $(TOP_BUILD)/$(STAGE)/$(STAGE).log; exit 1)
+	  $(TOP_OPENROAD) $(SCRIPT) > $(TOP_BUILD)/$(STAGE)/$(or $(STAGE_LOG),$(STAGE)).log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/$(STAGE)/$(or $(STAGE_LOG),$(STAGE)).log; exit 1)
 
 top-early: $(TOP_BUILD)/place/.stamp
 	cd $(PROJECT_ROOT) && signoff run signoff/r2m_top.toml --early $(TOP_BUILD)/place/r2m_top.odb \
