@@ -28,7 +28,11 @@ set place_density 0.60
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set spine_piece 50.0
+# The spines' wires are cut into pieces of at most this length. At 50 um the
+# tenth run's lane pitch put every level of the spine just past a multiple,
+# with 76 repeaters against the ninth run's 48 and the lanes' clock pins
+# 60 ps later (416.0 against 356.7 ps at SS after the tree).
+set spine_piece 55.0
 set mesh_gate u_clock_div.u_mesh_gate.u_icg
 set setup_margin 20
 set hold_margin 15
