@@ -211,8 +211,9 @@ Channels
 ``scripts/channels.tcl`` reads the top's database. It measures the gap
 between each lane and its neighbour to the east, and between each lane and
 every SRAM that lies under part of it. Both kinds of channel must be 10 um at
-most, and a lane with no SRAM below it fails. The placed top has 9.828 um
-between lanes and 4.5 um from the lanes down to the SRAMs.
+most, and a lane with no SRAM below it fails. The floorplan of the current
+outline puts 9.504 um between lanes, the smallest channel above 9.5 um on the
+0.432 um grid.
 
 SLVT share
 ----------

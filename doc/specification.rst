@@ -701,8 +701,11 @@ latency.
 
 The SRAMs' clock pins hang on the register tree, balanced with their queue's
 flip-flops (R8). Each SRAM has a clock buffer of its own beside its pin, fed
-from its column's ``clk_ring`` tree and padded to midway between its queue's
-``clk_ring`` and ``clk_mesh`` registers. An SRAM clock built early to meet its 50 ps hold would run
+from its column's ``clk_ring`` tree and padded to midway between the
+``clk_ring`` and ``clk_mesh`` registers that drive it: its queue's, and for a
+transit SRAM also both mesh ports' receive registers, which launch its write
+data. Each port's receive word has four clock gates, one for each 64 bits, so
+that no gate needs a deep tree below it. An SRAM clock built early to meet its 50 ps hold would run
 ahead of the pointer flip-flops by about 45 ps at FF and 77 ps at SS. With the
 derates that pair would show about 127 ps of skew against the limit of 100.
 Hold at the SRAM is therefore met in the data path. Ejection write data needs
@@ -721,7 +724,9 @@ Vt plan
 
 Flip-flops and clock buffers are LVT, the first flavour that synthesis is
 given. Logic is RVT where slack allows, and SLVT is used only where repair
-needs it, within 28% of the cells at each level.
+needs it, within 28% of the cells at each level. After routing, the top's
+last setup misses are repaired by swapping cells to a faster flavour alone,
+since a swap keeps the cell's footprint and so every wire.
 
 Scan
 ----
