@@ -2,8 +2,9 @@
 
 set target_utilization 0.58
 # A placed lane has no tree, hold buffers or routing repair yet, so it may sit
-# up to 12 points under the target, never over it
-set placed_utilization {0.46 0.58}
+# under the target, never over it. The tenth run's lane grew from 44.0%
+# placed to 56.9% at sign-off, and the band allows 16 points.
+set placed_utilization {0.42 0.58}
 
 # First matching pattern wins
 set target_pin_sides {ring_* north * south}
