@@ -154,6 +154,15 @@ tree. "not run" means the run had no such figure.
      - 0 after 10 rounds and three repair rounds
      - none beyond stock classes (236 of 1,176 windows); router clean
      - 50,397 counted by the SLVT share check (top's own)
+   * - Lane outline for 58%, setup ECO by threshold-voltage swaps, tenth run
+     - lane, top
+     - lane to GDS on its new outline and its sign-off run (SIGNOFF OPEN); ECO and swap stages and a whole sign-off run (OPEN, 19 passed) on the ninth run's database; top rebuilt on the new lane and routed in detail (r10b), no ECO
+     - lane +12.5; ninth run with the ECO stages -23.1 (sign-off, SS); r10b -87.6 (clk_ring, route stage)
+     - r10b -4,545.1 (clk_ring, SS, route stage)
+     - lane +2.6; ninth run with the ECO stages +1.6 (every mode); r10b +3.7 (FF)
+     - r10b 0 after 14 rounds and three repair rounds
+     - lane clean; ninth run with the ECO stages none beyond stock classes (236 of 1,176 windows); r10b 5 router violations
+     - 3,536.0 um2 (lane at sign-off, 56.9%)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

@@ -260,3 +260,63 @@ which the lane's timing view does not show to the top, and the ``div_sync``
 paths. The flat scan_shift hold misses are ``mesh1_rx_word`` inputs into
 ``u_port1``'s receive word. The clock figures are the ninth run's tree,
 which the ECOs do not touch.
+
+Top on the new lane, second try (r10b)
+--------------------------------------
+
+With the spine pieces at up to 55 um (commit 6a4d962) the stages from the
+floorplan were run again. The lane spines have 48 repeaters, and the lanes'
+clock pins are at 366.1 ps (``clk_ring``) and 369.9 ps (``clk_mesh``) at SS
+after the tree.
+
+==================  ==============  ==============  ==========================
+Stage               setup           hold            notes
+==================  ==============  ==============  ==========================
+placement (ideal)   -35.9 (ring)    -42.9           ``div_sync`` port paths
+clock tree          +6.6 (mesh)     -3.4            mean arrival 543.2 ps
+                                                    (ring), 569.3 ps (mesh)
+global route        -9.6 (mesh)     +11.3           no overflow; 2 endpoints,
+                                                    7,740 delay cells
+detailed route      -87.6 (ring)    +3.7            5 violations after 24
+                                                    passes (70 minutes)
+==================  ==============  ==============  ==========================
+
+Global route had no overflow after 14 rip-up rounds. Its repair rounds began
+at -148.4, -122.3 and -19.2 ps and ended at +20.1, +21.3 and +20.0 ps; the
+last incremental route left ``u_tq2``'s head valid (-9.6 ps) and one crossbar
+bit into ``u_port1`` (-5.6 ps).
+
+The detailed route's passes left 22,261, 6,391, 6,125, 1,386, 822, 624, 409
+and then fewer, down to 5 after the 24th. All five are M2 and M3 spacing at
+y = 60.336 um, the top edge of the SRAM row, as in r10a. On extracted
+parasitics setup is -87.6 ps at SS (``clk_ring``, TNS -4,545.1 ps; the
+allocators' grants into the crossbar's send word) and -46.6 ps
+(``clk_mesh``, the crossbar's tap 0 into ``u_port1``'s transmit word), with
+``u_port0``'s receive valid into ``u_tq3``'s SRAM at -57.8 ps. Hold is
++3.7 ps at FF. The registers' mean clock arrival is 574.0 ps (``clk_ring``)
+and 607.6 ps (``clk_mesh``), 17 and 32 ps later than the ninth run. The wire
+length is 1,226 mm. The picture is ``runs/top_routed_tenth.png``.
+
+The ECO stages (slew and hold repair, the scan_shift ECO and the two swap
+stages), the final database, the whole sign-off run and the hierarchy checks
+have not run on this database. On the ninth run's database the swaps
+recovered 80 ps of setup; whether they reach the crossbar paths that are
+worst here is not known.
+
+Open after this run
+-------------------
+
+* The tenth run's top is routed with 5 router violations and -87.6 ps of
+  setup, and has not been through its ECO stages or sign-off.
+* On the ninth run's database with the ECO stages, three ``div_sync`` paths
+  miss setup by 23.1 ps at sign-off, 87 pins miss the slew limit that the
+  ECO's ``repair_design`` does not see, 10 clock pins miss the clock slew
+  limit at TT by up to 3.2 ps, and VSS drops 2.88% on the old grid.
+* Flat timing misses setup on the APB configuration paths into the far
+  lanes (-35.6 ps), which the top's own timing does not see.
+* ``clk_ring`` reaches 606.8 ps at ``u_tq0``'s SRAM and the clocks' skew
+  between each other reaches 217.0 ps on the ninth run's tree; the tenth
+  run's tree has not been measured through the hierarchy.
+* Not checked in this run: the ECO router's handling of the tenth run's
+  five leftover violations, the new grid's IR drop, and the scan shift of
+  the tenth run's top.
