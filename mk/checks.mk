@@ -56,8 +56,17 @@ check-scan-shift-top-bad:
 	grep '^lane ports: scan_in\[4\] reaches u_lane2/scan_in\[1\], not' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
 	grep '^FAIL scan-shift lane ports' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
 
-.PHONY: check-route-report
+.PHONY: check-route-report check-sram-edge-nets
 
 # The top's global-route overflow reader must refuse a table read twice and a table without its total line
 check-route-report:
 	tclsh tests/cases/route_report_check.tcl
+
+# The reader of nets on the first track above an SRAM (flow/top/sram_edge_nets.py)
+# must find the two nets on that track of its case, and refuse a routing
+# statement with a token it does not know and a DEF without nets
+SRAM_EDGE_BOX = 0 13536 40000 60336
+check-sram-edge-nets:
+	test "$$(python3 flow/top/sram_edge_nets.py tests/cases/sram_edge_nets.def 36 $(SRAM_EDGE_BOX) | tr '\n' ' ')" = "on_track via_on_track "
+	! python3 flow/top/sram_edge_nets.py tests/cases/sram_edge_nets_bad.def 36 $(SRAM_EDGE_BOX)
+	! python3 flow/top/sram_edge_nets.py tests/cases/flat_bad.sdc 36 $(SRAM_EDGE_BOX)

@@ -43,7 +43,7 @@ TOP_VTS = L R SL
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-slew top-setup top-final top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-slew top-last top-setup top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
@@ -54,6 +54,7 @@ top-route: $(TOP_BUILD)/route/.stamp
 top-eco: $(TOP_BUILD)/eco/.stamp
 top-eco-scan: $(TOP_BUILD)/eco_scan/.stamp
 top-slew: $(TOP_BUILD)/slew/.stamp
+top-last: $(TOP_BUILD)/last/.stamp
 top-setup: $(TOP_BUILD)/setup_r4/.stamp
 top-final: $(TOP_BUILD)/final/.stamp
 top-all: top-final top-early
@@ -170,7 +171,7 @@ $(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 # Slew on the routed wires, after every stage that adds buffers
 $(TOP_BUILD)/slew/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_slew.tcl \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_slew.tcl $(TOP_FLOW)/top/slew_repair.tcl \
 	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=slew \
@@ -178,11 +179,22 @@ $(TOP_BUILD)/slew/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 
 # Setup by threshold-voltage swaps, func_r2 and then func_r4, each in a
 # session of its own
-$(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/slew/.stamp FORCE
+# The last violations on the routed wires: the router's, slew, and clock
+# buffers across a macro from their registers, routed again in one route
+$(TOP_BUILD)/last/.stamp: $(TOP_BUILD)/slew/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/slew/r2m_top.odb $(TOP_BUILD)/slew/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/slew/r2m_top.odb $(TOP_BUILD)/slew/r2m_top.spef $(TOP_BUILD)/slew/drc.rpt \
+	  $(TOP_FLOW)/top/eco_last.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
+	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
+	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef $(@D)/drc.rpt \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=last \
+	     SCRIPT=$(TOP_FLOW)/top/eco_last.tcl INPUT=$(TOP_BUILD)/slew/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
+
+$(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/last/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last/r2m_top.odb $(TOP_BUILD)/last/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
 	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
-	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r2 INPUT=$(TOP_BUILD)/slew/r2m_top.odb
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r2 INPUT=$(TOP_BUILD)/last/r2m_top.odb
 
 $(TOP_BUILD)/setup_r4/.stamp: $(TOP_BUILD)/setup_r2/.stamp FORCE
 	@mkdir -p $(@D)
