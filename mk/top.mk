@@ -43,7 +43,7 @@ TOP_VTS = L R SL
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS_NETLIST = $(TOP_BUILD)/synth/orfs/results/asap7/r2m_top/base/1_2_yosys.v
 
-.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-slew top-last top-setup top-final top-early top-all
+.PHONY: top-synth top-floorplan top-place top-cts top-scan-hold top-groute top-route top-eco top-eco-scan top-slew top-last top-last-hold top-setup top-final top-early top-all
 top-synth: $(TOP_BUILD)/synth/.stamp
 top-floorplan: $(TOP_BUILD)/scan/.stamp
 top-place: $(TOP_BUILD)/place/.stamp
@@ -55,6 +55,7 @@ top-eco: $(TOP_BUILD)/eco/.stamp
 top-eco-scan: $(TOP_BUILD)/eco_scan/.stamp
 top-slew: $(TOP_BUILD)/slew/.stamp
 top-last: $(TOP_BUILD)/last/.stamp
+top-last-hold: $(TOP_BUILD)/last_hold/.stamp
 top-setup: $(TOP_BUILD)/setup_r4/.stamp
 top-final: $(TOP_BUILD)/final/.stamp
 top-all: top-final top-early
@@ -190,11 +191,21 @@ $(TOP_BUILD)/last/.stamp: $(TOP_BUILD)/slew/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=last \
 	     SCRIPT=$(TOP_FLOW)/top/eco_last.tcl INPUT=$(TOP_BUILD)/slew/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
-$(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/last/.stamp FORCE
+# Hold after the moved clock buffers, where it is negative
+$(TOP_BUILD)/last_hold/.stamp: $(TOP_BUILD)/last/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last/r2m_top.odb $(TOP_BUILD)/last/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last/r2m_top.odb $(TOP_BUILD)/last/r2m_top.spef $(TOP_BUILD)/last/drc.rpt \
+	  $(TOP_FLOW)/top/eco_last_hold.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
+	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
+	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef $(@D)/drc.rpt \
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=last_hold \
+	     SCRIPT=$(TOP_FLOW)/top/eco_last_hold.tcl INPUT=$(TOP_BUILD)/last/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
+
+$(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/last_hold/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last_hold/r2m_top.odb $(TOP_BUILD)/last_hold/r2m_top.spef $(TOP_SETUP_SCRIPTS) \
 	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
-	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r2 INPUT=$(TOP_BUILD)/last/r2m_top.odb
+	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-setup-run STAGE=setup_r2 INPUT=$(TOP_BUILD)/last_hold/r2m_top.odb
 
 $(TOP_BUILD)/setup_r4/.stamp: $(TOP_BUILD)/setup_r2/.stamp FORCE
 	@mkdir -p $(@D)

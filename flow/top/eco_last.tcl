@@ -6,7 +6,8 @@
 #   tracks closed (last_fixes.tcl);
 # - pins still over the slew limit on the slew stage's extracted wires, sized
 #   and buffered as in the slew stage (slew_repair.tcl);
-# - tree buffers that stand across a macro from their registers move to them.
+# - clock buffers that stand across a macro from their sinks move to them,
+#   or are copied where their sinks stand on both sides.
 # Only what changed is routed again, in one route.
 #
 # In the tenth run the slew stage left 12 pins over the limit once its
@@ -74,29 +75,14 @@ set changed [last_legalize $routed]
 eco_reroute $routed $changed $stage_dir $fill_cells 10
 lassign [router_violations_at_strips $stage_dir/drc.rpt $strips] at elsewhere
 puts "eco_last: router violations after the route: $at at the strips, $elsewhere elsewhere"
-extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
-
-# A moved clock buffer changes its registers' clock arrival. In the first
-# try of this stage on the tenth run, u_tq2's write pointer reached its SRAM
-# 2.1 ps short of hold at FF once clkbuf_3_7__f_clk_mesh_registers_4_net had
-# moved. Hold misses on the new wires get delay cells, with a margin of
-# 5 ps, and are routed again in a second round.
-set hold_worst [sta::worst_slack -min]
-puts [format "eco_last: worst hold %.1f ps on the new wires" $hold_worst]
-if {$hold_worst < 0} {
-  set routed [eco_cells]
-  remove_fillers
-  global_route -start_incremental
-  eco_repair_hold 5 1
-  set changed [last_legalize $routed]
-  puts "eco_last: [llength $changed] cells from the hold round"
-  eco_reroute $routed $changed $stage_dir $fill_cells 10
-  lassign [router_violations_at_strips $stage_dir/drc.rpt $strips] at elsewhere
-  puts "eco_last: router violations after the hold round: $at at the strips, $elsewhere elsewhere"
-  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
-}
 sram_edge_strips_remove $strips
+# The database is written before the extraction, which drops the router's
+# patches: written after it, in the fourth try of this stage on the tenth
+# run, the database lost every patch and sign-off found 27,800 M2 min-area
+# violations. Hold misses that the moved clock buffers leave are mended in
+# the next stage (eco_last_hold.tcl).
 write_db $::env(STAGE_OUTPUT)
+extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 
 # Timing after, on the new wires
 report_design_area

@@ -1,0 +1,64 @@
+# r2m_top hold round after the stage for the last violations (eco_last.tcl)
+#
+# A moved clock buffer changes its registers' clock arrival. In the tenth
+# run, after the stage for the last violations had moved or copied 12 clock
+# buffers, hold at FF was -2.4 ps on its extracted wires (u_tq2's write
+# pointer into its SRAM's address in the first try). Where hold on the input's
+# wires is negative, delay cells go in with a margin of 5 ps, and what
+# changed is routed again with the ring around the SRAMs closed, as in
+# eco_last.tcl. Otherwise the database passes through unchanged.
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/constraints.tcl
+source $flow_dir/common/reports.tcl
+source $flow_dir/top/settings.tcl
+source $flow_dir/top/views.tcl
+source $flow_dir/top/hold.tcl
+source $flow_dir/top/eco_route.tcl
+source $flow_dir/top/slew_repair.tcl
+source $flow_dir/top/last_fixes.tcl
+set slew_prefix eco_last_hold
+
+read_top_libs {ss ff}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC_FILE) $scan_enable
+set_kit_parasitics
+set_kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_dir [file dirname $::env(STAGE_OUTPUT)]
+
+set input_spef [file rootname $::env(STAGE_INPUT)].spef
+read_spef -corner ss $input_spef
+read_spef -corner ff $input_spef
+unset_case_analysis [get_ports test_mode]
+write_timing_summary $stage_dir/timing_before.txt flow/top/eco_last_hold.tcl
+
+set hold_worst [sta::worst_slack -min]
+puts [format "eco_last_hold: worst hold %.1f ps as routed" $hold_worst]
+if {$hold_worst < 0} {
+  set routed [eco_cells]
+  set strips [sram_edge_strips_create]
+  remove_fillers
+  global_route -start_incremental
+  eco_repair_hold 5 1
+  set changed [last_legalize $routed]
+  puts "eco_last_hold: [llength $changed] cells for hold"
+  eco_reroute $routed $changed $stage_dir $fill_cells 10
+  lassign [router_violations_at_strips $stage_dir/drc.rpt $strips] at elsewhere
+  puts "eco_last_hold: router violations after the route: $at at the strips, $elsewhere elsewhere"
+  sram_edge_strips_remove $strips
+  # Written before the extraction, which drops the router's patches
+  write_db $::env(STAGE_OUTPUT)
+  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
+} else {
+  write_db $::env(STAGE_OUTPUT)
+  file copy -force $input_spef $stage_dir/r2m_top.spef
+  file copy -force [file dirname $::env(STAGE_INPUT)]/drc.rpt $stage_dir/drc.rpt
+}
+
+report_design_area
+set pins [slew_violators $stage_dir/slew_after.rpt]
+puts "eco_last_hold: [llength $pins] pins over the slew limit"
+set_case_analysis 0 [get_ports test_mode]
+write_stage_reports $stage_dir flow/top/eco_last_hold.tcl
