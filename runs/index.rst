@@ -172,6 +172,15 @@ tree. "not run" means the run had no such figure.
      - not run
      - 4 router violations (M3 spacing at the SRAMs' top edge); sign-off DRC none beyond stock classes (261 of 1,305 windows)
      - 6,500.9 um2 (top's own cell area at sign-off)
+   * - ECO stage for the last violations, tenth top run
+     - top
+     - slew stage again, new stage for the last violations (four tries), swap stages and final (r10c); whole sign-off run (SIGNOFF FAIL on routing, drc and lvs, 20 passed) and hierarchy checks
+     - +10.8 (sign-off, SS, every mode)
+     - 0 (sign-off)
+     - +1.5 (sign-off)
+     - not run
+     - 40 router markers, all against the ECO's temporary ring; sign-off 38,666 min-area and 8,891 corner-spacing markers (database written without the router's patches)
+     - 6,512.7 um2 (top's own cell area at sign-off)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

@@ -21,17 +21,17 @@ r2m_top,bench_lane_burst_flits_per_cycle,1
 r2m_top,bench_lane_burst_r4_flits_per_cycle,1
 r2m_top,bench_mesh_words_per_cycle,1
 r2m_top,bench_ring_pass_cycles,2
-r2m_top,cell_area_um2,6500.89
+r2m_top,cell_area_um2,6512.68
 r2m_top,core_area_um2,122802
 r2m_top,die_area_um2,123733
 r2m_top,excepted_endpoints,6660
 r2m_top,exceptions,24
-r2m_top,hold_slack_ns,0.001579
+r2m_top,hold_slack_ns,0.001457
 r2m_top,max_delays_ns,1
 r2m_top,multicycles,3
 r2m_top,period_ns,1
-r2m_top,power_mw,112.934
-r2m_top,setup_slack_ns,0.010349
+r2m_top,power_mw,112.958
+r2m_top,setup_slack_ns,0.010804
 r2m_top,synth_cells,31175
 r2m_top,timed_endpoints,60600
-r2m_top,wire_length_um,1.22872e+06
+r2m_top,wire_length_um,1.2292e+06

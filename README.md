@@ -91,9 +91,34 @@ ends SIGNOFF FAIL with 19 checks passed:
 * bench, coverage, mutants and gatesim are open on the shared-class run
   alone, and levels on the lane's open report.
 
-The hierarchy checks on the same databases miss flat setup by 33.4 ps (APB
+**Top, tenth run through the stage for the last violations (r10c).** A new
+stage after the slew stage (`last`, commit f4ece52) sizes the pins still
+over the slew limit, moves or copies the clock buffers that stand across an
+SRAM from their registers, and routes again every net on the first tracks
+around the SRAMs with those tracks closed while it routes (run record *ECO
+stage for the last violations, tenth top run*). On its final database the
+top's whole sign-off run (`--record`) ends SIGNOFF FAIL with 20 checks
+passed:
+
+* clocks now pass (no clock pin over 60 ps of slew at TT, against 41), and
+  setup and hold are met in every mode and corner (setup +10.8 ps, hold
+  +1.5 ps);
+* routing, drc and lvs fail: the stage wrote its database after the
+  extraction, which drops the router's patches, and sign-off found 38,666
+  min-area and 8,891 corner-spacing markers, and 5 wires missing from the
+  GDS. Commit d1b68ce writes the database first and moves the stage's hold
+  round into a stage of its own (`last_hold`); neither has been run to
+  sign-off, so the top's routing, drc and lvs are open on that run;
+* electrical is open on 6 pins over the slew limit at SS (worst 323.4 ps),
+  left by the hold round's delay cells;
+* bench, coverage, mutants, gatesim and levels are open as before.
+
+The hierarchy checks on the tenth run's databases miss flat setup by 33.4 ps (APB
 configuration into lane 7), flat scan_shift hold by 1.2 ps, `clk_ring`
 insertion (629.2 ps at `u_tq2`'s SRAM) and the skew targets; the top's scan
+shift check passes. On r10c they give the same picture (flat setup
+-33.5 ps, flat scan_shift hold -1.3 ps on 4 endpoints, `clk_ring`
+insertion 629.2 ps, skew between the clocks 244.1 ps), and the top's scan
 shift check passes.
 
 The lane's figures come from the tenth run, on the RTL of commit 9bb365e
@@ -102,7 +127,11 @@ The lane's figures come from the tenth run, on the RTL of commit 9bb365e
 commit 6a4d962 to detailed route, the ECO stages of commit c408a5d and the
 slew stage of commit a3a6427. A repair to 90% of the slew limit (commit
 4ff44f4) left 58 pins over the limit once routed, against 12, and is
-reverted.
+reverted. The r10c figures come from the slew stage of commit f4ece52 (the
+same procedures, moved into `flow/top/slew_repair.tcl`, with the same
+result), the `last` stage of commit f4ece52 and the swap and final stages
+of commit c408a5d; the flow at the head of the repository (commit d1b68ce
+and later) has not been run past the slew stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -123,12 +152,13 @@ reverted.
 | Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the tenth run's final database; top chains 16 to 19 (958, 2,380, 2,380 and 40 flops) pass on the tenth run's final database (r10b), the lanes' 32 ports through buffers alone | `make check-scan-shift SCAN_DB=build/lane/final/r2m_lane.odb`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Lane insertion delay, SS | both clocks equal | 197.2 ps `clk_ring`, 211.2 ps `clk_mesh` (mean at the registers) | lane final stage, tenth run (`build/lane/final/clock_summary.txt`) |
-| Top setup and hold | no negative slack | setup +10.3 ps (func_r2 and func_r4, SS), hold +1.6 ps (scan_shift, FF), met in every mode and corner; as routed -87.6 ps | top whole sign-off run, tenth run (r10b) through the slew and swap stages |
+| Top setup and hold | no negative slack | setup +10.8 ps (SS), hold +1.5 ps, met in every mode and corner (r10c); r10b +10.3 ps and +1.6 ps; as routed -87.6 ps | top whole sign-off runs, tenth run (r10b and r10c) |
+| Top clock slew | at most 60 ps (TT) | met (r10c); 125.4 ps at 41 pins on r10b | top whole sign-off runs, tenth run |
 | Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 539.8 to 629.2 ps `clk_ring`, worst at `u_tq2`'s SRAM (miss); 582.3 to 712.6 ps `clk_mesh` | `hierarchy-checks`, tenth run's final databases |
 | Skew within each clock and between them | at most 100 ps | 89.5 ps `clk_ring`, 130.3 ps `clk_mesh`, up to 244.2 ps between them at SS (miss) | `hierarchy-checks`, tenth run's final databases |
 | Top hold in scan_shift | 0 ps or better | met in the top's sign-off run; -1.2 ps flat at FF (7 endpoints, lanes 5 and 6's eject words into their SRAMs) (miss) | sign-off run and `hierarchy-checks`, tenth run |
-| Top global route and detailed route | no overflow, no violation | no overflow after 14 rip-up rounds and three repair rounds; 5 router violations after 24 passes (70 minutes), 4 after the ECO stages, all M3 spacing at the SRAMs' top edge (miss) | run records of the tenth run |
-| Top whole sign-off | SIGNOFF PASS | FAIL, 19 passed: routing failed (4 violations); slack, ir and record failed only on pending rows that are now removed; electrical (12 pins at SS) and clocks (clock slew at TT) open; bench, coverage, mutants, gatesim and levels open on the shared-class run | `signoff run signoff/r2m_top.toml -j 4 --record`, tenth run (r10b) |
+| Top global route and detailed route | no overflow, no violation | no overflow after 14 rip-up rounds and three repair rounds; 5 router violations after 24 passes (70 minutes), 4 after the ECO stages, all M3 spacing at the SRAMs' top edge; the last-violations stage's route left markers only against its temporary ring around the SRAMs (r10c), but wrote its database without the router's patches (miss) | run records of the tenth run |
+| Top whole sign-off | SIGNOFF PASS | r10c: FAIL, 20 passed: routing, drc and lvs failed on a database written without the router's patches (fixed in commit d1b68ce, not run); electrical open (6 pins at SS); bench, coverage, mutants, gatesim and levels open on the shared-class run. r10b: FAIL, 19 passed, routing on 4 violations at the SRAMs' top edge | `signoff run signoff/r2m_top.toml --record`, tenth run (r10b with -j 4, r10c with -j 8) |
 | Top IR drop (its share) | at most 2% per rail | VDD 1.82% (12.7 mV), VSS 1.62% (11.3 mV) with M9 pairs every 20 um | top whole sign-off run, tenth run (r10b) |
 | Top drc | no marker beyond a stock block's | none, on 261 of 1,305 windows | top whole sign-off run, tenth run (r10b) |
 | Flat timing and crossing lists | no negative slack | setup -33.4 ps (func_r2 and func_r4, SS, 21 endpoints, APB configuration into lane 7), hold +1.0 ps in func_r2 and func_r4; the crossing lists fail in scan_shift at FF only (7 pins, -1.2 ps) (miss) | `make -f mk/hierarchy.mk hierarchy-checks`, tenth run's final databases |
@@ -145,11 +175,13 @@ Python 3. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation and the hierarchy checks' bad inputs (about 6 minutes) |
+| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation, the SRAM-edge net reader's cases and the hierarchy checks' bad inputs (about 6 minutes) |
 | `make signoff` | every level to GDS and its sign-off run, the lane first |
 | `make -f mk/lane.mk lane-abstract` | the lane from RTL to GDS, and its LEF and Liberty at SS, TT and FF |
-| `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract, through the ECO, scan_shift ECO, slew and setup swap stages |
+| `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract, through the ECO, scan_shift ECO, slew, last-violations, hold and setup swap stages |
 | `make -f mk/top.mk top-slew` | the top through the slew stage, which sizes and buffers on the extracted wires after the ECO stages |
+| `make -f mk/top.mk top-last` | the top through the stage for the last violations (slew leftovers, clock buffers across an SRAM, nets on the first tracks around the SRAMs) |
+| `make -f mk/top.mk top-last-hold` | the top through the hold round after it, which adds delay cells only where hold is negative |
 | `make -f mk/top.mk top-setup` | the top through the setup swap stages (`setup_r2`, `setup_r4`) after the ECO stages |
 | `make -f mk/top.mk top-groute GROUTE_REPAIR_ROUNDS=N` | the top to global route with N repair rounds after the first route (default 3) |
 | `make -f mk/top.mk top-final ECO_HOLD_PERCENT=0` | the same, with no hold repair in the ECO stages (default 5% of the cells) |
