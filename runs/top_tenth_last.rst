@@ -170,7 +170,11 @@ The recorded figures went to ``runs/signoff.csv``: cell area 6,512.7 um²
 Commit d1b68ce makes the stage write its database before extracting, and
 moves the hold round to a stage of its own (``last_hold``,
 ``flow/top/eco_last_hold.tcl``), which reads the first stage's extracted
-wires. Neither has been run through to sign-off.
+wires. Neither has been run through to sign-off. A first run of them from
+the slew stage was stopped for lack of time: the ``last`` stage finished
+(22 router markers, all against the ring; 4 pins over the slew limit on its
+extracted wires), and ``last_hold`` found hold at -2.4 ps, placed 96 delay
+cells and was stopped in its route.
 
 Hierarchy checks and scan shift
 -------------------------------
