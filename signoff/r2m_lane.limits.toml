@@ -40,3 +40,8 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline fixed at RTL freeze for 58% utilization: 92.016 x 71.28 um (6,558.9 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 6559

@@ -3,8 +3,8 @@ kind = "block"
 kit = "asap7"
 
 # Ceiling on synthesised cells at this level (the lanes are counted at their own level):
-# twice the planned 17,000, since synthesis settings alone move the count by half.
-cells = 34000
+# twice the 28,368 cells of the first synthesis, which corrects the planned 17,000.
+cells = 56736
 
 [limits]
 # The top's share of the 3% static drop per rail; each lane holds the other 1%.
@@ -111,3 +111,8 @@ max = 3
 [[goal]]
 figure = "bench_max_credit_return_cycles"
 max = 3
+
+# Outline fixed at RTL freeze, 6:1 around eight lanes and the SRAM row: 861.408 x 143.64 um (123,732.6 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 123733
