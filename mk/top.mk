@@ -136,7 +136,7 @@ $(TOP_BUILD)/scan_hold/.stamp: $(TOP_BUILD)/cts/.stamp FORCE
 
 $(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/scan_hold/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/scan_hold/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_FLOW)/top/route_report.tcl $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/scan_hold/r2m_top.odb $(TOP_FLOW)/top/groute.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_FLOW)/top/route_report.tcl $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --out $(@D)/r2m_top.odb \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=groute \
 	     SCRIPT=$(TOP_FLOW)/top/groute.tcl INPUT=$(TOP_BUILD)/scan_hold/r2m_top.odb ROUTE_WITH_OVERFLOW=$(ROUTE_WITH_OVERFLOW) \
@@ -144,7 +144,7 @@ $(TOP_BUILD)/groute/.stamp: $(TOP_BUILD)/scan_hold/.stamp FORCE
 
 $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/groute/r2m_top.odb $(TOP_FLOW)/top/route.tcl $(TOP_TIMING) $(TOP_KIT) \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/groute/r2m_top.odb $(TOP_FLOW)/top/route.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_TIMING) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=route \
 	     SCRIPT=$(TOP_FLOW)/top/route.tcl INPUT=$(TOP_BUILD)/groute/r2m_top.odb ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
@@ -152,7 +152,7 @@ $(TOP_BUILD)/route/.stamp: $(TOP_BUILD)/groute/.stamp FORCE
 
 $(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl $(TOP_FLOW)/top/eco_route.tcl \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/route/r2m_top.odb $(TOP_BUILD)/route/r2m_top.spef $(TOP_FLOW)/top/eco.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_FLOW)/top/eco_route.tcl \
 	  $(TOP_TIMING) $(TOP_REPAIR) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" --value="hold $(ECO_HOLD_PERCENT)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=eco \
@@ -161,7 +161,7 @@ $(TOP_BUILD)/eco/.stamp: $(TOP_BUILD)/route/.stamp FORCE
 # scan_shift hold on the routed wires, in a session of its own as after the clock tree
 $(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco/r2m_top.odb $(TOP_BUILD)/eco/r2m_top.spef $(TOP_FLOW)/top/eco_scan.tcl \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco/r2m_top.odb $(TOP_BUILD)/eco/r2m_top.spef $(TOP_FLOW)/top/eco_scan.tcl $(TOP_FLOW)/top/sram_edge.tcl \
 	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_FLOW)/top/scan_mode.tcl $(TOP_SCAN_SDC) \
 	  $(TOP_FLOW)/common/reports.tcl $(TOP_FLOW)/top/views.tcl $(TOP_FLOW)/top/hold.tcl $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_KIT) \
 	  --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" --value="hold $(ECO_HOLD_PERCENT)" --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
@@ -172,35 +172,35 @@ $(TOP_BUILD)/eco_scan/.stamp: $(TOP_BUILD)/eco/.stamp FORCE
 # Slew on the routed wires, after every stage that adds buffers
 $(TOP_BUILD)/slew/.stamp: $(TOP_BUILD)/eco_scan/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_slew.tcl $(TOP_FLOW)/top/slew_repair.tcl \
+	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/eco_scan/r2m_top.odb $(TOP_BUILD)/eco_scan/r2m_top.spef $(TOP_FLOW)/top/eco_slew.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_FLOW)/top/slew_repair.tcl \
 	  $(TOP_FLOW)/top/eco_route.tcl $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=slew \
 	     SCRIPT=$(TOP_FLOW)/top/eco_slew.tcl INPUT=$(TOP_BUILD)/eco_scan/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
-# Setup by threshold-voltage swaps, func_r2 and then func_r4, each in a
-# session of its own
 # The last violations on the routed wires: the router's, slew, and clock
 # buffers across a macro from their registers, routed again in one route
 $(TOP_BUILD)/last/.stamp: $(TOP_BUILD)/slew/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/slew/r2m_top.odb $(TOP_BUILD)/slew/r2m_top.spef $(TOP_BUILD)/slew/drc.rpt \
-	  $(TOP_FLOW)/top/eco_last.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
+	  $(TOP_FLOW)/top/eco_last.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
 	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef $(@D)/drc.rpt \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=last \
 	     SCRIPT=$(TOP_FLOW)/top/eco_last.tcl INPUT=$(TOP_BUILD)/slew/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
-# Hold after the moved clock buffers, where it is negative
+# Hold after the moved clock buffers, where it is negative, then slew on the stage's own wires
 $(TOP_BUILD)/last_hold/.stamp: $(TOP_BUILD)/last/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last/r2m_top.odb $(TOP_BUILD)/last/r2m_top.spef $(TOP_BUILD)/last/drc.rpt \
-	  $(TOP_FLOW)/top/eco_last_hold.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
+	  $(TOP_FLOW)/top/eco_last_hold.tcl $(TOP_FLOW)/top/sram_edge.tcl $(TOP_FLOW)/top/last_fixes.tcl $(TOP_FLOW)/top/sram_edge_nets.py $(TOP_FLOW)/top/slew_repair.tcl $(TOP_FLOW)/top/eco_route.tcl \
 	  $(TOP_TIMING) $(TOP_KIT) --value="$(TOP_TOOLS)" --value="threads $(TOP_ROUTE_THREADS)" \
 	  --out $(@D)/r2m_top.odb $(@D)/r2m_top.spef $(@D)/drc.rpt \
 	  -- $(MAKE) --no-print-directory -f $(TOP_MK) top-run STAGE=last_hold \
 	     SCRIPT=$(TOP_FLOW)/top/eco_last_hold.tcl INPUT=$(TOP_BUILD)/last/r2m_top.odb STAGE_THREADS=$(TOP_ROUTE_THREADS)
 
+# Setup by threshold-voltage swaps, func_r2 and then func_r4, each in a
+# session of its own
 $(TOP_BUILD)/setup_r2/.stamp: $(TOP_BUILD)/last_hold/.stamp FORCE
 	@mkdir -p $(@D)
 	@$(TOP_STAGE) $@ --in $(TOP_BUILD)/last_hold/r2m_top.odb $(TOP_BUILD)/last_hold/r2m_top.spef $(TOP_SETUP_SCRIPTS) \

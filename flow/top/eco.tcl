@@ -8,6 +8,7 @@ source $flow_dir/common/repair.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 source $flow_dir/top/hold.tcl
 source $flow_dir/top/eco_route.tcl
 
@@ -18,6 +19,7 @@ read_flow_sdc $::env(SDC_FILE) $scan_enable
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
@@ -67,10 +69,12 @@ puts "eco: [llength $changed] new or resized cells"
 if {[llength $changed]} {
   set eco_route_iterations 10
   eco_reroute $routed $changed $stage_dir $fill_cells $eco_route_iterations
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 } else {
   filler_placement $fill_cells
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   file copy -force $routed_spef $stage_dir/r2m_top.spef
 }

@@ -20,6 +20,7 @@ source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 source $flow_dir/top/hold.tcl
 source $flow_dir/top/eco_route.tcl
 source $flow_dir/top/slew_repair.tcl
@@ -33,6 +34,7 @@ read_flow_sdc $::env(SDC_FILE) $scan_enable
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
@@ -51,8 +53,6 @@ set edge_nets [sram_edge_nets $stage_dir]
 set pins [slew_violators $stage_dir/slew_before.rpt]
 puts "eco_last: [llength $pins] pins over the slew limit as routed"
 
-# The strips stand before the global router starts, so that it reads them
-set strips [sram_edge_strips_create]
 remove_fillers
 global_route -start_incremental
 
@@ -73,14 +73,14 @@ puts "eco_last: $released nets of router violations and SRAM edges lose their wi
 # Legalization and rerouting, ten passes as in the ECO stages before
 set changed [last_legalize $routed]
 eco_reroute $routed $changed $stage_dir $fill_cells 10
-lassign [router_violations_at_strips $stage_dir/drc.rpt $strips] at elsewhere
+lassign [router_violations_at_strips $stage_dir/drc.rpt] at elsewhere
 puts "eco_last: router violations after the route: $at at the strips, $elsewhere elsewhere"
-sram_edge_strips_remove $strips
 # The database is written before the extraction, which drops the router's
 # patches: written after it, in the fourth try of this stage on the tenth
 # run, the database lost every patch and sign-off found 27,800 M2 min-area
 # violations. Hold misses that the moved clock buffers leave are mended in
 # the next stage (eco_last_hold.tcl).
+sram_edges_open
 write_db $::env(STAGE_OUTPUT)
 extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
 

@@ -10,6 +10,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 source $flow_dir/top/hold.tcl
 source $flow_dir/top/scan_mode.tcl
 source $flow_dir/top/eco_route.tcl
@@ -19,6 +20,7 @@ read_db $::env(STAGE_INPUT)
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
@@ -79,10 +81,12 @@ if {$repairing} {
   puts "eco_scan: [llength $changed] new or resized cells, added [tcl::mathop::+ 0 {*}[dict values $added]] ($added)"
   # Ten passes, as in the ECO stage before this one
   eco_reroute $routed $changed $stage_dir $fill_cells 10
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   extract_kit_parasitics $stage_spef {ss ff}
 } else {
   puts "eco_scan: no hold miss in scan_shift, database unchanged"
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   file copy -force $routed_spef $stage_spef
 }

@@ -16,6 +16,7 @@ source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 source $flow_dir/top/eco_route.tcl
 source $flow_dir/top/slew_repair.tcl
 
@@ -26,6 +27,7 @@ read_flow_sdc $::env(SDC_FILE) $scan_enable
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
 
@@ -59,12 +61,14 @@ if {[dict size $resized] || $inserted} {
   set changed [eco_legalize $routed]
   # Ten passes, as in the ECO stages before this one
   eco_reroute $routed $changed $stage_dir $fill_cells 10
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   extract_kit_parasitics $stage_spef {ss ff}
 } else {
   if {[llength $pins]} {
     filler_placement $fill_cells
   }
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   file copy -force $input_spef $stage_spef
 }

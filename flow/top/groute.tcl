@@ -6,6 +6,7 @@ source $flow_dir/common/repair.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 source $flow_dir/top/hold.tcl
 source $flow_dir/top/route_report.tcl
 
@@ -16,6 +17,7 @@ read_flow_sdc $::env(SDC_FILE) $scan_enable
 set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
 # Global route
@@ -160,6 +162,7 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   puts "global route: $overflow overflowed edges after repair round $round"
 }
 if {$overflow > 0 && !$route_with_overflow} {
+  sram_edges_open
   write_db $::env(STAGE_OUTPUT)
   error "global route: $overflow overflowed edges left after $congestion_iterations rounds"
 }
@@ -215,6 +218,7 @@ close $handle
 # Arrivals through the hierarchy are written after the clock tree alone, since
 # they take about 12 minutes; the hierarchy checks measure them on the final
 # databases.
+sram_edges_open
 write_db $::env(STAGE_OUTPUT)
 
 set setup_worst [sta::worst_slack -max]

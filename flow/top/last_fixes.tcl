@@ -44,51 +44,6 @@ proc router_violation_nets {file} {
   return $nets
 }
 
-# The first M2 track above an SRAM's top edge (0.036 um up) takes a wire, but
-# a turn up to M3 there puts the M3 end 13 nm from the SRAM's M3 obstruction,
-# under the 18 nm spacing. In the tenth run every router violation left after
-# the route and ECO stages was of this kind, and the detailed router does not
-# steer clear of it: in the first tries of this stage a strip of M3
-# obstruction on the edge, and then also no global routing capacity in the
-# routing cell over the edge, left the same three nets turning at the same
-# places, now as shorts with the strip. With the first M2 track closed too,
-# and the nets on it routed again, the top edges came out clean, but two nets
-# then ended M2 beside a via on the last M3 track left of an SRAM, 13 nm from
-# its M2 obstruction. So M2 and M3 are closed in a ring one track (36 nm)
-# wide around each SRAM, every net with a wire there (sram_edge_nets) is
-# routed again, and the global router gets no M2 or M3 capacity in the
-# routing cells over the top edges (0.57 um tall, with only two M2 tracks
-# above an SRAM). Call before the global router starts. The strips are taken
-# out before the database is written, so the SRAM's own obstruction is what
-# sign-off reads.
-proc sram_edge_strips_create {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set band [expr {round(0.036 * $dbu)}]
-  set strips {}
-  foreach inst [sram_insts] {
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach layer_name {M2 M3} {
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      foreach rect [list [list [expr {$x0 - $band}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}]] \
-                      [list [expr {$x0 - $band}] [expr {$y0 - $band}] [expr {$x1 + $band}] $y0] \
-                      [list [expr {$x0 - $band}] $y0 $x0 $y1] \
-                      [list $x1 $y0 [expr {$x1 + $band}] $y1]] {
-        lappend strips [odb::dbObstruction_create $block $layer {*}$rect]
-      }
-      set region [list [expr {$x0 / double($dbu)}] [expr {$y1 / double($dbu) - 0.05}] \
-                    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu) + 0.05}]]
-      set_global_routing_region_adjustment $region -layer $layer_name -adjustment 1.0
-    }
-  }
-  puts "eco_last: [llength $strips] M2 and M3 strips around the SRAMs, and no global routing capacity on M2 and M3 over their top edges"
-  return $strips
-}
-
 # Nets with a wire or via on M2 or M3 within one track around an SRAM, found
 # in a DEF of the block by sram_edge_nets.py
 proc sram_edge_nets {stage_dir} {
@@ -127,40 +82,6 @@ proc find_reported_net {name source} {
     error "eco_last: no net $name from $source"
   }
   return $net
-}
-
-proc sram_edge_strips_remove {strips} {
-  foreach strip $strips {
-    odb::dbObstruction_destroy $strip
-  }
-}
-
-# Router violations in a report that lie on a strip (within 0.05 um of one)
-# and elsewhere. Those on a strip are against the strip itself, which is gone
-# once the strips are taken out, or at the SRAM edge under it.
-proc router_violations_at_strips {file strips} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {0.05 * $dbu}]
-  set at 0
-  set elsewhere 0
-  set handle [open $file]
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $handle]] {
-    set on 0
-    foreach strip $strips {
-      set box [$strip getBBox]
-      if {$x1 * $dbu >= [$box xMin] - $reach && $x0 * $dbu <= [$box xMax] + $reach
-          && $y1 * $dbu >= [$box yMin] - $reach && $y0 * $dbu <= [$box yMax] + $reach} {
-        set on 1
-      }
-    }
-    if {$on} {
-      incr at
-    } else {
-      incr elsewhere
-    }
-  }
-  close $handle
-  return [list $at $elsewhere]
 }
 
 # Nets whose wires go and that the global router must route again: the

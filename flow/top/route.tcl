@@ -5,6 +5,7 @@ source $flow_dir/common/constraints.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/views.tcl
+source $flow_dir/top/sram_edge.tcl
 
 read_top_libs {ss ff}
 read_db $::env(STAGE_INPUT)
@@ -12,6 +13,7 @@ set ::clock_tree_built 1
 read_flow_sdc $::env(SDC_FILE) $scan_enable
 set_kit_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
+sram_edges_close
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
 # Detailed route
@@ -25,8 +27,11 @@ detailed_route -output_drc $stage_dir/drc.rpt \
 if {![design_is_routed -verbose]} {
   error "detailed route left nets open"
 }
+lassign [router_violations_at_strips $stage_dir/drc.rpt] at elsewhere
+puts "detailed route: router violations $at at the SRAM ring, $elsewhere elsewhere"
 
 # The database is written before extraction, which drops the router's patches
+sram_edges_open
 write_db $::env(STAGE_OUTPUT)
 
 # Extracted timing
