@@ -14,6 +14,7 @@
     "rtl/r2m_lane.sv",
     "rtl/r2m_sram_64x256.sv",
     "rtl/r2m_phase_copy.sv",
+    "rtl/r2m_lane_retime.sv",
     "rtl/r2m_queue.sv",
     "rtl/r2m_route_table.sv",
     "rtl/r2m_alloc.sv",
@@ -66,6 +67,7 @@
       "tb/r2m_tests_traffic.sv",
       "tb/r2m_tests_control.sv",
       "tb/r2m_tests_corners.sv",
+      "tb/r2m_tests_edges.sv",
       "tb/r2m_tb.sv"
     ],
     "inc": [],
@@ -83,7 +85,8 @@
       "+test=packing",
       "+test=refusals",
       "+test=registers",
-      "+test=sync_and_links"
+      "+test=sync_and_links",
+      "+test=lane_timing"
     ]
   },
   "spec": "doc/interface.rst",

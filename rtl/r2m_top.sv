@@ -107,6 +107,12 @@ module r2m_top
   logic [LANES-1:0][TAG_W-1:0]        ring_in_tag;
   logic [LANES-1:0][FLIT_W-1:0]       ring_out_flit;
   logic [LANES-1:0][TAG_W-1:0]        ring_out_tag;
+  logic [LANES-1:0]                   lane_rst_ring_n;
+  logic [LANES-1:0][CORES-1:0]        lane_eject_mask;
+  logic [LANES-1:0][3:0]              lane_inject_limit;
+  logic [LANES-1:0][7:0]              lane_pack_wait;
+  logic [LANES-1:0][7:0]              lane_reserve_period;
+  logic [LANES-1:0][1:0]              lane_scan_in;
   logic [LANES-1:0][1:0]              lane_scan_out;
   logic [LANES-1:0]                   eject_valid;
   logic [LANES-1:0][WORD_W-1:0]       eject_word;
@@ -273,23 +279,44 @@ module r2m_top
     );
   end
 
+  // Lane configuration and ring reset
+  // Each lane takes its configuration and ring-domain reset from flops beside it, one ring cycle after the
+  // registers and the divider, because the wires from the west end and the clock root to the far lanes do
+  // not fit in one ring cycle with the lanes' input budgets. rst_mesh_n has a whole mesh cycle and goes
+  // straight to the lanes.
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_feed
+    r2m_lane_retime u_retime (
+      .clk_ring(clk_ring),
+      .rst_ring_n(rst_ring_n),
+      .eject_mask(eject_mask[lane / 2]),
+      .inject_limit(inject_limit),
+      .pack_wait(pack_wait),
+      .reserve_period(reserve_period),
+      .lane_rst_ring_n(lane_rst_ring_n[lane]),
+      .lane_eject_mask(lane_eject_mask[lane]),
+      .lane_inject_limit(lane_inject_limit[lane]),
+      .lane_pack_wait(lane_pack_wait[lane]),
+      .lane_reserve_period(lane_reserve_period[lane])
+    );
+  end
+
   // Lanes
   r2m_lane u_lane0 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[0]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[1:0]),
+    .scan_in(lane_scan_in[0]),
     .scan_out(lane_scan_out[0]),
     .ring_in_flit(ring_in_flit[0]),
     .ring_in_tag(ring_in_tag[0]),
     .ring_out_flit(ring_out_flit[0]),
     .ring_out_tag(ring_out_tag[0]),
-    .cfg_eject_mask(eject_mask[0]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[0]),
+    .cfg_inject_limit(lane_inject_limit[0]),
+    .cfg_pack_wait(lane_pack_wait[0]),
+    .cfg_reserve_period(lane_reserve_period[0]),
     .eject_valid(eject_valid[0]),
     .eject_word(eject_word[0]),
     .eject_credit(eject_credit[0]),
@@ -301,19 +328,19 @@ module r2m_top
   r2m_lane u_lane1 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[1]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:2]),
+    .scan_in(lane_scan_in[1]),
     .scan_out(lane_scan_out[1]),
     .ring_in_flit(ring_in_flit[1]),
     .ring_in_tag(ring_in_tag[1]),
     .ring_out_flit(ring_out_flit[1]),
     .ring_out_tag(ring_out_tag[1]),
-    .cfg_eject_mask(eject_mask[0]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[1]),
+    .cfg_inject_limit(lane_inject_limit[1]),
+    .cfg_pack_wait(lane_pack_wait[1]),
+    .cfg_reserve_period(lane_reserve_period[1]),
     .eject_valid(eject_valid[1]),
     .eject_word(eject_word[1]),
     .eject_credit(eject_credit[1]),
@@ -325,19 +352,19 @@ module r2m_top
   r2m_lane u_lane2 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[2]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:4]),
+    .scan_in(lane_scan_in[2]),
     .scan_out(lane_scan_out[2]),
     .ring_in_flit(ring_in_flit[2]),
     .ring_in_tag(ring_in_tag[2]),
     .ring_out_flit(ring_out_flit[2]),
     .ring_out_tag(ring_out_tag[2]),
-    .cfg_eject_mask(eject_mask[1]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[2]),
+    .cfg_inject_limit(lane_inject_limit[2]),
+    .cfg_pack_wait(lane_pack_wait[2]),
+    .cfg_reserve_period(lane_reserve_period[2]),
     .eject_valid(eject_valid[2]),
     .eject_word(eject_word[2]),
     .eject_credit(eject_credit[2]),
@@ -349,19 +376,19 @@ module r2m_top
   r2m_lane u_lane3 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[3]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:6]),
+    .scan_in(lane_scan_in[3]),
     .scan_out(lane_scan_out[3]),
     .ring_in_flit(ring_in_flit[3]),
     .ring_in_tag(ring_in_tag[3]),
     .ring_out_flit(ring_out_flit[3]),
     .ring_out_tag(ring_out_tag[3]),
-    .cfg_eject_mask(eject_mask[1]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[3]),
+    .cfg_inject_limit(lane_inject_limit[3]),
+    .cfg_pack_wait(lane_pack_wait[3]),
+    .cfg_reserve_period(lane_reserve_period[3]),
     .eject_valid(eject_valid[3]),
     .eject_word(eject_word[3]),
     .eject_credit(eject_credit[3]),
@@ -373,19 +400,19 @@ module r2m_top
   r2m_lane u_lane4 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[4]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:8]),
+    .scan_in(lane_scan_in[4]),
     .scan_out(lane_scan_out[4]),
     .ring_in_flit(ring_in_flit[4]),
     .ring_in_tag(ring_in_tag[4]),
     .ring_out_flit(ring_out_flit[4]),
     .ring_out_tag(ring_out_tag[4]),
-    .cfg_eject_mask(eject_mask[2]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[4]),
+    .cfg_inject_limit(lane_inject_limit[4]),
+    .cfg_pack_wait(lane_pack_wait[4]),
+    .cfg_reserve_period(lane_reserve_period[4]),
     .eject_valid(eject_valid[4]),
     .eject_word(eject_word[4]),
     .eject_credit(eject_credit[4]),
@@ -397,19 +424,19 @@ module r2m_top
   r2m_lane u_lane5 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[5]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:10]),
+    .scan_in(lane_scan_in[5]),
     .scan_out(lane_scan_out[5]),
     .ring_in_flit(ring_in_flit[5]),
     .ring_in_tag(ring_in_tag[5]),
     .ring_out_flit(ring_out_flit[5]),
     .ring_out_tag(ring_out_tag[5]),
-    .cfg_eject_mask(eject_mask[2]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[5]),
+    .cfg_inject_limit(lane_inject_limit[5]),
+    .cfg_pack_wait(lane_pack_wait[5]),
+    .cfg_reserve_period(lane_reserve_period[5]),
     .eject_valid(eject_valid[5]),
     .eject_word(eject_word[5]),
     .eject_credit(eject_credit[5]),
@@ -421,19 +448,19 @@ module r2m_top
   r2m_lane u_lane6 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[6]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[13:12]),
+    .scan_in(lane_scan_in[6]),
     .scan_out(lane_scan_out[6]),
     .ring_in_flit(ring_in_flit[6]),
     .ring_in_tag(ring_in_tag[6]),
     .ring_out_flit(ring_out_flit[6]),
     .ring_out_tag(ring_out_tag[6]),
-    .cfg_eject_mask(eject_mask[3]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[6]),
+    .cfg_inject_limit(lane_inject_limit[6]),
+    .cfg_pack_wait(lane_pack_wait[6]),
+    .cfg_reserve_period(lane_reserve_period[6]),
     .eject_valid(eject_valid[6]),
     .eject_word(eject_word[6]),
     .eject_credit(eject_credit[6]),
@@ -445,19 +472,19 @@ module r2m_top
   r2m_lane u_lane7 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
-    .rst_ring_n(rst_ring_n),
+    .rst_ring_n(lane_rst_ring_n[7]),
     .rst_mesh_n(rst_mesh_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:14]),
+    .scan_in(lane_scan_in[7]),
     .scan_out(lane_scan_out[7]),
     .ring_in_flit(ring_in_flit[7]),
     .ring_in_tag(ring_in_tag[7]),
     .ring_out_flit(ring_out_flit[7]),
     .ring_out_tag(ring_out_tag[7]),
-    .cfg_eject_mask(eject_mask[3]),
-    .cfg_inject_limit(inject_limit),
-    .cfg_pack_wait(pack_wait),
-    .cfg_reserve_period(reserve_period),
+    .cfg_eject_mask(lane_eject_mask[7]),
+    .cfg_inject_limit(lane_inject_limit[7]),
+    .cfg_pack_wait(lane_pack_wait[7]),
+    .cfg_reserve_period(lane_reserve_period[7]),
     .eject_valid(eject_valid[7]),
     .eject_word(eject_word[7]),
     .eject_credit(eject_credit[7]),
@@ -466,8 +493,31 @@ module r2m_top
     .inject_ready(inject_ready[7])
   );
 
-  // Scan chains 16 to 19 belong to the top's own flops and are stitched after synthesis.
-  assign scan_out = {4'd0, lane_scan_out};
+  // Scan ports
+  // Lane k's chains are 2k (clk_ring) and 2k+1 (clk_mesh). Each gets a head flop beside its scan_in port and a
+  // tail flop beside its scan_out port, on the clock of the chain's own flops, so the wire to a far lane runs
+  // flop to flop within one cycle in every mode. A clk_ring flop on a clk_mesh chain would need a lockup
+  // latch, which leaves the long wire half a ring cycle.
+  // Chains 16 to 19 belong to the top's own flops and are stitched after synthesis.
+  logic [2*LANES-1:0] scan_head_q;
+  logic [2*LANES-1:0] scan_tail_q;
+
+  for (genvar chain = 0; chain < 2 * LANES; chain += 2) begin : ring_chain_ends
+    always_ff @(posedge clk_ring) begin
+      scan_head_q[chain] <= scan_in[chain];
+      scan_tail_q[chain] <= lane_scan_out[chain / 2][0];
+    end
+  end
+
+  for (genvar chain = 1; chain < 2 * LANES; chain += 2) begin : mesh_chain_ends
+    always_ff @(posedge clk_mesh) begin
+      scan_head_q[chain] <= scan_in[chain];
+      scan_tail_q[chain] <= lane_scan_out[chain / 2][1];
+    end
+  end
+
+  assign lane_scan_in = scan_head_q;
+  assign scan_out = {4'd0, scan_tail_q};
   assign unused_scan_in = scan_in[19:16];
 
   // Ejection queues

@@ -230,6 +230,7 @@ module r2m_tb;
   r2m_tests_traffic u_traffic ();
   r2m_tests_control u_control ();
   r2m_tests_corners u_corners ();
+  r2m_tests_edges u_edges ();
 
   // Run selection
   string test_name;
@@ -250,6 +251,7 @@ module r2m_tb;
       "inject_limit": u_control.inject_limit();
       "registers": u_control.registers();
       "sync_and_links": u_control.sync_and_links();
+      "lane_timing": u_edges.lane_timing();
       default: u_score.fail($sformatf("unknown test %s", test_name));
     endcase
     u_seq.finish();
