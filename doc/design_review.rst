@@ -224,12 +224,12 @@ the requirements and the changed plan alone.
        faces the mesh tiles, and the block leaves no channel over it (256
        scan wires over eight gateways).
      - high
-     - Open. From the west edge, lane 7's ``clk_ring`` chain misses its
-       functional-mode budget of 500 ps (``scan_in[14]`` at -108.5 ps
-       after the first placement), so the ports stay south until chip
-       integration accepts them or the functional-mode scan budgets
-       change.
-     - Integration notes, *Test*; ``signoff/pending``
+     - Fixed. All scan ports stand on the west edge again. Each lane chain
+       has a head flop beside its ``scan_in`` port and a tail flop beside
+       its ``scan_out`` port, on the clock of the chain's own flops, so the
+       wire to a far lane runs flop to flop in a whole cycle of that clock.
+     - Top floorplan check (pin sides) and ``make check-scan-shift-top``
+       (lane ports through one head and one tail flop)
    * - P2
      - Scan ports carry data only in ``scan_shift`` (5,000 ps budget), so
        the functional-mode budgets that motivated the move bind nothing
@@ -426,3 +426,46 @@ ports, at 2:1 and 4:1. The faults it found are below.
      - One inverter drives every tap's high-half select. The order rule is
        unchanged by the crossbar.
      - Wording only
+
+Review of the tenth run's hierarchy checks
+------------------------------------------
+
+The flat timing of the tenth top run over the lanes' own netlists found two
+faults that neither level shows alone. Each was traced to its cause in the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L3
+     - In ``scan_shift`` the divider's gate is open, so ``clk_mesh`` rises at
+       every ring edge and an ejection SRAM samples its write data at the
+       edge that launches it. The functional hold multicycle does not apply
+       there, and flat hold missed by 1.3 ps at FF behind lanes 5 and 6.
+     - medium
+     - Every SRAM is held disabled while ``scan_en`` is high, and
+       ``r2m_sram_64x256`` asserts it (``off_in_scan_shift``). The
+       ``scan_shift`` constraints drop the SRAMs' data pins for that reason.
+       Capture (``scan_en`` low, ``test_mode`` high) is unchanged, since the
+       gate only adds ``~scan_en``.
+     - Bench at both levels. The bench holds ``scan_en`` low, so the
+       assertion is not exercised. Flat hold on a new database not run yet.
+   * - L4
+     - The APB configuration registers at the west end reach lane 7's input
+       registers about 800 um away, and ``rst_ring_n`` reaches lane 0 from
+       the clock root, each within one ring cycle. Flat setup missed by
+       33.5 and 18.6 ps at SS, 176 ps of the worst path inside the lane.
+     - medium
+     - Each lane takes its configuration and ring reset from a copy beside
+       it (``r2m_lane_retime``, one instance per lane), one ring cycle later.
+       The lane and its budgets are unchanged, and ``rst_mesh_n`` keeps its
+       whole mesh cycle without a copy.
+     - ``lane_timing`` (first slot handled with a new route entry and after
+       a core reset, lanes 0 and 7, at 2:1). Flat setup on a new database not
+       run yet.

@@ -52,8 +52,8 @@ Port                Dir    Width  Meaning
 ``rst_n``           in     1      core reset, active low, asynchronous assertion allowed
 ``scan_en``         in     1      scan shift enable
 ``test_mode``       in     1      opens the divider's gate and clocks the APB logic from ``clk_ring``
-``scan_in``         in     20     scan chain inputs
-``scan_out``        out    20     scan chain outputs
+``scan_in``         in     20     scan chain inputs, west edge
+``scan_out``        out    20     scan chain outputs, west edge
 ==================  =====  =====  ==========================================================
 
 Mesh port ``p`` = 0, 1, on ``clk_mesh``:
@@ -223,8 +223,11 @@ Core reset at the stop
 
 The slot registers have no core reset. While the core is in reset the stop
 passes every slot unchanged, with no ejection, injection or marking, so that
-traffic that only passes through is never lost. A slot sampled in the first
-cycle after the core reset ends is handled normally.
+traffic that only passes through is never lost. The stops see the core reset
+two ring cycles after the rest of the ring logic. A slot sampled in the second
+cycle after the core reset ends is handled normally. Counting the cycle in
+which ``rst_n`` falls as cycle 0, every slot sampled from cycle 4 on is passed
+unchanged.
 
 Packing and the eject path
 --------------------------
@@ -350,7 +353,8 @@ Core reset
 
 ``rst_n`` passes through a two-flop synchronizer on ``clk_ring``. When the
 synchronized reset ends and the divider's phase is valid, the ring logic
-leaves reset at the next mesh edge, and the mesh logic one mesh cycle later.
+leaves reset at the next mesh edge, the ring stops two ring cycles later (see
+Ring stop), and the mesh logic one mesh cycle after the ring logic.
 If the phase is not valid (after power-on, or when the core reset loaded a new
 ratio), the core stays in reset until a ``div_sync`` pulse sets it. So
 ``div_sync`` must pulse at least once after power-on and after each ratio
@@ -414,6 +418,32 @@ and are reached through a four-phase request and acknowledge crossing, so
 their accesses take several ``pclk`` cycles (``apb_pready`` low meanwhile). An
 access to any other address completes at once with ``apb_pslverr`` and no
 effect.
+
+A core-register write is performed at a mesh edge, from one to three ring
+cycles after the request has passed its synchronizer. The lanes use the new
+value from these cycles, counted from that mesh edge:
+
+========================  ======================================================
+Register                  First use in the lanes
+========================  ======================================================
+``ROUTE[d]``              eject decision for the slot sampled in the second
+                          ring cycle after the write (the queues' lookups use
+                          the new entry from the write on)
+``INJECT_LIMIT``          injection limit for the slot sampled in the third
+                          ring cycle after the write
+``RESERVE_PERIOD``        reserved-slot count compared with the new period for
+                          the slot sampled in the third ring cycle after the
+                          write
+``PACK_WAIT``             open words' waits compared with the new value from the
+                          third ring cycle after the write
+========================  ======================================================
+
+For example, with ``ROUTE[37]`` changed from 2 to 1 by a write performed at
+the mesh edge that ends cycle ``n``, a flit for core 37 on ring 4 that is
+sampled in cycle ``n+1`` passes and one sampled in cycle ``n+2`` is ejected.
+The cycle of the mesh edge is not visible at the ports. Software sees the
+write complete with ``apb_pready`` several ``pclk`` cycles later, by which
+time every lane uses the new value.
 
 A core-register access that starts while ``STATUS.CORE_RESET`` reads 1
 completes with ``apb_pslverr`` and no effect. ``STATUS.CORE_RESET`` follows the

@@ -240,9 +240,11 @@ Resets
 Reset          Synchronized                     Reaches                         Released
 =============  ===============================  ==============================  ===================================
 ``rst_n``      two flops on ``clk_ring``        ``rst_ring_n`` (registered) to  ring logic at the first mesh edge
-               in ``u_clock_div``               the lanes and the top's ring    after the synchronized ``rst_n``
-                                                logic, ``rst_mesh_n`` retimed   rises with the phase valid, mesh
-                                                at a ``clk_mesh`` edge          logic one mesh cycle later
+               in ``u_clock_div``               the top's ring logic, and       after the synchronized ``rst_n``
+                                                through a flop beside each      rises with the phase valid, mesh
+                                                lane to the lanes.              logic one mesh cycle later (the
+                                                ``rst_mesh_n`` retimed at a     lanes as below)
+                                                ``clk_mesh`` edge, to both
 ``presetn``    two flops on ``pclk``            the APB logic                   after the synchronizer
 both at once   (power-on)                       ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
                                                 ``INJECT_LIMIT``,
@@ -256,6 +258,47 @@ for a ``div_sync`` pulse instead, so the chip must pulse ``div_sync`` at least
 once after each of them. A core reset alone clears the queues, credits, open
 words, ratio buffers and ``ERROR``, and keeps the configuration, so traffic
 resumes without software.
+
+Each lane takes ``rst_ring_n`` and its configuration from a copy beside it
+(``lane_feed[k].u_retime``, module ``r2m_lane_retime``), and registers both
+once more inside, so the lanes' ring logic sees every core reset two ring
+cycles after the top's. ``u_apb`` stands at the west end and the divider
+between lanes 3 and 4, and in the tenth top run the flat paths from them into
+lanes 7 and 0 missed setup by 33.5 and 18.6 ps within one ring cycle. Each
+copy is an instance of its own, because synthesis merges flops with equal
+inputs. ``rst_mesh_n`` has a whole mesh cycle to every lane and goes to them
+directly, with one flop inside the lane as before. Taking a ring edge at which
+the core reset ends or starts as edge 0:
+
+=====================  ==============================  ==============================
+Logic                  First edge out of reset         First edge in reset
+=====================  ==============================  ==============================
+top, ``clk_ring``      1 (edge 0 is a mesh edge)       1
+lanes, ``clk_ring``    3                               3
+top, ``clk_mesh``      the second mesh edge after 0    the second mesh edge after 0
+lanes, ``clk_mesh``    one mesh cycle after the top's  one mesh cycle after the top's
+=====================  ==============================  ==============================
+
+The lanes' later ring reset is safe against the top's queues and credits:
+
+* At release both ends of every link are idle. The ejection queue runs before
+  its lane can hand it a word, because the lane's eject buffer is read on
+  ``clk_mesh`` and its mesh side starts after the queue's. The lane's credit
+  counter starts at 64 against an empty queue, and the queue's credit toggle
+  is held at 0 through the reset and sampled by the lane all along, so no
+  credit is counted at release. No transit word exists until the routers have
+  credits, at least 8 mesh cycles after ``mesh{p}_link_rst`` falls, and the
+  lane's ``inject_ready`` is low until its mesh side runs.
+* At assertion the lane's ring logic runs two ring cycles longer than the
+  top's, one more than before. Flits that it ejects then go into words that
+  the reset clears, as every word in the lanes and queues is cleared, and
+  credits that it counts are replaced by the 64 of the reset.
+* The pulse reaches every lane flop unchanged in length, so each of them
+  sees at least one reset edge, as the top's flops do.
+
+The ring stop is judged from the ports, so the interface states the slot at
+which a stop leaves reset (*Interface of r2m_top*, "Core reset"). The
+testbench run ``lane_timing`` checks it at lanes 0 and 7.
 
 Every functional flip-flop has a synchronous reset or none, because ASAP7 has
 no scan flip-flop with an asynchronous reset. The slot registers and the
@@ -274,7 +317,9 @@ complete the next access. The exact rules at the ports, including the first
 access after each reset, are in *Interface of r2m_top*, "Resets".
 
 On the core side an access takes effect only at a ring edge that is also a
-mesh edge, up to three ring cycles after the synchronized request. The route
+mesh edge, up to three ring cycles after the synchronized request. The lanes
+take a new configuration value two ring edges later, one edge from the copy
+beside the lane and one from the lane's own input register. The route
 table then changes only at mesh edges, so its lookups in the allocators'
 decisions get a whole mesh cycle (*Timing budgets and exceptions*,
 "Allocator decisions"). Each copy of the table gates its write with a flop of
@@ -422,7 +467,9 @@ each SRAM's pin edge faces a strip of its queue's logic. The clock root and
 the divider sit in the channel between lanes 3 and 4 (``*`` above), under the
 ``clk_ring`` pin. The allocators, the crossbar ends and the mesh port
 registers sit at the south centre, so no queue is more than half the block's
-length from a port. APB, configuration and scan logic sit at the west end.
+length from a port. The APB logic and every scan port sit at the west end.
+Each lane's copy of the configuration and ring reset stands beside that
+lane's configuration pins.
 
 The crossbar is a chain of taps, one per lane, and each tap is placed beside
 its ejection queue. Each port's bus is 128 bits wide and carries a word in two
@@ -495,16 +542,20 @@ Edge             Ports                                             Count  Layer 
 north            ``ring{i}_*`` above lane ``i``                    2,176  M5     0.32 um, 272 over 86 um
 north, middle    ``clk_ring``, ``div_sync``, ``rst_n``             3      M5     in the lane 3/4 channel
 south            ``mesh0_*`` left of centre, ``mesh1_*`` right     1,054  M5     0.32 um, 170 um per port
-south, by lane   ``scan_in`` and ``scan_out`` 0 to 15, under the   32     M5     under each lane's scan pins
-                 scan pins of lane ``n/2``
-west             APB, ``test_mode``, ``scan_en``, ``scan_*`` 16    93     M4     1 um over 128 um
-                 to 19
+west             APB, ``test_mode``, ``scan_en``, ``scan_in`` and  125    M4     0.39 um over 49 um, beside
+                 ``scan_out`` 0 to 19                                            the SRAM row
 ===============  ================================================  =====  =====  ==========================
 
-The lanes' scan ports sit under their lanes because a lane's two chains run
-through the lane alone. Where a lane's scan pins lie above the mesh ports, its
-scan ports move just outside the mesh ports' span. From the west edge the far lanes' ports were 780 um
-away, and ``scan_in[15]`` missed setup by 289 ps after placement.
+Every scan port stands on the west edge with the APB and test ports, so the
+chip reaches all of them at one edge. Lane 7's scan pins lie about 800 um
+from there. With the port wired straight to the lane pin, that wire shared one
+ring cycle with the port's budget, and ``scan_in[14]`` missed setup by
+108.5 ps after the first placement. Each lane chain therefore has a head flop
+beside its ``scan_in`` port and a tail flop beside its ``scan_out`` port,
+clocked like the chain's own flops (see Scan). The long wire runs from flop
+to flop in a whole cycle of that clock, 1 ns for a ``clk_ring`` chain and 2 or
+4 ns for a ``clk_mesh`` chain in the functional modes, and 10 ns in
+``scan_shift``, and no scan port's path crosses the die in any mode.
 
 Layers and supply:
 
@@ -740,17 +791,30 @@ odd length delivers its input inverted at ``scan_out``.
 Each chain holds the flops of one clock, so a chain should not need to cross
 between the ``clk_ring`` and ``clk_mesh`` trees. Where one does, it crosses
 only through a lockup latch (``DLLx1``). No chain ends on a synchronizer's
-first stage. The lanes' chains are joined to the top's scan ports:
+first stage. The lanes' chains are joined to the top's scan ports through a
+head and a tail flop of the top, on the chain's own clock:
 
-===========================  ================================================
+===========================  ================================================================
 ``scan_in`` / ``scan_out``   Chain
-===========================  ================================================
-``2k``                       lane ``k``, ``clk_ring`` flops (eject buffer entries included)
-``2k+1``                     lane ``k``, ``clk_mesh`` flops (inject buffer entries included)
+===========================  ================================================================
+``2k``                       head flop, lane ``k``'s ``clk_ring`` flops (eject buffer
+                             entries included), tail flop, all on ``clk_ring``
+``2k+1``                     head flop, lane ``k``'s ``clk_mesh`` flops (inject buffer
+                             entries included), tail flop, all on ``clk_mesh``
 16                           top, ``clk_ring`` flops
 17, 18                       top, ``clk_mesh`` flops
 19                           top, APB flops
-===========================  ================================================
+===========================  ================================================================
+
+A lane chain is two flops longer at the top's ports than in the lane. The head
+and tail flops are registers of the RTL (``scan_head_q`` and ``scan_tail_q`` in
+``r2m_top``), so that the RTL and the netlist agree. Synthesis names them
+after the nets they drive (``lane_scan_in[n]`` and ``scan_out[n]``), and the
+placement stage finds them by their connections to the ports, leaves them out
+of the top's own chains and joins each one's scan input to its data input, so
+it takes the same value in both modes. A ``clk_ring`` head on a
+``clk_mesh`` chain would need a lockup latch after it, and a latch open while
+``clk_ring`` is low leaves the long wire half a ring cycle.
 
 In ``scan_shift``, ``test_mode`` and ``scan_en`` are high. ``test_mode`` opens
 the divider's gate and clocks the APB logic from ``clk_ring``, and
@@ -766,5 +830,7 @@ reach ``scan_out`` with ``scan_en`` and ``test_mode`` high and shifts a
 pattern 256 bits longer than the chain through them in Icarus, on the kit's
 cell models. Every bit must come out, inverted when the chain has an odd
 length. At the top the lanes are black boxes. Their chains are shifted on the
-lane's own database, and the top check requires each of ``scan_in[0..15]``
-and ``scan_out[0..15]`` to meet its lane pin through buffers and wires alone.
+lane's own database, and the top check follows each of ``scan_in[0..15]``
+and ``scan_out[0..15]`` to its lane pin through exactly one head or tail flop
+on the chain's clock, with only buffers and inverters besides, and reports
+the inverters on the way.
