@@ -73,10 +73,11 @@ set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
-# West and south: scan, half a period of the clock of each chain's flops
+# West: scan, half a period of the clock of each chain's flops
 # Each chain's ports count from the clock of its flops in these modes: clk_mesh for the lanes' odd chains and
 # the top's chains 17 and 18, pclk for chain 19 (the APB flops), clk_ring for the rest. Counted from clk_ring,
-# chain 19's input delay alone used up the 1000 ps bound on the crossing into pclk.
+# chain 19's input delay alone used up the 1000 ps bound on the crossing into pclk. A lane chain's ports meet
+# its head and tail flops beside them, so these are plain port-to-register budgets.
 set scan_ports {}
 foreach port [get_ports {scan_en scan_in* scan_out*}] {
   set name [get_full_name $port]

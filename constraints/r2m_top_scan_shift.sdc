@@ -38,3 +38,9 @@ set_input_delay {*}$shift_clock -max 5000 $inputs
 set_input_delay {*}$shift_clock -min 0 $inputs
 set_output_delay {*}$shift_clock -max 5000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]
+
+# SRAM write data
+# Every SRAM is held disabled while scan_en is high (assertion off_in_scan_shift in r2m_sram_64x256), so no SRAM
+# samples its write data during a shift. In this mode every mesh edge is a ring edge, and without this an
+# ejection SRAM's data would be checked for hold at the edge that launches it.
+set_false_path -to [get_pins {u_eq*.u_sram.u_macro/wd_in* u_tq*.u_sram.u_macro/wd_in*}]

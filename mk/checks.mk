@@ -42,7 +42,8 @@ check-scan-shift-bad:
 check-scan-shift-top:
 	SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh top $(CHECKS_BUILD)/scan_shift_top $(SCAN_TOP_DB) $(SCAN_TOP_REPORT)
 
-# Must fail on a bypassed flop in chain 16, an APB flop on clk_ring in chain 19 and lane 2's chains crossed
+# Must fail on a bypassed flop in chain 16, an APB flop on clk_ring in chain 19, lane 2's chains crossed
+# and lane 5's clk_mesh head flop on clk_ring
 check-scan-shift-top-bad:
 	mkdir -p $(CHECKS_BUILD)
 	! SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh top $(CHECKS_BUILD)/scan_shift_top_bad $(SCAN_TOP_DB) \
@@ -54,6 +55,7 @@ check-scan-shift-top-bad:
 	  $(CHECKS_BUILD)/scan_shift_top_bad/chain19/netlist.log
 	grep '^FAIL scan-shift chain 19 structure$$' $(CHECKS_BUILD)/scan_shift_top_bad/chain19/netlist.log
 	grep '^lane ports: scan_in\[4\] reaches u_lane2/scan_in\[1\], not' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
+	grep '^lane ports: .* on chain 11 is clocked from clk_ring, not clk_mesh' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
 	grep '^FAIL scan-shift lane ports' $(CHECKS_BUILD)/scan_shift_top_bad/lanes/ports.log
 
 .PHONY: check-route-report check-sram-edge-nets

@@ -15,8 +15,9 @@ case "$level" in
     benches=("$root/tests/cases/r2m_lane_scan_shift.sv")
     ;;
   top)
-    # Chains 0 to 15 are the lanes' own and are only followed to their ports here. Chains 17 and 18 are
-    # split at placement, so the placement's report is the one that describes the database.
+    # Chains 0 to 15 are the lanes' own and are only followed through their head and tail flops to their
+    # ports here. Chains 17 and 18 are split at placement, so the placement's report is the one that
+    # describes the database.
     design=r2m_top
     expected="16 17 18 19"
     db="${3:-$root/build/top/final/r2m_top.odb}"

@@ -1,4 +1,4 @@
-# Scan path of one chain as a netlist for scripts/scan_shift.sh, or the lane chains' ports at the top
+# Scan path of one chain as a netlist for scripts/scan_shift.sh, or the lane chains' ends at the top
 source [file dirname [info script]]/../flow/common/clock_domains.tcl
 source $::env(SCAN_SETTINGS)
 read_db $::env(SCAN_DB)
@@ -44,8 +44,40 @@ proc scan_driver {net} {
 }
 
 # Lane chains at the top
-# Each lane pin must meet its port through buffers and wires alone. Any other
-# load on the way is a fault too, because the RTL joins them directly.
+# Each lane chain runs from its scan_in port through one head flop to the lane
+# pin, and from the lane pin through one tail flop to its scan_out port, both
+# flops on the chain's clock and both taking their data input as scan input.
+# Only buffers and inverters may stand between, and the inverters are counted.
+proc forward {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [list $net $loads $inverters]
+    }
+    if {[string match INV* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      incr inverters
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return [list $net {} $inverters]
+}
+
+# The flop whose D and SI are the loads of a net, or a description of what is there
+proc chain_flop {loads} {
+  set insts [lsort -unique [lmap iterm $loads {[$iterm getInst]}]]
+  set pins [lsort [lmap iterm $loads {[$iterm getMTerm] getName}]]
+  if {[llength $insts] == 1 && [string match SDF* [[[lindex $insts 0] getMaster] getName]] && $pins eq {D SI}} {
+    return [list ok [lindex $insts 0]]
+  }
+  if {[llength $loads] == 0} {
+    return [list fault "an open net"]
+  }
+  return [list fault [join [lmap iterm $loads {pin_name $iterm}] ", "]]
+}
+
 if {$::env(SCAN_CHAIN) eq "lanes"} {
   set faults 0
   for {set lane 0} {$lane < 8} {incr lane} {
@@ -57,51 +89,54 @@ if {$::env(SCAN_CHAIN) eq "lanes"} {
     }
     foreach chain {0 1} {
       set port [expr {2 * $lane + $chain}]
+      set domain [expr {$chain ? "clk_mesh" : "clk_ring"}]
       set lane_in [$inst findITerm "scan_in\[$chain\]"]
       set lane_out [$inst findITerm "scan_out\[$chain\]"]
+      set found {}
 
-      set net [[$block findBTerm "scan_in\[$port\]"] getNet]
-      set buffers 0
-      set reached "an open net"
-      while {$net ne "NULL" && $buffers < 100} {
-        set loads [lmap iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {set iterm} else continue
-        }]
-        if {[llength $loads] != 1 || [llength [$net getBTerms]] != ($buffers == 0)} {
-          set reached "[llength $loads] loads on [$net getName]"
-          break
-        }
-        set load [lindex $loads 0]
-        if {$load eq $lane_in} {
-          set reached ok
-          break
-        }
-        if {![is_buffer [$load getInst]] || [[$load getMTerm] getName] ne "A"} {
-          set reached [pin_name $load]
-          break
-        }
-        incr buffers
-        set net [[[$load getInst] findITerm Y] getNet]
-      }
-      if {$reached eq "ok"} {
-        puts "lane ports: scan_in\[$port\] reaches u_lane$lane/scan_in\[$chain\] through $buffers buffers"
-      } else {
-        puts "lane ports: scan_in\[$port\] reaches $reached, not u_lane$lane/scan_in\[$chain\]"
+      # Port to head flop to lane pin
+      lassign [forward [[$block findBTerm "scan_in\[$port\]"] getNet]] net loads inverters
+      lassign [chain_flop $loads] status head
+      if {$status ne "ok"} {
+        puts "lane ports: scan_in\[$port\] reaches $head, not a head flop"
         incr faults
+      } else {
+        lassign [forward [[$head findITerm QN] getNet]] net loads more
+        incr inverters $more
+        if {$loads ne [list $lane_in]} {
+          puts "lane ports: scan_in\[$port\] reaches [join [lmap iterm $loads {pin_name $iterm}] ", "], not u_lane$lane/scan_in\[$chain\]"
+          incr faults
+        } else {
+          puts "lane ports: scan_in\[$port\] reaches u_lane$lane/scan_in\[$chain\] through [plain_name $head] and $inverters inverters"
+        }
+        lappend found $head
       }
 
-      set driver [scan_driver [[$block findBTerm "scan_out\[$port\]"] getNet]]
-      if {$driver eq $lane_out} {
-        puts "lane ports: scan_out\[$port\] is driven from u_lane$lane/scan_out\[$chain\]"
-      } else {
-        set source nothing
-        if {[lindex $driver 0] eq "port"} {
-          set source [lindex $driver 1]
-        } elseif {$driver ne ""} {
-          set source [pin_name $driver]
-        }
-        puts "lane ports: scan_out\[$port\] is driven from $source, not u_lane$lane/scan_out\[$chain\]"
+      # Lane pin to tail flop to port
+      lassign [forward [$lane_out getNet]] net loads inverters
+      lassign [chain_flop $loads] status tail
+      if {$status ne "ok"} {
+        puts "lane ports: u_lane$lane/scan_out\[$chain\] reaches $tail, not a tail flop"
         incr faults
+      } else {
+        lassign [forward [[$tail findITerm QN] getNet]] net loads more
+        incr inverters $more
+        set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+        if {[llength $loads] != 0 || $ports ne [list "scan_out\[$port\]"]} {
+          puts "lane ports: u_lane$lane/scan_out\[$chain\] reaches [concat $ports [lmap iterm $loads {pin_name $iterm}]], not scan_out\[$port\] alone"
+          incr faults
+        } else {
+          puts "lane ports: scan_out\[$port\] is driven from u_lane$lane/scan_out\[$chain\] through [plain_name $tail] and $inverters inverters"
+        }
+        lappend found $tail
+      }
+
+      foreach flop $found {
+        set flop_domain [clock_domain [$flop findITerm CLK] $clock_roots]
+        if {$flop_domain ne $domain} {
+          puts "lane ports: [plain_name $flop] on chain $port is clocked from [expr {$flop_domain eq "" ? "no root" : $flop_domain}], not $domain"
+          incr faults
+        }
       }
     }
   }

@@ -199,39 +199,13 @@ place_pin_row north M5 {div_sync clk_ring rst_n} [expr {$middle - 1.5}] [expr {$
 place_pin_row south M5 [ports_matching {^mesh0_}] [expr {$middle - 112}] [expr {$middle - 2}]
 place_pin_row south M5 [ports_matching {^mesh1_}] [expr {$middle + 2}] [expr {$middle + 112}]
 
-# Lane scan ports
-# A lane's two chains run from scan_in to scan_out through the lane alone.
-# From the west edge the far lanes' scan pins lay 780 um away and missed the
-# half-period budget by up to 290 ps, so each lane's four scan ports stand
-# on the south edge below its scan pins, outside the mesh ports' span.
-set mesh_low [expr {$middle - 112}]
-set mesh_high [expr {$middle + 112}]
-set lane_scan_ports {}
-dict for {index inst} $lanes {
-  set pins_x {}
-  foreach mterm [$lane_master getMTerms] {
-    if {[regexp {^scan_(in|out)\[[01]\]$} [$mterm getName]]} {
-      set box [$mterm getBBox]
-      lappend pins_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-  set x [expr {[ord::dbu_to_microns [lindex [$inst getLocation] 0]] + [tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
-  if {$x > $mesh_low - 4 && $x < $mesh_high + 4} {
-    set x [expr {$x - $mesh_low < $mesh_high - $x ? $mesh_low - 4 : $mesh_high + 4}]
-  }
-  set ports [list "scan_in\[[expr {2 * $index}]\]" "scan_in\[[expr {2 * $index + 1}]\]" \
-    "scan_out\[[expr {2 * $index}]\]" "scan_out\[[expr {2 * $index + 1}]\]"]
-  place_pin_row south M5 $ports [expr {$x - 1.5}] [expr {$x + 1.5}]
-  lappend lane_scan_ports {*}$ports
-}
-
-set west {}
-foreach port [concat [ports_matching {^(pclk|presetn|apb_.*)$}] [ports_matching {^(test_mode|scan_.*)$}]] {
-  if {$port ni $lane_scan_ports} {
-    lappend west $port
-  }
-}
+# West edge
+# Every scan port stands here with the APB and test ports. Each lane chain has
+# a head and a tail flop in the top beside its ports, so the wire to a far lane
+# runs flop to flop.
+set west [concat [ports_matching {^(pclk|presetn|apb_.*)$}] [ports_matching {^(test_mode|scan_.*)$}]]
 place_pin_row west M4 $west [expr {$sram_y - 2.16}] [expr {$sram_y + $sram_height}]
+puts "west ports: [llength $west]"
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -1,6 +1,7 @@
 # r2m_top placement: scan chain split, global placement, port buffers, repair, legalization
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/kit.tcl
+source $flow_dir/common/clock_domains.tcl
 source $flow_dir/top/settings.tcl
 
 # The SRAM has one Liberty view, which serves both corners.
@@ -56,21 +57,74 @@ foreach inst [$block getInsts] {
 }
 
 # Lane chains
-# Lane k's chain j runs from scan_in[2k+j] to scan_out[2k+j] straight through
-# the RTL, before any port buffer is added.
+# Lane k's chain j runs from scan_in[2k+j] through a head flop, the lane and a
+# tail flop to scan_out[2k+j], with the head and tail on the chain's clock. The
+# scan stage stitched them into the top's chains 16 and 17 like any other flop,
+# so they are found here by their connections, taken out of those chains, and
+# given their data input as scan input, which they then take in both modes.
+# Last net of a run of buffers and inverters, and its loads
+proc chain_net {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc chain_loads {net} {
+  return [lmap iterm [[chain_net $net] getITerms] {
+    if {[$iterm isInputSignal]} {set iterm} else continue
+  }]
+}
+
+proc chain_end_flop {net} {
+  set loads [chain_loads $net]
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"
+      || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return ""
+  }
+  set flop [[lindex $loads 0] getInst]
+  if {![string match SDFH* [[$flop getMaster] getName]]} {
+    return ""
+  }
+  return $flop
+}
+
+set chain_ends {}
+set chain_end_names {}
 for {set lane 0} {$lane < 8} {incr lane} {
   set inst [$block findInst u_lane$lane]
   foreach chain {0 1} {
     set port [expr {2 * $lane + $chain}]
-    foreach {pin port_name} [list scan_in "scan_in\[$port\]" scan_out "scan_out\[$port\]"] {
-      set net [[$inst findITerm "$pin\[$chain\]"] getNet]
-      if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port_name] < 0} {
-        error "u_lane$lane/$pin\[$chain\] is not on $port_name"
-      }
+    set domain [expr {$chain ? "clk_mesh" : "clk_ring"}]
+    set head [chain_end_flop [port_net "scan_in\[$port\]"]]
+    set tail [chain_end_flop [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+    if {$head eq "" || $tail eq ""} {
+      error "scan_in\[$port\] or u_lane$lane/scan_out\[$chain\] does not meet one flop's data input"
     }
+    if {[chain_loads [[$head findITerm QN] getNet]] ne [list [$inst findITerm "scan_in\[$chain\]"]]} {
+      error "head flop [$head getName] does not drive u_lane$lane/scan_in\[$chain\] alone"
+    }
+    if {[chain_net [[$tail findITerm QN] getNet]] ne [port_net "scan_out\[$port\]"]} {
+      error "tail flop [$tail getName] does not reach scan_out\[$port\]"
+    }
+    foreach flop [list $head $tail] {
+      if {[clock_domain [$flop findITerm CLK] $clock_roots] ne $domain} {
+        error "[$flop getName] on chain $port is not clocked from $domain"
+      }
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect [[$flop findITerm D] getNet]
+      dict set chain_end_names [string map {\\ {}} [$flop getName]] 1
+    }
+    lappend chain_ends $head "scan_in\[$port\]" $tail "scan_out\[$port\]"
   }
 }
-puts "lane chains 0-15 on their ports"
+puts "lane chains 0-15: a head and a tail flop each, on their chain's clock"
 
 # Timing setup
 read_sdc $::env(SDC_FILE)
@@ -108,6 +162,48 @@ foreach inst [$block getInsts] {
     lappend held $inst [dict get $areas $owner]
   }
 }
+
+# Lane configuration copies and scan chain ends
+# Each lane's copy of the configuration and ring reset is held in the strip
+# between its SRAM and the lane, under the lane's pins that it drives, and each
+# scan head or tail flop at the west edge beside its port. Held cells, not
+# regions, for the reason above. Left free, the copies gathered where their
+# shared inputs come from, which is what they are there to avoid.
+set edge_cells {}
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set reach [ord::microns_to_dbu 6.0]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]
+      || ![regexp {^lane_feed\[(\d)\]\.u_retime[./]} [string map {\\ {}} [$inst getName]] -> lane]} continue
+  set lane_inst [$block findInst u_lane$lane]
+  set pins_x {}
+  foreach load [chain_loads [[$inst findITerm QN] getNet]] {
+    if {[$load getInst] eq $lane_inst} {
+      lappend pins_x [lindex [$load getAvgXY] 1]
+    }
+  }
+  if {![llength $pins_x]} {
+    error "[$inst getName] drives no pin of u_lane$lane"
+  }
+  set left [expr {[tcl::mathfunc::min {*}$pins_x] - $reach}]
+  set right [expr {[tcl::mathfunc::max {*}$pins_x] + $reach}]
+  set area [list $left $sram_top $right $lane_bottom]
+  lappend held $inst $area
+  lappend edge_cells $inst u_lane$lane
+}
+set core_left [[$block getCoreArea] xMin]
+foreach {flop port} $chain_ends {
+  set pin_y [lindex [[[$block findBTerm $port] getBBox] yCenter]]
+  set area [list $core_left [expr {$pin_y - $reach / 2}] [expr {$core_left + $reach}] [expr {$pin_y + $reach / 2}]]
+  lappend held $flop $area
+  lappend edge_cells $flop $port
+}
+puts "lane configuration copies and scan chain ends held: [expr {[llength $edge_cells] / 2}]"
 
 # Holding the registers alone left the gates between the read port and the
 # head flags to the placer, which pulled them toward the route table and then
@@ -292,6 +388,12 @@ proc stitch_chain {index flops} {
   return $flops
 }
 
+foreach index {16 17} {
+  dict set chains $index [lmap element [dict get $chains $index] {
+    if {[dict exists $chain_end_names [lindex $element 0]]} continue
+    set element
+  }]
+}
 set mesh_flops [lmap element [dict get $chains 17] {dict get $flops_by_name [lindex $element 0]}]
 set mesh_flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $mesh_flops]
 set half [expr {[llength $mesh_flops] / 2}]
@@ -443,6 +545,35 @@ foreach corner {ss ff} {
   }
 }
 close $summary
+
+# Lane configuration copies and scan chain ends, distance to what they serve
+set report [open $stage_dir/edge_registers.txt w]
+puts $report "# Generated by flow/top/place.tcl: held flop, what it serves, distance in um (x, y)"
+foreach {inst target} $edge_cells {
+  lassign [$inst getLocation] x y
+  if {[string match u_lane* $target]} {
+    set nearest ""
+    foreach load [chain_loads [[$inst findITerm QN] getNet]] {
+      lassign [$load getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_x $pin_y [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {$nearest eq ""} {
+      error "[$inst getName] drives no pin after placement"
+    }
+    lassign $nearest distance pin_x pin_y pin
+  } else {
+    set box [[$block findBTerm $target] getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    set pin $target
+  }
+  puts $report [format "%s %s %.1f %.1f" [string map {\\ {}} [$inst getName]] $pin \
+    [ord::dbu_to_microns [expr {abs($pin_x - $x)}]] [ord::dbu_to_microns [expr {abs($pin_y - $y)}]]]
+}
+close $report
 
 write_db $::env(STAGE_OUTPUT)
 save_image -resolution 0.2 -display_option {{Layers/*} false} $stage_dir/r2m_top_placed.png

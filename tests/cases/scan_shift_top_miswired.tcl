@@ -1,5 +1,6 @@
 # Bad case for the top's scan shift check: a route table flop bypassed (chain 16 a flop short), an APB
-# flop clocked from clk_ring with no lockup latch (chain 19), and lane 2's two chains crossed
+# flop clocked from clk_ring with no lockup latch (chain 19), lane 2's two chains crossed, and the head flop
+# of lane 5's clk_mesh chain clocked from clk_ring
 
 # Bypass
 # Repair buffers some of the scan nets, so the first flop from the middle of the list whose QN
@@ -48,3 +49,26 @@ foreach pin {scan_in scan_out} {
   $second connect $first_net
 }
 puts "broken: u_lane2 scan pins 0 and 1 crossed"
+
+# Head flop on the wrong clock
+set net [[$block findBTerm {scan_in[11]}] getNet]
+set head ""
+for {set depth 0} {$depth < 20 && $head eq ""} {incr depth} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      set head [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "A"} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set net $next
+  if {$net eq ""} break
+}
+if {$head eq ""} {
+  error "no head flop on scan_in\[11\]"
+}
+[$head findITerm CLK] disconnect
+[$head findITerm CLK] connect [[$block findBTerm clk_ring] getNet]
+puts "broken: [$head getName] clocked from clk_ring"
