@@ -8,12 +8,15 @@ RUMUR := rumur
 mesh_credit.deadlock := off
 gateway_pair.deadlock := stuttering
 ring_stop.deadlock := off
+transit_lists.deadlock := off
 
 # Each run names its model and the constants it changes. A run with an
 # expected message must stop with that error, to show the check can fail.
 MODEL_RUNS := mesh_outbound mesh_inbound mesh_late_router \
               pair_reserved pair_unreserved \
-              stop_r2 stop_r4 stop_route_change stop_starvation stop_starvation_unmarked
+              stop_r2 stop_r4 stop_route_change stop_starvation stop_starvation_unmarked \
+              transit_r2 transit_r4 transit_route_unguarded transit_single_return \
+              transit_stale_head transit_short_sram
 
 mesh_outbound.model := mesh_credit
 mesh_outbound.set := INBOUND=false
@@ -48,6 +51,27 @@ stop_starvation.set := $(STARVATION)
 stop_starvation_unmarked.model := ring_stop
 stop_starvation_unmarked.set := $(STARVATION) MARK=false
 stop_starvation_unmarked.expect := tracked flit refused too often
+
+transit_r2.model := transit_lists
+transit_r2.set := RATIO=2
+
+transit_r4.model := transit_lists
+
+transit_route_unguarded.model := transit_lists
+transit_route_unguarded.set := ROUTE_WAIT=false
+transit_route_unguarded.expect := word left ahead of an older word of its stream
+
+transit_single_return.model := transit_lists
+transit_single_return.set := OWED_COUNT=false
+transit_single_return.expect := invariant "credits" failed
+
+transit_stale_head.model := transit_lists
+transit_stale_head.set := HEAD_FORWARD=false
+transit_stale_head.expect := invariant "lists well formed" failed
+
+transit_short_sram.model := transit_lists
+transit_short_sram.set := ENTRIES=3
+transit_short_sram.expect := word written without a free entry
 
 .PHONY: model model-tools
 
