@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The credit and ordering rules of the gateway are checked in three small
+The credit and ordering rules of the gateway are checked in four small
 Murphi models, written from Interface of r2m_top before the RTL. Each model
 keeps the rules as that specification states them, at the smallest sizes at
 which requests still collide, and checks every reachable state.
@@ -14,6 +14,8 @@ which requests still collide, and checks every reachable state.
 * ``ring_stop.m`` is the ring stop of one lane, one step per ring cycle, with
   the eject decode, credit counter, open words, ratio buffer, injection limit,
   reserved slot and starved mark.
+* ``transit_lists.m`` is a transit queue that keeps one linked list per lane
+  in its SRAM, written while that organisation is being designed.
 
 A message or event that a state does not expect stops the run with an error,
 and so does any counter that would leave its range. Ownership, data and order
@@ -26,33 +28,39 @@ fails the run, so a model cannot pass by missing the case it was written for.
 Running the models
 ------------------
 
-``make model`` runs ten configurations of the three models. It needs the
+``make model`` runs sixteen configurations of the four models. It needs the
 Debian package ``rumur`` and a C compiler, installs nothing, and stops with a
 message if rumur is missing. Each run is the model with some constants
 changed, written to ``build/model/NAME.m``. Rumur turns it into C, which is
 compiled with ``cc -O2 -mcx16`` and run on two threads with a limit of five
-minutes. A run passes when it finds no error. The three runs with an expected
+minutes. A run passes when it finds no error. The seven runs with an expected
 message must stop with that error instead, which shows that the check they
 carry can fail.
 
-The table gives the figures of one ``make -j3 model``, which took 2 min 50 s.
-Times are wall-clock seconds with three runs sharing the machine. A run that
+The table gives the figures of one ``make -j2 model``, which took 4 min 3 s.
+Times are wall-clock seconds with two runs sharing the machine. A run that
 stops counts the states explored until then, which varies from one run to the
 next because two threads share the search.
 
 ==========================  ================  =========  =====================================================
 Run                         States            Seconds    Result
 ==========================  ================  =========  =====================================================
-mesh_outbound               3,413             <1         no error
+mesh_outbound               3,413             1          no error
 mesh_inbound                1,895             <1         no error
 mesh_late_router            24                <1         stops: credit reaches a router port before it counts
-pair_reserved               10,793            5          no error
-pair_unreserved             444,820           126        stops: deadlock
-stop_r2                     451,835           25         no error
-stop_r4                     2,164,627         111        no error
-stop_route_change           369,043           24         no error
-stop_starvation             3,140,580         96         no error
-stop_starvation_unmarked    121,841           2          stops: tracked flit refused too often
+pair_reserved               10,793            4          no error
+pair_unreserved             440,132           105        stops: deadlock
+stop_r2                     451,835           18         no error
+stop_r4                     2,164,627         79         no error
+stop_route_change           369,043           16         no error
+stop_starvation             3,140,580         68         no error
+stop_starvation_unmarked    115,255           1          stops: tracked flit refused too often
+transit_r2                  301,296           59         no error
+transit_r4                  282,456           53         no error
+transit_route_unguarded     57,507            2          stops: word left ahead of an older word of its stream
+transit_single_return       2,183             <1         stops: invariant "credits" failed
+transit_stale_head          34                1          stops: invariant "lists well formed" failed
+transit_short_sram          325               1          stops: word written without a free entry
 ==========================  ================  =========  =====================================================
 
 The counts rise quickly with any size. A run that would pass five minutes is
@@ -278,6 +286,115 @@ injected from the mesh, the two-cycle slot timing (fixed by construction),
 the ring. The starvation runs use two destinations and no inbound traffic,
 because three destinations on a 12-slot ring did not finish in ten minutes.
 
+Transit list model
+------------------
+
+This model is written for the transit queue that keeps one linked list per
+lane in its SRAM, ahead of its RTL. A word from a mesh port is looked up in
+the route table when it is written and is appended to the list of the lane
+that its entry names, clockwise (lane 0 here) or counter-clockwise (lane 1).
+Free entries are shared by the two lists. Each lane has a head register,
+which an SRAM read loads from the front of its list, and a word leaves the
+queue when its lane takes it from there. One step is one mesh cycle, and as in
+the mesh credit model every decision reads the state at the start of the
+cycle.
+
+In each mesh cycle:
+
+#. Each router that holds a credit may send one word to any destination. The
+   words are written port 0's first, each to the lowest entry that was free at
+   the start of the cycle.
+#. A lane wants a read when its list holds a word and its head register is
+   empty or taken in this cycle. At ÷4 every such lane reads. At ÷2 one of them
+   reads, either one, and neither reads when both ports write.
+#. Each lane takes its head or stalls, as it chooses.
+#. A read frees its entry at the end of the cycle and adds one credit owed to
+   the word's source port. Each port returns one owed credit per cycle.
+
+Between cycles the route entry of a destination can change, and in the
+passing runs only while no word to that destination is held in a list or a
+head register. The core reset can be asserted at any time. It holds
+``mesh{p}_link_rst``, so both routers clear their ports, and on its release
+the block owes each router its full share. The wait after the link reset
+falls is left to the mesh credit model.
+
+The model checks:
+
+* credits. A router's credits, the entries holding its words and the credits
+  owed to it add up to its share whenever the core runs.
+* the lists. Walking each list from its head reaches its tail after as many
+  entries as its count, and every used entry lies on exactly one list. Every
+  write finds a free entry.
+* data and order. One word of a stream (source port and destination) is
+  watched, and later words of that stream are marked. The watched word must
+  be held exactly once, in a list or a head register, until it leaves or a
+  reset drops it, and no marked word may leave before it.
+* reset. While the core is in reset, the lists and head registers are empty
+  and every entry is free.
+* progress. From every state the watched word can leave, and the queue can
+  drain with every credit back at its router. Lanes stall as they choose, so
+  this shows that no state traps a word, not that the read arbiter is fair.
+
+================================  =======================  =====
+Quantity                          Design                   Model
+================================  =======================  =====
+SRAM entries per transit queue    64                       4
+Credits per port                  32                       2
+Destinations                      64                       2
+Lanes of the class                2                        2
+Ratio                             2 or 4                   2 and 4
+================================  =======================  =====
+
+These are the smallest sizes at which the lists collide. Two entries of one
+port can be freed in one cycle only with a share of at least 2, and the SRAM
+must then hold 4 entries, because with 3 the first write that finds them all
+used fails the free-entry check (``transit_short_sram``). With the route-change
+rule one destination never has words in both lists at once, so two
+destinations are needed. Both passing runs reach every cover point that
+applies at their ratio. At ÷4 these include both reads freeing two entries of
+one port, both lists holding words and the two lists interleaved in the SRAM,
+and at ÷2 a read waiting for the second write. A share of 1 with 2 entries
+reached neither the double free nor an owed count above one. A share of 3 with
+6 entries and, separately, three destinations had each explored about 3
+million states when the five-minute limit stopped them, so neither is a
+``make model`` run.
+
+What had to be decided:
+
+* At ÷4 both lanes can read words of one port in the same mesh cycle, and the
+  port returns one credit per cycle. The owed count must take both. A count
+  that takes one freed entry per cycle, as a port that returned each credit
+  as its entry is freed would, loses a credit (``transit_single_return``). At
+  ÷2 at most one entry is freed per cycle, so the count never rises above what
+  is left of the initial return.
+* When a list holds one word and that word is read in the cycle in which a
+  word is appended to the same list, the new head is the pointer written in
+  that cycle. Taken from the link flops as they were at the start of the
+  cycle, the head points at the freed entry and the list is broken
+  (``transit_stale_head``).
+* An entry freed by a read is written again at the earliest in the next mesh
+  cycle. Credits make this free of cost, because a credit for the entry
+  leaves in the cycle after the read at the earliest. RTL that reuses an
+  entry in the cycle that frees it must order the read before the write in
+  the SRAM.
+* Order per destination and source port now holds only within a lane. A
+  route change sends later words of the destination to the other list, and
+  they can leave ahead of words still queued in the first
+  (``transit_route_unguarded``). The queued words that matter include the
+  head registers, which the trace below uses, not only the SRAM. Software
+  can only keep order if no word to the destination reaches the block
+  between its check for an empty queue and the route-table write taking
+  effect, so the traffic to that destination must be stopped at its sources
+  first. Interface of r2m_top has no empty status for a transit queue yet.
+
+Left out: the other classes and the crossbar, the lanes beyond their head
+registers, flits within a word, ratio changes, the wait and late router start
+after the link reset (both in the mesh credit model), and the order in which
+words of the two lanes reach a core on the ring. Entries are allocated lowest
+first. Another order changes which entries the lists take but not how many,
+and no run tried one. Words from the two ports
+in one cycle are kept in port order only when they go to the same lane.
+
 Counterexamples
 ---------------
 
@@ -332,3 +449,45 @@ per cycle (``queue credits``), a transit side that drops the credit of a word
 read during the initial return (``transit credits``), a block that counts
 credits during the link reset and a router that keeps its buffer over the link
 reset (both ``router buffer credits``). They are not part of ``make model``.
+
+Route change under a queued word (``transit_route_unguarded``, testbench case
+``transit_route_overtake``). Destination 0 routes to the counter-clockwise
+lane. Port 1 sends word A to destination 0, which the next cycle's read moves
+into that lane's head register, where it waits because the lane stalls. In
+the same cycle the route entry of destination 0 changes to clockwise and
+port 1 sends word B to it. B goes to the clockwise list, is read a cycle
+later, and the clockwise lane takes it while A still waits. Testbench: set
+``ROUTE[d]`` = 3 for one destination of class 3, hold the counter-clockwise
+lane's inject buffer full, send A to ``d`` on port 1, write ``ROUTE[d]`` = 2
+once A is written, send B to ``d`` on port 1 and let the clockwise lane run.
+The order checker must report B ahead of A. The same sequence with the traffic
+stopped and the queue empty before the route write must pass.
+
+Two entries of one port freed in one cycle (``transit_single_return``,
+testbench case ``transit_double_free``). Both ports send a word to destination
+0 (clockwise) in one cycle, so the clockwise list holds port 0's word and then
+port 1's. Port 0's word is read into the clockwise head register, and port 1
+sends a word to destination 1 (counter-clockwise) in the same cycle. In the
+next cycle the clockwise lane takes its head, and both lanes read, each an
+entry of port 1. A count that takes one of them leaves port 1 one credit short
+for good. Testbench at ÷4: fill both lanes' head registers and stall both
+lanes, send one word from port 1 to a clockwise and one to a
+counter-clockwise destination of class 3, then release both lanes in the same
+mesh cycle. Once the traffic stops, each router must hold 32 credits on VC 3.
+
+Last word of a list read while a word is appended (``transit_stale_head``,
+testbench case ``transit_append_on_last``). Port 1 sends two words to
+destination 0 in consecutive mesh cycles while the clockwise lane is ready.
+The first is read in the cycle in which the second is appended, and a head
+taken from the old link points at the freed entry. Testbench, at both ratios:
+send two words to one destination in back-to-back mesh cycles with its lane
+ready, then a third after a gap. All three must leave in order, and the
+queue must then be empty with 32 credits at each router.
+
+SRAM smaller than both ports' shares (``transit_short_sram``, testbench case
+``transit_full_share``). With 3 entries and 2 credits per port, both ports
+send in two consecutive cycles and the fourth word finds no free entry. At the
+design's sizes 64 entries hold exactly the two shares. Testbench: stall both
+lanes of class 3 and let both routers spend all 32 credits on VC 3. All 64
+words must be written, and after the lanes are released every word must leave
+once, in order per destination and port.
