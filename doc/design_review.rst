@@ -27,11 +27,8 @@ First review of the plan
      - A transit queue takes two writes per mesh cycle, port 0's first, and
        its read waits. Two ports on one class share one word per mesh cycle
        at 2:1, a stated limit.
-     - ``shared_class`` (2:1 and 4:1, every word and its order). At 4:1 the
-       design reaches 1.0 word per mesh cycle in total, not one per port,
-       because the transit queue reads one word per mesh cycle. This run
-       fails and is listed as open. ``make transit-drain`` models the queue's
-       drain: two heads reach 1.50, and only one list per lane reaches 1.9.
+     - ``shared_class`` (2:1 and 4:1, every word and its order). The rate at
+       4:1 is finding R1a below.
    * - R2
      - A core reset of 16 ring cycles drove empty slots and lost flits that
        only passed through.
@@ -426,3 +423,67 @@ ports, at 2:1 and 4:1. The faults it found are below.
      - One inverter drives every tap's high-half select. The order rule is
        unchanged by the crossbar.
      - Wording only
+
+Review of the transit lists
+---------------------------
+
+The transit queue read one word per mesh cycle from one FIFO, so two ports
+sending one class reached 1.0 word per mesh cycle together at 4:1. The
+changed plan keeps one linked list per lane in each transit SRAM. The cases
+below were worked through its SRAM schedule, heads and credits at both ratios
+before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1a
+     - Both ports send class 3 at full rate at 4:1 with random destinations.
+       With one FIFO and one head the queue drains 1.0 word per mesh cycle,
+       and with two heads 1.50, because a word for a busy lane holds up the
+       words behind it.
+     - high
+     - One linked list per lane in the SRAM, chosen from the route table as
+       the word is written, a head register per lane, and two reads per mesh
+       cycle at 4:1. The 2:1 schedule and its limit are unchanged.
+     - ``shared_class`` (at least 1.9 words per mesh cycle at 4:1, every word
+       and its order); ``make transit-drain`` (1.99 in the model)
+   * - L1
+     - At 4:1 the SRAM reads one lane's word at the mesh edge and the other's
+       at ring edge 3. ``rd_out`` keeps only the later word and the heads
+       sample once, at the next mesh edge, so the first word is lost.
+     - high
+     - A 256-bit staging register on ``clk_ring`` takes the first word at
+       ring edge 1 and hands it to its head at the mesh edge. Its hold check
+       to the heads moves one ring cycle later, because it never loads at a
+       mesh edge.
+     - ``shared_class`` at 4:1 (every word); ``staging_between_mesh_edges``
+       in every run
+   * - L2
+     - Both lanes of a class take a word of one port and VC in the same mesh
+       cycle. ``mesh{p}_rx_credit`` carries one credit per VC and cycle, so
+       one of the two credits is lost each time.
+     - high
+     - The port's count of credits owed per VC, which also returns the 32
+       credits after a link reset, takes up to two in a cycle and returns one
+       per mesh cycle while it is above zero.
+     - ``transit_lists`` (port 0 alone fills both lists of class 3 at 4:1,
+       they drain together, and the router model ends with 32 credits per
+       VC)
+   * - L5
+     - Twenty words for core 5 wait on the clockwise list. Software points
+       ``ROUTE[5]`` counter-clockwise, and the next word for core 5 leaves at
+       once through the other lane, ahead of the twenty.
+     - medium
+     - Stated in *Interface of r2m_top*, "Receive": a route change applies to
+       words written after it, and order for a destination holds across it
+       only once none of its earlier words is queued. ``TRANSIT_EMPTY`` shows
+       when each lane's words have left.
+     - ``transit_lists`` (a route change with twenty words queued: later
+       words leave on the new lane while the old lane's bit reads 0, and the
+       bit reads 1 once they have left)

@@ -296,17 +296,39 @@ transit queue adds one credit owed to its source port on its VC. The router
 port must be out of reset and counting credits within 8 mesh cycles after
 ``mesh{p}_link_rst`` falls.
 
-Words from both ports on one VC in the same mesh cycle are both written, port
-0's first, so port 0's word leaves first. A transit queue sustains one write
-and one read per mesh cycle at 2:1. Two ports that send one class at full rate
-share one word per mesh cycle at 2:1 (a limit of one single-port SRAM per
-class) and reach full rate at 4:1. Credits bound every backlog, so no word is
+The route entry of the word's destination is read as the word is written,
+and puts it on the list of lane ``2c`` (code 2) or ``2c+1`` (code 3) of its
+class ``c``. An entry that names a mesh port puts the word on the clockwise
+list and sets ``ERROR.TRANSIT_ROUTE``. Each lane takes the first word of its
+own list as one or two flits in order (flit 0 first), and waits only while
+its own inject buffer is full. Words from both ports on one VC in the same
+mesh cycle are both written, port 0's first, so port 0's word leaves first
+when both go to one lane.
+
+Words for one destination leave in the order in which they were written. This
+holds for the words of each source port and across both ports, as long as the
+destination's route entry does not change while any of them is queued. Words
+for different lanes keep no order between them.
+
+A route-table write moves no word that is already queued. It applies to the
+words sampled on ``mesh{p}_rx`` from the mesh edge at which it takes effect.
+Words written before it stay on the old lane's list, so a later word for the
+same destination can leave on the new lane first. Order for that destination
+holds again once none of its words written before the change is queued. A
+bit of ``TRANSIT_EMPTY`` reads 1 when its lane has no word in the transit
+queue, so software that needs the order can wait for the old lane's bit to
+read 1 once after the write has completed.
+
+A transit queue sustains one write and one read per mesh cycle at 2:1. Two
+ports that send one class at full rate share one word per mesh cycle at 2:1
+(a limit of one single-port SRAM per class). At 4:1 each lane's list gives one
+word per mesh cycle, so the two ports reach full rate together when their
+words are spread over both lanes. Credits bound every backlog, so no word is
 dropped.
 
-The transit head goes to the lane that its route entry names, as one or two
-flits in order (flit 0 first). An entry that names a mesh port sends the word
-to the clockwise lane and sets ``ERROR.TRANSIT_ROUTE``. A head waits while its
-lane's inject buffer is full, and words of one class keep their order.
+Both lanes of a class can take a word in the same mesh cycle. When both words
+came from the same port, the block owes that port two credits on the VC and
+returns them in two mesh cycles, one per cycle, like any other credit owed.
 
 Link reset
 ~~~~~~~~~~
@@ -364,8 +386,8 @@ During core reset:
 * APB accesses to core registers complete with ``apb_pslverr`` and no effect;
 * the APB registers (``CTRL``) keep their values.
 
-Core reset clears the queues, credits, open words, ratio buffers and
-``ERROR``. The configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT``,
+Core reset clears the queues (the transit lists included), credits, open
+words, ratio buffers and ``ERROR``. The configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT``,
 ``RESERVE_PERIOD``) is kept, so traffic resumes after a core reset alone with
 no software action.
 
@@ -404,7 +426,9 @@ Address   Name                 Bits  Access    Reset       Meaning
 0x018     RESERVE_PERIOD       7:0   RW core   64 (power)  ring cycles without a reserved slot before one is marked; 0: off
 0x01C     ERROR.SYNC           0     W1C core  0           a ``div_sync`` disagreed with the running phase
 0x01C     ERROR.EJECT_ROUTE    1     W1C core  0           an ejection head's entry named a ring direction
-0x01C     ERROR.TRANSIT_ROUTE  2     W1C core  0           a transit head's entry named a mesh port
+0x01C     ERROR.TRANSIT_ROUTE  2     W1C core  0           a word from the mesh was written while its entry named a mesh port
+0x020     TRANSIT_EMPTY        7:0   RO core   0xFF        bit ``i``: no word for lane ``i`` in its transit queue (list,
+                                                           staging copy or head)
 0x400+4d  ROUTE[d]             1:0   RW core   2 (power)   route entry for destination core ``d`` = 0 to 63
 ========  ===================  ====  ========  ==========  ================================================================
 
@@ -438,4 +462,7 @@ Reserved slot and injection limit             The reserved slot is always used a
 ``div_sync`` while the core waits for phase   That pulse sets the phase; the core leaves reset at the next mesh
                                               edge
 Credit owed and a transit read in one cycle   Both are counted; the owed count rises and falls, none is lost
+Both lanes of a class take words of one port  Two credits are owed on that VC and go out in two mesh cycles
+Route-table write with words queued           Queued words keep their lane; words written after it take the
+                                              new entry
 ============================================  ===============================================================

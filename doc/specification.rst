@@ -39,11 +39,12 @@ A flit leaving the cluster takes these steps:
    ``mesh{p}_tx``. The queue returns a credit to the lane as the word leaves.
 
 A word arriving on ``mesh{p}_rx`` goes the other way. It is written into the
-transit queue of its class ``c``, and at the head its route entry picks lane
-``2c`` (code 2) or ``2c+1`` (code 3). The lane takes the word into its inject
-ratio buffer (written on ``clk_mesh``, read on ``clk_ring``), the unpacker
-splits it into one or two flits, and the stop writes each flit into a free
-slot. The transit queue returns a credit to the router that sent the word.
+transit queue of its class ``c``, and its route entry, looked up as it is
+written, puts it on the list of lane ``2c`` (code 2) or ``2c+1`` (code 3).
+Each lane takes the first word of its own list into its inject ratio buffer
+(written on ``clk_mesh``, read on ``clk_ring``), the unpacker splits it into
+one or two flits, and the stop writes each flit into a free slot. The transit
+queue returns a credit to the router that sent the word.
 
 As an example, take two response flits for core 37 on ring 4 (class 2,
 clockwise), three ring cycles apart, with ``ROUTE[37]`` = 1. The first opens a
@@ -109,7 +110,8 @@ Instance                      Module             Function
 ``.u_route_table``                               of 2 bits), eject mask and head lookups
                                                  of class pair ``c``
 ``u_eq0`` to ``u_eq7``        r2m_queue          ejection queue of each lane
-``u_tq0`` to ``u_tq3``        r2m_queue          transit queue of each class
+``u_tq0`` to ``u_tq3``        r2m_transit_queue  transit queue of each class, one list per
+                                                 lane
 ``u_alloc0``, ``u_alloc1``    r2m_alloc          VC and queue choice for each mesh port,
                                                  one mesh cycle ahead, and the grant
                                                  registers
@@ -304,29 +306,31 @@ SRAM, and the word crosses to its port in the mesh cycle after it is loaded. Bec
 a write, a word read at a mesh edge stays on ``rd_out`` until the head
 register takes it at the next one.
 
-SRAM accesses at ÷2, by ring edge after a mesh edge:
+SRAM accesses, by ring edge after a mesh edge:
 
-=============================  ================  =========================================
-Ring edge                      Ejection queue    Transit queue
-=============================  ================  =========================================
-0 (with the mesh edge)         read              read, or the second of two writes
-1 (one ring cycle later)       write             write (port 0's word when both ports sent)
-=============================  ================  =========================================
+=======================  ================  ==================================================
+Ring edge                Ejection queue    Transit queue
+=======================  ================  ==================================================
+0 (with the mesh edge)   read              ÷2: read for either lane, or the second of two
+                                           writes; ÷4: read for the clockwise lane
+1                        write             write (port 0's word when both ports sent)
+2 (÷4 only)              none              second of two writes
+3 (÷4 only)              none              read for the counter-clockwise lane
+=======================  ================  ==================================================
 
 A transit queue can be written by both mesh ports in one mesh cycle (review
-finding R1). It takes both writes, port 0's first, and its read waits a mesh
-cycle. Writes come before reads, so a word that a router was allowed to send
-is never refused. At ÷4 the extra ring edges leave room for two writes in
-every mesh cycle, but the queue still reads one word per mesh cycle (see
-Limits).
+finding R1). It takes both writes, port 0's first, and at ÷2 its read waits a
+mesh cycle. Writes come before reads, so a word that a router was allowed to
+send is never refused. At ÷4 the ring edges leave room for two writes and two
+reads in every mesh cycle, one read for each lane's list (R1a, below).
 
 An ejection queue's write data is sampled only at the edge one ring cycle
 after a mesh edge. The constraints state this as a hold multicycle with its
 reason, and ``r2m_queue`` asserts that an ejection queue's SRAM never writes at
-a ring edge that coincides with a mesh edge. Every queue reads only at a ring
-edge that is also a mesh edge, so a read word has a whole mesh cycle to reach
-the allocators' registers, which a setup multicycle states and
-``read_at_mesh_edge`` asserts.
+a ring edge that coincides with a mesh edge. Every ejection queue reads only at
+a ring edge that is also a mesh edge, so a read word has a whole mesh cycle to
+reach the allocators' registers, which a setup multicycle states and
+``read_at_mesh_edge`` asserts. Transit words never reach the allocators.
 
 Each queue decodes its SRAM's enables and address from copies of the
 divider's phase in flops beside it, as the crossbar's taps and the route-table
@@ -340,10 +344,73 @@ own (``r2m_phase_copy``, kept through synthesis). The copies have no reset, and
 ``queue_phase_equal`` asserts that they follow the divider from three ring
 cycles after a core reset.
 
+Transit lists
+~~~~~~~~~~~~~
+
+A transit queue keeps one linked list per lane of its class in its SRAM, so
+that a word for a lane that can take it never waits behind a word for the
+other lane (design review R1a). The route entry of a word's destination is
+looked up as the word is written. Code 3 puts the word on the
+counter-clockwise list and any other code on the clockwise list. Each list
+has a head pointer, a tail pointer and a count in flip-flops, and a
+64 × 6-bit array of next pointers, also in flip-flops, links the entries.
+
+Free entries are kept in a 64-bit map. Two find-first encoders, one from each
+end of the map, offer the lowest and the highest free entry for the next mesh
+cycle, so that the words of both ports find an entry. The encoders look only
+at entries that were free at the start of the cycle, so an entry freed in one
+mesh cycle is offered from the one after. Every word in the SRAM, the staging
+register or a head still holds its router's credit, so the 64 credits always
+leave an entry for each word that arrives, and ``free_entry_for_write``
+asserts it.
+
+Each lane has a 256-bit head register on ``clk_mesh`` that drives its
+``inject_word``, and the queue has one 256-bit staging register on
+``clk_ring``. At ÷4 the clockwise list is read at the mesh edge and the
+counter-clockwise list at ring edge 3, and both heads load at the next mesh
+edge. ``rd_out`` keeps only the later of the two words (L1), so the staging
+register takes the first at ring edge 1 and the clockwise head takes it from
+there. The counter-clockwise head takes ``rd_out`` directly. At ÷2 there is
+one read per mesh cycle, at the mesh edge, and every word passes through the
+staging register to its head. The staging register loads only at ring edge 1,
+which ``staging_between_mesh_edges`` asserts, so its hold check to the heads
+is moved to the edge before (*Timing budgets and exceptions*, "Transit
+staging register").
+
+A read at the mesh edge is decided a mesh cycle before the head can take its
+word, before the queue knows whether the lane takes the word now in the head.
+The word therefore stays first on its list until it enters the head, and the
+staging register holds only a copy. At ÷2 a copy for a lane whose head cannot
+move is replaced by the other lane's first word when that lane's head is
+empty, so that neither lane waits for the other. The read at ring edge 3 is
+decided in the mesh cycle in which its head loads, from the lane's
+``inject_ready``, and its word always enters the head.
+
+A word leaves its list, and its entry is freed, when it enters its head. Its
+credit is owed to its source port when the lane takes it from the head. Both
+heads of a class can be taken in one mesh cycle with words from the same port,
+so that port's owed count for the VC can rise by two in a cycle, while the
+port returns one credit per VC and mesh cycle (L2). This is the same count
+that returns the 32 credits after a link reset.
+
+For example, at ÷4 port 0 sends a word for core 6 and port 1 one for core 7
+in mesh cycle 10, both of class 3 with the standard routes. They are written
+at ring edges 1 and 2 of cycle 10 into the lowest and the highest free entry
+and linked at mesh edge 11, core 6's word on the clockwise list and core 7's
+on the counter-clockwise list. With both lists empty before, cycle 11 reads
+core 7's word at ring edge 3 into the counter-clockwise head at mesh edge 12,
+and reads core 6's word at mesh edge 12 into the staging register, from which
+the clockwise head takes it at mesh edge 13.
+
+A core reset clears the lists, the free map, the staging copy and both heads,
+and the words in them are lost with the router's credits for them. A port's
+``mesh{p}_link_rst`` is high only while the mesh logic is in reset, so a link
+reset always comes with a core reset and the same clearing.
+
 Limits
 ------
 
-The design has three limits on rate and order. Each comes from keeping the
+The design has four limits on rate and order. Each comes from keeping the
 block small, and the testbench measures or checks each one.
 
 * The packer pairs flits for at most two interleaved destinations. Flits to
@@ -355,18 +422,20 @@ block small, and the testbench measures or checks each one.
   of 8). Later flits are refused and circle the ring. Order is kept only
   among the flits that the gateway accepts, per destination, and a refused
   flit loses its place behind later flits to the same destination (R7).
-* Two mesh ports that send one class share that class's transit queue, which
-  reads one word per mesh cycle. This is a known limit (R1). Together the two
-  ports reach 1.0 word per mesh cycle at both ratios, not 1.0 each. At ÷4 the
-  SRAM has the ring edges for a second read, but a second head alone does not
-  reach full rate. The class's words leave through two lanes that take one
-  word per mesh cycle each, so two words leave together only when they turn
-  different ways. With the shared-class run's random destinations, a queue
-  that keeps order per lane drains 1.50 words per mesh cycle with two heads
-  and 1.87 with eight, and only one linked list per lane in the SRAM reaches
-  1.99 (``make transit-drain``). Such lists cost about 900 flip-flops per
-  transit queue, which the top's cell ceiling does not allow, so this limit
-  stays open.
+* Two mesh ports that send one class share that class's transit queue. At
+  ÷2 its SRAM has room for two writes or one write and one read per mesh
+  cycle, so the two ports together reach 1.0 word per mesh cycle, not 1.0
+  each (R1). At ÷4 each lane's list is read once per mesh cycle, and the
+  class's words leave through two lanes that take one word per mesh cycle
+  each. With the shared-class run's random destinations, one list per lane
+  drains 1.99 words per mesh cycle in the model (``make transit-drain``),
+  where two heads in one FIFO reached 1.50 (R1a).
+* A route-table write moves no word that is already queued. It applies to the
+  words written after it, so words for one destination that were written
+  before the change may still wait on the old lane's list while later ones
+  leave on the new lane (L5). Order per destination holds across a change
+  only once none of the destination's words written before it is queued,
+  which software can wait for with ``TRANSIT_EMPTY``.
 
 Two more known limits concern the reset and the reserved slot:
 
@@ -624,6 +693,12 @@ three SRAMs with their strips need about 130 um, so each ejection SRAM can
 sit under its own lane and the transit SRAM under the channel. The twelve
 SRAMs and their strips take 12 × (33.25 + 10) = 520 um of the row, which
 leaves room for the clock root at the centre and the west-end logic.
+
+A transit queue's lists add about 1,000 flip-flops to that (next pointers,
+free map, staging register and a second head) and about 2,500 other cells,
+about 590 um² in all. At 58% that widens its strip by about 22 um, so a lane
+pair's three SRAMs need about 152 um of their 193.5 um and the row about
+610 um. These are estimates until the top is placed with the lists.
 
 The top has 3,358 pins. On the north edge each lane's 272 ring pins stand
 above the lane's own, about 0.32 um apart. The south edge uses the same
