@@ -45,6 +45,7 @@
       "rtl/r2m_sram_64x256.sv",
       "rtl/r2m_phase_copy.sv",
       "rtl/r2m_queue.sv",
+      "rtl/r2m_transit_queue.sv",
       "rtl/r2m_route_table.sv",
       "rtl/r2m_alloc.sv",
       "rtl/r2m_xbar_tap.sv",

@@ -35,6 +35,7 @@ module r2m_apb
   input  logic               sync_error,
   input  logic               eject_route_error,
   input  logic               transit_route_error,
+  input  logic [7:0]         transit_empty,
   output logic               route_write,
   output logic [DEST_W-1:0]  route_index,
   output logic [1:0]         route_value,
@@ -47,6 +48,7 @@ module r2m_apb
   localparam logic [9:0] PACK_WAIT_WORD = 10'h005;
   localparam logic [9:0] RESERVE_PERIOD_WORD = 10'h006;
   localparam logic [9:0] ERROR_WORD = 10'h007;
+  localparam logic [9:0] TRANSIT_EMPTY_WORD = 10'h008;
   localparam logic [3:0] ROUTE_PAGE = 4'h4;
 
   logic        preset_sync_n;
@@ -120,7 +122,7 @@ module r2m_apb
   assign bus_word = apb_paddr[11:2];
   assign bus_ctrl = bus_word == CTRL_WORD;
   assign bus_status = bus_word == STATUS_WORD;
-  assign bus_core = (bus_word >= INJECT_LIMIT_WORD && bus_word <= ERROR_WORD) || bus_word[9:6] == ROUTE_PAGE;
+  assign bus_core = (bus_word >= INJECT_LIMIT_WORD && bus_word <= TRANSIT_EMPTY_WORD) || bus_word[9:6] == ROUTE_PAGE;
 
   always_comb begin
     local_rdata = '0;
@@ -232,6 +234,8 @@ module r2m_apb
       core_rdata[7:0] = reserve_period_q;
     else if (address_q == ERROR_WORD)
       core_rdata[2:0] = error_q;
+    else if (address_q == TRANSIT_EMPTY_WORD)
+      core_rdata[7:0] = transit_empty;
   end
 
   always_ff @(posedge clk_ring) begin

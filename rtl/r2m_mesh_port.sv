@@ -29,7 +29,7 @@ module r2m_mesh_port
   // Transit queues
   output logic [CLASSES-1:0]         receive_valid,
   output logic [WORD_W-1:0]          receive_word,
-  input  logic [CLASSES-1:0]         credit_return
+  input  logic [CLASSES-1:0][1:0]    credit_return
 );
 
   localparam int LINK_WAIT = 8;
@@ -132,10 +132,12 @@ module r2m_mesh_port
   assign link_open = link_wait_q == 3'(LINK_WAIT - 1);
 
   // Receive credits owed to the router, 32 per VC at link reset
+  // Both lanes of a class can take a word from this port in one cycle, so up to two credits are owed at once,
+  // and the count sends them one per mesh cycle.
   for (genvar vc = 0; vc < CLASSES; vc++) begin : rx_credits
     // A word leaving a transit queue is owed from its own cycle, so with nothing else owed its credit goes
     // out in the next mesh cycle.
-    assign rx_send[vc] = link_open & ((rx_owed_q[vc] != 6'd0) | credit_return[vc]);
+    assign rx_send[vc] = link_open & ((rx_owed_q[vc] != 6'd0) | (credit_return[vc] != 2'd0));
 
     always_ff @(posedge clk_mesh) begin
       if (!rst_mesh_n || link_rst_q)

@@ -1,14 +1,12 @@
-// A queue of 64 mesh words in one single-port SRAM clocked by clk_ring, with pointers, head register and
-// credits on clk_mesh. In each mesh cycle we write at the ring edge one ring cycle after the mesh edge (a
-// transit queue's second word at the edge after that) and read at the edge that is also the next mesh edge.
+// Ejection queue: 64 mesh words in one single-port SRAM clocked by clk_ring, with pointers, head register and
+// credits on clk_mesh. In each mesh cycle we write at the ring edge one ring cycle after the mesh edge and read
+// at the edge that is also the next mesh edge.
 // The SRAM output keeps the word at load_pointer_q until the head register takes it, so we can read the word
 // behind it before we know whether the head leaves, and read it again when that guess turns out wrong. The head's
 // route is looked up again in every mesh cycle, so a waiting head follows a route-table write.
 module r2m_queue
   import r2m_pkg::*;
-#(
-  parameter bit TRANSIT = 1'b0
-) (
+(
   input  logic               clk_ring,
   input  logic               clk_mesh,
   input  logic               rst_ring_n,
@@ -20,24 +18,19 @@ module r2m_queue
   input  logic               phase_second,
   input  logic               phase_last,
   input  logic               phase_last_next,
-  input  logic               ratio_four,
 
   // Writes, clk_mesh
   input  logic               write_first,
-  input  logic               write_second,
-  input  logic               write_first_source,
   input  logic [WORD_W-1:0]  write_word,
 
   // Route table, clk_ring
   input  logic [2*CORES-1:0] route,
 
   // Head, clk_mesh
-  input  logic               head_may_leave,
   input  logic               head_taken,
   output logic [1:0]         head_valid,
   output logic [1:0]         head_valid_next,
   output logic [WORD_W-1:0]  head_word,
-  output logic               head_source,
   output logic               credit_toggle,
   output logic               route_error
 );
@@ -55,13 +48,11 @@ module r2m_queue
   logic              read_enable_q;
   logic [5:0]        read_address_q;
 
-  logic [1:0]        write_count;
   logic [6:0]        write_pointer_next;
   logic [6:0]        stored;
   logic              head_free;
   logic              load;
   logic              read_now;
-  logic              second_slot;
   logic              sram_ce;
   logic              sram_we;
   logic [5:0]        sram_address;
@@ -76,23 +67,15 @@ module r2m_queue
   logic              head_wrong_route;
 
   // Occupancy
-  assign write_count = {1'b0, write_first} + {1'b0, write_second};
-  assign write_pointer_next = write_pointer_q + {5'd0, write_count};
+  assign write_pointer_next = write_pointer_q + {6'd0, write_first};
   assign stored = write_pointer_next - load_pointer_q;
   assign head_free = ~|head_valid_q | head_taken;
   assign load = read_valid_q & head_free;
 
   // Read choice
   // The allocator decides too late for the SRAM pins, so while the output holds a word we fetch the next
-  // one whenever head_may_leave is set. A transit queue knows its lane's ready flag early and never guesses.
-  always_comb begin
-    if (read_valid_q)
-      read_now = (stored > 7'd1) & head_may_leave;
-    else
-      read_now = stored != 7'd0;
-    if (write_second & ~ratio_four)
-      read_now = 1'b0;
-  end
+  // one at every mesh edge.
+  assign read_now = read_valid_q ? stored > 7'd1 : stored != 7'd0;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n)
@@ -145,13 +128,9 @@ module r2m_queue
   );
 
   // SRAM pins
-  assign second_slot = phase_second_q & write_second;
-  assign sram_we = (phase_first_q & write_first) | second_slot;
+  assign sram_we = phase_first_q & write_first;
   assign sram_ce = sram_we | (phase_last_q & read_enable_q);
-
-  assign sram_address = phase_first_q ? write_pointer_q[5:0] :
-                        second_slot ? write_pointer_q[5:0] + 6'd1 :
-                        read_address_q;
+  assign sram_address = phase_first_q ? write_pointer_q[5:0] : read_address_q;
 
   // The constraints give every path from the read word to clk_mesh a whole mesh cycle, which is safe only
   // while reads fall on ring edges that are also mesh edges.
@@ -175,17 +154,10 @@ module r2m_queue
   assign head_dest = head_word_q[WORD_DEST_LO +: DEST_W];
   assign head_route = route[2*head_dest +: 2];
 
-  if (TRANSIT) begin : transit_target
-    assign load_target = load_route == ROUTE_CCW;
-    assign load_wrong_route = load_route == ROUTE_PORT0 || load_route == ROUTE_PORT1;
-    assign head_target = head_route == ROUTE_CCW;
-    assign head_wrong_route = head_route == ROUTE_PORT0 || head_route == ROUTE_PORT1;
-  end else begin : eject_target
-    assign load_target = load_route == ROUTE_PORT1;
-    assign load_wrong_route = load_route == ROUTE_CW || load_route == ROUTE_CCW;
-    assign head_target = head_route == ROUTE_PORT1;
-    assign head_wrong_route = head_route == ROUTE_CW || head_route == ROUTE_CCW;
-  end
+  assign load_target = load_route == ROUTE_PORT1;
+  assign load_wrong_route = load_route == ROUTE_CW || load_route == ROUTE_CCW;
+  assign head_target = head_route == ROUTE_PORT1;
+  assign head_wrong_route = head_route == ROUTE_CW || head_route == ROUTE_CCW;
 
   // Next head
   // The allocators decide from this one mesh cycle ahead.
@@ -242,55 +214,30 @@ module r2m_queue
   assign head_word = head_word_q;
   assign route_error = route_error_q;
 
-  if (TRANSIT) begin : transit_source
-    logic [QUEUE_DEPTH-1:0] source_q;
-    logic                   head_source_q;
+  // Lane credit, one per word sent
+  logic credit_toggle_q;
 
-    // Source port of every stored word
-    always_ff @(posedge clk_mesh) begin
-      if (write_first)
-        source_q[write_pointer_q[5:0]] <= write_first_source;
-      if (write_second)
-        source_q[write_pointer_q[5:0] + 6'd1] <= 1'b1;
-    end
-
-    always_ff @(posedge head_clk) begin
-      head_source_q <= source_q[load_pointer_q[5:0]];
-    end
-
-    assign head_source = head_source_q;
-    assign credit_toggle = 1'b0;
-
-  end else begin : eject_credit
-    logic credit_toggle_q;
-
-    // Lane credit, one per word sent
-    always_ff @(posedge clk_mesh) begin
-      if (!rst_mesh_n)
-        credit_toggle_q <= 1'b0;
-      else if (head_taken)
-        credit_toggle_q <= ~credit_toggle_q;
-    end
-
-    logic unused_source;
-
-    assign unused_source = write_first_source;
-    assign head_source = 1'b0;
-    assign credit_toggle = credit_toggle_q;
-
-    // The constraints give the ejection write data a hold multicycle, which is safe only while the SRAM
-    // never writes at a ring edge that is also a mesh edge.
-    // rst_mesh_n comes from a flop with no reset and may power up high, so the check also waits for a mesh
-    // edge inside a core reset. The flag is read by the assertion alone, so synthesis removes it.
-    bit core_reset_seen = 1'b0;
-
-    always @(posedge clk_mesh)
-      if (!rst_mesh_n && !rst_ring_n)
-        core_reset_seen <= 1'b1;
-
-    write_between_mesh_edges: assert property (
-      @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !(sram_ce && sram_we)
-    );
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n)
+      credit_toggle_q <= 1'b0;
+    else if (head_taken)
+      credit_toggle_q <= ~credit_toggle_q;
   end
+
+  assign credit_toggle = credit_toggle_q;
+
+  // The constraints give the ejection write data a hold multicycle, which is safe only while the SRAM
+  // never writes at a ring edge that is also a mesh edge.
+  // rst_mesh_n comes from a flop with no reset and may power up high, so the check also waits for a mesh
+  // edge inside a core reset. The flag is read by the assertion alone, so synthesis removes it.
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk_mesh)
+    if (!rst_mesh_n && !rst_ring_n)
+      core_reset_seen <= 1'b1;
+
+  write_between_mesh_edges: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !(sram_ce && sram_we)
+  );
 
 endmodule

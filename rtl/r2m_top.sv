@@ -121,15 +121,13 @@ module r2m_top
   logic [LANES-1:0]                   eject_taken;
   logic [LANES-1:0]                   eject_route_error;
 
-  logic [CLASSES-1:0]                 transit_write_first;
-  logic [CLASSES-1:0]                 transit_write_second;
-  logic [CLASSES-1:0]                 transit_first_source;
+  logic [CLASSES-1:0][PORTS-1:0]      transit_write;
   logic [CLASSES-1:0][WORD_W-1:0]     transit_word;
+  logic [CLASSES-1:0][1:0]            transit_ready;
   logic [CLASSES-1:0][1:0]            transit_head_valid;
-  logic [CLASSES-1:0][WORD_W-1:0]     transit_head_word;
-  logic [CLASSES-1:0]                 transit_head_source;
-  logic [CLASSES-1:0]                 transit_taken;
-  logic [CLASSES-1:0]                 transit_may_leave;
+  logic [CLASSES-1:0][1:0][WORD_W-1:0] transit_head_word;
+  logic [CLASSES-1:0][PORTS-1:0][1:0] transit_credit;
+  logic [CLASSES-1:0][1:0]            transit_empty;
   logic [CLASSES-1:0]                 transit_route_error;
 
   logic [PORTS-1:0][LANES-1:0]        request;
@@ -142,12 +140,10 @@ module r2m_top
   logic [PORTS-1:0][WORD_W-1:0]       send_word;
   logic [PORTS-1:0][CLASSES-1:0]      receive_valid;
   logic [PORTS-1:0][WORD_W-1:0]       receive_word;
-  logic [PORTS-1:0][CLASSES-1:0]      credit_return;
+  logic [PORTS-1:0][DEST_W-1:0]       receive_dest;
+  logic [PORTS-1:0][CLASSES-1:0][1:0] credit_return;
 
   logic [3:0]                         unused_scan_in;
-  logic [LANES-1:0]                   unused_eject_source;
-  logic [CLASSES-1:0]                 unused_transit_toggle;
-  logic [CLASSES-1:0][1:0]            unused_transit_next;
 
   // Ring ports
   assign ring_in_flit[0] = ring0_in_flit;
@@ -231,6 +227,7 @@ module r2m_top
     .sync_error(sync_error),
     .eject_route_error(|eject_route_error),
     .transit_route_error(|transit_route_error),
+    .transit_empty(transit_empty),
     .route_write(route_write),
     .route_index(route_index),
     .route_value(route_value),
@@ -471,9 +468,7 @@ module r2m_top
   assign unused_scan_in = scan_in[19:16];
 
   // Ejection queues
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq0 (
+  r2m_queue u_eq0 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -483,25 +478,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[0]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[0]),
     .route(route[0]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[0]),
     .head_valid(eject_head_valid[0]),
     .head_valid_next(eject_head_next[0]),
     .head_word(eject_head_word[0]),
-    .head_source(unused_eject_source[0]),
     .credit_toggle(eject_credit[0]),
     .route_error(eject_route_error[0])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq1 (
+  r2m_queue u_eq1 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -511,25 +499,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[1]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[1]),
     .route(route[0]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[1]),
     .head_valid(eject_head_valid[1]),
     .head_valid_next(eject_head_next[1]),
     .head_word(eject_head_word[1]),
-    .head_source(unused_eject_source[1]),
     .credit_toggle(eject_credit[1]),
     .route_error(eject_route_error[1])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq2 (
+  r2m_queue u_eq2 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -539,25 +520,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[2]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[2]),
     .route(route[1]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[2]),
     .head_valid(eject_head_valid[2]),
     .head_valid_next(eject_head_next[2]),
     .head_word(eject_head_word[2]),
-    .head_source(unused_eject_source[2]),
     .credit_toggle(eject_credit[2]),
     .route_error(eject_route_error[2])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq3 (
+  r2m_queue u_eq3 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -567,25 +541,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[3]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[3]),
     .route(route[1]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[3]),
     .head_valid(eject_head_valid[3]),
     .head_valid_next(eject_head_next[3]),
     .head_word(eject_head_word[3]),
-    .head_source(unused_eject_source[3]),
     .credit_toggle(eject_credit[3]),
     .route_error(eject_route_error[3])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq4 (
+  r2m_queue u_eq4 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -595,25 +562,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[4]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[4]),
     .route(route[2]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[4]),
     .head_valid(eject_head_valid[4]),
     .head_valid_next(eject_head_next[4]),
     .head_word(eject_head_word[4]),
-    .head_source(unused_eject_source[4]),
     .credit_toggle(eject_credit[4]),
     .route_error(eject_route_error[4])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq5 (
+  r2m_queue u_eq5 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -623,25 +583,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[5]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[5]),
     .route(route[2]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[5]),
     .head_valid(eject_head_valid[5]),
     .head_valid_next(eject_head_next[5]),
     .head_word(eject_head_word[5]),
-    .head_source(unused_eject_source[5]),
     .credit_toggle(eject_credit[5]),
     .route_error(eject_route_error[5])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq6 (
+  r2m_queue u_eq6 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -651,25 +604,18 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[6]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[6]),
     .route(route[3]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[6]),
     .head_valid(eject_head_valid[6]),
     .head_valid_next(eject_head_next[6]),
     .head_word(eject_head_word[6]),
-    .head_source(unused_eject_source[6]),
     .credit_toggle(eject_credit[6]),
     .route_error(eject_route_error[6])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b0)
-  ) u_eq7 (
+  r2m_queue u_eq7 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -679,18 +625,13 @@ module r2m_top
     .phase_second(phase_second),
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
-    .ratio_four(ratio_loaded),
     .write_first(eject_valid[7]),
-    .write_second(1'b0),
-    .write_first_source(1'b0),
     .write_word(eject_word[7]),
     .route(route[3]),
-    .head_may_leave(1'b1),
     .head_taken(eject_taken[7]),
     .head_valid(eject_head_valid[7]),
     .head_valid_next(eject_head_next[7]),
     .head_word(eject_head_word[7]),
-    .head_source(unused_eject_source[7]),
     .credit_toggle(eject_credit[7]),
     .route_error(eject_route_error[7])
   );
@@ -721,15 +662,17 @@ module r2m_top
   end
 
   // Transit queues
-  for (genvar vc = 0; vc < CLASSES; vc++) begin : transit_writes
-    assign transit_write_first[vc] = receive_valid[0][vc] | receive_valid[1][vc];
-    assign transit_write_second[vc] = receive_valid[0][vc] & receive_valid[1][vc];
-    assign transit_first_source[vc] = ~receive_valid[0][vc];
+  // Each queue looks up the lane of both ports' words as they are written, from its class's route copy.
+  for (genvar port = 0; port < PORTS; port++) begin : receive_dests
+    assign receive_dest[port] = receive_word[port][WORD_DEST_LO +: DEST_W];
   end
 
-  r2m_queue #(
-    .TRANSIT(1'b1)
-  ) u_tq0 (
+  for (genvar vc = 0; vc < CLASSES; vc++) begin : transit_writes
+    assign transit_write[vc] = {receive_valid[1][vc], receive_valid[0][vc]};
+    assign transit_ready[vc] = {inject_ready[2*vc+1], inject_ready[2*vc]};
+  end
+
+  r2m_transit_queue u_tq0 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -740,24 +683,19 @@ module r2m_top
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
-    .write_first(transit_write_first[0]),
-    .write_second(transit_write_second[0]),
-    .write_first_source(transit_first_source[0]),
+    .write_valid(transit_write[0]),
+    .write_dest(receive_dest),
     .write_word(transit_word[0]),
     .route(route[0]),
-    .head_may_leave(transit_may_leave[0]),
-    .head_taken(transit_taken[0]),
+    .lane_ready(transit_ready[0]),
     .head_valid(transit_head_valid[0]),
-    .head_valid_next(unused_transit_next[0]),
     .head_word(transit_head_word[0]),
-    .head_source(transit_head_source[0]),
-    .credit_toggle(unused_transit_toggle[0]),
+    .credit_return(transit_credit[0]),
+    .lane_empty(transit_empty[0]),
     .route_error(transit_route_error[0])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b1)
-  ) u_tq1 (
+  r2m_transit_queue u_tq1 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -768,24 +706,19 @@ module r2m_top
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
-    .write_first(transit_write_first[1]),
-    .write_second(transit_write_second[1]),
-    .write_first_source(transit_first_source[1]),
+    .write_valid(transit_write[1]),
+    .write_dest(receive_dest),
     .write_word(transit_word[1]),
     .route(route[1]),
-    .head_may_leave(transit_may_leave[1]),
-    .head_taken(transit_taken[1]),
+    .lane_ready(transit_ready[1]),
     .head_valid(transit_head_valid[1]),
-    .head_valid_next(unused_transit_next[1]),
     .head_word(transit_head_word[1]),
-    .head_source(transit_head_source[1]),
-    .credit_toggle(unused_transit_toggle[1]),
+    .credit_return(transit_credit[1]),
+    .lane_empty(transit_empty[1]),
     .route_error(transit_route_error[1])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b1)
-  ) u_tq2 (
+  r2m_transit_queue u_tq2 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -796,24 +729,19 @@ module r2m_top
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
-    .write_first(transit_write_first[2]),
-    .write_second(transit_write_second[2]),
-    .write_first_source(transit_first_source[2]),
+    .write_valid(transit_write[2]),
+    .write_dest(receive_dest),
     .write_word(transit_word[2]),
     .route(route[2]),
-    .head_may_leave(transit_may_leave[2]),
-    .head_taken(transit_taken[2]),
+    .lane_ready(transit_ready[2]),
     .head_valid(transit_head_valid[2]),
-    .head_valid_next(unused_transit_next[2]),
     .head_word(transit_head_word[2]),
-    .head_source(transit_head_source[2]),
-    .credit_toggle(unused_transit_toggle[2]),
+    .credit_return(transit_credit[2]),
+    .lane_empty(transit_empty[2]),
     .route_error(transit_route_error[2])
   );
 
-  r2m_queue #(
-    .TRANSIT(1'b1)
-  ) u_tq3 (
+  r2m_transit_queue u_tq3 (
     .clk_ring(clk_ring),
     .clk_mesh(clk_mesh),
     .rst_ring_n(rst_ring_n),
@@ -824,18 +752,15 @@ module r2m_top
     .phase_last(phase_last),
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
-    .write_first(transit_write_first[3]),
-    .write_second(transit_write_second[3]),
-    .write_first_source(transit_first_source[3]),
+    .write_valid(transit_write[3]),
+    .write_dest(receive_dest),
     .write_word(transit_word[3]),
     .route(route[3]),
-    .head_may_leave(transit_may_leave[3]),
-    .head_taken(transit_taken[3]),
+    .lane_ready(transit_ready[3]),
     .head_valid(transit_head_valid[3]),
-    .head_valid_next(unused_transit_next[3]),
     .head_word(transit_head_word[3]),
-    .head_source(transit_head_source[3]),
-    .credit_toggle(unused_transit_toggle[3]),
+    .credit_return(transit_credit[3]),
+    .lane_empty(transit_empty[3]),
     .route_error(transit_route_error[3])
   );
 
@@ -843,12 +768,12 @@ module r2m_top
   for (genvar vc = 0; vc < CLASSES; vc++) begin : transit_heads
     assign inject_valid[2*vc] = transit_head_valid[vc][0];
     assign inject_valid[2*vc+1] = transit_head_valid[vc][1];
-    assign inject_word[2*vc] = transit_head_word[vc];
-    assign inject_word[2*vc+1] = transit_head_word[vc];
-    assign transit_taken[vc] = (transit_head_valid[vc][0] & inject_ready[2*vc]) | (transit_head_valid[vc][1] & inject_ready[2*vc+1]);
-    assign transit_may_leave[vc] = ~|transit_head_valid[vc] | transit_taken[vc];
-    assign credit_return[0][vc] = transit_taken[vc] & ~transit_head_source[vc];
-    assign credit_return[1][vc] = transit_taken[vc] & transit_head_source[vc];
+    assign inject_word[2*vc] = transit_head_word[vc][0];
+    assign inject_word[2*vc+1] = transit_head_word[vc][1];
+
+    for (genvar port = 0; port < PORTS; port++) begin : owed
+      assign credit_return[port][vc] = transit_credit[vc][port];
+    end
   end
 
   // Allocators and crossbar

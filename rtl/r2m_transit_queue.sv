@@ -1,0 +1,416 @@
+// Transit queue of one class: 64 mesh words in one single-port SRAM on clk_ring, kept as one linked list per
+// lane of the class, with the lists, free map and heads on clk_mesh. A word's lane comes from the route table
+// as it is written, and a word leaves its list when it enters its lane's head register. At 4:1 the clockwise
+// list reads at the mesh edge through the staging register and the counter-clockwise list at ring edge 3
+// straight into its head; at 2:1 one read at the mesh edge serves either lane through the staging register.
+// Lane 0 below is the class's clockwise lane (2c) and lane 1 its counter-clockwise lane (2c+1).
+module r2m_transit_queue
+  import r2m_pkg::*;
+(
+  input  logic                           clk_ring,
+  input  logic                           clk_mesh,
+  input  logic                           rst_ring_n,
+  input  logic                           rst_mesh_n,
+  input  logic                           scan_en,
+
+  // Divider phase, clk_ring
+  input  logic                           phase_first,
+  input  logic                           phase_second,
+  input  logic                           phase_last,
+  input  logic                           phase_last_next,
+  input  logic                           ratio_four,
+
+  // Words from the ports, clk_mesh
+  input  logic [PORTS-1:0]               write_valid,
+  input  logic [PORTS-1:0][DEST_W-1:0]   write_dest,
+  input  logic [WORD_W-1:0]              write_word,
+
+  // Route table, clk_ring
+  input  logic [2*CORES-1:0]             route,
+
+  // Lanes, clk_mesh
+  input  logic [1:0]                     lane_ready,
+  output logic [1:0]                     head_valid,
+  output logic [1:0][WORD_W-1:0]         head_word,
+  output logic [PORTS-1:0][1:0]          credit_return,
+  output logic [1:0]                     lane_empty,
+  output logic                           route_error
+);
+
+  localparam int ENTRY_W = 6;
+  localparam int COUNT_W = 7;
+
+  logic [QUEUE_DEPTH-1:0]                free_q;
+  logic [ENTRY_W-1:0]                    alloc_first_q;
+  logic [ENTRY_W-1:0]                    alloc_second_q;
+  logic [QUEUE_DEPTH-1:0][ENTRY_W-1:0]   next_q;
+  logic [QUEUE_DEPTH-1:0]                source_q;
+  logic [1:0][ENTRY_W-1:0]               list_head_q;
+  logic [1:0][ENTRY_W-1:0]               list_tail_q;
+  logic [1:0][COUNT_W-1:0]               count_q;
+  logic                                  staged_q;
+  logic                                  staged_lane_q;
+  logic                                  turn_q;
+  logic [1:0]                            head_valid_q;
+  logic [1:0]                            head_source_q;
+  logic [WORD_W-1:0]                     clockwise_word_q;
+  logic [WORD_W-1:0]                     counter_word_q;
+  logic                                  route_error_q;
+  logic                                  read_enable_q;
+  logic [ENTRY_W-1:0]                    read_address_q;
+  logic                                  staging_enable_q;
+  logic [WORD_W-1:0]                     staging_word_q;
+
+  logic                                  write_first;
+  logic                                  write_second;
+  logic [PORTS-1:0][1:0]                 write_code;
+  logic                                  first_lane;
+  logic                                  second_lane;
+  logic [1:0]                            append_first;
+  logic [1:0]                            append_second;
+  logic [1:0][COUNT_W-1:0]               remaining;
+  logic [1:0]                            taken;
+  logic [1:0]                            head_free;
+  logic                                  staged_load;
+  logic                                  edge_read;
+  logic [1:0]                            load;
+  logic [1:0]                            has_next;
+  logic                                  staged_free;
+  logic                                  mesh_read;
+  logic                                  mesh_lane;
+  logic [1:0][ENTRY_W-1:0]               list_head_d;
+  logic [QUEUE_DEPTH-1:0]                used;
+  logic [QUEUE_DEPTH-1:0]                available;
+  logic [QUEUE_DEPTH-1:0]                freed;
+
+  // Writes and their lanes
+  // Port 0's word takes the first write slot, so it is linked ahead of port 1's.
+  assign write_first = |write_valid;
+  assign write_second = &write_valid;
+
+  for (genvar port = 0; port < PORTS; port++) begin : lookup
+    assign write_code[port] = route[2*write_dest[port] +: 2];
+  end
+
+  assign first_lane = write_valid[0] ? write_code[0] == ROUTE_CCW : write_code[1] == ROUTE_CCW;
+  assign second_lane = write_code[1] == ROUTE_CCW;
+  assign append_first = write_first ? (first_lane ? 2'b10 : 2'b01) : 2'b00;
+  assign append_second = write_second ? (second_lane ? 2'b10 : 2'b01) : 2'b00;
+
+  // Heads
+  assign taken = head_valid_q & lane_ready;
+  assign head_free = ~head_valid_q | lane_ready;
+
+  // The staging copy is always the first word of its lane's list, and it moves on when that head is free.
+  // At 4:1 the counter-clockwise head takes the word read at ring edge 3 of this cycle.
+  assign staged_load = staged_q & head_free[staged_lane_q];
+  assign edge_read = count_q[1] != '0 & head_free[1];
+  assign load[0] = staged_load & ~staged_lane_q;
+  assign load[1] = ratio_four ? edge_read : staged_load & staged_lane_q;
+
+  // Mesh-edge read
+  // The read fetches the list's first word after this cycle's changes. A list whose first word already
+  // waits in the staging register has a next word only when that copy moves on now.
+  for (genvar lane = 0; lane < 2; lane++) begin : next_word
+    assign has_next[lane] = (staged_q && staged_lane_q == lane) ? load[lane] && count_q[lane] > 7'd1 :
+                                                                 count_q[lane] != '0;
+  end
+
+  assign staged_free = ~staged_q | staged_load;
+
+  // At 2:1 a copy that cannot move gives way to the other lane's first word when that lane's head is empty,
+  // so that a full inject buffer on one lane never holds up the other. Otherwise we read for a lane whose
+  // head is empty first, and take turns.
+  always_comb begin
+    mesh_lane = 1'b0;
+    mesh_read = 1'b0;
+    if (ratio_four) begin
+      mesh_read = has_next[0] & staged_free;
+    end else if (staged_free) begin
+      if (&has_next)
+        mesh_lane = head_valid_q[0] != head_valid_q[1] ? head_valid_q[0] : turn_q;
+      else
+        mesh_lane = has_next[1];
+      mesh_read = |has_next & ~write_second;
+    end else begin
+      mesh_lane = ~staged_lane_q;
+      mesh_read = has_next[mesh_lane] & ~head_valid_q[mesh_lane] & ~write_second;
+    end
+  end
+
+  // Lists
+  // A list left empty by this cycle's word starts at the first word appended to it.
+  for (genvar lane = 0; lane < 2; lane++) begin : list
+    assign remaining[lane] = count_q[lane] - COUNT_W'(load[lane]);
+
+    always_comb begin
+      if (remaining[lane] == '0)
+        list_head_d[lane] = append_first[lane] ? alloc_first_q : alloc_second_q;
+      else if (load[lane])
+        list_head_d[lane] = next_q[list_head_q[lane]];
+      else
+        list_head_d[lane] = list_head_q[lane];
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    list_head_q <= list_head_d;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (append_second[lane])
+        list_tail_q[lane] <= alloc_second_q;
+      else if (append_first[lane])
+        list_tail_q[lane] <= alloc_first_q;
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n)
+      count_q <= '0;
+    else
+      for (int lane = 0; lane < 2; lane++)
+        count_q[lane] <= remaining[lane] + COUNT_W'(append_first[lane]) + COUNT_W'(append_second[lane]);
+  end
+
+  // Next pointers and source ports
+  // Each word links behind the tail of its lane's list, and port 1's word behind port 0's when both go to
+  // one lane. A tail left by a word that moves on in this cycle takes a link that nothing reads.
+  always_ff @(posedge clk_mesh) begin
+    if (write_first && count_q[first_lane] != '0)
+      next_q[list_tail_q[first_lane]] <= alloc_first_q;
+    if (write_second && second_lane == first_lane)
+      next_q[alloc_first_q] <= alloc_second_q;
+    else if (write_second && count_q[second_lane] != '0)
+      next_q[list_tail_q[second_lane]] <= alloc_second_q;
+    if (write_first)
+      source_q[alloc_first_q] <= ~write_valid[0];
+    if (write_second)
+      source_q[alloc_second_q] <= 1'b1;
+  end
+
+  // Free entries
+  // The encoders look only at entries free at the start of the cycle. An entry read in this cycle holds a
+  // word that still has its credit, so the credits leave an entry for every word without it.
+  always_comb begin
+    used = '0;
+    freed = '0;
+    if (write_first)
+      used[alloc_first_q] = 1'b1;
+    if (write_second)
+      used[alloc_second_q] = 1'b1;
+    for (int lane = 0; lane < 2; lane++)
+      if (load[lane])
+        freed[list_head_q[lane]] = 1'b1;
+  end
+
+  assign available = free_q & ~used;
+
+  function automatic logic [ENTRY_W-1:0] lowest(input logic [QUEUE_DEPTH-1:0] entries);
+    lowest = '0;
+    for (int entry = QUEUE_DEPTH - 1; entry >= 0; entry--)
+      if (entries[entry])
+        lowest = ENTRY_W'(entry);
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] highest(input logic [QUEUE_DEPTH-1:0] entries);
+    highest = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+      if (entries[entry])
+        highest = ENTRY_W'(entry);
+  endfunction
+
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      free_q <= '1;
+      alloc_first_q <= '0;
+      alloc_second_q <= ENTRY_W'(QUEUE_DEPTH - 1);
+    end else begin
+      free_q <= available | freed;
+      alloc_first_q <= lowest(available);
+      alloc_second_q <= highest(available);
+    end
+  end
+
+  // Staging copy, heads and route errors
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n) begin
+      staged_q <= 1'b0;
+      staged_lane_q <= 1'b0;
+      turn_q <= 1'b0;
+      head_valid_q <= '0;
+      route_error_q <= 1'b0;
+    end else begin
+      staged_q <= mesh_read | (staged_q & ~staged_load);
+      if (mesh_read) begin
+        staged_lane_q <= mesh_lane;
+        turn_q <= ~mesh_lane;
+      end
+      head_valid_q <= load | (head_valid_q & ~taken);
+      route_error_q <= (write_valid[0] & ~write_code[0][1]) | (write_valid[1] & ~write_code[1][1]);
+    end
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    for (int lane = 0; lane < 2; lane++)
+      if (load[lane])
+        head_source_q[lane] <= source_q[list_head_q[lane]];
+  end
+
+  // Credits owed to each source port, up to two in one cycle
+  for (genvar port = 0; port < PORTS; port++) begin : credits
+    assign credit_return[port] = 2'(taken[0] && head_source_q[0] == port) + 2'(taken[1] && head_source_q[1] == port);
+  end
+
+  // Local copies of the divider's phase, as in r2m_queue
+  logic phase_first_q;
+  logic phase_second_q;
+  logic phase_last_q;
+
+  r2m_phase_copy u_phase (
+    .clk_ring(clk_ring),
+    .phase_last_next(phase_last_next),
+    .phase_first_copy(phase_first_q),
+    .phase_second_copy(phase_second_q),
+    .phase_last_copy(phase_last_q)
+  );
+
+  // A div_sync in a core reset moves the divider's phase, and the copies follow within three ring cycles; a
+  // scan shift loads unrelated values into both. The flags are read by the assertions alone.
+  bit       ring_reset_seen = 1'b0;
+  bit [2:0] ring_running = 3'b000;
+  bit       core_reset_seen = 1'b0;
+
+  always @(posedge clk_ring) begin
+    if (scan_en)
+      ring_reset_seen <= 1'b0;
+    else if (!rst_ring_n)
+      ring_reset_seen <= 1'b1;
+    ring_running <= rst_ring_n ? {ring_running[1:0], 1'b1} : 3'b000;
+  end
+
+  always @(posedge clk_mesh)
+    if (scan_en)
+      core_reset_seen <= 1'b0;
+    else if (!rst_mesh_n && !rst_ring_n)
+      core_reset_seen <= 1'b1;
+
+  queue_phase_equal: assert property (
+    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen || !ring_running[2])
+      {phase_first_q, phase_second_q, phase_last_q} == {phase_first, phase_second, phase_last}
+  );
+
+  // SRAM pins
+  // Ring edge 1 writes the first word and ring edge 2 the second. Reads fall at the mesh edge and, at 4:1,
+  // at ring edge 3, the one ring cycle with none of the three phases. The read flops load at every ring
+  // edge: at ring edge 2 of a 4:1 cycle with the counter-clockwise read, otherwise with the mesh-edge read.
+  logic              second_slot;
+  logic              read_slot;
+  logic              sram_ce;
+  logic              sram_we;
+  logic [5:0]        sram_address;
+  logic [WORD_W-1:0] sram_read_word;
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n)
+      read_enable_q <= 1'b0;
+    else if (ratio_four && phase_second_q)
+      read_enable_q <= edge_read;
+    else
+      read_enable_q <= mesh_read;
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (ratio_four && phase_second_q)
+      read_address_q <= list_head_q[1];
+    else
+      read_address_q <= list_head_d[mesh_lane];
+  end
+
+  assign second_slot = phase_second_q & write_second;
+  assign sram_we = (phase_first_q & write_first) | second_slot;
+  assign read_slot = phase_last_q | (~phase_first_q & ~phase_second_q);
+  assign sram_ce = sram_we | (read_slot & read_enable_q);
+
+  assign sram_address = phase_first_q ? alloc_first_q :
+                        second_slot ? alloc_second_q :
+                        read_address_q;
+
+  reads_in_read_slots: assert property (
+    @(posedge clk_ring) disable iff (!rst_ring_n)
+      !sram_ce || sram_we || phase_last || (ratio_four && !phase_first && !phase_second)
+  );
+
+  r2m_sram_64x256 u_sram (
+    .clk(clk_ring),
+    .chip_enable(sram_ce),
+    .write_enable(sram_we),
+    .address(sram_address),
+    .write_data(write_word),
+    .read_data(sram_read_word)
+  );
+
+  // Staging register
+  // Its gate opens in the ring cycle after a read at a mesh edge, so it loads only at ring edge 1. The
+  // constraints drop its hold check to the heads at the mesh edge on that account.
+  logic staging_clk;
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n)
+      staging_enable_q <= 1'b0;
+    else
+      staging_enable_q <= phase_last_q & read_enable_q & ~sram_we;
+  end
+
+  r2m_clock_gate u_staging_gate (
+    .clk(clk_ring),
+    .enable(staging_enable_q),
+    .test_enable(scan_en),
+    .gated_clk(staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_word_q <= sram_read_word;
+  end
+
+  staging_between_mesh_edges: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !staging_enable_q
+  );
+
+  // Head registers
+  logic clockwise_clk;
+  logic counter_clk;
+
+  r2m_clock_gate u_clockwise_gate (
+    .clk(clk_mesh),
+    .enable(load[0]),
+    .test_enable(scan_en),
+    .gated_clk(clockwise_clk)
+  );
+
+  r2m_clock_gate u_counter_gate (
+    .clk(clk_mesh),
+    .enable(load[1]),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge clockwise_clk) begin
+    clockwise_word_q <= staging_word_q;
+  end
+
+  always_ff @(posedge counter_clk) begin
+    counter_word_q <= ratio_four ? sram_read_word : staging_word_q;
+  end
+
+  // The credits guarantee a free entry for every word that arrives.
+  free_entry_for_write: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen)
+      (!write_first || free_q[alloc_first_q]) &&
+      (!write_second || (free_q[alloc_second_q] && alloc_second_q != alloc_first_q))
+  );
+
+  assign head_valid = head_valid_q;
+  assign head_word = {counter_word_q, clockwise_word_q};
+  assign lane_empty = {count_q[1] == '0 && !head_valid_q[1], count_q[0] == '0 && !head_valid_q[0]};
+  assign route_error = route_error_q;
+
+endmodule
