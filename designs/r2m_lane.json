@@ -79,6 +79,7 @@
       "+test=apb_reset",
       "+test=ratio",
       "+test=shared_class",
+      "+test=transit_lists",
       "+test=inject_limit",
       "+test=packing",
       "+test=refusals",

@@ -7,15 +7,13 @@ package r2m_lane_model_pkg;
   // A credit is surely usable CREDIT_LAG cycles after its word appeared on a mesh port, and a closed word
   // surely leaves the ratio buffer within MOVE_LAG mesh cycles. A word from the mesh surely reaches its
   // stop ARRIVE_LAG mesh cycles after it was sampled, and a class's transit queue gives at least one word
-  // every READ_GAP mesh cycles. A word that waited behind an older word for the other lane surely reaches
-  // its stop HANDOVER mesh cycles after the other lane injects the last flit of that word. The unpacker
-  // offers the next flit NEXT_FLIT cycles after an injection, or NEXT_WORD cycles when it starts a new word.
-  // The reserved-slot and mark timers are judged to within RESERVE_SLACK and MARK_SLACK cycles.
+  // every READ_GAP mesh cycles. The unpacker offers the next flit NEXT_FLIT cycles after an injection, or
+  // NEXT_WORD cycles when it starts a new word. The reserved-slot and mark timers are judged to within
+  // RESERVE_SLACK and MARK_SLACK cycles.
   localparam int CREDIT_LAG = 2;
   localparam int MOVE_LAG = 2;
   localparam int ARRIVE_LAG = 48;
   localparam int READ_GAP = 1;
-  localparam int HANDOVER = 2;
   localparam int NEXT_FLIT = 2;
   localparam int NEXT_WORD = 6;
   localparam int RESERVE_SLACK = 1;
@@ -41,7 +39,8 @@ package r2m_lane_model_pkg;
     longint     ready;
   } inject_t;
 
-  // Words from the mesh, per class in arrival order, split into the flits each lane must inject
+  // Words from the mesh, split into the flits each lane must inject. A word's lane is fixed by its route
+  // entry when it arrives, and each lane keeps its own words in arrival order, with no order between lanes.
 
   class r2m_transit_model;
     r2m_clock_model clock;
@@ -49,7 +48,6 @@ package r2m_lane_model_pkg;
     int words[CLASSES];
     longint read_by[CLASSES];
     longint last_inject[LANES];
-    int last_word[LANES];
     longint latency_least;
     longint latency_most;
 
@@ -64,7 +62,6 @@ package r2m_lane_model_pkg;
       for (int l = 0; l < LANES; l++) begin
         pending[l].delete();
         last_inject[l] = 0;
-        last_word[l] = -1;
       end
       for (int c = 0; c < CLASSES; c++) begin
         words[c] = 0;
@@ -98,27 +95,15 @@ package r2m_lane_model_pkg;
       words[cls]++;
     endfunction
 
-    // The stop surely holds a flit once its word has had time to arrive and no older word of the class
-    // waits for the other lane. The interface gives no inject buffer depth, so an older word there may
-    // hold the transit head.
+    // The stop surely holds a flit once its word has had time to arrive, whatever the other lane holds
     function bit holds(int lane, longint now);
       inject_t head;
-      int other;
       if (pending[lane].size() == 0)
         return 0;
       head = pending[lane][0];
       if (head.second)
         return now >= last_inject[lane] + NEXT_FLIT;
-      if (now < head.ready || now < last_inject[lane] + NEXT_WORD)
-        return 0;
-      other = lane ^ 1;
-      if (pending[other].size() != 0 && pending[other][0].word < head.word)
-        return 0;
-
-      // The other lane can inject the last flit of an older word before ours has left the queue head, so
-      // we wait HANDOVER mesh cycles after that flit. This covers the head register's mesh cycle and a read
-      // held off by a double write.
-      return last_word[other] > head.word || now >= last_inject[other] + HANDOVER * clock.ratio;
+      return now >= head.ready && now >= last_inject[lane] + NEXT_WORD;
     endfunction
 
     function bit head(int lane, output inject_t item);
@@ -135,7 +120,6 @@ package r2m_lane_model_pkg;
         if (now - pending[lane][0].sampled > latency_most)
           latency_most = now - pending[lane][0].sampled;
       end
-      last_word[lane] = pending[lane][0].word;
       void'(pending[lane].pop_front());
       last_inject[lane] = now;
     endfunction

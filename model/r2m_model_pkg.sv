@@ -26,6 +26,7 @@ package r2m_model_pkg;
   localparam logic [11:0] ADDR_PACK_WAIT = 12'h014;
   localparam logic [11:0] ADDR_RESERVE_PERIOD = 12'h018;
   localparam logic [11:0] ADDR_ERROR = 12'h01C;
+  localparam logic [11:0] ADDR_TRANSIT_EMPTY = 12'h020;
   localparam logic [11:0] ADDR_ROUTE = 12'h400;
 
   localparam int INJECT_LIMIT_RESET = 8;

@@ -242,6 +242,7 @@ module r2m_tb;
       "workload": u_traffic.workload(2);
       "workload_r4": u_traffic.workload(4);
       "shared_class": u_traffic.shared_class();
+      "transit_lists": u_traffic.transit_lists();
       "packing": u_traffic.packing();
       "refusals": u_traffic.refusals();
       "core_reset": u_control.core_reset_alone();

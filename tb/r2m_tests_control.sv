@@ -252,7 +252,7 @@ module r2m_tests_control;
     bit error;
     int ejections;
     logic [31:0] patterns[] = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
-    logic [11:0] refused[] = '{12'h008, 12'h00c, 12'h020, 12'h024, 12'h100, 12'h3fc, 12'h500, 12'h800, 12'hffc};
+    logic [11:0] refused[] = '{12'h008, 12'h00c, 12'h024, 12'h028, 12'h100, 12'h3fc, 12'h500, 12'h800, 12'hffc};
 
     // APB-domain registers answer at once
     foreach (patterns[i]) begin
@@ -291,6 +291,10 @@ module r2m_tests_control;
     end
 
     r2m_tb.u_apb.expect_reads_chained(ADDR_PACK_WAIT, 32'h5a, ADDR_RESERVE_PERIOD, 32'h5a);
+
+    // TRANSIT_EMPTY is read-only and reads all lanes empty with no traffic
+    r2m_tb.u_apb.write_core(ADDR_TRANSIT_EMPTY, 32'h0);
+    r2m_tb.u_apb.expect_read(ADDR_TRANSIT_EMPTY, 32'hff, 0, "TRANSIT_EMPTY with no traffic");
     r2m_tb.u_apb.expect_reads_chained(ADDR_ROUTE + 12'(4 * 3), 32'h2, ADDR_ROUTE + 12'(4 * 60), 32'h1);
 
     // Bits 1:0 of the address are ignored

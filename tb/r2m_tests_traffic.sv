@@ -1,4 +1,4 @@
-// Traffic tests: the workload at both ratios, one class from both ports, packing and refusals
+// Traffic tests: the workload at both ratios, one class from both ports, the transit lists, packing and refusals
 module r2m_tests_traffic;
   import r2m_model_pkg::*;
   import r2m_bench_pkg::*;
@@ -194,6 +194,140 @@ module r2m_tests_traffic;
     shared_rate(rate);
     if (rate < 1.9)
       r2m_tb.u_score.fail($sformatf("one class from both ports reached %.3f words per mesh cycle at 4:1", rate));
+  endtask
+
+  // Rings 6 and 7 full of local flits with no reserved slot, so neither class 3 lane can inject
+  task automatic block_class3(bit clockwise, bit counter);
+    r2m_tb.u_seq.set_reserve_period(0);
+    r2m_tb.u_score.traffic[6].strip_reserved = clockwise;
+    r2m_tb.u_score.traffic[7].strip_reserved = counter;
+    r2m_tb.u_seq.ring_cycles(RING_SLOTS + 8);
+    r2m_tb.u_score.traffic[6].strip_reserved = 0;
+    r2m_tb.u_score.traffic[7].strip_reserved = 0;
+    r2m_tb.u_score.traffic[6].fill_local = clockwise;
+    r2m_tb.u_score.traffic[7].fill_local = counter;
+    r2m_tb.u_seq.ring_cycles(RING_SLOTS + 8);
+  endtask
+
+  function automatic int class3_injections();
+    return r2m_tb.u_score.stop[6].injections + r2m_tb.u_score.stop[7].injections;
+  endfunction
+
+  task automatic expect_transit_empty(logic [31:0] value, string what);
+    r2m_tb.u_apb.expect_read(ADDR_TRANSIT_EMPTY, value, 0, what);
+  endtask
+
+  // Port 0 alone fills both class 3 lists at 4:1 while both lanes are blocked, and they then drain together.
+  // Every word is port 0's, so two words taken in one mesh cycle owe port 0 two credits on VC 3. Words
+  // taken from the heads number at least the words injected less what the two lanes held already (a ratio
+  // buffer and the unpacker's word each), and when they outnumber the mesh cycles of the drain, some cycle
+  // took two.
+  task automatic lists_drain_together();
+    int injected;
+    int earlier;
+    int taken;
+    longint first;
+    longint last;
+    int mesh_cycles;
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.set_inject_limit(0);
+    block_class3(1'b1, 1'b1);
+    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, 2 * RATIO_DEPTH + 30, 0, 32, 1);
+    for (int i = 0; i < 2000 && r2m_tb.u_router0.send_left != 0; i++)
+      r2m_tb.u_seq.ring_cycles(1);
+    r2m_tb.u_seq.ring_cycles(100);
+    if (r2m_tb.u_router0.send_left != 0)
+      r2m_tb.u_score.fail($sformatf("transit lists: port 0 still had %0d words to send with both lanes blocked",
+                                    r2m_tb.u_router0.send_left));
+    expect_transit_empty(32'h3f, "TRANSIT_EMPTY with both class 3 lanes blocked");
+
+    earlier = class3_injections();
+    injected = 0;
+    first = -1;
+    last = -1;
+    r2m_tb.u_score.traffic[6].fill_local = 0;
+    r2m_tb.u_score.traffic[7].fill_local = 0;
+    for (int i = 0; i < 1000; i++) begin
+      r2m_tb.u_seq.ring_cycles(1);
+      if (class3_injections() - earlier != injected) begin
+        if (first < 0)
+          first = r2m_tb.cycle;
+        last = r2m_tb.cycle;
+        injected = class3_injections() - earlier;
+      end
+    end
+    mesh_cycles = int'((last - first) / ratio()) + 1;
+    taken = injected / 2 - 2 * (RATIO_DEPTH + 1);
+    $display("transit lists at %0d:1: %0d flits injected on rings 6 and 7 in %0d mesh cycles, at least %0d words taken from the heads",
+             ratio(), injected, mesh_cycles, taken);
+    if (injected != 2 * (2 * RATIO_DEPTH + 30))
+      r2m_tb.u_score.fail($sformatf("transit lists: %0d flits injected, expected %0d", injected,
+                                    2 * (2 * RATIO_DEPTH + 30)));
+    if (taken <= mesh_cycles)
+      r2m_tb.u_score.fail("transit lists: the two lanes never took words from the heads in the same mesh cycle");
+    r2m_tb.u_seq.wait_drained(4000, "transit lists drained together");
+    for (int vc = 0; vc < CLASSES; vc++)
+      if (r2m_tb.u_router0.link.credits[vc] != TRANSIT_CREDITS)
+        r2m_tb.u_score.fail($sformatf("transit lists: router 0 holds %0d credits on VC %0d, expected %0d",
+                                      r2m_tb.u_router0.link.credits[vc], vc, TRANSIT_CREDITS));
+    expect_transit_empty(32'hff, "TRANSIT_EMPTY after the class 3 lists drained");
+  endtask
+
+  // Twenty words for core 5 wait behind the blocked clockwise lane when its route entry turns
+  // counter-clockwise. Later words for core 5 take the new lane at once and leave ahead of the twenty, and
+  // the clockwise lane's bit of TRANSIT_EMPTY reads 1 only once the twenty have left.
+  task automatic route_change_queued();
+    int clockwise_flits;
+    int counter_flits;
+    logic [31:0] empty_bits;
+    int polls;
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.program_route(5, ROUTE_CW);
+    block_class3(1'b1, 1'b0);
+    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, RATIO_DEPTH + 20, 5, 1, 1);
+    for (int i = 0; i < 2000 && r2m_tb.u_router0.send_left != 0; i++)
+      r2m_tb.u_seq.ring_cycles(1);
+    r2m_tb.u_seq.ring_cycles(100);
+    expect_transit_empty(32'hbf, "TRANSIT_EMPTY with core 5's words on the blocked clockwise lane");
+
+    r2m_tb.u_seq.program_route(5, ROUTE_CCW);
+    clockwise_flits = r2m_tb.u_score.stop[6].injections;
+    counter_flits = r2m_tb.u_score.stop[7].injections;
+    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, 4, 5, 1, 1);
+    r2m_tb.u_seq.ring_cycles(60 * ratio());
+    clockwise_flits = r2m_tb.u_score.stop[6].injections - clockwise_flits;
+    counter_flits = r2m_tb.u_score.stop[7].injections - counter_flits;
+    $display("route change with %0d words for core 5 queued: %0d flits left clockwise, %0d counter-clockwise", 20,
+             clockwise_flits, counter_flits);
+    if (clockwise_flits != 0 || counter_flits != 8)
+      r2m_tb.u_score.fail($sformatf("route change: %0d flits left clockwise and %0d counter-clockwise, expected 0 and 8",
+                                    clockwise_flits, counter_flits));
+    expect_transit_empty(32'hbf, "TRANSIT_EMPTY after later words left on the new lane");
+
+    r2m_tb.u_score.traffic[6].fill_local = 0;
+    polls = 0;
+    do begin
+      r2m_tb.u_apb.read_core(ADDR_TRANSIT_EMPTY, empty_bits);
+      polls++;
+    end while (!empty_bits[6] && polls < 50);
+    // The bit covers the transit queue alone, so the lane may still hold a ratio buffer and an unpacker
+    // word of them.
+    $display("TRANSIT_EMPTY bit 6 read 1 after %0d polls, %0d flits still due on lane 6", polls,
+             r2m_tb.u_score.transit.pending[6].size());
+    if (!empty_bits[6] || r2m_tb.u_score.transit.pending[6].size() > 2 * (RATIO_DEPTH + 1))
+      r2m_tb.u_score.fail($sformatf("route change: TRANSIT_EMPTY read %h with %0d flits still due on lane 6", empty_bits,
+                                    r2m_tb.u_score.transit.pending[6].size()));
+    r2m_tb.u_seq.wait_drained(4000, "route change with words queued");
+    r2m_tb.u_seq.program_route(5, r2m_tb.u_seq.standard_route(5));
+  endtask
+
+  task automatic transit_lists();
+    go_to_ratio(4);
+    lists_drain_together();
+    route_change_queued();
+    r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
+    r2m_tb.u_seq.set_inject_limit(INJECT_LIMIT_RESET);
+    r2m_tb.u_seq.check_registers("end of transit lists");
   endtask
 
   // Three interleaved destinations travel one to a word, at a rate the ratio buffer keeps up with so
