@@ -123,11 +123,11 @@ set_multicycle_path -hold 1 -end -from [get_clocks clk_mesh] \
 
 # Transit staging registers
 # A transit queue's staging register loads only at the ring edge one ring cycle after a mesh edge (assertion
-# staging_between_mesh_edges in r2m_transit_queue), and its heads take it at mesh edges. No staging word
-# changes at an edge at which a head captures, so we move the hold launch one ring cycle later. Setup keeps
-# the nearer ring edge.
+# staging_between_mesh_edges in r2m_transit_queue), and the clockwise head takes it at mesh edges. No staging
+# word changes at an edge at which that head captures, so we move the hold launch one ring cycle later.
+# Setup keeps the nearer ring edge.
 set_multicycle_path -hold 1 -start -from [get_cells {u_tq*.staging_word_q*}] \
-  -to [get_pins {u_tq*.clockwise_word_q*/D u_tq*.counter_word_q*/D}]
+  -to [get_pins {u_tq*.clockwise_word_q*/D}]
 
 # Allocator decisions
 # The allocators decide from the queues' next heads, which come from the SRAMs' read words and the route

@@ -369,22 +369,24 @@ Each lane has a 256-bit head register on ``clk_mesh`` that drives its
 ``clk_ring``. At ÷4 the clockwise list is read at the mesh edge and the
 counter-clockwise list at ring edge 3, and both heads load at the next mesh
 edge. ``rd_out`` keeps only the later of the two words (L1), so the staging
-register takes the first at ring edge 1 and the clockwise head takes it from
-there. The counter-clockwise head takes ``rd_out`` directly. At ÷2 there is
-one read per mesh cycle, at the mesh edge, and every word passes through the
-staging register to its head. The staging register loads only at ring edge 1,
-which ``staging_between_mesh_edges`` asserts, so its hold check to the heads
-is moved to the edge before (*Timing budgets and exceptions*, "Transit
-staging register").
+register takes the clockwise word at ring edge 1 and the clockwise head takes
+it from there. The counter-clockwise head always takes ``rd_out`` directly.
+At ÷2 there is one read per mesh cycle, at the mesh edge, for either lane,
+and its word reaches its head by the same path. The staging register loads
+only at ring edge 1, which ``staging_between_mesh_edges`` asserts, so its hold
+check to the clockwise head is moved one ring cycle later (*Timing budgets
+and exceptions*, "Transit staging register").
 
 A read at the mesh edge is decided a mesh cycle before the head can take its
 word, before the queue knows whether the lane takes the word now in the head.
 The word therefore stays first on its list until it enters the head, and the
-staging register holds only a copy. At ÷2 a copy for a lane whose head cannot
-move is replaced by the other lane's first word when that lane's head is
-empty, so that neither lane waits for the other. The read at ring edge 3 is
-decided in the mesh cycle in which its head loads, from the lane's
-``inject_ready``, and its word always enters the head.
+staging register or ``rd_out`` holds only a copy. The staging register keeps
+its clockwise copy until the head takes it. At ÷2 a counter-clockwise copy on
+``rd_out`` is lost to the next read of either lane and is read again later,
+so neither lane waits for the other. When both lanes want the ÷2 read, a lane
+whose head is empty goes first, and otherwise they take turns. The read at
+ring edge 3 is decided in the mesh cycle in which its head loads, from the
+lane's ``inject_ready``, and its word always enters the head.
 
 A word leaves its list, and its entry is freed, when it enters its head. Its
 credit is owed to its source port when the lane takes it from the head. Both

@@ -77,7 +77,7 @@ Path                                        Setup, launch to        Hold, launch
 eject buffer entry to ``eject_word``        1000 to 2000            2000 to 2000
 ``eject_word`` to an ejection SRAM          0 to 1000               0 to -1000 (*)
 SRAM read word to a head register           1000 to 2000            2000 to 2000
-transit staging register to a head          1000 to 2000            3000 to 2000 (*)
+staging register to a clockwise head        1000 to 2000            3000 to 2000 (*)
 ``eject_credit`` toggle to the lane         0 to 1000               0 to 0
 grant register to a staging register        0 to 1000               0 to 0
 ``phase_first`` to a port register          1000 to 2000            2000 to 2000
@@ -151,30 +151,31 @@ under the one above.
 The transit SRAMs' words go to the lanes and never reach the allocators. At
 4:1 a transit SRAM also reads at ring edge 3 for its counter-clockwise head,
 and that word is timed from ring edge 3 to the mesh edge like every other
-read word into a head.
+read word into a head. At 2:1 the counter-clockwise head takes its word from
+``rd_out`` one mesh cycle after the read, which the timer also sees as one
+ring period.
 
 Transit staging register
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each transit queue has a 256-bit staging register on ``clk_ring`` that takes
-the word read at a mesh edge one ring cycle later, and the clockwise head (at
-2:1 either head) takes it from there at the next mesh edge. The staging
-register's clock gate opens only in the ring cycle after a mesh-edge read, so
-the register loads only at ring edge 1 and never at an edge at which a head
-captures. The timer still checks hold at the shared mesh edge, which would
+a clockwise word read at a mesh edge one ring cycle later, and the clockwise
+head takes it from there at the next mesh edge. The staging register's clock
+gate opens only in the ring cycle after such a read, so the register loads
+only at ring edge 1 and never at an edge at which the head captures. The timer still checks hold at the shared mesh edge, which would
 put delay cells on 256 pins of each queue for a launch that never happens.
 The real hold requirement is against the load one ring cycle after the mesh
 edge, so we move the launch of the hold check one ring cycle later in both
 functional modes::
 
     set_multicycle_path -hold 1 -start -from [get_cells {u_tq*.staging_word_q*}] \
-      -to [get_pins {u_tq*.head_word_q*/D}]
+      -to [get_pins {u_tq*.clockwise_word_q*/D}]
 
 Setup keeps the nearer ring edge, one ring period, although the word has a
 whole mesh cycle less one ring cycle. The property is asserted as
 ``staging_between_mesh_edges`` in ``r2m_transit_queue``: sampled at every
 mesh edge, the staging register's clock enable is low. In ``scan_shift`` the
-gate is open and the register shifts with the heads, so that mode keeps the
+gate is open and the register shifts with the head, so that mode keeps the
 full check.
 
 APB domain

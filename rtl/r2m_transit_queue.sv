@@ -1,8 +1,8 @@
 // Transit queue of one class: 64 mesh words in one single-port SRAM on clk_ring, kept as one linked list per
 // lane of the class, with the lists, free map and heads on clk_mesh. A word's lane comes from the route table
-// as it is written, and a word leaves its list when it enters its lane's head register. At 4:1 the clockwise
-// list reads at the mesh edge through the staging register and the counter-clockwise list at ring edge 3
-// straight into its head; at 2:1 one read at the mesh edge serves either lane through the staging register.
+// as it is written, and a word leaves its list when it enters its lane's head register. The clockwise head
+// takes its words from the staging register, which copies a mesh-edge read one ring cycle later, and the
+// counter-clockwise head takes them from the SRAM output: at 4:1 read at ring edge 3, at 2:1 at the mesh edge.
 // Lane 0 below is the class's clockwise lane (2c) and lane 1 its counter-clockwise lane (2c+1).
 module r2m_transit_queue
   import r2m_pkg::*;
@@ -49,7 +49,7 @@ module r2m_transit_queue
   logic [1:0][ENTRY_W-1:0]               list_tail_q;
   logic [1:0][COUNT_W-1:0]               count_q;
   logic                                  staged_q;
-  logic                                  staged_lane_q;
+  logic                                  direct_q;
   logic                                  turn_q;
   logic [1:0]                            head_valid_q;
   logic [1:0]                            head_source_q;
@@ -57,6 +57,7 @@ module r2m_transit_queue
   logic [WORD_W-1:0]                     counter_word_q;
   logic                                  route_error_q;
   logic                                  read_enable_q;
+  logic                                  read_lane_q;
   logic [ENTRY_W-1:0]                    read_address_q;
   logic                                  staging_enable_q;
   logic [WORD_W-1:0]                     staging_word_q;
@@ -69,13 +70,21 @@ module r2m_transit_queue
   logic [1:0]                            append_first;
   logic [1:0]                            append_second;
   logic [1:0][COUNT_W-1:0]               remaining;
+  logic [QUEUE_DEPTH-1:0]                first_select;
+  logic [QUEUE_DEPTH-1:0]                second_select;
+  logic [1:0][QUEUE_DEPTH-1:0]           tail_select;
+  logic [1:0][QUEUE_DEPTH-1:0]           head_select;
+  logic [QUEUE_DEPTH-1:0]                link_first;
+  logic [QUEUE_DEPTH-1:0]                link_second;
+  logic [1:0][ENTRY_W-1:0]               head_next;
+  logic [1:0]                            head_source;
   logic [1:0]                            taken;
   logic [1:0]                            head_free;
-  logic                                  staged_load;
   logic                                  edge_read;
   logic [1:0]                            load;
+  logic [1:0]                            copied;
   logic [1:0]                            has_next;
-  logic                                  staged_free;
+  logic [1:0]                            wanted;
   logic                                  mesh_read;
   logic                                  mesh_lane;
   logic [1:0][ENTRY_W-1:0]               list_head_d;
@@ -101,45 +110,64 @@ module r2m_transit_queue
   assign taken = head_valid_q & lane_ready;
   assign head_free = ~head_valid_q | lane_ready;
 
-  // The staging copy is always the first word of its lane's list, and it moves on when that head is free.
-  // At 4:1 the counter-clockwise head takes the word read at ring edge 3 of this cycle.
-  assign staged_load = staged_q & head_free[staged_lane_q];
+  // A copy in the staging register or on the SRAM output is always the first word of its lane's list, and
+  // it enters the head when the head is free. At 4:1 the counter-clockwise head takes the word read at ring
+  // edge 3 of this cycle, which is read only when the head is free.
   assign edge_read = count_q[1] != '0 & head_free[1];
-  assign load[0] = staged_load & ~staged_lane_q;
-  assign load[1] = ratio_four ? edge_read : staged_load & staged_lane_q;
+  assign copied = {direct_q, staged_q};
+  assign load[0] = staged_q & head_free[0];
+  assign load[1] = ratio_four ? edge_read : direct_q & head_free[1];
 
   // Mesh-edge read
-  // The read fetches the list's first word after this cycle's changes. A list whose first word already
-  // waits in the staging register has a next word only when that copy moves on now.
+  // It fetches a list's first word after this cycle's changes. A list whose first word is already copied
+  // has a next word only when that copy enters the head now. The clockwise copy must also leave the staging
+  // register free. A counter-clockwise copy on the SRAM output is lost to any later read and read again.
   for (genvar lane = 0; lane < 2; lane++) begin : next_word
-    assign has_next[lane] = (staged_q && staged_lane_q == lane) ? load[lane] && count_q[lane] > 7'd1 :
-                                                                 count_q[lane] != '0;
+    assign has_next[lane] = copied[lane] ? load[lane] && count_q[lane] > 7'd1 : count_q[lane] != '0;
   end
 
-  assign staged_free = ~staged_q | staged_load;
+  assign wanted[0] = has_next[0] & (~staged_q | load[0]);
+  assign wanted[1] = has_next[1] & ~ratio_four;
 
-  // At 2:1 a copy that cannot move gives way to the other lane's first word when that lane's head is empty,
-  // so that a full inject buffer on one lane never holds up the other. Otherwise we read for a lane whose
-  // head is empty first, and take turns.
+  // At 2:1 the read goes to a lane whose head is empty first, and otherwise the lanes take turns. Two writes
+  // take the mesh edge.
   always_comb begin
-    mesh_lane = 1'b0;
-    mesh_read = 1'b0;
-    if (ratio_four) begin
-      mesh_read = has_next[0] & staged_free;
-    end else if (staged_free) begin
-      if (&has_next)
-        mesh_lane = head_valid_q[0] != head_valid_q[1] ? head_valid_q[0] : turn_q;
-      else
-        mesh_lane = has_next[1];
-      mesh_read = |has_next & ~write_second;
-    end else begin
-      mesh_lane = ~staged_lane_q;
-      mesh_read = has_next[mesh_lane] & ~head_valid_q[mesh_lane] & ~write_second;
+    if (&wanted)
+      mesh_lane = head_valid_q[0] != head_valid_q[1] ? head_valid_q[0] : turn_q;
+    else
+      mesh_lane = wanted[1];
+    mesh_read = |wanted & (ratio_four | ~write_second);
+  end
+
+  // Entry selects
+  // Every access to the entries' flops goes through one of these one-hot selects, so that each entry
+  // decodes its write enables from a few shared lines.
+  always_comb begin
+    first_select = '0;
+    second_select = '0;
+    first_select[alloc_first_q] = write_first;
+    second_select[alloc_second_q] = write_second;
+    for (int lane = 0; lane < 2; lane++) begin
+      tail_select[lane] = '0;
+      tail_select[lane][list_tail_q[lane]] = count_q[lane] != '0;
+      head_select[lane] = '0;
+      head_select[lane][list_head_q[lane]] = 1'b1;
     end
   end
 
   // Lists
   // A list left empty by this cycle's word starts at the first word appended to it.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      head_next[lane] = '0;
+      head_source[lane] = 1'b0;
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        head_next[lane] = head_next[lane] | (head_select[lane][entry] ? next_q[entry] : '0);
+        head_source[lane] = head_source[lane] | (head_select[lane][entry] & source_q[entry]);
+      end
+    end
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : list
     assign remaining[lane] = count_q[lane] - COUNT_W'(load[lane]);
 
@@ -147,7 +175,7 @@ module r2m_transit_queue
       if (remaining[lane] == '0)
         list_head_d[lane] = append_first[lane] ? alloc_first_q : alloc_second_q;
       else if (load[lane])
-        list_head_d[lane] = next_q[list_head_q[lane]];
+        list_head_d[lane] = head_next[lane];
       else
         list_head_d[lane] = list_head_q[lane];
     end
@@ -174,33 +202,27 @@ module r2m_transit_queue
   // Next pointers and source ports
   // Each word links behind the tail of its lane's list, and port 1's word behind port 0's when both go to
   // one lane. A tail left by a word that moves on in this cycle takes a link that nothing reads.
+  assign link_first = write_first ? tail_select[first_lane] : '0;
+  assign link_second = !write_second ? '0 : second_lane == first_lane ? first_select : tail_select[second_lane];
+
   always_ff @(posedge clk_mesh) begin
-    if (write_first && count_q[first_lane] != '0)
-      next_q[list_tail_q[first_lane]] <= alloc_first_q;
-    if (write_second && second_lane == first_lane)
-      next_q[alloc_first_q] <= alloc_second_q;
-    else if (write_second && count_q[second_lane] != '0)
-      next_q[list_tail_q[second_lane]] <= alloc_second_q;
-    if (write_first)
-      source_q[alloc_first_q] <= ~write_valid[0];
-    if (write_second)
-      source_q[alloc_second_q] <= 1'b1;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (link_first[entry])
+        next_q[entry] <= alloc_first_q;
+      else if (link_second[entry])
+        next_q[entry] <= alloc_second_q;
+      if (first_select[entry])
+        source_q[entry] <= ~write_valid[0];
+      else if (second_select[entry])
+        source_q[entry] <= 1'b1;
+    end
   end
 
   // Free entries
   // The encoders look only at entries free at the start of the cycle. An entry read in this cycle holds a
   // word that still has its credit, so the credits leave an entry for every word without it.
-  always_comb begin
-    used = '0;
-    freed = '0;
-    if (write_first)
-      used[alloc_first_q] = 1'b1;
-    if (write_second)
-      used[alloc_second_q] = 1'b1;
-    for (int lane = 0; lane < 2; lane++)
-      if (load[lane])
-        freed[list_head_q[lane]] = 1'b1;
-  end
+  assign used = first_select | second_select;
+  assign freed = (load[0] ? head_select[0] : '0) | (load[1] ? head_select[1] : '0);
 
   assign available = free_q & ~used;
 
@@ -230,20 +252,19 @@ module r2m_transit_queue
     end
   end
 
-  // Staging copy, heads and route errors
+  // Copies, heads and route errors
   always_ff @(posedge clk_mesh) begin
     if (!rst_mesh_n) begin
       staged_q <= 1'b0;
-      staged_lane_q <= 1'b0;
+      direct_q <= 1'b0;
       turn_q <= 1'b0;
       head_valid_q <= '0;
       route_error_q <= 1'b0;
     end else begin
-      staged_q <= mesh_read | (staged_q & ~staged_load);
-      if (mesh_read) begin
-        staged_lane_q <= mesh_lane;
+      staged_q <= (mesh_read & ~mesh_lane) | (staged_q & ~load[0]);
+      direct_q <= mesh_read ? mesh_lane : direct_q & ~load[1];
+      if (mesh_read)
         turn_q <= ~mesh_lane;
-      end
       head_valid_q <= load | (head_valid_q & ~taken);
       route_error_q <= (write_valid[0] & ~write_code[0][1]) | (write_valid[1] & ~write_code[1][1]);
     end
@@ -252,7 +273,7 @@ module r2m_transit_queue
   always_ff @(posedge clk_mesh) begin
     for (int lane = 0; lane < 2; lane++)
       if (load[lane])
-        head_source_q[lane] <= source_q[list_head_q[lane]];
+        head_source_q[lane] <= head_source[lane];
   end
 
   // Credits owed to each source port, up to two in one cycle
@@ -319,6 +340,10 @@ module r2m_transit_queue
   end
 
   always_ff @(posedge clk_ring) begin
+    read_lane_q <= (ratio_four && phase_second_q) || mesh_lane;
+  end
+
+  always_ff @(posedge clk_ring) begin
     if (ratio_four && phase_second_q)
       read_address_q <= list_head_q[1];
     else
@@ -349,15 +374,15 @@ module r2m_transit_queue
   );
 
   // Staging register
-  // Its gate opens in the ring cycle after a read at a mesh edge, so it loads only at ring edge 1. The
-  // constraints drop its hold check to the heads at the mesh edge on that account.
+  // Its gate opens in the ring cycle after a clockwise read at a mesh edge, so it loads only at ring edge 1.
+  // The constraints drop its hold check to the clockwise head at the mesh edge on that account.
   logic staging_clk;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n)
       staging_enable_q <= 1'b0;
     else
-      staging_enable_q <= phase_last_q & read_enable_q & ~sram_we;
+      staging_enable_q <= phase_last_q & read_enable_q & ~read_lane_q & ~sram_we;
   end
 
   r2m_clock_gate u_staging_gate (
@@ -398,7 +423,7 @@ module r2m_transit_queue
   end
 
   always_ff @(posedge counter_clk) begin
-    counter_word_q <= ratio_four ? sram_read_word : staging_word_q;
+    counter_word_q <= sram_read_word;
   end
 
   // The credits guarantee a free entry for every word that arrives.
