@@ -219,8 +219,9 @@ module r2m_transit_queue
   end
 
   // Free entries
-  // The encoders look only at entries free at the start of the cycle. An entry read in this cycle holds a
-  // word that still has its credit, so the credits leave an entry for every word without it.
+  // The encoders look only at entries free at the start of the cycle. An entry freed in this cycle holds a
+  // word that has just entered its head and still has its credit, so the credits leave an entry for every
+  // word without it.
   assign used = first_select | second_select;
   assign freed = (load[0] ? head_select[0] : '0) | (load[1] ? head_select[1] : '0);
 
