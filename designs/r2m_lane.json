@@ -46,6 +46,7 @@
       "rtl/r2m_phase_copy.sv",
       "rtl/r2m_lane_retime.sv",
       "rtl/r2m_queue.sv",
+      "rtl/r2m_transit_queue.sv",
       "rtl/r2m_route_table.sv",
       "rtl/r2m_alloc.sv",
       "rtl/r2m_xbar_tap.sv",
@@ -80,6 +81,7 @@
       "+test=apb_reset",
       "+test=ratio",
       "+test=shared_class",
+      "+test=transit_lists",
       "+test=inject_limit",
       "+test=packing",
       "+test=refusals",

@@ -16,6 +16,7 @@
     "rtl/r2m_phase_copy.sv",
     "rtl/r2m_lane_retime.sv",
     "rtl/r2m_queue.sv",
+    "rtl/r2m_transit_queue.sv",
     "rtl/r2m_route_table.sv",
     "rtl/r2m_alloc.sv",
     "rtl/r2m_xbar_tap.sv",
@@ -81,6 +82,7 @@
       "+test=apb_reset",
       "+test=ratio",
       "+test=shared_class",
+      "+test=transit_lists",
       "+test=inject_limit",
       "+test=packing",
       "+test=refusals",
