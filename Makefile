@@ -47,3 +47,4 @@ signoff:
 	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/r2m_top
 	$(MAKE) --no-print-directory check-scan-shift-top
 	$(MAKE) --no-print-directory -f mk/hierarchy.mk hierarchy-checks
+	$(MAKE) --no-print-directory handoff
