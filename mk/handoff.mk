@@ -73,4 +73,11 @@ handoff-bad:
 	  $(HANDOFF_BAD)/crossings "bad case" > $(HANDOFF_BAD)/crossings.log 2>&1
 	cat $(HANDOFF_BAD)/crossings.log
 	grep -q '^FAIL handoff crossings: 1 capturing pins lack a corner' $(HANDOFF_BAD)/crossings.log
+	! (cd $(PROJECT_ROOT) && python3 scripts/handoff_exceptions.py $(HANDOFF_BAD)/exceptions.csv \
+	  tests/cases/handoff_exceptions_bad.toml) > $(HANDOFF_BAD)/exceptions.log 2>&1
+	cat $(HANDOFF_BAD)/exceptions.log
+	grep -q '^FAIL handoff exceptions: 1 false paths .* between clk_ring and clk_mesh: .*handoff_exceptions_bad.sdc:13$$' \
+	  $(HANDOFF_BAD)/exceptions.log
+	grep -q '^FAIL handoff exceptions: 1 multicycle .* cite no RTL assertion: .*handoff_exceptions_bad.sdc:9$$' \
+	  $(HANDOFF_BAD)/exceptions.log
 	@echo "handoff-bad: every bad case refused"

@@ -63,10 +63,10 @@ finish() {
   echo "PASS handoff $part: $(wc -l < "$work/parts/$part.list") files in $out"
 }
 
-# Copies one file and refuses a copy of another size, which a file still being written would give.
+# Copies one file into a folder and refuses a copy of another size, which a file still being written would give.
 copy() {
-  cp "$1" "$2" || fail "can't copy $1"
-  [ "$(stat -c %s "$1")" = "$(stat -c %s "$2")" ] || fail "$1 changed while it was copied"
+  cp "$1" "$2/" || fail "can't copy $1"
+  [ "$(stat -c %s "$1")" = "$(stat -c %s "$2/$(basename "$1")")" ] || fail "$1 changed while it was copied"
 }
 
 rm -f "$work/parts/$part.list"
@@ -87,7 +87,7 @@ case "$part" in
     rm -rf "$out/r2m_lane"
     mkdir -p "$out/r2m_lane"
     for file in "$lane_final"/r2m_lane.{odb,gds,v,spef} "$lane_abstract/r2m_lane.lef" "${lane_libs[@]}" $sdcs; do
-      copy "$file" "$out/r2m_lane/"
+      copy "$file" "$out/r2m_lane"
     done
     finish r2m_lane
     ;;
@@ -106,19 +106,22 @@ case "$part" in
     rm -rf "$out/r2m_top"
     mkdir -p "$out/r2m_top"
     for file in "$top_final"/r2m_top.{odb,gds,v,spef} $sdcs; do
-      copy "$file" "$out/r2m_top/"
+      copy "$file" "$out/r2m_top"
     done
     finish r2m_top
     ;;
 
   constraints)
-    sdcs="$(mode_sdcs r2m_lane) $(mode_sdcs r2m_top)" || fail "no constraint sets"
-    require $sdcs
+    lane_sdcs=$(mode_sdcs r2m_lane) || fail "no constraint sets"
+    top_sdcs=$(mode_sdcs r2m_top) || fail "no constraint sets"
+    require $lane_sdcs $top_sdcs
     rm -rf "$out/constraints"
     mkdir -p "$out/constraints"
-    for file in $sdcs; do
-      copy "$file" "$out/constraints/"
+    for file in $lane_sdcs $top_sdcs; do
+      copy "$file" "$out/constraints"
     done
+    (cd "$root" && python3 scripts/handoff_exceptions.py "$out/constraints/exceptions.csv" \
+      signoff/r2m_lane.toml signoff/r2m_top.toml) || fail "exception list"
     finish constraints
     ;;
 
