@@ -9,10 +9,42 @@ every mesh edge is also a ring edge, the paths between ``clk_ring`` and
 them at the first edge that really captures it. The only place where the two
 clocks are treated as unrelated is the APB crossing.
 
-There is one constraint set per mode and level in ``constraints/``. Each file
-stands alone, since the flow copies the SDC it is given, so the two
-functional files of a level differ only in the ratio. Times are in ps and
-capacitances in fF.
+There is one constraint set per mode and level in ``constraints/``, and the
+sign-off configuration of each level names its three. Each file stands
+alone, since the flow copies the SDC it is given, so the two functional files
+of a level differ only in the ratio. Times are in ps and capacitances in fF.
+
+Constraint sets
+---------------
+
+Every set is laid out in the same order: clocks, test controls, derates,
+drivers and loads, then the port budgets by interface, and at the top the
+asynchronous inputs and the exceptions last.
+
+=====================  ===============================  ===============================  ===============================
+Part                   ``func_r2``                      ``func_r4``                      ``scan_shift``
+=====================  ===============================  ===============================  ===============================
+clocks, top            ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 10000 alone
+                       2000 on the gate, ``pclk``       4000 on the gate, ``pclk``
+                       10000                            10000
+clocks, lane           ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 1000, ``clk_mesh``  both 10000 on their pins
+                       2000 on its pin                  4000 on its pin
+test controls          ``test_mode`` 0 (top),           as ``func_r2``                   ``test_mode`` and ``scan_en`` 1
+                       ``scan_en`` 0 at sign-off
+north (top), ring      ``ring{i}_*`` and ``div_sync``   as ``func_r2``                   every port 5000
+ports (lane)           450 at the top, 520 and 540 at
+                       the lane
+south (top), mesh      ``mesh{p}_*`` 800                ``mesh{p}_*`` 1600               every port 5000
+ports
+lane ports facing the  700, transit inputs 1200         700, transit inputs 3200         every port 5000
+top
+west (top), APB        ``apb_*`` 5000 on ``pclk``       as ``func_r2``                   every port 5000
+scan ports             half a period of each chain's    as ``func_r2``                   every port 5000
+                       clock
+asynchronous (top)     ``rst_n``, ``presetn`` and the   as ``func_r2``                   none
+                       APB crossing bounded to 1000
+exceptions (top)       two multicycle groups            as ``func_r2``                   none
+=====================  ===============================  ===============================  ===============================
 
 Clocks
 ------
@@ -176,6 +208,100 @@ cycles before ``prdata`` takes it. The resets ``rst_n`` and ``presetn`` may fall
 only two-flop synchronizers (``rst_n`` on ``clk_ring``, ``presetn`` on both
 ``clk_ring`` and ``pclk``). They have no input delay and get the same bound
 from their ports. There are no clock groups and no full false paths.
+
+Exceptions by mode
+------------------
+
+Every timing exception of the six sets is listed below, with a clock declared
+on an inner pin and the case analysis counted among them. Each has its reason
+written beside it in the SDC. The multicycles are backed by labelled
+assertions in the RTL, and a sign-off bench run fails on a failed assertion.
+The asynchronous bounds are backed by the crossing schemes that sign-off
+checks in the netlist (``[[crossing]]`` in the top's configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 24 18
+
+   * - Exception
+     - Sets
+     - Covers
+     - Reason
+     - Backed by
+   * - ``create_generated_clock clk_mesh`` on
+       ``u_clock_div.u_mesh_gate.u_icg/GCLK``, ``-edges {1 2 5}`` and
+       ``{1 2 9}``
+     - top ``func_r2``, ``func_r4``
+     - every register and SRAM pin behind the divider's gate
+     - the gate passes one ring pulse in every ``R`` ring cycles, so the
+       mesh clock has exactly those edges
+     - the divider's RTL; the flat clock-tree check measures the latency
+       through the gate
+   * - ``set_case_analysis 0 test_mode``
+     - top ``func_r2``, ``func_r4``
+     - the divider's gate enable and the APB test clock mux
+     - ``test_mode`` is held low in operation
+     - the integration notes (*Test*)
+   * - ``set_case_analysis 0 scan_en``, only when ``SIGNOFF_MODE`` is set
+     - both levels, ``func_r2``, ``func_r4``
+     - scan muxes and the entry clock gates' test enables
+     - ``scan_en`` is low in operation; the flow leaves it free so that
+       placement and the clock tree step repair hold on the shift paths
+     - the integration notes (*Test*)
+   * - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en`` (the lane on
+       ``scan_en``)
+     - both levels, ``scan_shift``
+     - every chain, the gate held open, the APB logic on ``clk_ring``
+     - both are high for the whole shift
+     - ``make check-scan-shift``, ``make check-scan-shift-top``
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - top ``func_r2``, ``func_r4``
+     - the first flops of the reset synchronizers
+     - both resets may be asserted at any time and meet two-flop
+       synchronizers only
+     - sign-off's crossing scheme ``reset``
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``pclk`` to ``clk_ring`` and back
+     - top ``func_r2``, ``func_r4``
+     - the APB crossing (table above)
+     - ``pclk`` is asynchronous to ``clk_ring``; the request, acknowledge,
+       ratio, core reset and loaded ratio are synchronized and the rest is
+       held stable
+     - sign-off's crossing schemes ``synchroniser`` and ``qualified``
+   * - ``set_multicycle_path -hold 1 -end`` from ``clk_mesh`` to
+       ``u_eq*.u_sram.u_macro/wd_in*``
+     - top ``func_r2``, ``func_r4``
+     - the write data of the eight ejection SRAMs
+     - an ejection SRAM writes only one ring cycle after a mesh edge
+       ("Ejection SRAM writes")
+     - ``write_between_mesh_edges`` in ``r2m_queue``
+   * - ``set_multicycle_path -setup 2 -start`` and ``-hold 1 -start`` from
+       ``clk_ring`` to ``u_alloc*/D`` and ``u_port*.tx_count_q*/D``
+     - top ``func_r2``, ``func_r4``
+     - the SRAMs' read words and the route-table copies into the
+       allocators and the transmit credit counters
+     - queues read and the route table changes only at ring edges that are
+       also mesh edges ("Allocator decisions")
+     - ``read_at_mesh_edge`` in ``r2m_queue``, ``access_at_mesh_edge`` in
+       ``r2m_apb``, ``phase_copy_equal`` in ``r2m_route_table``
+
+No path between ``clk_ring`` and ``clk_mesh`` is false-pathed, in either
+direction, at either level and in any mode, and no set declares clock groups.
+The only false paths are the hold checks of the asynchronous inputs and of
+the APB crossing. Every ring-to-mesh and mesh-to-ring path is therefore timed,
+at its real capture edge or, in the two multicycle groups, at the edge that
+the assertions prove. The lane's sets carry no exception beyond the case
+analysis on ``scan_en``. The 50 ps of uncertainty that they add between the
+two clocks tightens those paths and cuts none.
+
+``make handoff`` writes this list again from the SDC files that the sign-off
+configurations name, into ``build/handoff/constraints/exceptions.csv``, with
+the comment above each command as its reason and the assertion labels that
+the comment cites and the RTL holds. It fails when a multicycle or a false
+path inside one clock cites no such assertion, and when a false path or clock
+group names both ``clk_ring`` and ``clk_mesh``. A new exception therefore
+shows up in the hand-off without an edit here, but this table must follow it.
 
 Port budgets of the top
 -----------------------
@@ -370,6 +496,63 @@ rising only, which keeps the gate open without a constant. At the top,
 ``scan_shift`` has no ``clk_mesh``, so the script names the divider gate's
 output ``clk_mesh`` as a combinational copy of ``clk_ring``. That only sorts
 the registers into the two trees and changes no edge or latency.
+
+Lists across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A list of one level leaves out every path between a lane and the top. The
+lists that chip integration receives are made across both levels instead.
+``make handoff`` runs the flat sessions of *Checks across the hierarchy*
+(``scripts/hierarchy_flat.sh`` with ``scripts/crossings_flat.tcl``) on the
+final netlists and SPEFs of both levels, at SS and FF, and
+``scripts/handoff_crossings.py`` then writes two files for each mode into
+``build/handoff/crossings``. ``crossings_MODE.csv`` has one row for each
+capturing pin and direction:
+
+==========================================  ==============================================================
+Column                                      Meaning
+==========================================  ==============================================================
+``direction``                               ``ring_to_mesh`` or ``mesh_to_ring``
+``group``                                   the crossing group of the capturing register (below)
+``capture_register``, ``capture_pin``       the capturing register or SRAM and its pin
+``setup_launch_ss``, ``setup_ss_ps``        the register that launches the worst setup path at SS, and
+                                            its slack
+``hold_launch_ss``, ``hold_ss_ps``          the same for hold at SS
+``setup_launch_ff`` to ``hold_ff_ps``       the same four at FF
+==========================================  ==============================================================
+
+``summary_MODE.csv`` gives, for each direction and group, the number of
+capturing pins, how many have a negative slack, the worst setup and hold
+slack at each corner and the pins where the worst setup and hold are found.
+Both files name their generator, the commit and the netlists they were made
+from. A line of the sessions' list that does not parse, or a pin that one
+corner lists and the other does not, stops the hand-off. Negative slack does
+not, because the hierarchy checks judge it.
+
+=========================  ==================================================================
+Group                      Capturing registers
+=========================  ==================================================================
+ejection SRAMs             pins of ``u_eq*.u_sram.u_macro``
+transit SRAMs              pins of ``u_tq*.u_sram.u_macro``
+queue heads                ``head_*`` registers of every queue
+queue phase copies         ``u_eq*.u_phase``, ``u_tq*.u_phase``
+ejection queues, other     the rest of ``u_eq*``
+transit queues, other      the rest of ``u_tq*``
+crossbar taps              ``u_xbar.tap[*]``
+crossbar staging           the rest of ``u_xbar``
+mesh port registers        ``u_port*``
+allocators                 ``u_alloc*``
+route table copies         ``route_copy[*]``
+divider, APB               ``u_clock_div``, ``u_apb``
+lane ring stop, packer,    the lane's units, ``u_lane*/u_ring_stop`` and so on
+eject buffer, inject
+buffer, unpacker, credit
+counter
+=========================  ==================================================================
+
+A register that none of these names, such as one of a unit added later, is
+put in a group named after its level and its first instance name, with
+digits written as ``N``, so nothing is left out of the summary.
 
 First figures
 ~~~~~~~~~~~~~
