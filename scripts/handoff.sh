@@ -9,6 +9,10 @@ root="$(cd "$(dirname "$0")/.." && pwd)"
 lane_final="${LANE_FINAL:-$root/build/lane/final}"
 lane_abstract="${LANE_ABSTRACT:-$root/build/lane/abstract}"
 top_final="${TOP_FINAL:-$root/build/top/final}"
+# The scan stage orders the lane's chains. The top's chains 17 and 18 are split at placement, so the
+# placement's report is the one that describes the top's database.
+lane_scan="${LANE_SCAN_REPORT:-$lane_final/../scan/scan_chains.txt}"
+top_scan="${TOP_SCAN_REPORT:-$top_final/../place/scan_chains.txt}"
 work="${HANDOFF_WORK:-$root/build/handoff_work}"
 threads="${THREADS:-1}"
 python_klayout="${PYTHON_EXE:-python3}"
@@ -76,7 +80,8 @@ case "$part" in
     sdcs=$(mode_sdcs r2m_lane) || fail "no constraint sets"
     lane_libs=("$lane_abstract"/r2m_lane_ss.lib "$lane_abstract"/r2m_lane_tt.lib "$lane_abstract"/r2m_lane_ff.lib)
     require "$lane_final/.stamp" "$lane_abstract/.stamp" "$lane_final/r2m_lane.odb" "$lane_final/r2m_lane.gds" \
-      "$lane_final/r2m_lane.v" "$lane_final/r2m_lane.spef" "$lane_abstract/r2m_lane.lef" "${lane_libs[@]}" $sdcs
+      "$lane_final/r2m_lane.v" "$lane_final/r2m_lane.spef" "$lane_abstract/r2m_lane.lef" "${lane_libs[@]}" $sdcs \
+      "$lane_scan"
 
     # The abstract must come from this final database, not an earlier one.
     if [ "$lane_final/r2m_lane.odb" -nt "$lane_abstract/.stamp" ]; then
@@ -89,13 +94,14 @@ case "$part" in
     for file in "$lane_final"/r2m_lane.{odb,gds,v,spef} "$lane_abstract/r2m_lane.lef" "${lane_libs[@]}" $sdcs; do
       copy "$file" "$out/r2m_lane"
     done
+    cp "$lane_scan" "$out/r2m_lane/r2m_lane_scan_chains.txt" || fail "can't copy $lane_scan"
     finish r2m_lane
     ;;
 
   top)
     sdcs=$(mode_sdcs r2m_top) || fail "no constraint sets"
     require "$top_final/.stamp" "$top_final/r2m_top.odb" "$top_final/r2m_top.gds" "$top_final/r2m_top.v" \
-      "$top_final/r2m_top.spef" "$lane_final/r2m_lane.gds" $sdcs
+      "$top_final/r2m_top.spef" "$lane_final/r2m_lane.gds" $sdcs "$top_scan"
 
     # The final stage's stream-out merges the lane's GDS. We check that the lane cell in it is the lane's
     # current layout and that only the SRAMs are empty.
@@ -108,6 +114,7 @@ case "$part" in
     for file in "$top_final"/r2m_top.{odb,gds,v,spef} $sdcs; do
       copy "$file" "$out/r2m_top"
     done
+    cp "$top_scan" "$out/r2m_top/r2m_top_scan_chains.txt" || fail "can't copy $top_scan"
     finish r2m_top
     ;;
 
