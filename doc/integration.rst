@@ -5,9 +5,46 @@ Each cluster's gateway sits between its cluster ring on the north edge and a
 row of mesh tiles on the south edge, with APB and test access on the west
 edge. It runs on the ring clock and divides its mesh clock itself. The chip
 must therefore phase it to the mesh routers, reset it, give it routers and
-core stops that keep the link rules, and program it before traffic starts.
-Ports, formats and registers are specified in *Interface of r2m_top*, and the
-floorplan and clock plan in *Selkirk-R2M specification*.
+core stops that keep the link rules, feed its supply grid and program it
+before traffic starts. Ports, formats and registers are specified in
+*Interface of r2m_top*, and the floorplan and clock plan in *Selkirk-R2M
+specification*. Budgets and exceptions are derived in *Timing budgets and
+exceptions*.
+
+Outline and pins
+----------------
+
+The block is 861.408 by 143.640 um (6:1), with the cluster ring on the north
+edge and the mesh tiles on the south edge. The outline grew from 772.956 by
+129.600 um after the top's global routes overflowed below the lanes (run
+record *Top routing, third run: route-table copies and a taller outline*),
+and again when the lane was made larger for 58% utilization (run record
+*Lane outline for 58%, setup ECO by threshold-voltage swaps, tenth run*).
+Signals use M1 to M7, and nothing of the block's own routing is above M7
+except the supply mesh on M8 and M9.
+
+The pins are placed by the top's floorplan step from the lane's LEF, so
+their exact positions are those of the hand-off LEF and database. By edge:
+
+==================  ===============================================  =====  ===============================================
+Edge                Ports                                            Layer  Position
+==================  ===============================================  =====  ===============================================
+north               ``ring{i}_*``                                    M5     each right above the lane pin it feeds, over
+                                                                            lane ``i``
+north, middle       ``div_sync``, ``clk_ring``, ``rst_n``            M5     within 1.5 um of the die's middle
+                                                                            (x = 430.704 um), over the lane 3/4 channel
+south               ``mesh0_*``                                      M5     from 112 to 2 um west of the middle
+south               ``mesh1_*``                                      M5     from 2 to 112 um east of the middle
+south               ``scan_in``, ``scan_out`` 0 to 15, four for      M5     below the lane's scan pins; lanes 3 and 4's
+                    each lane                                               are moved to 4 um outside the mesh ports' span
+west                ``pclk``, ``presetn``, ``apb_*``,                M4     from 11.34 to 60.3 um above the south edge,
+                    ``test_mode``, ``scan_en``, ``scan_in`` and             beside the SRAM row
+                    ``scan_out`` 16 to 19
+==================  ===============================================  =====  ===============================================
+
+The east edge has no pins. The chip must route 32 scan wires to the south
+edge beside the mesh ports, which the design review lists as open (P1, see
+*Test* below).
 
 Clocks and resets
 -----------------
@@ -22,28 +59,44 @@ Pin            Edge              What the chip supplies
 ``presetn``    west              APB reset, active low, held for at least 4 ``pclk`` cycles
 =============  ================  ===========================================================
 
-Both resets may be asserted asynchronously and are synchronized inside the
-block. The flip-flops have synchronous resets, so the clocks must run while a
-reset is held. Any overlap of the two resets is a power-on, which resets
-``CTRL.RATIO`` and the configuration (``ROUTE``, ``INJECT_LIMIT``,
-``PACK_WAIT`` and ``RESERVE_PERIOD``). At power-on the chip holds both resets
-together for at least 8 ``pclk`` cycles, so that the overlap is seen through
-the synchronizers of both domains. A core reset alone keeps the
-configuration and clears the queues, credits, open words, ratio buffers and
-``ERROR``.
-
-The chip's clock tree must deliver ``clk_ring`` to the neighbouring core
-stops and mesh routers with the latency that the block's Liberty view gives
-for its clock pin, because the port budgets count from the clock's arrival at
-the block's port registers and not from the pin. Inside the block that
-latency is at most 595 ps for ``clk_ring`` and 714 ps for ``clk_mesh``.
-
 ``clk_mesh`` exists only inside the block. The routers run on the chip's own
 divided clock, which must come from the same ``clk_ring`` source at the same
-ratio and rise on the ring edges that ``div_sync`` marks. The chip's
-constraints time the mesh ports against such a clock. The block's constraint
-set for each mode shows how ``clk_mesh`` is declared there, as a generated
-clock on ``u_clock_div/u_mesh_gate/u_icg/GCLK``.
+ratio and rise on the ring edges that ``div_sync`` marks. The block's
+constraint sets declare ``clk_mesh`` as a generated clock on
+``u_clock_div.u_mesh_gate.u_icg/GCLK``, and the chip's constraints time the
+mesh ports against its own router clock in the same way.
+
+The port budgets count from the mean clock arrival at the block's port
+registers and not from the pin, so the chip's tree must deliver ``clk_ring``
+to the neighbouring core stops and mesh routers with the latency that the
+block's databases give. The specification allows at most 595 ps from the
+``clk_ring`` pin to a register through both levels, and 714 ps for
+``clk_mesh``. The tenth run measured 539.8 to 629.2 ps and 582.3 to 712.6 ps
+at SS, so ``clk_ring`` misses at ``u_tq2``'s SRAM (run record *ECO stages,
+slew stage and sign-off of the tenth top run*).
+
+Both resets may be asserted asynchronously and are synchronized inside the
+block. The flip-flops have synchronous resets, so the clocks must run while a
+reset is held. The chip resets the two domains in this order:
+
+=====================  ============================================================================
+Case                   What the chip does
+=====================  ============================================================================
+power-on               assert ``rst_n`` and ``presetn`` together and hold both for at least
+                       8 ``pclk`` cycles, so that the overlap is seen through the synchronizers of
+                       both domains; release ``presetn``, set ``CTRL.RATIO`` if needed, then
+                       release ``rst_n`` and pulse ``div_sync``
+core reset alone       assert ``rst_n``; the configuration and ``CTRL`` are kept, traffic resumes
+                       after release with no software action
+APB reset alone        assert ``presetn``; the core keeps running with its configuration and traffic
+ratio change           write ``CTRL.RATIO``, assert ``rst_n``, switch the routers, release ``rst_n``
+                       and pulse ``div_sync`` at the routers' new phase
+=====================  ============================================================================
+
+Any overlap of the two resets is a power-on, which resets ``CTRL.RATIO`` and
+the configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT`` and
+``RESERVE_PERIOD``). A core reset alone clears the queues, credits, open
+words, ratio buffers and ``ERROR``.
 
 Divider sync
 ------------
@@ -63,13 +116,13 @@ The chip must therefore pulse ``div_sync`` at least once after power-on and
 after each ratio change, and it may pulse at any other time.
 
 Note that a pulse sampled in the first ``R``-1 ring cycles of a core reset is
-ignored. This is a known limit. The divider moves neither ratio nor phase
-until the mesh ports have entered reset, which they do at the first mesh edge
-of the core reset, because until then a router can still take a word from the
-block. A generator that pulses periodically, every 4 ring cycles or a multiple
-of 4 at the routers' phase, suits both ratios, and a pulse lost in those
-first cycles is soon followed by one that counts.
-A pulse that agrees with the running phase changes nothing. One that disagrees
+ignored, which the specification lists as a known limit. The divider moves
+neither ratio nor phase until the mesh ports have entered reset, which they
+do at the first mesh edge of the core reset, because until then a router can
+still take a word from the block. A generator that pulses periodically, every
+4 ring cycles or a multiple of 4 at the routers' phase, suits both ratios,
+and a pulse lost in those first cycles is soon followed by one that counts. A
+pulse that agrees with the running phase changes nothing. One that disagrees
 while the core runs sets ``ERROR.SYNC`` and is ignored.
 
 Mesh routers
@@ -88,13 +141,19 @@ The router port facing each mesh port of the block must:
 * send a word only with a credit for its VC, and use the word's class as its
   VC
 
-``mesh{p}_link_rst`` rises at the first mesh edge of a core reset. While it
-is high the block ignores ``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``. A
-router port that is reset on its own, without ``mesh{p}_link_rst``, leaves
-the credit counts at the two ends apart. The chip must therefore reset a
-router port only through ``mesh{p}_link_rst`` or together with the gateway's
-``rst_n``. The routers change their ratio while their ports are held in link
-reset, which happens during the gateway's core reset.
+``mesh{p}_link_rst`` rises at the first mesh edge of a core reset and falls
+at a mesh edge after the core reset ends. While it is high the block ignores
+``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``. A router port that is reset
+on its own, without ``mesh{p}_link_rst``, leaves the credit counts at the two
+ends apart. The chip must therefore reset a router port only through
+``mesh{p}_link_rst`` or together with the gateway's ``rst_n``. The routers
+change their ratio while their ports are held in link reset, which happens
+during the gateway's core reset.
+
+A credit that the block samples at a mesh edge is used for a word that leaves
+two mesh edges later. A router that returns a credit ``d`` mesh cycles after
+the edge at which it takes a word therefore needs at least ``d`` + 4 buffers
+per VC to receive one word per mesh cycle on one VC.
 
 Core stops
 ----------
@@ -105,14 +164,51 @@ must:
 
 * pass these fields unchanged on slots that they do not change
 * never fill an empty slot whose ``reserved`` bit is set, and keep the bit
-  when they take a flit out of such a slot
-* clear ``starved`` in the slots that they fill
+  when they take a flit out of such a slot, because the reserved slot is what
+  drains the transit queues when two clusters' rings are full of flits for
+  each other
+* clear ``starved`` in the slots that they fill, since a flit carrying it is
+  taken for the one flit that the gateway holds credits for
+
+A core stop may take a flit with ``starved`` off the ring like any other. The
+gateway's mark then lapses 255 ring cycles after the flit's last refused
+pass.
 
 The gateway's stop adds two ring cycles to the ring's round trip.
 ``RESERVE_PERIOD`` must exceed that round trip in ring cycles, so a ring of
 more than 64 cycles needs a larger value than the reset one. A smaller value
 is a known limit, because the stop then reserves a further slot on every
-period and never clears the marks.
+period and the marks stay until the ring itself is reset.
+
+Order and rate
+--------------
+
+The chip may rely on the following, each measured or checked by the
+testbench:
+
+* A slot passes the gateway's stop in two ring cycles.
+* The gateway keeps the order of the flits that it accepts for each
+  destination, and words of one class from the mesh keep their order. When
+  both mesh ports send one class in the same mesh cycle, port 0's word
+  leaves first.
+* At ÷2 a lane takes one flit per ring cycle for as long as its queue
+  drains, and each mesh port sends one word per mesh cycle.
+* A queue credit reaches the lane within one mesh cycle of its word leaving.
+* No word is dropped, because credits bound every backlog.
+
+The specification states these limits:
+
+* Flits to three or more interleaved destinations travel one to a word, at
+  half the flit rate.
+* At ÷4 a lane's burst at one flit per ring cycle lasts only until its eject
+  buffer fills (about 32 flits). Later flits are refused and circle the ring,
+  and a refused flit loses its place behind later flits to the same
+  destination.
+* Two mesh ports that send one class share that class's transit queue and
+  reach 1.0 word per mesh cycle together, not 1.0 each, at both ratios.
+* A ``div_sync`` pulse in the first ``R``-1 ring cycles of a core reset is
+  ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
+  reserved slots.
 
 Programming
 -----------
@@ -153,34 +249,39 @@ destination only while no traffic for it is queued.
 Test
 ----
 
-In operation ``test_mode`` and ``scan_en`` are held low. For scan shift both
-are high and ``clk_ring`` runs at 100 MHz. ``test_mode`` opens the divider's
-gate and clocks the APB logic from ``clk_ring``, so ``pclk`` is not needed in
-test. The 20 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered as in
-*Selkirk-R2M specification*, "Scan". Note that every stage inverts, because
-the scan flip-flop has only a ``QN`` output.
+In operation ``test_mode`` and ``scan_en`` are held low, and the chip drives
+both as static test controls. For scan shift both are high and ``clk_ring``
+runs at 100 MHz. ``test_mode`` opens the divider's gate and clocks the APB
+logic from ``clk_ring``, so ``pclk`` is not needed in test, and ``scan_en``
+also opens the ratio buffers' entry gates. Every chain then shifts on the
+``clk_ring`` pin. Note that every stage inverts, because the scan flip-flop
+has only a ``QN`` output, so a chain of odd length delivers its input
+inverted.
 
-The ports of chains 16 to 19, ``scan_en`` and ``test_mode`` are on the west
-edge. The lanes' ports ``scan_in[0..15]`` and ``scan_out[0..15]`` are on the
-south edge, each lane's four under that lane (lanes 3 and 4 just outside the
-mesh ports' span), so the chip must route 32 scan wires to the south edge
-beside the mesh ports. In operation chains 16, 17 and 18 and the lanes' chains
-count their budgets from the clock of their flops, and chain 19 from ``pclk``.
+================  ===================================  ================  =================
+Chains            Flops                                Clock in shift    Clock in operation
+================  ===================================  ================  =================
+``2k``            lane ``k``, ``clk_ring`` (2,980)     ``clk_ring``      ``clk_ring``
+``2k+1``          lane ``k``, ``clk_mesh`` (2,307)     ``clk_ring``      ``clk_mesh``
+16                top, ``clk_ring`` (958)              ``clk_ring``      ``clk_ring``
+17, 18            top, ``clk_mesh`` (2,380 each)       ``clk_ring``      ``clk_mesh``
+19                top, APB (40)                        ``clk_ring``      ``pclk``
+================  ===================================  ================  =================
+
+The lengths are those of the tenth run's final databases (run record *ECO
+stages, slew stage and sign-off of the tenth top run* for the top); the
+hand-off carries each level's chain report with the order of every chain. In
+operation each chain's ports count their budgets from the clock of its flops.
+
+Each lane chain is getting a head register beside its ``scan_in`` and a tail
+register beside its ``scan_out`` on the west edge, each clocked from the
+chain's own clock. The chain lengths, port positions and budgets above will
+change with it, and the hand-off's chain reports and LEF will show them.
 
 A scan shift leaves every register with unrelated values, the route table's
 four copies included, and the copies then differ from each other. Before
 traffic starts again, reset the block at power-on (``rst_n`` and ``presetn``
 together) or write every ``ROUTE`` entry and the limits.
-
-Outline
--------
-
-The block is 861.408 by 143.640 um (6:1), with the cluster ring on the north
-edge and the mesh tiles on the south edge. The outline grew from 772.956 by
-129.600 um after the top's global routes overflowed below the lanes (run
-record *Top routing, third run*), and again when the lane was made larger for
-58% utilization. The pins by edge are listed in
-*Selkirk-R2M specification*, "Floorplan".
 
 Port budgets, drivers and loads
 -------------------------------
@@ -201,49 +302,106 @@ Ports                                   Clock                  Budget outside th
 ``rst_n`` and ``presetn`` are asynchronous and ``test_mode`` is static. Each
 input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each output to
 drive 10 fF. A longer wire or a weaker driver needs a buffer next to the
-block.
+block. The constraint sets take their port delays from ``at_mean_arrival``,
+which the sign-off tool's ``sdc.tcl`` defines, so a chip flow that reads them
+needs that file or its own definition of the procedure.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its static IR-drop limit
-of 3% per rail covers the drop from the bumps to the cells (2% in the top,
-1% in a lane), with each SRAM counted at 3 mW. That limit assumes bumps of
-each rail on the block's M9 straps, 50 um apart. A coarser bump map over the
-block needs a new drop analysis, and the drop in the package and the bumps is
-the chip's.
+The block has one supply pair, ``VDD`` and ``VSS``. The top's cells sit on M1
+and M2 rails, with M5 straps at a ninth of the lane pitch (a pair in the
+middle of every channel) and M5 straps over each SRAM to pick up its M4
+supply pins. An M8 and M9 mesh of strap pairs (1.6 um wide, 2.4 um apart)
+every 20 um stacks down to all of them, and each lane brings its supply up to
+M5 pins that the M8 straps reach through stacked vias. The M9 straps are the
+block's supply pins, and M6 and M7 carry no supply.
+
+Static IR drop is limited to 3% per rail from the feed points to the cells,
+2% in the top and 1% in a lane. Sign-off feeds each level at its supply pins
+on their highest layer, the top at its M9 straps and the lane at its M5
+pins. The specification assumes bumps of each rail on the M9 straps, 50 um
+apart, so a coarser bump map over the block needs a new drop analysis. The
+drop in the package and the bumps is the chip's. Each SRAM is counted at
+3 mW (36 mW for the twelve) on top of what its Liberty view states, an
+assumption until the real memory's figure replaces it.
+
+The tenth run's top dropped 1.82% on VDD (12.7 mV) and 1.62% on VSS
+(11.3 mV), with a workload power of 112.93 mW (run record *ECO stages, slew
+stage and sign-off of the tenth top run*). The lane dropped 0.11% on VDD in
+its second sign-off run, on its earlier outline (run record *Lane, second run
+to GDS and its sign-off*). The drop through both levels together has not
+been analysed.
+
+Timing views and what they leave out
+------------------------------------
+
+The top is signed off with each lane as a block, timed by the lane's Liberty
+view of the corner, and the lane is signed off alone with its own constraint
+sets, which stand in for the top with budgets. Chip timing can use the same
+split: the lane's LEF and Liberty for the eight copies, the top's netlist and
+SPEF for the rest. The lane's views are written from its routed database,
+each corner in a session of its own, from the ``func_r2`` set without its
+driving cell, so each view carries one corner's delays and its clock
+latency. Such a view leaves out every path inside a lane. For timing that
+sees them, read both final netlists and link the top, then read the top's
+SPEF once and the lane's SPEF once for each copy (``read_spef -path u_lane0``
+and so on), as the project's flat sessions do.
+
+These figures are estimates:
+
+* Every path to or from an SRAM, because ``fakeram7_64x256`` has a typical
+  Liberty view only (218 ps clock to output, 50 ps setup and hold). It is
+  timed at every corner from that view, with 10% derates in place of 5%.
+* The SRAMs' power (3 mW each, assumed) and so the IR drop near them.
+* The top's own sign-off slack at the lane pins, which rests on the lane's
+  timing view, and the lane's slack at its pins, which rests on its budgets.
+* Every figure of the lane's abstract: its LEF obstructions are bloated over
+  the occupied layers, and its Liberty arcs are one corner each.
+
+Sign-off of one level does not see the paths that run from a lane through the
+top, the clock trees from the ``clk_ring`` pin down to a lane's registers, or
+the layout figures set for the partitions. The project's hierarchy checks
+measure these on the final databases of both levels (*Checks across the
+hierarchy*): flat timing in every mode at SS and FF, insertion delay and skew
+through both levels, the crossing lists, the lane's utilization, the
+channels and the SLVT share. On the tenth run they missed flat setup by
+33.4 ps (APB configuration registers into lane 7), flat ``scan_shift`` hold
+by 1.2 ps and the insertion and skew limits (run record *ECO stages, slew
+stage and sign-off of the tenth top run*). Static IR drop through both
+levels is not among them.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/handoff/``:
+``make handoff`` copies the views from the final databases into
+``build/handoff/`` and checks each on the way. It is the last step of ``make
+signoff``. A missing input stops it with the file's name, and the manifest
+(``manifest.csv``, with the size and SHA-256 of every file) is written only
+once every part is in place.
 
-=========  ============================  ==============================================
-View       Files                         Notes
-=========  ============================  ==============================================
-GDS        ``r2m_top.gds``               lanes merged in, each SRAM an empty
-                                         ``fakeram7_64x256`` cell
-LEF        ``r2m_top.lef``               abstract of the top
-Liberty    ``r2m_top_SS.lib``            one per corner, serving both functional modes
-           ``r2m_top_FF.lib``
-netlist    ``r2m_top.v``                 final netlists, the top holds eight
-           ``r2m_lane.v``                ``r2m_lane``
-SPEF       ``r2m_top_SS.spef``           one per corner and level, the lane's read
-           ``r2m_top_FF.spef``           once per copy (``-path u_lane0`` and so on)
-           ``r2m_lane_SS.spef``
-           ``r2m_lane_FF.spef``
-SDC        ``r2m_top_func_r2.sdc``       the block's constraint set of each mode
-           ``r2m_top_func_r4.sdc``
-           ``r2m_top_scan_shift.sdc``
-=========  ============================  ==============================================
+==================  ===============================================  ====================================================
+Folder              Files                                            Notes
+==================  ===============================================  ====================================================
+``r2m_lane``        ``r2m_lane.gds``, ``.lef``, ``_ss.lib``,         the lane's abstract for the eight copies, its GDS,
+                    ``_tt.lib``, ``_ff.lib``, ``.v``, ``.spef``,     final netlist and SPEF, the three constraint sets
+                    ``.odb``, ``r2m_lane_MODE.sdc``,                 and the order of its two chains
+                    ``r2m_lane_scan_chains.txt``
+``r2m_top``         ``r2m_top.gds``, ``.v``, ``.spef``, ``.odb``,    the GDS with the lanes merged and each SRAM an
+                    ``r2m_top_MODE.sdc``,                            empty ``fakeram7_64x256`` cell; the netlist holds
+                    ``r2m_top_scan_chains.txt``                      eight ``r2m_lane`` instances
+``constraints``     the six sets as signed off, ``exceptions.csv``   every exception with its reason and assertions
+``crossings``       ``crossings_MODE.csv``, ``summary_MODE.csv``     every ring-to-mesh and mesh-to-ring path across
+                                                                     the hierarchy at SS and FF, and the worst by group
+==================  ===============================================  ====================================================
 
-The kit has no layout for ``fakeram7_64x256``, so the chip's GDS merge must
-supply the real memory under that cell name. Each Liberty view is written in
-a session of its own, from the ``func_r2`` constraints without a driving cell,
-so that its arcs hold one corner's delays and no input driver. The ratio
-changes only the periods, which the chip's constraints set. The same folder
-also receives the lane's abstract (``r2m_lane.lef``, ``r2m_lane_SS.lib``,
-``r2m_lane_FF.lib``), both databases (``r2m_lane.odb``, ``r2m_top.odb``) and
-the crossing list of each mode and corner. Chip simulations use the project's
-model of the SRAM (``model/fakeram7_64x256.sv``) until the real memory's
-model replaces it.
+The SPEF of each level is the final stage's single extraction, which serves
+every corner, because the kit has one set of extraction rules. The top's
+GDS is checked to hold the lane's current layout in each of its eight lane
+instances. The kit has no layout for ``fakeram7_64x256``, so the chip's GDS
+merge must supply the real memory under that cell name, and chip simulations
+use the project's model of the SRAM (``model/fakeram7_64x256.sv``) until the
+real memory's model replaces it.
+
+The hand-off has no abstract of the top itself (LEF and Liberty). A chip
+flow that needs one must have it written from the top's final database.
