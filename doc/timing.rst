@@ -21,30 +21,54 @@ Every set is laid out in the same order: clocks, test controls, derates,
 drivers and loads, then the port budgets by interface, and at the top the
 asynchronous inputs and the exceptions last.
 
-=====================  ===============================  ===============================  ===============================
-Part                   ``func_r2``                      ``func_r4``                      ``scan_shift``
-=====================  ===============================  ===============================  ===============================
-clocks, top            ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 10000 alone
-                       2000 on the gate, ``pclk``       4000 on the gate, ``pclk``
-                       10000                            10000
-clocks, lane           ``clk_ring`` 1000, ``clk_mesh``  ``clk_ring`` 1000, ``clk_mesh``  both 10000 on their pins
-                       2000 on its pin                  4000 on its pin
-test controls          ``test_mode`` 0 (top),           as ``func_r2``                   ``test_mode`` and ``scan_en`` 1
-                       ``scan_en`` 0 at sign-off
-north (top), ring      ``ring{i}_*`` and ``div_sync``   as ``func_r2``                   every port 5000
-ports (lane)           450 at the top, 520 and 540 at
-                       the lane
-south (top), mesh      ``mesh{p}_*`` 800                ``mesh{p}_*`` 1600               every port 5000
-ports
-lane ports facing the  700, transit inputs 1200         700, transit inputs 3200         every port 5000
-top
-west (top), APB        ``apb_*`` 5000 on ``pclk``       as ``func_r2``                   every port 5000
-scan ports             half a period of each chain's    as ``func_r2``                   every port 5000
-                       clock
-asynchronous (top)     ``rst_n``, ``presetn`` and the   as ``func_r2``                   none
-                       APB crossing bounded to 1000
-exceptions (top)       two multicycle groups            as ``func_r2``                   none
-=====================  ===============================  ===============================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Part
+     - ``func_r2``
+     - ``func_r4``
+     - ``scan_shift``
+   * - clocks, top
+     - ``clk_ring`` 1000, ``clk_mesh`` 2000 on the gate, ``pclk`` 10000
+     - ``clk_ring`` 1000, ``clk_mesh`` 4000 on the gate, ``pclk`` 10000
+     - ``clk_ring`` 10000 alone
+   * - clocks, lane
+     - ``clk_ring`` 1000, ``clk_mesh`` 2000 on its pin
+     - ``clk_ring`` 1000, ``clk_mesh`` 4000 on its pin
+     - both 10000 on their pins
+   * - test controls
+     - ``test_mode`` 0 (top), ``scan_en`` 0 at sign-off
+     - as ``func_r2``
+     - ``test_mode`` and ``scan_en`` 1
+   * - north (top), ring ports (lane)
+     - ``ring{i}_*`` and ``div_sync`` 450 at the top, 520 in and 540 out at the lane
+     - as ``func_r2``
+     - every port 5000
+   * - south (top), mesh ports
+     - ``mesh{p}_*`` 800
+     - ``mesh{p}_*`` 1600
+     - every port 5000
+   * - lane ports facing the top
+     - 700, transit inputs 1200
+     - 700, transit inputs 3200
+     - every port 5000
+   * - west (top), APB
+     - ``apb_*`` 5000 on ``pclk``
+     - as ``func_r2``
+     - every port 5000
+   * - scan ports
+     - half a period of each chain's clock
+     - as ``func_r2``
+     - every port 5000
+   * - asynchronous (top)
+     - ``rst_n``, ``presetn`` and the APB crossing bounded to 1000
+     - as ``func_r2``
+     - none
+   * - exceptions (top)
+     - two multicycle groups
+     - as ``func_r2``
+     - none
 
 Clocks
 ------
@@ -544,10 +568,8 @@ mesh port registers        ``u_port*``
 allocators                 ``u_alloc*``
 route table copies         ``route_copy[*]``
 divider, APB               ``u_clock_div``, ``u_apb``
-lane ring stop, packer,    the lane's units, ``u_lane*/u_ring_stop`` and so on
-eject buffer, inject
-buffer, unpacker, credit
-counter
+lane ring stop and so on   each unit of a lane (ring stop, packer, eject buffer, inject buffer,
+                           unpacker, credit counter), ``u_lane*/u_ring_stop`` and so on
 =========================  ==================================================================
 
 A register that none of these names, such as one of a unit added later, is
