@@ -35,16 +35,13 @@ north, middle       ``div_sync``, ``clk_ring``, ``rst_n``            M5     with
                                                                             (x = 430.704 um), over the lane 3/4 channel
 south               ``mesh0_*``                                      M5     from 112 to 2 um west of the middle
 south               ``mesh1_*``                                      M5     from 2 to 112 um east of the middle
-south               ``scan_in``, ``scan_out`` 0 to 15, four for      M5     below the lane's scan pins; lanes 3 and 4's
-                    each lane                                               are moved to 4 um outside the mesh ports' span
-west                ``pclk``, ``presetn``, ``apb_*``,                M4     from 11.34 to 60.3 um above the south edge,
-                    ``test_mode``, ``scan_en``, ``scan_in`` and             beside the SRAM row
-                    ``scan_out`` 16 to 19
+west                ``pclk``, ``presetn``, ``apb_*``,                M4     one row beside the SRAM row, from 2.16 um
+                    ``test_mode``, ``scan_en``, every ``scan_in``           below its bottom to its top
+                    and ``scan_out``
 ==================  ===============================================  =====  ===============================================
 
-The east edge has no pins. The chip must route 32 scan wires to the south
-edge beside the mesh ports, which the design review lists as open (P1, see
-*Test* below).
+The east edge has no pins. Every test and APB port is on the west edge, so
+the south edge carries the mesh ports alone.
 
 Clocks and resets
 -----------------
@@ -204,8 +201,15 @@ The specification states these limits:
   buffer fills (about 32 flits). Later flits are refused and circle the ring,
   and a refused flit loses its place behind later flits to the same
   destination.
-* Two mesh ports that send one class share that class's transit queue and
-  reach 1.0 word per mesh cycle together, not 1.0 each, at both ratios.
+* Two mesh ports that send one class share that class's transit queue. At
+  ÷2 they reach 1.0 word per mesh cycle together, not 1.0 each. At ÷4 each
+  of the class's two lanes drains its own list, and the ports reach about
+  two words per mesh cycle together when their words are spread over both
+  lanes.
+* A route-table write applies to words written after it. Words for one
+  destination that are already queued stay on the old lane, so order for
+  that destination holds across the change only once they have left
+  (``TRANSIT_EMPTY``, see *Programming*).
 * A ``div_sync`` pulse in the first ``R``-1 ring cycles of a core reset is
   ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
   reserved slots.
@@ -239,12 +243,20 @@ then release ``rst_n``. The core stays in reset until ``div_sync`` pulses at
 the routers' new phase. The route table and the limits survive the core
 reset, so only step 3 is repeated.
 
-The route table can be rewritten while traffic runs. Words already queued for
-a destination that moves between the mesh and the ring are still sent, but an
-ejection head whose entry now names a ring direction leaves on port 0 and sets
-``ERROR.EJECT_ROUTE``, and a transit head whose entry names a mesh port goes
-to the clockwise lane and sets ``ERROR.TRANSIT_ROUTE``. To avoid both, move a
-destination only while no traffic for it is queued.
+The route table can be rewritten while traffic runs. A word from the mesh
+takes its lane from the table as it is written into its transit queue, so a
+change applies to the words written after it. To keep the order for a
+destination that moves between the two lanes of a class, stop its traffic at
+the sources, write the entry, and wait until the old lane's bit of
+``TRANSIT_EMPTY`` reads 1 once. An ejection head whose entry now names a ring
+direction leaves on port 0 and sets ``ERROR.EJECT_ROUTE``, and a word written
+into a transit queue while its entry names a mesh port goes to the clockwise
+lane and sets ``ERROR.TRANSIT_ROUTE``. To avoid both, move a destination
+between the mesh and the ring only while no traffic for it is queued.
+
+Each lane takes its configuration and ring reset from a copy beside it, one
+ring cycle after the rest of the top. The interface (*Interface of r2m_top*)
+gives the first cycle in which each register write takes effect in a lane.
 
 Test
 ----
@@ -273,10 +285,12 @@ stages, slew stage and sign-off of the tenth top run* for the top); the
 hand-off carries each level's chain report with the order of every chain. In
 operation each chain's ports count their budgets from the clock of its flops.
 
-Each lane chain is getting a head register beside its ``scan_in`` and a tail
-register beside its ``scan_out`` on the west edge, each clocked from the
-chain's own clock. The chain lengths, port positions and budgets above will
-change with it, and the hand-off's chain reports and LEF will show them.
+Each lane chain has a head flop beside its ``scan_in`` and a tail flop
+beside its ``scan_out`` on the west edge, each clocked from the chain's own
+clock, so the long wire to a far lane runs flop to flop in a whole cycle of
+that clock. Each lane chain is therefore two flops longer than the lane's
+own chain in the table, and a lane chain's ports have ordinary port-to-flop
+budgets. The hand-off's chain reports give the order of every chain.
 
 A scan shift leaves every register with unrelated values, the route table's
 four copies included, and the copies then differ from each other. Before

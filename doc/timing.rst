@@ -340,13 +340,28 @@ checks in the netlist (``[[crossing]]`` in the top's configuration).
        also mesh edges ("Allocator decisions")
      - ``read_at_mesh_edge`` in ``r2m_queue``, ``access_at_mesh_edge`` in
        ``r2m_apb``, ``phase_copy_equal`` in ``r2m_route_table``
+   * - ``set_multicycle_path -hold 1 -start`` from ``u_tq*.staging_word_q*``
+       to ``u_tq*.clockwise_word_q*/D``
+     - top ``func_r2``, ``func_r4``
+     - the transit staging registers into the clockwise heads
+     - a staging register loads only one ring cycle after a mesh edge, never
+       at the edge at which the head captures ("Transit staging register")
+     - ``staging_between_mesh_edges`` in ``r2m_transit_queue``
+   * - ``set_false_path -to`` the write data of every SRAM
+       (``u_eq*`` and ``u_tq*``, ``u_sram.u_macro/wd_in*``)
+     - top ``scan_shift``
+     - the SRAMs' write data while the chains shift
+     - every SRAM is held disabled while ``scan_en`` is high, so no write
+       data is sampled in the shift
+     - ``off_in_scan_shift`` in ``r2m_sram_64x256``
 
 No path between ``clk_ring`` and ``clk_mesh`` is false-pathed, in either
 direction, at either level and in any mode, and no set declares clock groups.
-The only false paths are the hold checks of the asynchronous inputs and of
-the APB crossing. Every ring-to-mesh and mesh-to-ring path is therefore timed,
-at its real capture edge or, in the two multicycle groups, at the edge that
-the assertions prove. The lane's sets carry no exception beyond the case
+The other false paths are the hold checks of the asynchronous inputs and of
+the APB crossing, and the SRAMs' write data in ``scan_shift``, where every
+SRAM is disabled. Every ring-to-mesh and mesh-to-ring path is therefore
+timed, at its real capture edge or, in the three multicycle groups, at the
+edge that the assertions prove. The lane's sets carry no exception beyond the case
 analysis on ``scan_en``. The 50 ps of uncertainty that they add between the
 two clocks tightens those paths and cuts none.
 
