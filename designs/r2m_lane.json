@@ -86,8 +86,7 @@
       "+test=packing",
       "+test=refusals",
       "+test=registers",
-      "+test=sync_and_links",
-      "+test=lane_timing"
+      "+test=sync_and_links"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

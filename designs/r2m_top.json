@@ -87,8 +87,7 @@
       "+test=packing",
       "+test=refusals",
       "+test=registers",
-      "+test=sync_and_links",
-      "+test=lane_timing"
+      "+test=sync_and_links"
     ]
   },
   "spec": "doc/interface.rst",

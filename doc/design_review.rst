@@ -540,6 +540,6 @@ design.
        it (``r2m_lane_retime``, one instance per lane), one ring cycle later.
        The lane and its budgets are unchanged, and ``rst_mesh_n`` keeps its
        whole mesh cycle without a copy.
-     - ``lane_timing`` (first slot handled with a new route entry and after
+     - ``registers``, its lane timing part (first slot handled with a new route entry and after
        a core reset, lanes 0 and 7, at 2:1). Flat setup on a new database not
        run yet.

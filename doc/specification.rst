@@ -300,7 +300,7 @@ The lanes' later ring reset is safe against the top's queues and credits:
 
 The ring stop is judged from the ports, so the interface states the slot at
 which a stop leaves reset (*Interface of r2m_top*, "Core reset"). The
-testbench run ``lane_timing`` checks it at lanes 0 and 7.
+testbench run ``registers`` checks it at lanes 0 and 7 before its register checks.
 
 Every functional flip-flop has a synchronous reset or none, because ASAP7 has
 no scan flip-flop with an asynchronous reset. The slot registers and the

@@ -250,9 +250,11 @@ module r2m_tb;
       "apb_reset": u_control.apb_reset_alone();
       "ratio": u_control.ratio_change();
       "inject_limit": u_control.inject_limit();
-      "registers": u_control.registers();
+      "registers": begin
+        u_edges.lane_timing();
+        u_control.registers();
+      end
       "sync_and_links": u_control.sync_and_links();
-      "lane_timing": u_edges.lane_timing();
       default: u_score.fail($sformatf("unknown test %s", test_name));
     endcase
     u_seq.finish();
