@@ -62,12 +62,11 @@ foreach inst [$block getInsts] {
 # scan stage stitched them into the top's chains 16 and 17 like any other flop,
 # so they are found here by their connections, taken out of those chains, and
 # given their data input as scan input, which they then take in both modes.
-# Last net of a run of buffers and inverters, and its loads
+# Last net of a run of buffers and inverters, and its loads. Scan inputs are
+# left out: they belong to the scan stage's stitching, which is replaced below.
 proc chain_net {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {set iterm} else continue
-    }]
+    set loads [chain_net_loads $net]
     if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       return $net
     }
@@ -76,10 +75,14 @@ proc chain_net {net} {
   return $net
 }
 
-proc chain_loads {net} {
-  return [lmap iterm [[chain_net $net] getITerms] {
-    if {[$iterm isInputSignal]} {set iterm} else continue
+proc chain_net_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {set iterm} else continue
   }]
+}
+
+proc chain_loads {net} {
+  return [chain_net_loads [chain_net $net]]
 }
 
 proc chain_end_flop {net} {
@@ -169,6 +172,30 @@ foreach inst [$block getInsts] {
 # scan head or tail flop at the west edge beside its port. Held cells, not
 # regions, for the reason above. Left free, the copies gathered where their
 # shared inputs come from, which is what they are there to avoid.
+# Pins of a lane that a net reaches through buffers and inverters. A copy's
+# flop drives its lane pin through the inverter that its QN output needs, and
+# the last flop of a chain also drives the scan stage's port buffer.
+proc lane_pins_behind {net lane_inst} {
+  set pins {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $lane_inst} {
+          lappend pins $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
 set edge_cells {}
 set sram_top 0
 foreach inst [$block getInsts] {
@@ -181,12 +208,9 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]
       || ![regexp {^lane_feed\[(\d)\]\.u_retime[./]} [string map {\\ {}} [$inst getName]] -> lane]} continue
   set lane_inst [$block findInst u_lane$lane]
-  set pins_x {}
-  foreach load [chain_loads [[$inst findITerm QN] getNet]] {
-    if {[$load getInst] eq $lane_inst} {
-      lappend pins_x [lindex [$load getAvgXY] 1]
-    }
-  }
+  set pins_x [lmap load [lane_pins_behind [[$inst findITerm QN] getNet] $lane_inst] {
+    lindex [$load getAvgXY] 1
+  }]
   if {![llength $pins_x]} {
     error "[$inst getName] drives no pin of u_lane$lane"
   }
