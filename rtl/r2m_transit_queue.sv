@@ -1,6 +1,7 @@
 // Transit queue of one class: 64 mesh words in one single-port SRAM on clk_ring, kept as one linked list per
 // lane of the class, with the lists, free map and heads on clk_mesh. A word's lane comes from the route table
-// as it is written, and a word leaves its list when it enters its lane's head register. The clockwise head
+// as it is written, it joins its list one mesh cycle later, and it leaves its list when it enters its lane's
+// head register. The clockwise head
 // takes its words from the staging register, which copies a mesh-edge read one ring cycle later, and the
 // counter-clockwise head takes them from the SRAM output: at 4:1 read at ring edge 3, at 2:1 at the mesh edge.
 // Lane 0 below is the class's clockwise lane (2c) and lane 1 its counter-clockwise lane (2c+1).
@@ -61,6 +62,9 @@ module r2m_transit_queue
   logic [ENTRY_W-1:0]                    read_address_q;
   logic                                  staging_enable_q;
   logic [WORD_W-1:0]                     staging_word_q;
+  logic [1:0]                            pending_q;
+  logic [1:0][ENTRY_W-1:0]               pending_entry_q;
+  logic [1:0]                            pending_lane_q;
 
   logic                                  write_first;
   logic                                  write_second;
@@ -72,6 +76,7 @@ module r2m_transit_queue
   logic [1:0][COUNT_W-1:0]               remaining;
   logic [QUEUE_DEPTH-1:0]                first_select;
   logic [QUEUE_DEPTH-1:0]                second_select;
+  logic [QUEUE_DEPTH-1:0]                pending_select;
   logic [1:0][QUEUE_DEPTH-1:0]           tail_select;
   logic [1:0][QUEUE_DEPTH-1:0]           head_select;
   logic [QUEUE_DEPTH-1:0]                link_first;
@@ -87,7 +92,9 @@ module r2m_transit_queue
   logic [1:0]                            wanted;
   logic                                  mesh_read;
   logic                                  mesh_lane;
+  logic [1:0][ENTRY_W-1:0]               head_after_load;
   logic [1:0][ENTRY_W-1:0]               list_head_d;
+  logic [1:0]                            waiting;
   logic [QUEUE_DEPTH-1:0]                used;
   logic [QUEUE_DEPTH-1:0]                available;
   logic [QUEUE_DEPTH-1:0]                freed;
@@ -103,8 +110,27 @@ module r2m_transit_queue
 
   assign first_lane = write_valid[0] ? write_code[0] == ROUTE_CCW : write_code[1] == ROUTE_CCW;
   assign second_lane = write_code[1] == ROUTE_CCW;
-  assign append_first = write_first ? (first_lane ? 2'b10 : 2'b01) : 2'b00;
-  assign append_second = write_second ? (second_lane ? 2'b10 : 2'b01) : 2'b00;
+
+  // Words waiting for their append
+  // A word is written to its SRAM entry in its receive cycle, and its entry and lane wait here for one mesh
+  // cycle before the word joins its list. We append from these flops alone because the route lookup and
+  // the fanout of the receive word to four queues left too little of the cycle for the list logic, and
+  // the SRAM's next read address at 2:1 is due one ring cycle after the mesh edge.
+  always_ff @(posedge clk_mesh) begin
+    if (!rst_mesh_n)
+      pending_q <= '0;
+    else
+      pending_q <= {write_second, write_first};
+  end
+
+  always_ff @(posedge clk_mesh) begin
+    pending_entry_q <= {alloc_second_q, alloc_first_q};
+    pending_lane_q <= {second_lane, first_lane};
+  end
+
+  assign append_first = pending_q[0] ? (pending_lane_q[0] ? 2'b10 : 2'b01) : 2'b00;
+  assign append_second = pending_q[1] ? (pending_lane_q[1] ? 2'b10 : 2'b01) : 2'b00;
+  assign waiting = append_first | append_second;
 
   // Heads
   assign taken = head_valid_q & lane_ready;
@@ -145,8 +171,10 @@ module r2m_transit_queue
   always_comb begin
     first_select = '0;
     second_select = '0;
+    pending_select = '0;
     first_select[alloc_first_q] = write_first;
     second_select[alloc_second_q] = write_second;
+    pending_select[pending_entry_q[0]] = pending_q[0];
     for (int lane = 0; lane < 2; lane++) begin
       tail_select[lane] = '0;
       tail_select[lane][list_tail_q[lane]] = count_q[lane] != '0;
@@ -170,24 +198,18 @@ module r2m_transit_queue
 
   for (genvar lane = 0; lane < 2; lane++) begin : list
     assign remaining[lane] = count_q[lane] - COUNT_W'(load[lane]);
-
-    always_comb begin
-      if (remaining[lane] == '0)
-        list_head_d[lane] = append_first[lane] ? alloc_first_q : alloc_second_q;
-      else if (load[lane])
-        list_head_d[lane] = head_next[lane];
-      else
-        list_head_d[lane] = list_head_q[lane];
-    end
+    assign head_after_load[lane] = load[lane] ? head_next[lane] : list_head_q[lane];
+    assign list_head_d[lane] = remaining[lane] != '0 ? head_after_load[lane] :
+                               append_first[lane] ? pending_entry_q[0] : pending_entry_q[1];
   end
 
   always_ff @(posedge clk_mesh) begin
     list_head_q <= list_head_d;
     for (int lane = 0; lane < 2; lane++) begin
       if (append_second[lane])
-        list_tail_q[lane] <= alloc_second_q;
+        list_tail_q[lane] <= pending_entry_q[1];
       else if (append_first[lane])
-        list_tail_q[lane] <= alloc_first_q;
+        list_tail_q[lane] <= pending_entry_q[0];
     end
   end
 
@@ -202,15 +224,16 @@ module r2m_transit_queue
   // Next pointers and source ports
   // Each word links behind the tail of its lane's list, and port 1's word behind port 0's when both go to
   // one lane. A tail left by a word that moves on in this cycle takes a link that nothing reads.
-  assign link_first = write_first ? tail_select[first_lane] : '0;
-  assign link_second = !write_second ? '0 : second_lane == first_lane ? first_select : tail_select[second_lane];
+  assign link_first = pending_q[0] ? tail_select[pending_lane_q[0]] : '0;
+  assign link_second = !pending_q[1] ? '0 :
+                       pending_lane_q[1] == pending_lane_q[0] ? pending_select : tail_select[pending_lane_q[1]];
 
   always_ff @(posedge clk_mesh) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (link_first[entry])
-        next_q[entry] <= alloc_first_q;
+        next_q[entry] <= pending_entry_q[0];
       else if (link_second[entry])
-        next_q[entry] <= alloc_second_q;
+        next_q[entry] <= pending_entry_q[1];
       if (first_select[entry])
         source_q[entry] <= ~write_valid[0];
       else if (second_select[entry])
@@ -344,12 +367,18 @@ module r2m_transit_queue
     read_lane_q <= (ratio_four && phase_second_q) || mesh_lane;
   end
 
+  // The mesh-edge read address leaves out this cycle's append. A lane reads only when its list keeps a word
+  // after this cycle's load, so the appended entry would never be the one read.
   always_ff @(posedge clk_ring) begin
     if (ratio_four && phase_second_q)
       read_address_q <= list_head_q[1];
     else
-      read_address_q <= list_head_d[mesh_lane];
+      read_address_q <= head_after_load[mesh_lane];
   end
+
+  read_keeps_list: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n) !mesh_read || remaining[mesh_lane] != '0
+  );
 
   assign second_slot = phase_second_q & write_second;
   assign sram_we = (phase_first_q & write_first) | second_slot;
@@ -436,7 +465,7 @@ module r2m_transit_queue
 
   assign head_valid = head_valid_q;
   assign head_word = {counter_word_q, clockwise_word_q};
-  assign lane_empty = {count_q[1] == '0 && !head_valid_q[1], count_q[0] == '0 && !head_valid_q[0]};
+  assign lane_empty = ~waiting & {count_q[1] == '0 && !head_valid_q[1], count_q[0] == '0 && !head_valid_q[0]};
   assign route_error = route_error_q;
 
 endmodule
