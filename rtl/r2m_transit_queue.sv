@@ -463,6 +463,24 @@ module r2m_transit_queue
       (!write_second || (free_q[alloc_second_q] && alloc_second_q != alloc_first_q))
   );
 
+  // Words of each lane from the mesh edge after their write until the lane takes them, counted apart from
+  // the lists. The counts are read by the assertion alone.
+  bit [1:0][7:0] lane_words = '0;
+
+  always @(posedge clk_mesh)
+    for (int lane = 0; lane < 2; lane++)
+      if (!rst_mesh_n)
+        lane_words[lane] <= '0;
+      else
+        lane_words[lane] <= lane_words[lane] - 8'(taken[lane]) +
+                            8'(write_valid[0] && (write_code[0] == ROUTE_CCW) == lane[0]) +
+                            8'(write_valid[1] && (write_code[1] == ROUTE_CCW) == lane[0]);
+
+  lane_empty_counts_words: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen)
+      lane_empty == {lane_words[1] == '0, lane_words[0] == '0}
+  );
+
   assign head_valid = head_valid_q;
   assign head_word = {counter_word_q, clockwise_word_q};
   assign lane_empty = ~waiting & {count_q[1] == '0 && !head_valid_q[1], count_q[0] == '0 && !head_valid_q[0]};

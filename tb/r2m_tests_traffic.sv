@@ -217,12 +217,28 @@ module r2m_tests_traffic;
     r2m_tb.u_apb.expect_read(ADDR_TRANSIT_EMPTY, value, 0, what);
   endtask
 
-  // Port 0 alone fills both class 3 lists at 4:1 while both lanes are blocked, and they then drain together.
-  // Every word is port 0's, so two words taken in one mesh cycle owe port 0 two credits on VC 3. Words
-  // taken from the heads number at least the words injected less what the two lanes held already (a ratio
-  // buffer and the unpacker's word each), and when they outnumber the mesh cycles of the drain, some cycle
-  // took two.
-  task automatic lists_drain_together();
+  function automatic int send_left(int port);
+    return port == 0 ? r2m_tb.u_router0.send_left : r2m_tb.u_router1.send_left;
+  endfunction
+
+  function automatic int router_credits(int port, int vc);
+    return port == 0 ? r2m_tb.u_router0.link.credits[vc] : r2m_tb.u_router1.link.credits[vc];
+  endfunction
+
+  task automatic expect_full_credits(string what);
+    for (int port = 0; port < PORTS; port++)
+      for (int vc = 0; vc < CLASSES; vc++)
+        if (router_credits(port, vc) != TRANSIT_CREDITS)
+          r2m_tb.u_score.fail($sformatf("%s: router %0d holds %0d credits on VC %0d, expected %0d", what, port,
+                                        router_credits(port, vc), vc, TRANSIT_CREDITS));
+  endtask
+
+  // One port alone fills both class 3 lists at 4:1 while both lanes are blocked, and they then drain
+  // together. Every word is that port's, so two words taken in one mesh cycle owe it two credits on VC 3.
+  // Words taken from the heads number at least the words injected less what the two lanes held already (a
+  // ratio buffer and the unpacker's word each), and when they outnumber the mesh cycles of the drain, some
+  // cycle took two.
+  task automatic lists_drain_together(int port);
     int injected;
     int earlier;
     int taken;
@@ -232,13 +248,13 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.set_inject_limit(0);
     block_class3(1'b1, 1'b1);
-    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, 2 * RATIO_DEPTH + 30, 0, 32, 1);
-    for (int i = 0; i < 2000 && r2m_tb.u_router0.send_left != 0; i++)
+    r2m_tb.u_seq.router_send(port, 4'b1000, 1000, 1000, 2 * RATIO_DEPTH + 30, 0, 32, 1);
+    for (int i = 0; i < 2000 && send_left(port) != 0; i++)
       r2m_tb.u_seq.ring_cycles(1);
     r2m_tb.u_seq.ring_cycles(100);
-    if (r2m_tb.u_router0.send_left != 0)
-      r2m_tb.u_score.fail($sformatf("transit lists: port 0 still had %0d words to send with both lanes blocked",
-                                    r2m_tb.u_router0.send_left));
+    if (send_left(port) != 0)
+      r2m_tb.u_score.fail($sformatf("transit lists: port %0d still had %0d words to send with both lanes blocked",
+                                    port, send_left(port)));
     expect_transit_empty(32'h3f, "TRANSIT_EMPTY with both class 3 lanes blocked");
 
     earlier = class3_injections();
@@ -258,18 +274,15 @@ module r2m_tests_traffic;
     end
     mesh_cycles = int'((last - first) / ratio()) + 1;
     taken = injected / 2 - 2 * (RATIO_DEPTH + 1);
-    $display("transit lists at %0d:1: %0d flits injected on rings 6 and 7 in %0d mesh cycles, at least %0d words taken from the heads",
-             ratio(), injected, mesh_cycles, taken);
+    $display("transit lists at %0d:1, port %0d: %0d flits injected on rings 6 and 7 in %0d mesh cycles, at least %0d words taken from the heads",
+             ratio(), port, injected, mesh_cycles, taken);
     if (injected != 2 * (2 * RATIO_DEPTH + 30))
       r2m_tb.u_score.fail($sformatf("transit lists: %0d flits injected, expected %0d", injected,
                                     2 * (2 * RATIO_DEPTH + 30)));
     if (taken <= mesh_cycles)
       r2m_tb.u_score.fail("transit lists: the two lanes never took words from the heads in the same mesh cycle");
     r2m_tb.u_seq.wait_drained(4000, "transit lists drained together");
-    for (int vc = 0; vc < CLASSES; vc++)
-      if (r2m_tb.u_router0.link.credits[vc] != TRANSIT_CREDITS)
-        r2m_tb.u_score.fail($sformatf("transit lists: router 0 holds %0d credits on VC %0d, expected %0d",
-                                      r2m_tb.u_router0.link.credits[vc], vc, TRANSIT_CREDITS));
+    expect_full_credits("transit lists");
     expect_transit_empty(32'hff, "TRANSIT_EMPTY after the class 3 lists drained");
   endtask
 
@@ -351,11 +364,122 @@ module r2m_tests_traffic;
     expect_transit_empty(32'hff, "TRANSIT_EMPTY after the full lists drained");
   endtask
 
+  // Cases from the transit list model
+
+  // Word A for core 5 waits in the counter-clockwise head register while its lane is blocked, and core 5
+  // then moves clockwise. Later words for core 5 leave clockwise at once, and the counter-clockwise bit of
+  // TRANSIT_EMPTY stays 0 until A has left for its lane. A is the first word that the blocked lane leaves in
+  // the queue, which we find by sending one word at a time.
+  task automatic transit_route_overtake();
+    logic [31:0] empty_bits;
+    int clockwise_flits;
+    int counter_flits;
+    int sent;
+    int polls;
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.program_route(5, ROUTE_CCW);
+    block_class3(1'b0, 1'b1);
+    empty_bits = '1;
+    for (sent = 0; sent < RATIO_DEPTH + 4 && empty_bits[7]; sent++) begin
+      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, 5, 1, 1);
+      r2m_tb.u_seq.ring_cycles(40 * ratio());
+      r2m_tb.u_apb.read_core(ADDR_TRANSIT_EMPTY, empty_bits);
+    end
+    if (empty_bits[7])
+      r2m_tb.u_score.fail($sformatf("route overtake: lane 7 took all %0d words with its ring full", sent));
+
+    r2m_tb.u_seq.program_route(5, ROUTE_CW);
+    clockwise_flits = r2m_tb.u_score.stop[6].injections;
+    counter_flits = r2m_tb.u_score.stop[7].injections;
+    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 4, 5, 1, 1);
+    r2m_tb.u_seq.ring_cycles(60 * ratio());
+    clockwise_flits = r2m_tb.u_score.stop[6].injections - clockwise_flits;
+    counter_flits = r2m_tb.u_score.stop[7].injections - counter_flits;
+    $display("route overtake at %0d:1: word %0d waits in the counter-clockwise head, %0d flits left clockwise, %0d counter-clockwise",
+             ratio(), sent, clockwise_flits, counter_flits);
+    if (clockwise_flits != 8 || counter_flits != 0)
+      r2m_tb.u_score.fail($sformatf("route overtake: %0d flits left clockwise and %0d counter-clockwise, expected 8 and 0",
+                                    clockwise_flits, counter_flits));
+    expect_transit_empty(32'h7f, "TRANSIT_EMPTY with a word in the counter-clockwise head after its route moved");
+
+    // Once A has left the head, lane 7 holds at most a ratio buffer and an unpacker word of flits for it.
+    r2m_tb.u_score.traffic[7].fill_local = 0;
+    polls = 0;
+    do begin
+      r2m_tb.u_apb.read_core(ADDR_TRANSIT_EMPTY, empty_bits);
+      polls++;
+    end while (!empty_bits[7] && polls < 50);
+    $display("TRANSIT_EMPTY bit 7 read 1 after %0d polls, %0d flits still due on lane 7", polls,
+             r2m_tb.u_score.transit.pending[7].size());
+    if (!empty_bits[7] || r2m_tb.u_score.transit.pending[7].size() > 2 * (RATIO_DEPTH + 1))
+      r2m_tb.u_score.fail($sformatf("route overtake: TRANSIT_EMPTY read %h with %0d flits still due on lane 7",
+                                    empty_bits, r2m_tb.u_score.transit.pending[7].size()));
+    r2m_tb.u_seq.wait_drained(4000, "route overtake");
+    r2m_tb.u_seq.program_route(5, r2m_tb.u_seq.standard_route(5));
+  endtask
+
+  // Port 1's words drain from both lists at 4:1, so two of its entries are freed in one mesh cycle
+  task automatic transit_double_free();
+    lists_drain_together(1);
+  endtask
+
+  // Two words for one core from port 1, the second one to four mesh cycles after the first, and a third
+  // after a gap, with the lane ready. The gaps cover the second word's append in the cycle in which the
+  // first word, alone on its list, enters the head.
+  task automatic transit_append_on_last();
+    int dest;
+    for (int gap = 0; gap < 4; gap++) begin
+      dest = gap % 2 == 0 ? 6 : 7;
+      r2m_tb.u_seq.quiet();
+      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+      r2m_tb.u_seq.ring_cycles(1);
+      r2m_tb.u_seq.ring_cycles(gap * ratio());
+      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+      r2m_tb.u_seq.ring_cycles(12 * ratio());
+      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+      r2m_tb.u_seq.wait_drained(2000, $sformatf("append on the last word, gap %0d at %0d:1", gap, ratio()));
+    end
+    expect_full_credits("append on the last word");
+    expect_transit_empty(32'hff, "TRANSIT_EMPTY after the appends on the last word");
+  endtask
+
+  // Both class 3 lanes stall while both routers spend every credit on VC 3, so the queue holds the two
+  // shares, 64 words, in its SRAM and heads. Every word must then leave once, in order for its lane.
+  task automatic transit_full_share();
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.set_inject_limit(0);
+    block_class3(1'b1, 1'b1);
+    r2m_tb.u_seq.router_send(0, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, -1, 0, 32, 1);
+    for (int i = 0; i < 4000 && (router_credits(0, 3) != 0 || router_credits(1, 3) != 0); i++)
+      r2m_tb.u_seq.ring_cycles(1);
+    r2m_tb.u_seq.ring_cycles(100 * ratio());
+    $display("full share at %0d:1: routers hold %0d and %0d credits on VC 3 with both lanes blocked", ratio(),
+             router_credits(0, 3), router_credits(1, 3));
+    if (router_credits(0, 3) != 0 || router_credits(1, 3) != 0)
+      r2m_tb.u_score.fail("full share: the routers kept credits on VC 3 with both class 3 lanes blocked");
+    expect_transit_empty(32'h3f, "TRANSIT_EMPTY with both shares in the class 3 queue");
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_score.traffic[6].fill_local = 0;
+    r2m_tb.u_score.traffic[7].fill_local = 0;
+    r2m_tb.u_seq.wait_drained(6000, "full share");
+    expect_full_credits("full share");
+    expect_transit_empty(32'hff, "TRANSIT_EMPTY after both shares drained");
+  endtask
+
   task automatic transit_lists();
     go_to_ratio(4);
-    lists_drain_together();
+    lists_drain_together(0);
     lists_full();
     route_change_queued();
+    transit_double_free();
+    transit_full_share();
+    transit_route_overtake();
+    transit_append_on_last();
+    go_to_ratio(2);
+    transit_route_overtake();
+    transit_append_on_last();
+    transit_full_share();
     r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
     r2m_tb.u_seq.set_inject_limit(INJECT_LIMIT_RESET);
     r2m_tb.u_seq.check_registers("end of transit lists");
