@@ -14,11 +14,11 @@ help:
 	@echo "make model     protocol models (Murphi, outside CI)"
 	@echo "make signoff   every level to GDS, then the sign-off runs"
 
-# CI: function checks at both levels, the lane through placement, early sign-off of both levels
+# CI: function checks with mutants and coverage at both levels, the lane through placement, early sign-off of both levels
 test:
 	scripts/run_checks.sh $(BUILD)/ci check-function-top check-function-lane check-lane check-top check-own
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 check-function-top:
 	signoff run signoff/r2m_top.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function_top
