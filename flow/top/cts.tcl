@@ -18,8 +18,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(STAGE_OUTPUT)]
 
-# The platform estimates clock wires at 51 ohm/um, against about 19 on M5.
-set_wire_rc -clock -layer M5
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um. Horizontal clock wire is
+# taken here as the spines' M6 under their rule and vertical wire as M5, which
+# is what the router is to give the spines and the columns below them.
+set_wire_rc -clock -h_resistance $spine_resistance -h_capacitance $spine_capacitance \
+  -v_resistance $column_resistance -v_capacitance $column_capacitance
 
 # SRAM clock pins
 # The tree builder puts macros without an insertion delay on the lanes' tree,
@@ -92,10 +96,13 @@ detailed_placement
 # clock hangs on a head buffer that is moved onto its lane's spine once the
 # tree is built. Sinks that share one spot lost their connection in the tree
 # builder, so the buffers stand apart.
-proc add_clock_buffer {name input_net place dx dy} {
+proc add_clock_buffer {name input_net place dx dy {master ""}} {
   global db clock_root_buffer
+  if {$master eq ""} {
+    set master $clock_root_buffer
+  }
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [$db findMaster $clock_root_buffer] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
@@ -272,15 +279,18 @@ dict for {clock pins} $roots {
 # Each clock runs east and west along the strip between the SRAM row and the
 # lanes, as a binary tree whose halves mirror each other: every branch point
 # sits at the middle of the pins it serves, and every wire is cut into equal
-# pieces of at most 50 um by repeaters. Both clocks get the same tree, a row
-# apart, so every lane pin of either clock sees the same cells and wire.
+# pieces of at most spine_piece um by repeaters. Both clocks get the same
+# tree, a row apart, so every lane pin of either clock sees the same cells and
+# wire.
 set spine_buffers 0
+set spine_nets {}
 
 proc spine_wire {name net from to y pieces} {
-  global spine_buffers
+  global spine_buffers spine_buffer spine_nets
   for {set piece 1} {$piece <= $pieces} {incr piece} {
     set x [expr {round($from + ($to - $from) * $piece / double($pieces))}]
-    set net [add_clock_buffer ${name}_$piece $net [list $x $y] 0 0]
+    set net [add_clock_buffer ${name}_$piece $net [list $x $y] 0 0 $spine_buffer]
+    lappend spine_nets $net
     incr spine_buffers
   }
   return $net
@@ -305,14 +315,33 @@ proc spine {name net from pins y} {
   }
 }
 
+# Roots
+# The spines' first buffers stand beside the divider's gate. clk_mesh comes
+# from the gate and clk_ring from a buffer that matches the gate's delay, so
+# both spines start level at every corner. The gate is ICGx1, whose delay at
+# SS grows by about 6 ps for every fF, so it drives that one buffer alone.
+set spine_sources [dict create \
+  clk_ring [add_clock_buffer clk_ring_match [dict get $sources clk_ring] $gate_place 0 -0.54 $root_match_buffer] \
+  clk_mesh [dict get $sources clk_mesh]]
+set root_offsets {clk_ring -1.08 clk_mesh 0.54}
 dict for {clock pins} $lane_pins {
   set points [lsort -integer -index 1 [lmap iterm $pins {list $iterm [lindex [$iterm getAvgXY] 1]}]]
   set y [dict get $spine_rows $clock]
-  set root [add_clock_buffer ${clock}_lanes [dict get $sources $clock] $gate_place 0 0]
-  set root_x [lindex $gate_place 0]
-  [$block findInst ${clock}_lanes] setLocation $root_x $y
-  spine ${clock}_spine_ $root $root_x $points $y
+  set root [add_clock_buffer ${clock}_lanes [dict get $spine_sources $clock] $gate_place 0 [dict get $root_offsets $clock] $spine_buffer]
+  lappend spine_nets $root
+  spine ${clock}_spine_ $root [lindex $gate_place 0] $points $y
 }
+
+# Spine rule
+# Twice the width and spacing on M4 to M7, the layers that the clock nets may
+# take. Lower layers keep theirs for the buffers' pins.
+create_ndr -name $spine_rule \
+  -width [list M4:M7 *$spine_width] -spacing [list M4:M7 *$spine_spacing]
+set rule [$block findNonDefaultRule $spine_rule]
+foreach net $spine_nets {
+  $net setNonDefaultRule $rule
+}
+puts "spine rule $spine_rule on [llength $spine_nets] nets"
 
 # Column heads on the spine
 # Each head takes the spine's net at its lane's pin, so every column starts
@@ -358,14 +387,32 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance
-# The lanes' pins of both clocks are brought to one arrival first. Every
-# column head then gets delay buffers in front of it until the mean arrival
-# at its registers reaches the lanes' registers of the same clock (pin plus
-# the lane view's own latency), so that the top's registers and the lanes'
-# see each clock together.
+# The lanes' registers of both clocks are brought to one arrival first, from
+# their pins and the lane view's own latency. Every column head then gets
+# delay buffers in front of it until the mean arrival at its registers
+# reaches the lanes' registers of the same clock, so that the top's
+# registers and the lanes' see each clock together.
 proc lane_pin_mean {clock} {
   set arrivals [lmap lane [lane_insts] {pin_clock_arrival [$lane getName]/$clock $clock ss}]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# With both corners loaded, the timer gives clk_mesh the fast corner's
+# arrival at the gate's clock pin at SS too, 17 ps early on the tenth run's
+# placement. This is the difference to the gate's own input arrival and
+# delay at SS, to be added wherever clk_mesh is compared with clk_ring.
+proc mesh_source_error {} {
+  global mesh_gate stage_dir
+  set path $stage_dir/mesh_gate_dcalc.rpt
+  report_dcalc -from [get_pins $mesh_gate/CLK] -to [get_pins $mesh_gate/GCLK] -corner ss -max > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {CLK \^ -> GCLK \^.*?Delay = ([0-9.]+)\s} $text -> delay]} {
+    error "no rising delay of $mesh_gate in report_dcalc"
+  }
+  return [expr {[pin_clock_arrival $mesh_gate/CLK clk_ring ss] + $delay \
+    - [pin_clock_arrival $mesh_gate/GCLK clk_mesh ss]}]
 }
 
 # Register clock pins below a branch's buffer, through buffers and gates
@@ -460,7 +507,9 @@ proc pad_heads {measure targets buffer} {
 }
 
 proc lane_means {} {
-  return [dict create clk_ring_lanes [lane_pin_mean clk_ring] clk_mesh_lanes [lane_pin_mean clk_mesh]]
+  return [dict create \
+    clk_ring_lanes [expr {[lane_pin_mean clk_ring] + [lane_view_latency ss clk_ring]}] \
+    clk_mesh_lanes [expr {[lane_pin_mean clk_mesh] + [mesh_source_error] + [lane_view_latency ss clk_mesh]}]]
 }
 proc report_heads {when} {
   dict for {head arrival} [dict merge [lane_means] [head_means]] {
@@ -468,6 +517,7 @@ proc report_heads {when} {
   }
 }
 
+puts [format "clk_mesh source error at ss: %.1f ps" [mesh_source_error]]
 set lanes [tcl::mathfunc::max {*}[dict values [lane_means]]]
 pad_heads lane_means [dict create clk_ring_lanes $lanes clk_mesh_lanes $lanes] $clock_delay_buffer
 
@@ -595,13 +645,14 @@ dict for {clock arrivals} [::clock_arrival::latencies [::clock_arrival::macros]]
     }
   }
 }
+set mesh_error [mesh_source_error]
 set targets [dict map {buffer sram} $sram_buffers {
   set queue [lindex [split $sram .] 0]
   set mesh [dict get $queues "$queue clk_mesh"]
   if {[string match u_tq* $queue]} {
     lappend mesh {*}[dict get $queues "receive clk_mesh"]
   }
-  expr {([mean [dict get $queues "$queue clk_ring"]] + [mean $mesh]) / 2}
+  expr {([mean [dict get $queues "$queue clk_ring"]] + [mean $mesh] + $mesh_error) / 2}
 }]
 pad_heads sram_arrivals $targets $clock_delay_buffer
 detailed_placement
@@ -628,5 +679,10 @@ estimate_parasitics -placement
 report_design_area
 write_stage_reports $stage_dir flow/top/cts.tcl
 write_hierarchy_clocks $stage_dir/clock_hierarchy.txt flow/top/cts.tcl
+
+# Netlist and parasitics on this stage's wire model, for development runs of
+# the hierarchy checks
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stage_dir/r2m_top.v
+estimate_parasitics -placement -spef_file $stage_dir/r2m_top_estimate.spef
 
 write_db $::env(STAGE_OUTPUT)

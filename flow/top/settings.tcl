@@ -28,11 +28,28 @@ set place_density 0.60
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-# The spines' wires are cut into pieces of at most this length. At 50 um the
-# tenth run's lane pitch put every level of the spine just past a multiple,
-# with 76 repeaters against the ninth run's 48 and the lanes' clock pins
-# 60 ps later (416.0 against 356.7 ps at SS after the tree).
-set spine_piece 55.0
+
+# Lane spines
+# The spines run on M6 at twice the width and spacing, which halves the
+# layer's 11.9 ohm/um and leaves about its 0.176 fF/um. A BUFx16f that drives
+# two pieces of that wire keeps the far end within the clock slew limit of
+# 60 ps at TT up to 170 um, so the half-spine of 355 um takes four buffers
+# where BUFx12 every 55 um of M5 took seven. BUFx16f is faster than BUFx24
+# up to about 80 fF, which covers two such pieces.
+set spine_buffer BUFx16f_ASAP7_75t_L
+set spine_piece 170.0
+set spine_rule clock_spine
+set spine_width 2
+set spine_spacing 2
+set spine_resistance [expr {1.18619e-02 / $spine_width}]
+set spine_capacitance 1.76146e-01
+# The vertical wires below the spine, which cross the SRAM row, are taken on M5
+set column_resistance 1.93005e-02
+set column_capacitance 1.71593e-01
+# BUFx4f in RVT follows the ICGx1 divider gate within 1 ps at SS, TT and FF
+# when both take the clk_ring port's slew (85 ps at SS) and drive one spine
+# buffer beside them. BUFx2 is slower on that slew, by 16 ps at SS.
+set root_match_buffer BUFx4f_ASAP7_75t_R
 set mesh_gate u_clock_div.u_mesh_gate.u_icg
 set setup_margin 20
 set hold_margin 15
