@@ -181,6 +181,15 @@ tree. "not run" means the run had no such figure.
      - not run
      - 40 router markers, all against the ECO's temporary ring; sign-off 38,666 min-area and 8,891 corner-spacing markers (database written without the router's patches)
      - 6,512.7 um2 (top's own cell area at sign-off)
+   * - Top clock tree on faster spines, eleventh run (clock-tree stage)
+     - top
+     - clock-tree stage on the tenth run's placement, base and two tries; hierarchy checks on estimated wires only (crossing pairs 103.1 and 107.1 ps on the stage's own wire model, limit 100)
+     - +4.6 (clk_mesh, SS, clock-tree stage)
+     - 0.0
+     - -1.6 (FF, clock-tree stage)
+     - not run
+     - not run
+     - 77,172 um2 design area after the tree
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.
