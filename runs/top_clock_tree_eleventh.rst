@@ -69,21 +69,21 @@ The sinks over their limits are ``u_tq2``'s SRAM clock (627.5) and
 crossing pair below is split into the nominal mismatch (midway latency of
 the launching register less the capturing one's) and the derate share (the
 rest). The pairs are the worst launch of each capturing pin in the crossing
-lists, grouped; the check's own worst pairs are those quoted above.
+lists, grouped. The check's own worst pairs are those quoted above.
 
-=============  ===================  ===================  ======  =======  ======
-Direction      Launch               Capture              Skew    Nominal  Derate
-=============  ===================  ===================  ======  =======  ======
-ring to mesh   route-table copy 2   ``u_tq2`` head       -190.9  -101.7   -89.2
-ring to mesh   divider              ``u_tq2`` head       -189.1  -102.3   -86.8
-ring to mesh   crossbar tap 4       ``u_port1`` transmit -171.3  -85.2    -86.1
-ring to mesh   route-table copy 3   ``u_eq6`` head       -157.5  -73.4    -84.1
-ring to mesh   lane eject entries   lane eject word      -128.5  -43.2    -85.3
-mesh to ring   ``u_tq2`` pointers   ``u_tq2`` address    186.5   99.7     86.8
-mesh to ring   ``u_eq6`` credit     lane 6 credit        155.1   70.5     84.6
-mesh to ring   ``u_tq2`` pointer    ``u_tq2`` SRAM       150.8   62.9     87.9
-mesh to ring   lane inject entries  lane ring stop       147.7   61.3     86.4
-=============  ===================  ===================  ======  =======  ======
+=============  ===================  ====================  ======  =======  ======
+Direction      Launch               Capture               Skew    Nominal  Derate
+=============  ===================  ====================  ======  =======  ======
+ring to mesh   route-table copy 2   ``u_tq2`` head        -190.9  -101.7   -89.2
+ring to mesh   divider              ``u_tq2`` head        -189.1  -102.3   -86.8
+ring to mesh   crossbar tap 4       ``u_port1`` transmit  -171.3  -85.2    -86.1
+ring to mesh   route-table copy 3   ``u_eq6`` head        -157.5  -73.4    -84.1
+ring to mesh   lane eject entries   lane eject word       -128.5  -43.2    -85.3
+mesh to ring   ``u_tq2`` pointers   ``u_tq2`` address     186.5   99.7     86.8
+mesh to ring   ``u_eq6`` credit     lane 6 credit         155.1   70.5     84.6
+mesh to ring   ``u_tq2`` pointer    ``u_tq2`` SRAM        150.8   62.9     87.9
+mesh to ring   lane inject entries  lane ring stop        147.7   61.3     86.4
+=============  ===================  ====================  ======  =======  ======
 
 The route-table copies lie in the strip below the lanes (x = 159 to
 729 um, y = 56 to 69 um), the APB registers at the west end (x = 54 to
@@ -143,7 +143,7 @@ spine BUFx16f at the lane pin         9.5          27.5     15
 ====================================  ===========  =======  =====
 
 (first try's path to ``u_lane0/clk_ring``, rising, one corner loaded, with
-the late derate; the wires add 27 ps in all)
+the late derate. The wires add 27 ps in all.)
 
 **Root.** ``clk_ring`` now passes a buffer beside the divider's gate, so
 that both spines start from the same kind of stage. The first try used a
