@@ -398,9 +398,9 @@ proc lane_pin_mean {clock} {
 }
 
 # With both corners loaded, the timer gives clk_mesh the fast corner's
-# arrival at the gate's clock pin at SS too, 17 ps early on the tenth run's
-# placement. This is the difference to the gate's own input arrival and
-# delay at SS, to be added wherever clk_mesh is compared with clk_ring.
+# arrival at the gate's clock pin at SS too, 17 to 22 ps early on the tenth
+# run's placement. This is the difference to the gate's own input arrival
+# and delay at SS, to be added wherever clk_mesh is compared with clk_ring.
 proc mesh_source_error {} {
   global mesh_gate stage_dir
   set path $stage_dir/mesh_gate_dcalc.rpt
