@@ -333,8 +333,10 @@ dict for {clock pins} $lane_pins {
 }
 
 # Spine rule
-# Twice the width and spacing on M4 to M7, the layers that the clock nets may
-# take. Lower layers keep theirs for the buffers' pins.
+# Five times the width and three times the spacing on M4 to M7, the layers
+# that the clock nets may take: 0.12 and 0.16 um are the first wide widths in
+# those layers' width tables, which allow no width in between. Lower layers
+# keep theirs for the buffers' pins.
 create_ndr -name $spine_rule \
   -width [list M4:M7 *$spine_width] -spacing [list M4:M7 *$spine_spacing]
 set rule [$block findNonDefaultRule $spine_rule]

@@ -60,10 +60,13 @@ set route_with_overflow 1
 # Clock nets without their non-default rule
 # Where the overflow stays after the last round, the router takes the rule off
 # one congested clock net and starts every round again, which would cost
-# another hour each time. The rule comes off every clock net beforehand.
+# another hour each time. The rule comes off every clock net beforehand,
+# except the spines' (spine_rule, 34 nets along the strip between the SRAM
+# row and the lanes), whose width the clock tree's delays were built on.
 set rule_nets 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne $spine_rule} {
     $net setNonDefaultRule NULL
     incr rule_nets
   }

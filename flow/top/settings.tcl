@@ -30,19 +30,23 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Lane spines
-# The spines run on M6 at twice the width and spacing, which halves the
-# layer's 11.9 ohm/um and leaves about its 0.176 fF/um. A BUFx16f that drives
-# two pieces of that wire keeps the far end within the clock slew limit of
-# 60 ps at TT up to 170 um, so the half-spine of 355 um takes four buffers
-# where BUFx12 every 55 um of M5 took seven. BUFx16f is faster than BUFx24
-# up to about 80 fF, which covers two such pieces.
+# The spines run on M6 at five times the width (0.16 um), the narrowest wide
+# wire that the layer's width table allows after the default 0.032 um, which
+# cuts the layer's 11.9 ohm/um to about 2.4. The capacitance is taken as
+# 0.22 fF/um against the layer's 0.176 at minimum width, an estimate of the
+# wider plate with the wider spacing, to be compared with extraction. A
+# BUFx16f that drives two pieces of the wire keeps the far end within the
+# clock slew limit of 60 ps at TT up to 170 um even at twice this resistance,
+# so the half-spine of 355 um takes four buffers where BUFx12 every 55 um of
+# M5 took seven. BUFx16f is faster than BUFx24 up to about 80 fF, which
+# covers two such pieces.
 set spine_buffer BUFx16f_ASAP7_75t_L
 set spine_piece 170.0
 set spine_rule clock_spine
-set spine_width 2
-set spine_spacing 2
+set spine_width 5
+set spine_spacing 3
 set spine_resistance [expr {1.18619e-02 / $spine_width}]
-set spine_capacitance 1.76146e-01
+set spine_capacitance 0.22
 # The vertical wires below the spine, which cross the SRAM row, are taken on M5
 set column_resistance 1.93005e-02
 set column_capacitance 1.71593e-01
