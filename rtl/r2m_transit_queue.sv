@@ -396,6 +396,7 @@ module r2m_transit_queue
 
   r2m_sram_64x256 u_sram (
     .clk(clk_ring),
+    .scan_en(scan_en),
     .chip_enable(sram_ce),
     .write_enable(sram_we),
     .address(sram_address),
