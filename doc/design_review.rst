@@ -543,3 +543,100 @@ design.
      - ``registers``, its lane timing part (first slot handled with a new route entry and after
        a core reset, lanes 0 and 7, at 2:1). Flat setup on a new database not
        run yet.
+
+Review of a shared clock spine
+------------------------------
+
+Two matched spines, the second with BUFx16f every 170 um of M6 under a wide
+rule, left the worst ring-to-mesh pairs at 103 and 107 ps on the clock-tree
+stage's own wire model (run record *Top clock tree on faster spines, eleventh run*), because
+the timer's 5% derates fall on two unshared paths of about 480 ps each. The
+next plan was one ``clk_ring`` spine for both clocks, with a copy of the
+divider's gate and of its enable register at each lane column. It was
+reviewed from the requirements and that changed plan alone. The review
+shows that the plan as written does not remove the fault, so it has not been
+adopted. The table keeps its findings for the next version of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The saving applies only to a pair whose two registers hang on one
+       column tap. The route table feeds every lane's eject decode on
+       ``clk_ring`` and the allocators on ``clk_mesh`` in the middle columns,
+       and mesh port 1 writes transit queue 0's SRAM two columns away. With
+       the near taps padded to the far ones, columns 0 and 4 share only the
+       root, so such a pair keeps 442 to 492 ps of unshared path on each
+       side and 92 to 106 ps of skew, as before.
+     - high
+     - Open. A signal that changes column must first be registered on its
+       own clock in the destination column, and each such register costs a
+       cycle on the credit loop, which the plan does not yet budget.
+     - Not adopted. The hierarchy checks' skew report over every crossing
+       pair would cover it.
+   * - S2
+     - With 470 to 520 ps of insertion at a far lane and the 450 ps ring
+       output budget counted from the pin's clock, slot-out registers miss
+       setup by 44 to 96 ps, and ring inputs need delay cells for hold.
+     - high
+     - Open, and it applies to the current tree too. The port budgets of
+       the specification follow the tree (*Clock tree and timing budget*),
+       which the current constraints use.
+     - Port budgets at sign-off, and flat timing on the ring ports.
+   * - S3
+     - The plan's 150 to 200 ps below a tap leaves nothing for the top's
+       branch if the lane's own tree takes its planned 200 ps, and the drop
+       from the spine to the lanes' clock pins is not counted.
+     - medium
+     - Open. The insertion budget must be written by segment at SS with the
+       late derate.
+     - Insertion through the hierarchy (hierarchy checks).
+   * - S4
+     - An enable copy that samples the divider's phase at a tap about 220 ps
+       after the divider's own clock misses hold by about 150 ps at SS, and
+       that column's gate then opens one ring cycle off the others.
+     - medium
+     - Open. The divider's phase must be launched from a point with the
+       taps' latency.
+     - Not adopted. Post-tree timing of the enable paths would cover it.
+   * - S5
+     - Enable copies held in core reset would stop every column's
+       ``clk_mesh``, so the mesh domain would never see its reset.
+     - medium
+     - Open. The copies must have no reset, like the queues' phase copies.
+     - Not adopted.
+   * - S6
+     - Scan chains stitched by location step between column trees that are
+       up to 90 ps apart, and miss shift hold at FF without lockup latches.
+     - medium
+     - Open. A chain must stay in one column or change column through a
+       lockup latch.
+     - Not adopted.
+   * - S7
+     - One generated clock on eight gate outputs needs a source that reaches
+       all of them, and before the tree every tap shows the same ideal
+       latency, so the early checks see none of S1, S4 or S6.
+     - medium
+     - Open. The clock would be declared from the ``clk_ring`` port with
+       its master clock, and the pre-tree constraints would carry each
+       tap's planned latency.
+     - Not adopted.
+   * - S8
+     - Synthesis merges flops with equal inputs and clocks, so the eight
+       enable copies would become one.
+     - low
+     - Open. Each copy would be an instance of its own, as the queues'
+       phase copies are.
+     - Not adopted.
+   * - S9
+     - ``test_mode`` reaches the eight gates at different times, so one
+       column can see one more mesh pulse than the others when it falls.
+     - low
+     - Open. ``test_mode`` would change only in core reset.
+     - Not adopted.
