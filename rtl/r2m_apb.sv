@@ -84,6 +84,7 @@ module r2m_apb
   logic        core_route;
   logic [2:0]  error_clear;
   logic [31:0] core_rdata;
+  logic [7:0]  transit_empty_q;
   logic        unused_bus_bits;
 
   // Synchronizers into the APB domain
@@ -235,7 +236,15 @@ module r2m_apb
     else if (address_q == ERROR_WORD)
       core_rdata[2:0] = error_q;
     else if (address_q == TRANSIT_EMPTY_WORD)
-      core_rdata[7:0] = transit_empty;
+      core_rdata[7:0] = transit_empty_q;
+  end
+
+  // TRANSIT_EMPTY is registered here at every ring edge before it joins the read mux. Read straight from the
+  // transit queues under the lanes, the mux's select from address_q ran there and back, and the first placement
+  // missed setup into core_rdata_q by 200.7 ps. The queues change only at mesh edges, so the copy taken one
+  // ring edge before a mesh edge holds what the queues held at that edge.
+  always_ff @(posedge clk_ring) begin
+    transit_empty_q <= transit_empty;
   end
 
   always_ff @(posedge clk_ring) begin
