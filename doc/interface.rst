@@ -301,7 +301,7 @@ port must be out of reset and counting credits within 8 mesh cycles after
 
 The route entry of the word's destination is read as the word is written,
 and puts it on the list of lane ``2c`` (code 2) or ``2c+1`` (code 3) of its
-class ``c``. An entry that names a mesh port puts the word on the clockwise
+class ``c``. The word joins that list one mesh cycle after it is written. An entry that names a mesh port puts the word on the clockwise
 list and sets ``ERROR.TRANSIT_ROUTE``. Each lane takes the first word of its
 own list as one or two flits in order (flit 0 first), and waits only while
 its own inject buffer is full. Words from both ports on one VC in the same
@@ -319,7 +319,7 @@ Words written before it stay on the old lane's list, so a later word for the
 same destination can leave on the new lane first. Order for that destination
 holds again once none of its words written before the change is queued. A
 bit of ``TRANSIT_EMPTY`` reads 1 when its lane has no word in the transit
-queue, so software that needs the order can wait for the old lane's bit to
+queue, counting a word that is written and waits for its list, so software that needs the order can wait for the old lane's bit to
 read 1 once after the write has completed.
 
 A transit queue sustains one write and one read per mesh cycle at 2:1. Two
@@ -431,8 +431,8 @@ Address   Name                 Bits  Access    Reset       Meaning
 0x01C     ERROR.SYNC           0     W1C core  0           a ``div_sync`` disagreed with the running phase
 0x01C     ERROR.EJECT_ROUTE    1     W1C core  0           an ejection head's entry named a ring direction
 0x01C     ERROR.TRANSIT_ROUTE  2     W1C core  0           a word from the mesh was written while its entry named a mesh port
-0x020     TRANSIT_EMPTY        7:0   RO core   0xFF        bit ``i``: no word for lane ``i`` in its transit queue (list,
-                                                           staging copy or head)
+0x020     TRANSIT_EMPTY        7:0   RO core   0xFF        bit ``i``: no word for lane ``i`` in its transit queue (waiting
+                                                           for its list, list, staging copy or head)
 0x400+4d  ROUTE[d]             1:0   RW core   2 (power)   route entry for destination core ``d`` = 0 to 63
 ========  ===================  ====  ========  ==========  ================================================================
 

@@ -400,6 +400,30 @@ counter-clockwise list and any other code on the clockwise list. Each list
 has a head pointer, a tail pointer and a count in flip-flops, and a
 64 × 6-bit array of next pointers, also in flip-flops, links the entries.
 
+A word is written to its entry in the mesh cycle in which its port's receive
+register holds it, and its lane is looked up in that cycle. The entry and the
+lane are then held in flops for one mesh cycle, and the word joins its list
+at the next mesh edge, when the next pointer of the old tail, the tail, the
+count and (for an empty list) the head are updated from those flops alone.
+Appending in the write cycle put the lookup and the receive word's fanout to
+the four queues in front of the list logic. The first top placement with the
+lists missed setup by 119 ps into the read address, which at ÷2 must load one
+ring cycle after the mesh edge, and by 105 ps from the route copies into the
+next pointers. Now the route copies reach a queue's ``clk_mesh`` flops only
+through the lookup into the lane flops (and the flop behind
+``ERROR.TRANSIT_ROUTE``), and the list logic has a whole mesh cycle from
+flops. The mesh-edge read address also leaves out the append, because a list
+that is read at a mesh edge keeps a word after that cycle's load, which
+``read_keeps_list`` asserts.
+
+We also considered moving the lookup into the mesh ports, ahead of the
+receive registers. That needs the route table beside each port, a fifth and
+sixth copy far from the classes' copies, and puts a 64-to-1 lookup into the
+input budget of the port pins, so we kept the lookup in the queue and gave
+the append a cycle. The cost is one mesh cycle of latency for every transit
+word. The rate is unchanged, because the entry is still taken at the write
+and the credits cover a word from its write until its lane takes it.
+
 Free entries are kept in a 64-bit map. Two find-first encoders, one from each
 end of the map, offer the lowest and the highest free entry for the next mesh
 cycle, so that the words of both ports find an entry. The encoders look only
@@ -407,7 +431,7 @@ at entries that were free at the start of the cycle, so an entry freed in one
 mesh cycle is offered from the one after. Every word in the SRAM, the staging
 register or a head still holds its router's credit, so the 64 credits always
 leave an entry for each word that arrives, and ``free_entry_for_write``
-asserts it.
+asserts it. A word that waits for its append already holds its entry.
 
 Each lane has a 256-bit head register on ``clk_mesh`` that drives its
 ``inject_word``, and the queue has one 256-bit staging register on
@@ -442,12 +466,13 @@ that returns the 32 credits after a link reset.
 
 For example, at ÷4 port 0 sends a word for core 6 and port 1 one for core 7
 in mesh cycle 10, both of class 3 with the standard routes. They are written
-at ring edges 1 and 2 of cycle 10 into the lowest and the highest free entry
-and linked at mesh edge 11, core 6's word on the clockwise list and core 7's
-on the counter-clockwise list. With both lists empty before, cycle 11 reads
-core 7's word at ring edge 3 into the counter-clockwise head at mesh edge 12,
-and reads core 6's word at mesh edge 12 into the staging register, from which
-the clockwise head takes it at mesh edge 13.
+at ring edges 1 and 2 of cycle 10 into the lowest and the highest free entry,
+wait in cycle 11, and are linked at mesh edge 12, core 6's word on the
+clockwise list and core 7's on the counter-clockwise list. With both lists
+empty before, cycle 12 reads core 7's word at ring edge 3 into the
+counter-clockwise head at mesh edge 13, and reads core 6's word at mesh edge
+13 into the staging register, from which the clockwise head takes it at mesh
+edge 14.
 
 A core reset clears the lists, the free map, the staging copy and both heads,
 and the words in them are lost with the router's credits for them. A port's

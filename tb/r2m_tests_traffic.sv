@@ -366,10 +366,21 @@ module r2m_tests_traffic;
 
   // Cases from the transit list model
 
+  task automatic send_one(int port, int dest);
+    r2m_tb.u_seq.router_send(port, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+    for (int i = 0; i < 200 && send_left(port) != 0; i++)
+      r2m_tb.u_seq.ring_cycles(1);
+  endtask
+
+  // Words of port 1 on VC 3 still in the class 3 queue, from the credits that its router lacks
+  function automatic int port1_held();
+    return TRANSIT_CREDITS - router_credits(1, 3);
+  endfunction
+
   // Word A for core 5 waits in the counter-clockwise head register while its lane is blocked, and core 5
   // then moves clockwise. Later words for core 5 leave clockwise at once, and the counter-clockwise bit of
-  // TRANSIT_EMPTY stays 0 until A has left for its lane. A is the first word that the blocked lane leaves in
-  // the queue, which we find by sending one word at a time.
+  // TRANSIT_EMPTY stays 0 until A has left for its lane. A is the first word whose credit does not come
+  // back, which we find by sending one word at a time, and the bit must read 0 from then on.
   task automatic transit_route_overtake();
     logic [31:0] empty_bits;
     int clockwise_flits;
@@ -379,14 +390,19 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.program_route(5, ROUTE_CCW);
     block_class3(1'b0, 1'b1);
-    empty_bits = '1;
-    for (sent = 0; sent < RATIO_DEPTH + 4 && empty_bits[7]; sent++) begin
-      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, 5, 1, 1);
+    for (sent = 1; sent <= RATIO_DEPTH + 4; sent++) begin
+      send_one(1, 5);
       r2m_tb.u_seq.ring_cycles(40 * ratio());
       r2m_tb.u_apb.read_core(ADDR_TRANSIT_EMPTY, empty_bits);
+      if (empty_bits[7] != (port1_held() == 0))
+        r2m_tb.u_score.fail($sformatf("route overtake: TRANSIT_EMPTY bit 7 read %b with %0d words of port 1 held",
+                                      empty_bits[7], port1_held()));
+      if (port1_held() != 0)
+        break;
     end
-    if (empty_bits[7])
-      r2m_tb.u_score.fail($sformatf("route overtake: lane 7 took all %0d words with its ring full", sent));
+    if (port1_held() != 1)
+      r2m_tb.u_score.fail($sformatf("route overtake: %0d words of port 1 held after %0d sent, expected 1",
+                                    port1_held(), sent));
 
     r2m_tb.u_seq.program_route(5, ROUTE_CW);
     clockwise_flits = r2m_tb.u_score.stop[6].injections;
@@ -402,18 +418,22 @@ module r2m_tests_traffic;
                                     clockwise_flits, counter_flits));
     expect_transit_empty(32'h7f, "TRANSIT_EMPTY with a word in the counter-clockwise head after its route moved");
 
-    // Once A has left the head, lane 7 holds at most a ratio buffer and an unpacker word of flits for it.
+    if (port1_held() != 1)
+      r2m_tb.u_score.fail($sformatf("route overtake: %0d words of port 1 held after the route change, expected 1",
+                                    port1_held()));
+
+    // A's credit comes back a few mesh cycles after the lane takes it, well within an APB read, so once the
+    // bit reads 1 the router must hold every credit.
     r2m_tb.u_score.traffic[7].fill_local = 0;
     polls = 0;
     do begin
       r2m_tb.u_apb.read_core(ADDR_TRANSIT_EMPTY, empty_bits);
       polls++;
     end while (!empty_bits[7] && polls < 50);
-    $display("TRANSIT_EMPTY bit 7 read 1 after %0d polls, %0d flits still due on lane 7", polls,
-             r2m_tb.u_score.transit.pending[7].size());
-    if (!empty_bits[7] || r2m_tb.u_score.transit.pending[7].size() > 2 * (RATIO_DEPTH + 1))
-      r2m_tb.u_score.fail($sformatf("route overtake: TRANSIT_EMPTY read %h with %0d flits still due on lane 7",
-                                    empty_bits, r2m_tb.u_score.transit.pending[7].size()));
+    $display("TRANSIT_EMPTY bit 7 read 1 after %0d polls, %0d words of port 1 held", polls, port1_held());
+    if (!empty_bits[7] || port1_held() != 0)
+      r2m_tb.u_score.fail($sformatf("route overtake: TRANSIT_EMPTY read %h with %0d words of port 1 held", empty_bits,
+                                    port1_held()));
     r2m_tb.u_seq.wait_drained(4000, "route overtake");
     r2m_tb.u_seq.program_route(5, r2m_tb.u_seq.standard_route(5));
   endtask
@@ -431,12 +451,11 @@ module r2m_tests_traffic;
     for (int gap = 0; gap < 4; gap++) begin
       dest = gap % 2 == 0 ? 6 : 7;
       r2m_tb.u_seq.quiet();
-      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
-      r2m_tb.u_seq.ring_cycles(1);
+      send_one(1, dest);
       r2m_tb.u_seq.ring_cycles(gap * ratio());
-      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+      send_one(1, dest);
       r2m_tb.u_seq.ring_cycles(12 * ratio());
-      r2m_tb.u_seq.router_send(1, 4'b1000, 1000, 1000, 1, dest, 1, 1);
+      send_one(1, dest);
       r2m_tb.u_seq.wait_drained(2000, $sformatf("append on the last word, gap %0d at %0d:1", gap, ratio()));
     end
     expect_full_credits("append on the last word");
