@@ -65,6 +65,7 @@ module r2m_transit_queue
   logic [1:0]                            pending_q;
   logic [1:0][ENTRY_W-1:0]               pending_entry_q;
   logic [1:0]                            pending_lane_q;
+  logic                                  ratio_four_q;
 
   logic                                  write_first;
   logic                                  write_second;
@@ -98,6 +99,19 @@ module r2m_transit_queue
   logic [QUEUE_DEPTH-1:0]                used;
   logic [QUEUE_DEPTH-1:0]                available;
   logic [QUEUE_DEPTH-1:0]                freed;
+
+  // Divider ratio
+  // The lists take the ratio from a copy beside them. From the divider's own flop at the clock root, it
+  // reached u_tq3's counts 228 ps late at the first placement with the append pipelined. The ratio changes
+  // only while the core is in reset, at least a ring cycle before rst_mesh_n rises, so the copy on clk_mesh
+  // is current whenever the lists run.
+  always_ff @(posedge clk_mesh) begin
+    ratio_four_q <= ratio_four;
+  end
+
+  ratio_copy_equal: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n) ratio_four_q == ratio_four
+  );
 
   // Writes and their lanes
   // Port 0's word takes the first write slot, so it is linked ahead of port 1's.
@@ -142,7 +156,7 @@ module r2m_transit_queue
   assign edge_read = count_q[1] != '0 & head_free[1];
   assign copied = {direct_q, staged_q};
   assign load[0] = staged_q & head_free[0];
-  assign load[1] = ratio_four ? edge_read : direct_q & head_free[1];
+  assign load[1] = ratio_four_q ? edge_read : direct_q & head_free[1];
 
   // Mesh-edge read
   // It fetches a list's first word after this cycle's changes. A list whose first word is already copied
@@ -153,7 +167,7 @@ module r2m_transit_queue
   end
 
   assign wanted[0] = has_next[0] & (~staged_q | load[0]);
-  assign wanted[1] = has_next[1] & ~ratio_four;
+  assign wanted[1] = has_next[1] & ~ratio_four_q;
 
   // At 2:1 the read goes to a lane whose head is empty first, and otherwise the lanes take turns. Two writes
   // take the mesh edge.
@@ -162,7 +176,7 @@ module r2m_transit_queue
       mesh_lane = head_valid_q[0] != head_valid_q[1] ? head_valid_q[0] : turn_q;
     else
       mesh_lane = wanted[1];
-    mesh_read = |wanted & (ratio_four | ~write_second);
+    mesh_read = |wanted & (ratio_four_q | ~write_second);
   end
 
   // Entry selects
@@ -357,20 +371,20 @@ module r2m_transit_queue
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n)
       read_enable_q <= 1'b0;
-    else if (ratio_four && phase_second_q)
+    else if (ratio_four_q && phase_second_q)
       read_enable_q <= edge_read;
     else
       read_enable_q <= mesh_read;
   end
 
   always_ff @(posedge clk_ring) begin
-    read_lane_q <= (ratio_four && phase_second_q) || mesh_lane;
+    read_lane_q <= (ratio_four_q && phase_second_q) || mesh_lane;
   end
 
   // The mesh-edge read address leaves out this cycle's append. A lane reads only when its list keeps a word
   // after this cycle's load, so the appended entry would never be the one read.
   always_ff @(posedge clk_ring) begin
-    if (ratio_four && phase_second_q)
+    if (ratio_four_q && phase_second_q)
       read_address_q <= list_head_q[1];
     else
       read_address_q <= head_after_load[mesh_lane];
