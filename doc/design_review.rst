@@ -513,6 +513,24 @@ head and tail flops of the lanes' chains (P1).
      - ``transit_lists`` (a route change with twenty words queued: later
        words leave on the new lane while the old lane's bit reads 0, and the
        bit reads 1 once they have left)
+   * - L6
+     - The first top placement with the lists missed setup at SS with ideal
+       clocks by 119.2 ps from port 1's receive word through the route
+       lookup and the append into ``u_tq3.read_address_q``, which at 2:1
+       loads one ring cycle after the mesh edge, and by 104.5 ps from the
+       route copies through the lookup and the tail decode into the next
+       pointers, timed at one ring period.
+     - high
+     - A written word's entry and lane wait one mesh cycle in flops, and the
+       append (next pointer, tail, count, head of an empty list) is made
+       from them alone. The read address leaves out the append, and each
+       queue keeps a ``clk_mesh`` copy of the divider's ratio. Transit words
+       take one mesh cycle longer and the rate is unchanged.
+     - ``transit_lists`` (the transit list model's four cases at 4:1, three
+       of them also at 2:1), ``shared_class`` (2.000 words per mesh cycle at
+       4:1), ``lane_empty_counts_words``, ``read_keeps_list`` and
+       ``ratio_copy_equal`` in every run; placed setup into the queues
+       (Timing budgets and exceptions, "Transit lane lookup")
 
 Review of the tenth run's hierarchy checks
 ------------------------------------------

@@ -234,6 +234,30 @@ mesh edge, the staging register's clock enable is low. In ``scan_shift`` the
 gate is open and the register shifts with the head, so that mode keeps the
 full check.
 
+Transit lane lookup
+~~~~~~~~~~~~~~~~~~~
+
+A transit queue looks up the lane of each word that it writes in its class's
+route copy and keeps the result in ``clk_mesh`` flops (``pending_lane_q``)
+for one mesh cycle, beside the flop behind ``ERROR.TRANSIT_ROUTE``. These are
+the only paths from a route copy into a queue. They are timed at one ring
+period like every other ring-to-mesh path and carry no exception, although
+the copies change only at mesh edges. The list logic (next pointers, tails,
+counts, heads and free map) starts from ``clk_mesh`` flops alone, with a whole
+mesh cycle, and the mesh-edge read address on ``clk_ring`` leaves out the
+append (``read_keeps_list``), so it starts from the lists' state and the
+lanes' ``inject_ready``. The queue also keeps its own copy of the divider's
+ratio on ``clk_mesh`` (``ratio_copy_equal``), because the ratio from the
+clock root reached the far queue's counts through about 670 ps of wire.
+
+At the first placement after the change (SS, ideal clocks) the worst path
+from a route copy into a queue was -6.4 ps in ``func_r4``, into
+``u_tq1.pending_lane_q``, where the mesh clock's 120 ps of uncertainty falls
+on a ring-period path. If it gets worse after the clock tree, a setup
+multicycle from the route copies to ``pending_lane_q`` and ``route_error_q``
+would be backed by the same assertions as the allocators' (``access_at_mesh_edge``
+and ``phase_copy_equal``).
+
 APB domain
 ----------
 
