@@ -414,7 +414,9 @@ through the lookup into the lane flops (and the flop behind
 ``ERROR.TRANSIT_ROUTE``), and the list logic has a whole mesh cycle from
 flops. The mesh-edge read address also leaves out the append, because a list
 that is read at a mesh edge keeps a word after that cycle's load, which
-``read_keeps_list`` asserts.
+``read_keeps_list`` asserts. The lists take the divider's ratio from a copy
+on ``clk_mesh`` beside them, since the ratio changes only during a core
+reset (``ratio_copy_equal``).
 
 We also considered moving the lookup into the mesh ports, ahead of the
 receive registers. That needs the route table beside each port, a fifth and
