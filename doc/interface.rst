@@ -301,8 +301,9 @@ port must be out of reset and counting credits within 8 mesh cycles after
 
 The route entry of the word's destination is read as the word is written,
 and puts it on the list of lane ``2c`` (code 2) or ``2c+1`` (code 3) of its
-class ``c``. The word joins that list one mesh cycle after it is written. An entry that names a mesh port puts the word on the clockwise
-list and sets ``ERROR.TRANSIT_ROUTE``. Each lane takes the first word of its
+class ``c``. The word joins that list one mesh cycle after it is written.
+An entry that names a mesh port puts the word on the clockwise list and sets
+``ERROR.TRANSIT_ROUTE``. Each lane takes the first word of its
 own list as one or two flits in order (flit 0 first), and waits only while
 its own inject buffer is full. Words from both ports on one VC in the same
 mesh cycle are both written, port 0's first, so port 0's word leaves first
@@ -319,8 +320,9 @@ Words written before it stay on the old lane's list, so a later word for the
 same destination can leave on the new lane first. Order for that destination
 holds again once none of its words written before the change is queued. A
 bit of ``TRANSIT_EMPTY`` reads 1 when its lane has no word in the transit
-queue, counting a word that is written and waits for its list, so software that needs the order can wait for the old lane's bit to
-read 1 once after the write has completed.
+queue, counting a word that is written and waits for its list, so software
+that needs the order can wait for the old lane's bit to read 1 once after the
+write has completed.
 
 A transit queue sustains one write and one read per mesh cycle at 2:1. Two
 ports that send one class at full rate share one word per mesh cycle at 2:1
