@@ -321,10 +321,10 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.program_route(5, r2m_tb.u_seq.standard_route(5));
   endtask
 
-  // Both ports fill the lists of every class while every lane is blocked, so each transit SRAM holds about
-  // 60 words and the free map hands out entries from both ends until they nearly meet
-  task automatic lists_full();
-    int sent;
+  // Both ports fill one lane's list of every class while every lane is blocked, until the credits run out.
+  // Each transit SRAM then holds about 60 words on that list, taken from both ends of the free map, and every
+  // entry's next pointer is read as the list drains.
+  task automatic lists_full(int direction);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.set_reserve_period(0);
     for (int l = 0; l < LANES; l++)
@@ -335,15 +335,18 @@ module r2m_tests_traffic;
       r2m_tb.u_score.traffic[l].fill_local = 1;
     end
     r2m_tb.u_seq.ring_cycles(RING_SLOTS + 8);
-    sent = CLASSES * (RATIO_DEPTH + 30);
-    r2m_tb.u_seq.router_send(0, 4'hf, 1000, 1000, sent, 0, 32, 1);
-    r2m_tb.u_seq.router_send(1, 4'hf, 1000, 1000, sent, 0, 32, 1);
-    for (int i = 0; i < 4000 && (r2m_tb.u_router0.send_left != 0 || r2m_tb.u_router1.send_left != 0); i++)
-      r2m_tb.u_seq.ring_cycles(1);
-    r2m_tb.u_seq.ring_cycles(100);
-    $display("transit lists full: %0d and %0d words left to send with every lane blocked", r2m_tb.u_router0.send_left,
-             r2m_tb.u_router1.send_left);
-    expect_transit_empty(32'h00, "TRANSIT_EMPTY with every lane blocked");
+    r2m_tb.u_seq.router_send(0, 4'hf, 1000, 1000, -1, direction, 16, 2);
+    r2m_tb.u_seq.router_send(1, 4'hf, 1000, 1000, -1, direction, 16, 2);
+    r2m_tb.u_seq.ring_cycles(200 * ratio());
+    // quiet() would also unblock the rings, so the routers alone are stopped here
+    r2m_tb.u_router0.send_left = 0;
+    r2m_tb.u_router1.send_left = 0;
+    r2m_tb.u_seq.ring_cycles(20 * ratio());
+    for (int vc = 0; vc < CLASSES; vc++)
+      if (r2m_tb.u_router0.link.credits[vc] + r2m_tb.u_router1.link.credits[vc] != 0)
+        r2m_tb.u_score.fail($sformatf("full transit lists: the routers still hold %0d credits on VC %0d",
+                                      r2m_tb.u_router0.link.credits[vc] + r2m_tb.u_router1.link.credits[vc], vc));
+    expect_transit_empty(direction == 0 ? 32'haa : 32'h55, "TRANSIT_EMPTY with one lane of every class full");
     for (int l = 0; l < LANES; l++)
       r2m_tb.u_score.traffic[l].fill_local = 0;
     r2m_tb.u_seq.quiet();
@@ -354,7 +357,8 @@ module r2m_tests_traffic;
   task automatic transit_lists();
     go_to_ratio(4);
     lists_drain_together();
-    lists_full();
+    lists_full(0);
+    lists_full(1);
     route_change_queued();
     r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
     r2m_tb.u_seq.set_inject_limit(INJECT_LIMIT_RESET);
