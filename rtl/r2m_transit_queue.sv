@@ -147,25 +147,36 @@ module r2m_transit_queue
     second_select = '0;
     first_select[alloc_first_q] = write_first;
     second_select[alloc_second_q] = write_second;
-    for (int lane = 0; lane < 2; lane++) begin
-      tail_select[lane] = '0;
-      tail_select[lane][list_tail_q[lane]] = count_q[lane] != '0;
-      head_select[lane] = '0;
-      head_select[lane][list_head_q[lane]] = 1'b1;
-    end
   end
 
   // Lists
-  // A list left empty by this cycle's word starts at the first word appended to it.
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      head_next[lane] = '0;
-      head_source[lane] = 1'b0;
+  // A list that this cycle leaves empty restarts at the first word appended to it.
+  for (genvar lane = 0; lane < 2; lane++) begin : select
+    logic [QUEUE_DEPTH-1:0] tail_entry;
+    logic [QUEUE_DEPTH-1:0] head_entry;
+    logic [ENTRY_W-1:0]     next_entry;
+    logic                   source_entry;
+
+    always_comb begin
+      tail_entry = '0;
+      tail_entry[list_tail_q[lane]] = count_q[lane] != '0;
+      head_entry = '0;
+      head_entry[list_head_q[lane]] = 1'b1;
+    end
+
+    always_comb begin
+      next_entry = '0;
+      source_entry = 1'b0;
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        head_next[lane] = head_next[lane] | (head_select[lane][entry] ? next_q[entry] : '0);
-        head_source[lane] = head_source[lane] | (head_select[lane][entry] & source_q[entry]);
+        next_entry = next_entry | (head_entry[entry] ? next_q[entry] : '0);
+        source_entry = source_entry | (head_entry[entry] & source_q[entry]);
       end
     end
+
+    assign tail_select[lane] = tail_entry;
+    assign head_select[lane] = head_entry;
+    assign head_next[lane] = next_entry;
+    assign head_source[lane] = source_entry;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : list
