@@ -452,7 +452,8 @@ before it was built.
        the word is written, a head register per lane, and two reads per mesh
        cycle at 4:1. The 2:1 schedule and its limit are unchanged.
      - ``shared_class`` (at least 1.9 words per mesh cycle at 4:1, every word
-       and its order); ``make transit-drain`` (1.99 in the model)
+       and its order; the RTL reaches 2.000); ``make transit-drain`` (1.99
+       in the model)
    * - L1
      - At 4:1 the SRAM reads one lane's word at the mesh edge and the other's
        at ring edge 3. ``rd_out`` keeps only the later word and the heads

@@ -700,7 +700,9 @@ A transit queue's lists add about 1,000 flip-flops to that (next pointers,
 free map, staging register and a second head) and about 2,500 other cells,
 about 590 um² in all. At 58% that widens its strip by about 22 um, so a lane
 pair's three SRAMs need about 152 um of their 193.5 um and the row about
-610 um. These are estimates until the top is placed with the lists.
+610 um. These are estimates until the top is placed with the lists. At
+synthesis the top has 51,598 cells of its own with the lists, against 31,175
+before them.
 
 The top has 3,358 pins. On the north edge each lane's 272 ring pins stand
 above the lane's own, about 0.32 um apart. The south edge uses the same
