@@ -37,6 +37,18 @@ read_spef -corner ff $input_spef
 unset_case_analysis [get_ports test_mode]
 write_timing_summary $stage_dir/timing_before.txt flow/top/eco_last_hold.tcl
 
+# Route what changed with the ring closed, then write the database before the
+# extraction, which drops the router's patches
+proc route_write_extract {routed changed what} {
+  global stage_dir fill_cells
+  eco_reroute $routed $changed $stage_dir $fill_cells 10
+  lassign [router_violations_at_strips $stage_dir/drc.rpt] at elsewhere
+  puts "eco_last_hold: router violations after $what: $at at the strips, $elsewhere elsewhere"
+  sram_edges_open
+  write_db $::env(STAGE_OUTPUT)
+  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
+}
+
 set hold_worst [sta::worst_slack -min]
 puts [format "eco_last_hold: worst hold %.1f ps as routed" $hold_worst]
 if {$hold_worst < 0} {
@@ -46,13 +58,7 @@ if {$hold_worst < 0} {
   eco_repair_hold 5 1
   set changed [last_legalize $routed]
   puts "eco_last_hold: [llength $changed] cells for hold"
-  eco_reroute $routed $changed $stage_dir $fill_cells 10
-  lassign [router_violations_at_strips $stage_dir/drc.rpt] at elsewhere
-  puts "eco_last_hold: router violations after the route: $at at the strips, $elsewhere elsewhere"
-  # Written before the extraction, which drops the router's patches
-  sram_edges_open
-  write_db $::env(STAGE_OUTPUT)
-  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
+  route_write_extract $routed $changed "the hold round"
 } else {
   sram_edges_open
   write_db $::env(STAGE_OUTPUT)
@@ -77,12 +83,7 @@ for {set pass 1} {$pass <= 2 && [llength $pins]} {incr pass} {
   set inserted [slew_buffer_nets $pins]
   set changed [last_legalize $routed]
   puts "eco_last_hold: slew pass $pass, [dict size $resized] cells resized, $inserted buffers"
-  eco_reroute $routed $changed $stage_dir $fill_cells 10
-  lassign [router_violations_at_strips $stage_dir/drc.rpt] at elsewhere
-  puts "eco_last_hold: router violations after slew pass $pass: $at at the strips, $elsewhere elsewhere"
-  sram_edges_open
-  write_db $::env(STAGE_OUTPUT)
-  extract_kit_parasitics $stage_dir/r2m_top.spef {ss ff}
+  route_write_extract $routed $changed "slew pass $pass"
   set pins [slew_violators $stage_dir/slew_pass$pass.rpt]
   puts "eco_last_hold: [llength $pins] pins over the slew limit after slew pass $pass"
 }
