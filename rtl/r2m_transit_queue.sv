@@ -104,10 +104,12 @@ module r2m_transit_queue
   // The lists take the ratio from a copy beside them. From the divider's own flop at the clock root, it
   // reached u_tq3's counts 228 ps late at the first placement with the append pipelined. The ratio changes
   // only while the core is in reset, at least a ring cycle before rst_mesh_n rises, so the copy on clk_mesh
-  // is current whenever the lists run.
-  always_ff @(posedge clk_mesh) begin
-    ratio_four_q <= ratio_four;
-  end
+  // is current whenever the lists run. As a plain flop the four queues' copies were merged into one.
+  r2m_ratio_copy u_ratio (
+    .clk_mesh(clk_mesh),
+    .ratio_four(ratio_four),
+    .ratio_four_copy(ratio_four_q)
+  );
 
   ratio_copy_equal: assert property (
     @(posedge clk_mesh) disable iff (!rst_mesh_n) ratio_four_q == ratio_four
@@ -499,5 +501,19 @@ module r2m_transit_queue
   assign head_word = {counter_word_q, clockwise_word_q};
   assign lane_empty = ~waiting & {count_q[1] == '0 && !head_valid_q[1], count_q[0] == '0 && !head_valid_q[0]};
   assign route_error = route_error_q;
+
+endmodule
+
+// One transit queue's copy of the divider ratio, an instance of its own so that synthesis keeps one per queue
+(* keep_hierarchy *)
+module r2m_ratio_copy (
+  input  logic clk_mesh,
+  input  logic ratio_four,
+  output logic ratio_four_copy
+);
+
+  always_ff @(posedge clk_mesh) begin
+    ratio_four_copy <= ratio_four;
+  end
 
 endmodule
