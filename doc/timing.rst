@@ -250,13 +250,14 @@ lanes' ``inject_ready``. The queue also keeps its own copy of the divider's
 ratio on ``clk_mesh`` (``ratio_copy_equal``), because the ratio from the
 clock root reached the far queue's counts through about 670 ps of wire.
 
-At the first placement after the change (SS, ideal clocks) the worst path
-from a route copy into a queue was -6.4 ps in ``func_r4``, into
-``u_tq1.pending_lane_q``, where the mesh clock's 120 ps of uncertainty falls
-on a ring-period path. If it gets worse after the clock tree, a setup
-multicycle from the route copies to ``pending_lane_q`` and ``route_error_q``
-would be backed by the same assertions as the allocators' (``access_at_mesh_edge``
-and ``phase_copy_equal``).
+Placed with the change (SS, ideal clocks), the worst path from a route copy
+into a queue has +81.1 ps in ``func_r2`` and +21.1 ps in ``func_r4``, both
+into ``u_tq3.pending_lane_q``. The margin is smaller at 4:1 because the mesh
+clock's 120 ps of uncertainty falls on a ring-period path. An earlier
+placement of the same logic left -6.4 ps there. If the path misses after the
+clock tree, a setup multicycle from the route copies to ``pending_lane_q``
+and ``route_error_q`` can be backed by the allocators' assertions
+(``access_at_mesh_edge`` and ``phase_copy_equal``).
 
 APB domain
 ----------
