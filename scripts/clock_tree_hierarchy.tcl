@@ -23,7 +23,7 @@ set latencies {}
 set sink_times {}
 foreach edge {rise fall} {
   foreach pin [all_registers -clock_pins -${edge}_clock [all_clocks]] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set gate [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     set measured 0
     foreach clock $clocks {
@@ -34,6 +34,7 @@ foreach edge {rise fall} {
     if {!$measured} continue
     set clock [lindex $clocks 0]
     if {[llength $clocks] > 1} {
+      if {$gate} continue
       check_fail clock-tree "[get_full_name $pin] has the clocks $clocks, so its latency is not one tree's"
       continue
     }
@@ -44,8 +45,10 @@ foreach edge {rise fall} {
     set latency [expr {($early + $late) / 2}]
     set level top
     regexp {^(u_lane\d+)/} $name -> level
-    dict lappend latencies $clock [list $latency $level $name]
     dict set sink_times [get_full_name [get_cells -of_objects $pin]] [list $clock $early $late]
+    # A clock gate is no sink of the tree, but its enable can capture a crossing, so only the pairs read it
+    if {$gate} continue
+    dict lappend latencies $clock [list $latency $level $name]
     puts $handle [format "%s,%s,%s,%.1f,%.1f,%.1f" $clock $level $name $early $late $latency]
   }
 }
