@@ -111,10 +111,6 @@ module r2m_transit_queue
     .ratio_four_copy(ratio_four_q)
   );
 
-  ratio_copy_equal: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n) ratio_four_q == ratio_four
-  );
-
   // Writes and their lanes
   // Port 0's word takes the first write slot, so it is linked ahead of port 1's.
   assign write_first = |write_valid;
@@ -364,6 +360,12 @@ module r2m_transit_queue
       core_reset_seen <= 1'b0;
     else if (!rst_mesh_n && !rst_ring_n)
       core_reset_seen <= 1'b1;
+
+  // The copy of the ratio has no reset and may power up different from the divider's, so the check waits
+  // for a mesh edge inside a core reset, as the checks on the lists do.
+  ratio_copy_equal: assert property (
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) ratio_four_q == ratio_four
+  );
 
   queue_phase_equal: assert property (
     @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen || !ring_running[2])
