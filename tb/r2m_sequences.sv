@@ -114,6 +114,74 @@ module r2m_sequences;
     program_standard_routes();
   endtask
 
+  // Scan shift
+
+  // In RTL each lane chain is the top's head flop, the lane's own scan flop and the top's tail flop, and
+  // none of them inverts. Chains 16 to 19 exist only once the flow has stitched them, so their outputs
+  // are driven but not checked.
+  localparam int SCAN_CHAINS = 20;
+  localparam int SCAN_LANE_CHAINS = 16;
+  localparam int SCAN_DEPTH = 3;
+  localparam int SCAN_BITS = 32;
+  localparam logic [63:0] SCAN_SEED = 64'hd3a5_1c7e_96b0_4f28;
+
+  task automatic scan_shift();
+    logic [SCAN_BITS-1:0] pattern[SCAN_CHAINS];
+    int mismatches;
+    mismatches = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      pattern[chain] = SCAN_BITS'(SCAN_SEED >> chain);
+
+    // clk_mesh follows clk_ring from the first edge after its gate has latched test_mode
+    @(posedge r2m_tb.clk_ring);
+    #(r2m_tb.drive_delay);
+    r2m_tb.test_mode = 1'b1;
+    r2m_tb.scan_en = 1'b1;
+    ring_cycles(2);
+
+    for (int shift = 0; shift < SCAN_BITS + SCAN_DEPTH; shift++) begin
+      @(posedge r2m_tb.clk_ring);
+      #(r2m_tb.drive_delay);
+      if (shift >= SCAN_DEPTH)
+        for (int chain = 0; chain < SCAN_LANE_CHAINS; chain++)
+          if (r2m_tb.scan_out[chain] !== pattern[chain][shift - SCAN_DEPTH]) begin
+            if (mismatches < 8)
+              r2m_tb.u_score.fail($sformatf("scan chain %0d: bit %0d shifted out as %b, expected %b", chain,
+                                            shift - SCAN_DEPTH, r2m_tb.scan_out[chain],
+                                            pattern[chain][shift - SCAN_DEPTH]));
+            mismatches++;
+          end
+      for (int chain = 0; chain < SCAN_CHAINS; chain++)
+        r2m_tb.scan_in[chain] = shift < SCAN_BITS ? pattern[chain][shift] : 1'b0;
+    end
+    if (mismatches != 0)
+      r2m_tb.u_score.fail($sformatf("scan shift: %0d bits wrong on chains 0 to %0d", mismatches,
+                                    SCAN_LANE_CHAINS - 1));
+    $display("scan shift: %0d bits through each of chains 0 to %0d, %0d wrong", SCAN_BITS,
+             SCAN_LANE_CHAINS - 1, mismatches);
+
+    r2m_tb.scan_en = 1'b0;
+    r2m_tb.test_mode = 1'b0;
+    ring_cycles(2);
+  endtask
+
+  // A scan shift inside a power-on reset. The shift loads every flop in the netlist, so both resets are
+  // held across it and the core starts again as at power-on. The mesh ports take link reset before
+  // clk_mesh speeds up to the ring rate.
+  task automatic power_on_with_scan_shift();
+    assert_core_reset();
+    r2m_tb.presetn = 1'b0;
+    ring_cycles(16);
+    scan_shift();
+    repeat (12) @(posedge r2m_tb.pclk);
+    #2.0;
+    r2m_tb.presetn = 1'b1;
+    ring_cycles(24);
+    release_core();
+    wait_running();
+    program_standard_routes();
+  endtask
+
   task automatic apb_reset(int hold);
     @(posedge r2m_tb.pclk);
     #2.0;

@@ -114,6 +114,9 @@ module r2m_tb;
   logic [11:0]  ring_in_tag[LANES];
   logic [123:0] ring_out_flit[LANES];
   logic [11:0]  ring_out_tag[LANES];
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
 
   logic         mesh0_tx_valid;
@@ -164,9 +167,9 @@ module r2m_tb;
     .clk_ring(clk_ring),
     .div_sync(div_sync),
     .rst_n(rst_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(20'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .mesh0_tx_valid(mesh0_tx_valid), .mesh0_tx_vc(mesh0_tx_vc), .mesh0_tx_word(mesh0_tx_word),
     .mesh0_tx_credit(mesh0_tx_credit), .mesh0_rx_valid(mesh0_rx_valid), .mesh0_rx_vc(mesh0_rx_vc),

@@ -389,6 +389,8 @@ module r2m_tests_control;
   endfunction
 
   task automatic sync_and_links();
+    r2m_tb.u_seq.power_on_with_scan_shift();
+
     // A pulse that agrees with the running phase changes nothing, and one that disagrees sets ERROR.SYNC
     start_traffic();
     r2m_tb.u_seq.ring_cycles(300);
@@ -443,7 +445,8 @@ module r2m_tests_control;
     r2m_tb.u_seq.ring_cycles(1200);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "after link reset");
-    if (r2m_tb.u_router0.link.ups != 4 || r2m_tb.u_router1.link.ups != 4)
+    // Two power-ons and three core resets
+    if (r2m_tb.u_router0.link.ups != 5 || r2m_tb.u_router1.link.ups != 5)
       r2m_tb.u_score.fail("mesh links did not come up after every core reset");
   endtask
 
