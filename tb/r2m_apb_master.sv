@@ -35,9 +35,11 @@ module r2m_apb_master (
 
   // Read data is zero whenever the transfer is not done, and on a refused transfer
   always @(posedge pclk) begin
-    if (r2m_tb.outputs_defined && !pready && prdata != 0)
+    bit judged;
+    judged = r2m_tb.outputs_defined && !r2m_tb.u_score.shift_masked;
+    if (judged && !pready && prdata != 0)
       r2m_tb.u_score.fail($sformatf("apb_prdata %h while apb_pready was low", prdata));
-    if (r2m_tb.outputs_defined && pready && pslverr && prdata != 0)
+    if (judged && pready && pslverr && prdata != 0)
       r2m_tb.u_score.fail($sformatf("apb_prdata %h on a refused transfer", prdata));
   end
 

@@ -116,12 +116,14 @@ module r2m_mesh_router #(
     logic [1:0] next_vc;
     logic [255:0] next_word;
     string fault;
+    bit judged;
 
     now = r2m_tb.cycle;
+    judged = r2m_tb.outputs_defined && !r2m_tb.u_score.shift_masked;
     edge_next = r2m_tb.u_score.clock.mesh_edge(now + 1);
 
     // Outputs hold between mesh edges
-    if (r2m_tb.outputs_defined && !r2m_tb.u_score.clock.maybe_mesh_edge(now) &&
+    if (judged && !r2m_tb.u_score.clock.maybe_mesh_edge(now) &&
         (tx_valid !== last_tx_valid || tx_vc !== last_tx_vc || tx_word !== last_tx_word ||
          rx_credit !== last_rx_credit || link_rst !== last_link_rst))
       r2m_tb.u_score.fail($sformatf("port %0d outputs changed at a ring edge that is not a mesh edge", PORT));
@@ -133,7 +135,7 @@ module r2m_mesh_router #(
 
     // Words from the block, taken one ring cycle into their mesh cycle so that the lane models hear of
     // each returned credit before the slots that may use it are judged
-    if (r2m_tb.outputs_defined && r2m_tb.u_score.clock.mesh_edge(now)) begin
+    if (judged && r2m_tb.u_score.clock.mesh_edge(now)) begin
       if (link_rst && tx_valid) begin
         r2m_tb.u_score.fail($sformatf("port %0d sent a word while link_rst was high", PORT));
       end else if (tx_valid) begin
@@ -157,7 +159,7 @@ module r2m_mesh_router #(
       for (int i = 0; i < 8; i++)
         next_word[32 * i +: 32] = $urandom;
 
-      if (!r2m_tb.outputs_defined) begin
+      if (!judged) begin
         next_vc = '0;
         next_word = '0;
       end else if (link_rst) begin

@@ -37,6 +37,11 @@ module r2m_scoreboard;
   // own variables may start at any value, so nothing the block drives is looked at before that reset has acted.
   longint outputs_from;
 
+  // Output checks are off while a scan shift loads chain data into every flop
+  bit shift_masked;
+  longint masked_from;
+  longint masked_to;
+
   mesh_word_t tx_pending[$];
   mesh_word_t rx_pending[$];
   int tx_words[PORTS];
@@ -69,6 +74,9 @@ module r2m_scoreboard;
     run_before = NEVER;
     clear_due = 0;
     outputs_from = NEVER;
+    shift_masked = 0;
+    masked_from = NEVER;
+    masked_to = NEVER;
   end
 
   function automatic void fail(string text);
@@ -89,7 +97,20 @@ module r2m_scoreboard;
   endfunction
 
   function automatic bit outputs_defined(longint n);
-    return n >= outputs_from;
+    return n >= outputs_from && !(n >= masked_from && n < masked_to);
+  endfunction
+
+  function automatic void mask_outputs(string why);
+    shift_masked = 1;
+    masked_from = r2m_tb.cycle;
+    masked_to = NEVER;
+    $display("cycle %0d: ring, mesh and APB output checks masked for the %s", r2m_tb.cycle, why);
+  endfunction
+
+  function automatic void unmask_outputs(string why);
+    shift_masked = 0;
+    masked_to = r2m_tb.cycle;
+    $display("cycle %0d: ring, mesh and APB output checks back on after the %s", r2m_tb.cycle, why);
   endfunction
 
   function automatic bit core_settled_in_reset(longint n);
@@ -228,7 +249,8 @@ module r2m_scoreboard;
   always @(posedge r2m_tb.clk_ring) begin
     longint now;
     now = r2m_tb.cycle;
-    if (clear_due && core_settled_in_reset(now) && r2m_tb.mesh0_link_rst && r2m_tb.mesh1_link_rst)
+    if (clear_due && !shift_masked && core_settled_in_reset(now) && r2m_tb.mesh0_link_rst &&
+        r2m_tb.mesh1_link_rst)
       clear_core();
     while (tx_pending.size() != 0 && tx_pending[0].cycle + 6 <= now)
       tx_check(tx_pending.pop_front());

@@ -116,21 +116,45 @@ module r2m_sequences;
 
   // Scan shift
 
-  // In RTL each lane chain is the top's head flop, the lane's own scan flop and the top's tail flop, and
-  // none of them inverts. Chains 16 to 19 exist only once the flow has stitched them, so their outputs
-  // are driven but not checked.
+  // Each chain is found by its own word, shifted in ahead of zeros and searched for at its scan_out, so the
+  // check does not depend on the chain length. A stitched chain inverts at every SDFHx1 (QN only), so the
+  // word may come back inverted. In RTL a lane chain is the top's head flop, the lane's scan flop and the
+  // top's tail flop, none inverting. Chains 16 to 19 are tied to 0 until the top's flops are stitched.
   localparam int SCAN_CHAINS = 20;
   localparam int SCAN_LANE_CHAINS = 16;
-  localparam int SCAN_DEPTH = 3;
-  localparam int SCAN_BITS = 32;
-  localparam logic [63:0] SCAN_SEED = 64'hd3a5_1c7e_96b0_4f28;
+  localparam int SCAN_RTL_DEPTH = 3;
+  localparam int SCAN_STITCHED_DEPTH = 64;
+  localparam int SCAN_DEPTH_LIMIT = 4096;
+  localparam int SCAN_WORD_BITS = 32;
+  localparam int SCAN_MATCH_BITS = 48;
+
+  // No word followed by zeros matches itself shifted by 1 to 23 bits, either way up, so a false match needs
+  // at least 24 bits of earlier chain contents to agree by chance
+  function automatic logic [SCAN_WORD_BITS-1:0] scan_word(int chain);
+    return 32'h5a0f_c3e1 ^ 32'(chain * 32'h9e37_79b9);
+  endfunction
+
+  function automatic string polarity(bit inverted);
+    if (inverted)
+      return "inverted";
+    return "true";
+  endfunction
 
   task automatic scan_shift();
-    logic [SCAN_BITS-1:0] pattern[SCAN_CHAINS];
-    int mismatches;
-    mismatches = 0;
-    for (int chain = 0; chain < SCAN_CHAINS; chain++)
-      pattern[chain] = SCAN_BITS'(SCAN_SEED >> chain);
+    logic [SCAN_MATCH_BITS-1:0] expected[SCAN_CHAINS];
+    logic [SCAN_MATCH_BITS-1:0] seen[SCAN_CHAINS];
+    int depth[SCAN_CHAINS];
+    bit inverted[SCAN_CHAINS];
+    bit moved[SCAN_CHAINS];
+    int top_stitched;
+
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      expected[chain] = SCAN_MATCH_BITS'(scan_word(chain));
+      seen[chain] = '0;
+      depth[chain] = -1;
+      inverted[chain] = 0;
+      moved[chain] = 0;
+    end
 
     // clk_mesh follows clk_ring from the first edge after its gate has latched test_mode
     @(posedge r2m_tb.clk_ring);
@@ -139,40 +163,78 @@ module r2m_sequences;
     r2m_tb.scan_en = 1'b1;
     ring_cycles(2);
 
-    for (int shift = 0; shift < SCAN_BITS + SCAN_DEPTH; shift++) begin
+    // Bit k of a stream is driven after edge k and reaches scan_out after edge k + depth
+    for (int shift = 0; shift < SCAN_DEPTH_LIMIT + SCAN_MATCH_BITS; shift++) begin
       @(posedge r2m_tb.clk_ring);
       #(r2m_tb.drive_delay);
-      if (shift >= SCAN_DEPTH)
-        for (int chain = 0; chain < SCAN_LANE_CHAINS; chain++)
-          if (r2m_tb.scan_out[chain] !== pattern[chain][shift - SCAN_DEPTH]) begin
-            if (mismatches < 8)
-              r2m_tb.u_score.fail($sformatf("scan chain %0d: bit %0d shifted out as %b, expected %b", chain,
-                                            shift - SCAN_DEPTH, r2m_tb.scan_out[chain],
-                                            pattern[chain][shift - SCAN_DEPTH]));
-            mismatches++;
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        seen[chain] = {r2m_tb.scan_out[chain], seen[chain][SCAN_MATCH_BITS-1:1]};
+        if (r2m_tb.scan_out[chain] !== 1'b0)
+          moved[chain] = 1;
+        if (depth[chain] < 0 && shift >= SCAN_MATCH_BITS - 1) begin
+          if (seen[chain] === expected[chain] || seen[chain] === ~expected[chain]) begin
+            depth[chain] = shift - SCAN_MATCH_BITS + 1;
+            inverted[chain] = seen[chain] !== expected[chain];
           end
-      for (int chain = 0; chain < SCAN_CHAINS; chain++)
-        r2m_tb.scan_in[chain] = shift < SCAN_BITS ? pattern[chain][shift] : 1'b0;
+        end
+        r2m_tb.scan_in[chain] = shift < SCAN_WORD_BITS ? expected[chain][shift] : 1'b0;
+      end
     end
-    if (mismatches != 0)
-      r2m_tb.u_score.fail($sformatf("scan shift: %0d bits wrong on chains 0 to %0d", mismatches,
-                                    SCAN_LANE_CHAINS - 1));
-    $display("scan shift: %0d bits through each of chains 0 to %0d, %0d wrong", SCAN_BITS,
-             SCAN_LANE_CHAINS - 1, mismatches);
 
     r2m_tb.scan_en = 1'b0;
     r2m_tb.test_mode = 1'b0;
-    ring_cycles(2);
+
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      if (depth[chain] >= 0)
+        $display("scan chain %0d: %0d flops, %s", chain, depth[chain], polarity(inverted[chain]));
+      else if (moved[chain])
+        $display("scan chain %0d: word not found within %0d flops", chain, SCAN_DEPTH_LIMIT);
+      else
+        $display("scan chain %0d: word not found within %0d flops, output held at 0", chain, SCAN_DEPTH_LIMIT);
+
+    // Lane chains
+    for (int chain = 0; chain < SCAN_LANE_CHAINS; chain++) begin
+      if (depth[chain] < 0)
+        r2m_tb.u_score.fail($sformatf("scan chain %0d: word not found within %0d flops", chain, SCAN_DEPTH_LIMIT));
+      else if (depth[chain] < SCAN_STITCHED_DEPTH && (depth[chain] != SCAN_RTL_DEPTH || inverted[chain]))
+        r2m_tb.u_score.fail($sformatf("scan chain %0d: %0d flops, %s, expected %0d flops, true", chain,
+                                      depth[chain], polarity(inverted[chain]), SCAN_RTL_DEPTH));
+    end
+
+    // Every lane is the same netlist, so its chains match lane 0's on the same clock
+    for (int chain = 2; chain < SCAN_LANE_CHAINS; chain++)
+      if (depth[chain] >= 0 && depth[chain % 2] >= 0 &&
+          (depth[chain] != depth[chain % 2] || inverted[chain] != inverted[chain % 2]))
+        r2m_tb.u_score.fail($sformatf("scan chain %0d: %0d flops, %s, but chain %0d has %0d flops, %s", chain,
+                                      depth[chain], polarity(inverted[chain]), chain % 2,
+                                      depth[chain % 2], polarity(inverted[chain % 2])));
+
+    // Top chains, either all tied to 0 or all stitched
+    top_stitched = 0;
+    for (int chain = SCAN_LANE_CHAINS; chain < SCAN_CHAINS; chain++) begin
+      if (depth[chain] >= 0)
+        top_stitched++;
+      else if (moved[chain])
+        r2m_tb.u_score.fail($sformatf("scan chain %0d: word not found within %0d flops and output not held at 0",
+                                      chain, SCAN_DEPTH_LIMIT));
+    end
+    if (top_stitched != 0 && top_stitched != SCAN_CHAINS - SCAN_LANE_CHAINS)
+      r2m_tb.u_score.fail($sformatf("scan chains %0d to %0d: %0d of them stitched", SCAN_LANE_CHAINS,
+                                    SCAN_CHAINS - 1, top_stitched));
   endtask
 
   // A scan shift inside a power-on reset. The shift loads every flop in the netlist, so both resets are
   // held across it and the core starts again as at power-on. The mesh ports take link reset before
-  // clk_mesh speeds up to the ring rate.
+  // clk_mesh speeds up to the ring rate. The outputs carry chain data during the shift, so their checks
+  // are masked from just before it until the resets have cleared the flops again.
   task automatic power_on_with_scan_shift();
     assert_core_reset();
     r2m_tb.presetn = 1'b0;
     ring_cycles(16);
+    r2m_tb.u_score.mask_outputs("scan shift");
     scan_shift();
+    ring_cycles(32);
+    r2m_tb.u_score.unmask_outputs("scan shift");
     repeat (12) @(posedge r2m_tb.pclk);
     #2.0;
     r2m_tb.presetn = 1'b1;
