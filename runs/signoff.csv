@@ -4,18 +4,18 @@ r2m_lane,bench_lane_burst_flits_per_cycle,1
 r2m_lane,bench_lane_burst_r4_flits_per_cycle,1
 r2m_lane,bench_mesh_words_per_cycle,1
 r2m_lane,bench_ring_pass_cycles,2
-r2m_lane,cell_area_um2,3536
+r2m_lane,cell_area_um2,3538.19
 r2m_lane,core_area_um2,6210.85
 r2m_lane,die_area_um2,6558.9
 r2m_lane,excepted_endpoints,0
 r2m_lane,exceptions,3
-r2m_lane,hold_slack_ns,0.002594
+r2m_lane,hold_slack_ns,0.002765
 r2m_lane,period_ns,1
-r2m_lane,power_mw,3.9213
-r2m_lane,setup_slack_ns,0.012544
+r2m_lane,power_mw,3.91565
+r2m_lane,setup_slack_ns,0.012554
 r2m_lane,synth_cells,13783
 r2m_lane,timed_endpoints,32958
-r2m_lane,wire_length_um,97391.5
+r2m_lane,wire_length_um,97424.1
 r2m_top,bench_credit_return_cycles,1
 r2m_top,bench_lane_burst_flits_per_cycle,1
 r2m_top,bench_lane_burst_r4_flits_per_cycle,1
