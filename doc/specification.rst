@@ -827,6 +827,15 @@ a cell and its registers would go untimed. Inside a lane both trees are built
 to the same insertion delay from the lane's pins, so the top can deliver both
 clocks with equal latency.
 
+Each spine is a chain of BUFx16f repeaters on M6 under a non-default rule of
+0.16 um width (the first wide width in the layer's width table) and three
+times the spacing, which takes the layer's 11.9 ohm/um to about 2.4. A BUFx16f
+driving two 170 um pieces of that wire keeps the far end within the clock
+slew limit of 60 ps at TT, so the 355 um half-spine takes four repeaters
+where BUFx12 every 55 um of M5 took seven. The ``clk_ring`` spine starts at a
+BUFx4f beside the divider's gate, whose delay it follows within 1 ps at SS,
+TT and FF. The global route keeps the rule on the spine nets alone.
+
 The top's own sinks hang on the spines too. Each clock's registers get one
 small tree per lane column, and every clock gate a tree of its own, each
 rooted on the spine at its lane's pins and padded with delay buffers until its
