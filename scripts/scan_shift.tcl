@@ -67,7 +67,7 @@ proc forward {net} {
 
 # The flop whose D and SI are the loads of a net, or a description of what is there
 proc chain_flop {loads} {
-  set insts [lsort -unique [lmap iterm $loads {[$iterm getInst]}]]
+  set insts [lsort -unique [lmap iterm $loads {$iterm getInst}]]
   set pins [lsort [lmap iterm $loads {[$iterm getMTerm] getName}]]
   if {[llength $insts] == 1 && [string match SDF* [[[lindex $insts 0] getMaster] getName]] && $pins eq {D SI}} {
     return [list ok [lindex $insts 0]]
