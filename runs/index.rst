@@ -190,6 +190,15 @@ tree. "not run" means the run had no such figure.
      - not run
      - not run
      - 77,172 um2 design area after the tree
+   * - Transit lists, lane copies and west-edge scan ports, eleventh top run
+     - top
+     - synthesis to clock tree on the transit-list RTL; global route stopped after 22 rip-up rounds without ending; lane whole sign-off SIGNOFF PASS (27 passed)
+     - -3.5 (clock-tree stage, clk_mesh, SS); -85.6 placed (div_sync port paths only)
+     - -22.9 (clock-tree stage)
+     - -1.0 (clock-tree stage)
+     - not ended (22 rounds)
+     - not run
+     - 54,042 (top's own at synthesis)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

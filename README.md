@@ -10,18 +10,25 @@ at 1.0 GHz, `clk_mesh` is divided from it at the clock root (2:1 in
 `func_r2`, 4:1 in `func_r4`), and the APB port has its own `pclk`. The third
 mode is `scan_shift` at 100 MHz.
 
-![Top level routed in its tenth run: eight lanes along the north edge, the SRAM row below](runs/top_routed_tenth.png)
+![Top level placed in its eleventh run: eight lanes along the north edge, the SRAM row below with the queue logic beside each SRAM](runs/top_placed_eleventh.png)
 
-The picture is the top after detailed routing in its tenth run, before any
-ECO, with the lanes as abstracts (run record *Lane outline for 58%, setup ECO
-by threshold-voltage swaps, tenth run*). The routed lane is in
+The picture is the top after placement in its eleventh run, on the RTL with
+the transit lists (run record *Transit lists, lane copies and west-edge scan
+ports, eleventh top run*). The last routed top is the tenth run's
+(`runs/top_routed_tenth.png`), and the routed lane is in
 `runs/lane_routed.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 3810899, and a
-later RTL change needs a reason from a report, a review or a failing test.
-Five such changes followed:
+The design is **not signed off**. The lane's whole sign-off run passes
+on the changed RTL (SIGNOFF PASS, 27 checks passed, commit 762c8b6). The top has been rebuilt on the changed RTL to global route in its
+eleventh run, and has not been routed or signed off on it. The last whole
+sign-off run of the top (r10c, tenth run) ended SIGNOFF FAIL; its figures
+stay in the table below where no later run replaces them, each marked with
+its run.
+
+The RTL was frozen at commit 3810899, and a later RTL change needs a reason
+from a report, a review or a failing test. These changes followed:
 
 * each class pair keeps its own copy of the route table (commit f3a9eb8),
   because the second top run traced the largest user of the die's middle to
@@ -29,139 +36,104 @@ Five such changes followed:
   review C1 to C6);
 * the crossbar carries each word in two 128-bit halves at the ring rate, with
   the grant decided a mesh cycle ahead (commit 44d09f7), because the third
-  top run's global route levelled off at about 15,000 overflow and converged
-  with half of the crossbar's bits taken out (run record *Top routing, third
-  run*, design review X1 to X9);
-* the taps and the route-table copies keep their own copies of the divider's
-  phase, and core-register accesses take effect at mesh edges (commits
-  15d2b5c and 4c63542), because the first placements of the new crossbar
-  missed setup by up to 328 ps (run record *Top routing, fourth run*);
-* each queue decodes its SRAM's enables and address from its own copies of
-  the divider's phase, fed by `phase_last_next` alone and kept as an instance
-  per queue (commits 64fa520, 125cded and 97ed3f5), because the eighth top
-  run's worst setup path ran from the divider's phase to a transit SRAM's
-  address (run records *Top global route with repair on the first route,
-  eighth run* and *Top global route without overflow and detailed route,
-  ninth run*);
-* each mesh port's receive word has four clock gates, one for each 64 bits
-  (commit 9bb365e), because the ninth run's hierarchy checks found its flops
-  up to 89 ps after the top's other mesh registers, the worst of the 217.1 ps
-  skew between the clocks (run record *Lane outline for 58%, setup ECO by
-  threshold-voltage swaps, tenth run*).
+  top run's global route levelled off at about 15,000 overflow (run record
+  *Top routing, third run*, design review X1 to X9);
+* the taps, the route-table copies and every queue keep their own copies of
+  the divider's phase, and core-register accesses take effect at mesh edges
+  (commits 15d2b5c, 4c63542, 64fa520, 125cded and 97ed3f5), because of setup
+  misses from the divider's phase in the fourth and eighth top runs;
+* each mesh port's receive word has four clock gates (commit 9bb365e),
+  because the ninth run's hierarchy checks found its flops up to 89 ps after
+  the top's other mesh registers;
+* each transit queue keeps one linked list per lane in its SRAM, with a
+  staging register, two reads per mesh cycle at 4:1, credits owed two at a
+  time and the status register `TRANSIT_EMPTY` (commits 837815b to 134a356),
+  because the shared-class run reached 1.0 word per mesh cycle at 4:1 against
+  at least 1.9 (design review R1a, L1, L2 and L5); the append then moved one
+  mesh cycle after the write, the ratio got a copy beside each queue and
+  `TRANSIT_EMPTY` a register at the APB block (commits 2ae4085, c5c2e66 and
+  450d8f6), because the first placements of the lists missed setup by up to
+  228.5 ps (design review L6, run record *Transit lists, lane copies and
+  west-edge scan ports, eleventh top run*);
+* each lane takes its configuration and ring reset from a copy beside it
+  (commit d7738d7), because the tenth run's flat setup missed by 33.5 ps from
+  the APB registers into lane 7 and by 18.6 ps from the core reset into
+  lane 0 (design review H1);
+* the lanes' scan ports are back on the west edge, each lane chain with a
+  head and a tail flop beside its ports on the chain's own clock, and every
+  SRAM is disabled while `scan_en` is high (commits d7738d7, c1b9556 and
+  713cdc8), because of design review P1, L3 and L4.
 
-A sixth change touches assertions alone: `grant_finds_head` and
-`phase_copy_equal` now wait for a reset (commit 8e9ef56), because the lane's
-gate-level runs start the top's RTL from random flops and both fired before
-any reset.
+Assertion-only changes: `grant_finds_head`, `phase_copy_equal` (commit
+8e9ef56) and `ratio_copy_equal` (commit bd1e570) wait for a reset, because
+gate-level runs start the top's RTL from random flops.
 
-**Outlines.** The lane is 92.016 x 71.28 um (6,558.9 um2, core 89.856 x
-69.12 um), sized from the eighth run's 3,525.9 um2 of cells at sign-off for
-58% utilization; the top follows from it at 861.408 x 143.640 um
-(123,732.6 um2, 6:1). The derivation is in the specification, *Sizes and
-margins*.
+**Function.** Every bench run passes at both levels, the shared-class run
+included (2.000 words per mesh cycle at 4:1, 1.000 at 2:1). The Murphi model
+of the transit lists (`make model`, 16 runs) finds no error in its two
+passing runs and stops as expected on each of its four faulty variants.
+Coverage and mutants now run in CI.
 
-**Lane.** Rebuilt on the new outline in the tenth run, the lane has 56.9%
-utilization at sign-off (3,536.0 of 6,210.8 um2), and its whole `signoff
-run` (`--record`) ends SIGNOFF OPEN with 22 checks passed: setup +12.5 ps,
-hold +2.6 ps, DRC, LVS, IR drop and routing clean. The four open items
-(bench, coverage, mutants and gatesim) fail on the shared-class run alone.
+**Lane.** The lane was rebuilt at commit 762c8b6 with no change of its own
+RTL or flow since the tenth run. Its whole `signoff run` (`--record`) ends SIGNOFF PASS with 27 checks passed: setup +12.6 ps at SS, hold +2.8 ps at FF, IR drop 0.10%, DRC, LVS, routing, equivalence, gate-level simulation, coverage (100% of lines, 98.7% of branches) and mutants (all caught) included. The run before it (commit 8f29dd4) failed gatesim alone, on the assertion `ratio_copy_equal`, which fired at 1 ns from a random start and now waits for a core reset.
 
-**Top, tenth run.** The top was rebuilt on the new lane, with the
-receive-word gates, transit SRAM clocks balanced against the ports' receive
-registers, M9 supply pairs every 20 um and spine pieces of up to 55 um
-(r10b; a first try, r10a, routed with the registers' clocks about 70 ps late
-and was stopped). Global route had no overflow and detailed route left 5
-spacing violations at SRAM corners, with setup -87.6 ps. After routing,
-the ECO stage repairs slew and hold with buffers, the scan_shift ECO adds
-hold cells, a new slew stage sizes and buffers on the extracted wires, and
-two stages repair setup by threshold-voltage swaps alone, which keep every
-wire (run record *ECO stages, slew stage and sign-off of the tenth top
-run*). On the final database the top's whole sign-off run (`--record`)
-ends SIGNOFF FAIL with 19 checks passed:
+**Top, eleventh run.** The top was rebuilt from synthesis on the changed RTL
+(commit d1e7fae): 54,042 cells of its own at synthesis. With ideal clocks the
+placement meets `clk_mesh` and misses `clk_ring` only on the `div_sync` port
+paths (-85.6 ps), which follow the tree. Each lane's configuration copy
+stands within 8 um of its lane pin and each scan chain end within 4.5 um of
+its port. The clock-tree stage leaves setup at -3.5 ps and hold at -1.0 ps,
+and the top's scan shift check passes on the placed database through every
+lane chain's head and tail flops. The global route did not end: it was stopped after 22 of its 40 rip-up
+rounds (about 55 minutes, where the tenth run needed 14 rounds), and probes
+show both the spines' wide rule and the larger transit queues crowding the
+strip between the SRAM row and the lanes. Detailed routing, the ECO
+stages, the top's sign-off run and the hierarchy checks on final databases
+have not been run on this RTL (run record *Transit lists, lane copies and
+west-edge scan ports, eleventh top run*).
 
-* setup and hold are met in every mode and corner (setup +10.3 ps at SS,
-  hold +1.6 ps in scan_shift at FF), and IR drop passes on the new grid
-  (VDD 1.82%, VSS 1.62%); slack, IR and record failed only because their
-  pending rows had nothing left to cover, and the rows are removed;
-* routing fails on 4 M3 spacing violations at the SRAMs' top edge;
-* DRC passes on 261 of the die's 1,305 windows, and LVS passes;
-* electrical is open on 12 pins over the slew limit at SS (2 at TT, worst
-  339.5 ps), clocks on a clock slew of 125.4 ps at TT at `u_tq0`'s
-  transit-source flops, whose leaf net spans the SRAM;
-* bench, coverage, mutants and gatesim are open on the shared-class run
-  alone, and levels on the lane's open report.
+**Clock trees.** Insertion and the skew between the clocks are not met. Two
+matched-spine designs were tried at the clock-tree stage. The second
+(BUFx16f every 170 um of M6 under a wide rule) is in the flow and left the
+worst crossing pairs at 103.1 and 107.1 ps on the stage's own wire model
+(limit 100) and 171.6 and 177.6 ps on the hierarchy checks' development
+estimate, whose signal-layer wire figure reads the spines slower. A shared
+spine with the divider's gate at each lane column was reviewed and not
+adopted, because crossings between columns keep the old skew (design review
+S1 to S9). Neither tree has been routed.
 
-**Top, tenth run through the stage for the last violations (r10c).** A new
-stage after the slew stage (`last`, commit f4ece52) sizes the pins still
-over the slew limit, moves or copies the clock buffers that stand across an
-SRAM from their registers, and routes again every net on the first tracks
-around the SRAMs with those tracks closed while it routes (run record *ECO
-stage for the last violations, tenth top run*). On its final database the
-top's whole sign-off run (`--record`) ends SIGNOFF FAIL with 20 checks
-passed:
-
-* clocks now pass (no clock pin over 60 ps of slew at TT, against 41), and
-  setup and hold are met in every mode and corner (setup +10.8 ps, hold
-  +1.5 ps);
-* routing, drc and lvs fail: the stage wrote its database after the
-  extraction, which drops the router's patches, and sign-off found 38,666
-  min-area and 8,891 corner-spacing markers, and 5 wires missing from the
-  GDS. Commit d1b68ce writes the database first and moves the stage's hold
-  round into a stage of its own (`last_hold`); neither has been run to
-  sign-off, so the top's routing, drc and lvs are open on that run;
-* electrical is open on 6 pins over the slew limit at SS (worst 323.4 ps),
-  left by the hold round's delay cells;
-* bench, coverage, mutants, gatesim and levels are open as before.
-
-The hierarchy checks on the tenth run's databases miss flat setup by 33.4 ps (APB
-configuration into lane 7), flat scan_shift hold by 1.2 ps, `clk_ring`
-insertion (629.2 ps at `u_tq2`'s SRAM) and the skew targets; the top's scan
-shift check passes. On r10c they give the same picture (flat setup
--33.5 ps, flat scan_shift hold -1.3 ps on 4 endpoints, `clk_ring`
-insertion 629.2 ps, skew between the clocks 244.1 ps), and the top's scan
-shift check passes.
-
-The lane's figures come from the tenth run, on the RTL of commit 9bb365e
-(the lane's own RTL is unchanged since commit 97ed3f5) and the flow of commit
-07663d2. The top's figures come from the tenth run (r10b): the flow of
-commit 6a4d962 to detailed route, the ECO stages of commit c408a5d and the
-slew stage of commit a3a6427. A repair to 90% of the slew limit (commit
-4ff44f4) left 58 pins over the limit once routed, against 12, and is
-reverted. The r10c figures come from the slew stage of commit f4ece52 (the
-same procedures, moved into `flow/top/slew_repair.tcl`, with the same
-result), the `last` stage of commit f4ece52 and the swap and final stages
-of commit c408a5d; the flow at the head of the repository (commit d1b68ce
-and later) has not been run past the slew stage.
+The lane's figures below come from its whole sign-off run (commit 762c8b6, on a lane database rebuilt with the tenth run's lane RTL and flow). The
+top's figures come from the eleventh run (flow and RTL of commit d1e7fae,
+clock stage of commit 5760c5c) where the row names it, and otherwise from the
+tenth run (r10b and r10c), on the RTL and flow of their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lane burst, two destinations, 2:1 | at least 1.0 flit per ring cycle | 1.0 | bench `+test=workload` |
 | Mesh port rate, 2:1, four port-directions | at least 1.0 word per mesh cycle | 1.0 | bench `+test=workload` |
 | Ring pass-through | at most 3 ring cycles | 2 | bench, every run |
-| Credit return to the lane | at most 3 mesh cycles | 1 | lane sign-off run, sixth top run |
-| One class on both ports, 4:1 | one word per mesh cycle per port | 1.0 in total (miss) | bench `+test=shared_class`; `make transit-drain` |
-| Coverage, lines and branches | at least 90% | not measured by sign-off while the shared-class run fails (100% and 99.06% on a copy without it) | lane sign-off run |
+| Credit return to the lane | at most 3 mesh cycles | 1 | bench |
+| One class on both ports, 4:1 | at least 1.9 words per mesh cycle | 2.000 | bench `+test=shared_class` |
+| Coverage, lines and branches | at least 90% | top 98.5% and 97.6% | `make check-function-top`, commit 713cdc8 |
+| Mutants caught | signoff's threshold | top 29 of 30 and 19 of 20 control (two survivors that no RTL simulation can observe) | top mutant run with the scan check of commit 009c190 |
 | Lane cells (planned 22,000, ceiling 44,000) | | 13,783 at synthesis | lane sign-off run |
-| Top's own cells (planned 17,000, ceiling 34,000) | | 31,056 at synthesis (over plan) | synthesis at commit 4c63542 |
-| Lane sign-off, every mode, SS, TT and FF | no negative slack | setup +12.5 ps (SS), hold +2.6 ps (FF) | lane sign-off run, tenth run |
-| Lane IR drop (its share) | at most 1% | 0.10% (0.70 mV) | lane sign-off run, tenth run |
-| Lane DRC, LVS, routing | clean beside stock classes | clean | lane sign-off run, tenth run |
-| Lane utilization | 58% | 56.9% at sign-off, 3,536.0 of 6,210.8 um2 | `scripts/utilization.tcl` on the lane's final database, tenth run |
-| Outlines | 6:1, channels at most 10 um | lane 92.016 x 71.28 um, top 861.408 x 143.640 um (6.00:1); channels 9.504 um between lanes in the floorplan (9.828 and 9.864 um measured on the ninth run's routed top) | specification, *Sizes and margins*; `scripts/channels.tcl`, ninth run |
-| SLVT share | at most 28% of cells | 6.2% (lane at sign-off, tenth run), 15.1% (top's own, 52,312 cells), 8.1% over the hierarchy (245,464 cells) | `scripts/vt_share.tcl` in `hierarchy-checks`, tenth run's final databases |
-| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops on the tenth run's final database; top chains 16 to 19 (958, 2,380, 2,380 and 40 flops) pass on the tenth run's final database (r10b), the lanes' 32 ports through buffers alone | `make check-scan-shift SCAN_DB=build/lane/final/r2m_lane.odb`, `make check-scan-shift-top` |
+| Top's own cells (ceiling 56,736) | | 54,042 at synthesis | eleventh run |
+| Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 passed; setup +12.6 ps (SS), hold +2.8 ps (FF), IR 0.10% | `signoff run signoff/r2m_lane.toml --record` |
+| Lane utilization | 58% | 56.9% at sign-off, 3,536.0 of 6,210.8 um2 | `scripts/utilization.tcl`, tenth run (lane unchanged since) |
+| Outlines | 6:1, channels at most 10 um | lane 92.016 x 71.28 um, top 861.408 x 143.640 um (6.00:1); channels 9.504 um | specification, *Sizes and margins* |
+| SLVT share | at most 28% of cells | 8.1% over the hierarchy | `hierarchy-checks`, tenth run |
+| Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops; top chains 16 to 19 pass on the tenth run; the lane chains' head and tail flops not yet checked on a top netlist | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
-| Lane insertion delay, SS | both clocks equal | 197.2 ps `clk_ring`, 211.2 ps `clk_mesh` (mean at the registers) | lane final stage, tenth run (`build/lane/final/clock_summary.txt`) |
-| Top setup and hold | no negative slack | setup +10.8 ps (SS), hold +1.5 ps, met in every mode and corner (r10c); r10b +10.3 ps and +1.6 ps; as routed -87.6 ps | top whole sign-off runs, tenth run (r10b and r10c) |
-| Top clock slew | at most 60 ps (TT) | met (r10c); 125.4 ps at 41 pins on r10b | top whole sign-off runs, tenth run |
-| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 539.8 to 629.2 ps `clk_ring`, worst at `u_tq2`'s SRAM (miss); 582.3 to 712.6 ps `clk_mesh` | `hierarchy-checks`, tenth run's final databases |
-| Skew within each clock and between them | at most 100 ps | 89.5 ps `clk_ring`, 130.3 ps `clk_mesh`, up to 244.2 ps between them at SS (miss) | `hierarchy-checks`, tenth run's final databases |
-| Top hold in scan_shift | 0 ps or better | met in the top's sign-off run; -1.2 ps flat at FF (7 endpoints, lanes 5 and 6's eject words into their SRAMs) (miss) | sign-off run and `hierarchy-checks`, tenth run |
-| Top global route and detailed route | no overflow, no violation | no overflow after 14 rip-up rounds and three repair rounds; 5 router violations after 24 passes (70 minutes), 4 after the ECO stages, all M3 spacing at the SRAMs' top edge; the last-violations stage's route left markers only against its temporary ring around the SRAMs (r10c), but wrote its database without the router's patches (miss) | run records of the tenth run |
-| Top whole sign-off | SIGNOFF PASS | r10c: FAIL, 20 passed: routing, drc and lvs failed on a database written without the router's patches (fixed in commit d1b68ce, not run); electrical open (6 pins at SS); bench, coverage, mutants, gatesim and levels open on the shared-class run. r10b: FAIL, 19 passed, routing on 4 violations at the SRAMs' top edge | `signoff run signoff/r2m_top.toml --record`, tenth run (r10b with -j 4, r10c with -j 8) |
-| Top IR drop (its share) | at most 2% per rail | VDD 1.82% (12.7 mV), VSS 1.62% (11.3 mV) with M9 pairs every 20 um | top whole sign-off run, tenth run (r10b) |
-| Top drc | no marker beyond a stock block's | none, on 261 of 1,305 windows | top whole sign-off run, tenth run (r10b) |
-| Flat timing and crossing lists | no negative slack | setup -33.4 ps (func_r2 and func_r4, SS, 21 endpoints, APB configuration into lane 7), hold +1.0 ps in func_r2 and func_r4; the crossing lists fail in scan_shift at FF only (7 pins, -1.2 ps) (miss) | `make -f mk/hierarchy.mk hierarchy-checks`, tenth run's final databases |
+| Top placement, SS, ideal clocks | | clk_mesh met, clk_ring -85.6 ps on `div_sync` port paths only | eleventh run |
+| Top clock-tree stage | | setup -3.5 ps, hold -1.0 ps | eleventh run |
+| Top global route | no overflow | not ended: stopped after 22 rip-up rounds; a probe without the spine rule still had overflow after 15 rounds (miss) | eleventh run |
+| Top setup and hold at sign-off | no negative slack | setup +10.8 ps, hold +1.5 ps (r10c, tenth run) | top whole sign-off run, tenth run |
+| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 595.4 to 684.5 ps `clk_ring`, 603.5 to 691.8 ps `clk_mesh` (miss) | `hierarchy-dev`, eleventh run (estimated wires); 629.2 ps on the tenth run's final databases |
+| Skew within each clock and between them | at most 100 ps | 89.1 ps `clk_ring`, 88.3 ps `clk_mesh`, up to 177.5 ps between them (miss) | `hierarchy-dev`, eleventh run; 244.1 ps between the clocks on the tenth run |
+| Top routing, drc and lvs | clean | failed on r10c (database written without the router's patches, fixed since); clean on r10b apart from 4 router violations at the SRAMs' top edges; the SRAM ring is now closed in every routing stage, not yet routed | tenth run |
+| Top electrical | no pin over the slew limit | 6 pins at SS on r10c; the last stage now repairs slew on its own wires, not yet run | tenth run |
+| Top IR drop (its share) | at most 2% per rail | VDD 1.82%, VSS 1.62% | tenth run (r10b) |
+| Flat timing and crossing lists | no negative slack | setup -41.5 ps (func_r2) and -66.5 ps (func_r4) at SS, hold -53.8 ps at FF before global-route repair (miss); on the tenth run's final databases setup -33.4 ps | `hierarchy-dev`, eleventh run (estimated wires) |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
 (`runs/`).
@@ -175,8 +147,8 @@ Python 3. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench and mutants at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation, the SRAM-edge net reader's cases and the hierarchy checks' bad inputs (about 6 minutes) |
-| `make signoff` | every level to GDS and its sign-off run, the lane first |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation, the SRAM-edge net reader's cases and the hierarchy checks' bad inputs |
+| `make signoff` | every level to GDS and its sign-off run, the lane first, then the top's scan shift check, the hierarchy checks and `make handoff` |
 | `make -f mk/lane.mk lane-abstract` | the lane from RTL to GDS, and its LEF and Liberty at SS, TT and FF |
 | `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract, through the ECO, scan_shift ECO, slew, last-violations, hold and setup swap stages |
 | `make -f mk/top.mk top-slew` | the top through the slew stage, which sizes and buffers on the extracted wires after the ECO stages |
@@ -188,10 +160,30 @@ Python 3. `make model` also needs `rumur` (Debian package).
 | `make -f mk/top.mk top-final-run TOP_FINAL_INPUT=DB` | the final database and GDS from another stage's database, with no stamp |
 | `make -f mk/hierarchy.mk hierarchy-checks` | flat timing, insertion and skew, crossing lists, utilization, channels and SLVT share on both final databases |
 | `make check-scan-shift-top` | scan shift through the top's own chains, and its lane ports |
-| `make model` | the Murphi models of the credit protocol and the ring stop (about 3 minutes, not in CI) |
+| `make model` | the Murphi models of the credit protocol, the ring stop and the transit lists (16 runs, about 8 minutes, not in CI) |
 | `make transit-drain` | drain rate of one transit queue at 4:1 by queue organisation (the shared-class limit) |
 
 CI runs `.ci/run`, which checks the tools and runs `make test`.
+
+### Hand-off views
+
+`make handoff` builds every view for chip integration from the final
+databases into `build/handoff/`, with a manifest of file, size and sha256.
+Each missing input stops it with the file named.
+
+| Hand-off view | Command |
+|---|---|
+| All views below and `build/handoff/manifest.csv` | `make handoff` (last step of `make signoff`) |
+| Lane abstract: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, OpenDB, SDC per mode, chain report | `make handoff-lane` (needs `make -f mk/lane.mk lane-final lane-abstract`) |
+| Top: GDS with the lanes merged, netlist, SPEF, OpenDB, SDC per mode, chain report | `make handoff-top` (needs `make -f mk/top.mk top-final`) |
+| Constraint sets as signed off and `exceptions.csv` | `make handoff-constraints` |
+| Crossing lists and group summaries per mode, across the hierarchy at SS and FF | `make handoff-crossings` |
+| Manifest (file, size, sha256) | `make handoff-manifest` |
+| Bad inputs the hand-off must refuse | `make handoff-bad` |
+
+The lane's views and the constraint sets have been built from the lane of
+commit 762c8b6; the top's views and the crossing lists have not, because
+the top has no final database on the current RTL.
 
 ## Layout of the repository
 
