@@ -29,6 +29,8 @@ module r2m_clock_div (
   logic       ratio_sync;
   logic       core_reset_q;
   logic       power_on_q;
+  logic [3:0] power_on_history_q;
+  logic       power_on_settled;
   logic       ratio_loaded_q;
   logic       phase_valid_q;
   logic       link_down_q;
@@ -67,37 +69,43 @@ module r2m_clock_div (
     .q(ratio_sync)
   );
 
-  // Power-on: any overlap of the core reset and the APB reset
+  // Power-on: an overlap of the core reset and the APB reset
   always_ff @(posedge clk_ring) begin
     power_on_q <= core_reset_q & ~preset_sync_n;
   end
 
+  always_ff @(posedge clk_ring) begin
+    power_on_history_q <= {power_on_history_q[2:0], power_on_q};
+  end
+
   // Mesh ports in link reset
   // The ports raise link_rst at the first mesh edge of a core reset, and until then a router may still take a
-  // word from us, so the ratio and the phase must not move before that edge. At power-on the ports are in
-  // reset anyway and gate_enable_q may not be known yet, so power_on_q sets the flag too.
+  // word from us. The ratio, the phase and the configuration that power-on resets therefore wait for that edge,
+  // at power-on too. The count wraps within four ring cycles from any value, so after four cycles of power-on an
+  // edge has passed even when the count itself is not known, as in a four-state simulation from power-up.
   always_ff @(posedge clk_ring) begin
     if (!core_reset_q)
       link_down_q <= 1'b0;
-    else if (gate_enable_q || power_on_q)
+    else if (gate_enable_q || (&power_on_history_q))
       link_down_q <= 1'b1;
   end
 
   assign reset_settled = core_reset_q & link_down_q;
+  assign power_on_settled = power_on_q & link_down_q;
 
   // Ratio and phase
   assign ratio_change = reset_settled & (ratio_sync != ratio_loaded_q);
   assign phase_set = reset_settled & div_sync;
 
   always_ff @(posedge clk_ring) begin
-    if (power_on_q)
+    if (power_on_settled)
       ratio_loaded_q <= 1'b0;
     else if (reset_settled)
       ratio_loaded_q <= ratio_sync;
   end
 
   always_ff @(posedge clk_ring) begin
-    if (power_on_q)
+    if (power_on_settled)
       phase_valid_q <= 1'b0;
     else if (phase_set)
       phase_valid_q <= 1'b1;
@@ -167,7 +175,7 @@ module r2m_clock_div (
   assign rst_ring_n = ~core_reset_q;
   assign rst_mesh_n = mesh_reset_n_q;
   assign core_reset = core_reset_q;
-  assign power_on = power_on_q;
+  assign power_on = power_on_settled;
   assign ratio_loaded = ratio_loaded_q;
   assign sync_error = sync_error_q;
   assign phase_first = phase_first_q;

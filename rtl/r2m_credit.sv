@@ -4,7 +4,8 @@ module r2m_credit (
   input  logic rst_ring_n,
   input  logic eject_credit,
   input  logic take,
-  output logic available
+  output logic available,
+  output logic available_two
 );
 
   logic       credit_q;
@@ -13,6 +14,7 @@ module r2m_credit (
   logic [6:0] count_q;
   logic [6:0] credits;
   logic       available_q;
+  logic       available_two_q;
 
   // The queue toggles eject_credit on clk_mesh, but every mesh edge is a ring edge, so we sample
   // it on clk_ring with no synchronizer and each change is counted exactly once at either ratio.
@@ -34,12 +36,15 @@ module r2m_credit (
     if (!rst_ring_n) begin
       count_q <= 7'd64;
       available_q <= 1'b1;
+      available_two_q <= 1'b1;
     end else begin
       count_q <= credits - {6'd0, take};
       available_q <= take ? credits > 7'd1 : credits != 7'd0;
+      available_two_q <= take ? credits > 7'd2 : credits > 7'd1;
     end
   end
 
   assign available = available_q;
+  assign available_two = available_two_q;
 
 endmodule

@@ -49,6 +49,8 @@ module r2m_lane
   logic [1:0][DEST_W-1:0] open_dest;
   logic                   space_available;
   logic                   credit_available;
+  logic                   space_available_two;
+  logic                   credit_available_two;
   logic [3:0]             buffer_used;
   logic                   buffer_write;
   logic [WORD_W-2:0]      buffer_write_data;
@@ -98,6 +100,8 @@ module r2m_lane
     .cfg_reserve_period(cfg_reserve_period),
     .credit_available(credit_available),
     .space_available(space_available),
+    .credit_available_two(credit_available_two),
+    .space_available_two(space_available_two),
     .open_valid(open_valid),
     .open_dest(open_dest),
     .eject(eject),
@@ -124,6 +128,7 @@ module r2m_lane
     .open_valid(open_valid),
     .open_dest(open_dest),
     .space_available(space_available),
+    .space_available_two(space_available_two),
     .buffer_used(buffer_used),
     .write(buffer_write),
     .write_data(buffer_write_data)
@@ -149,7 +154,8 @@ module r2m_lane
     .rst_ring_n(ring_reset_n_q),
     .eject_credit(eject_credit),
     .take(eject_new),
-    .available(credit_available)
+    .available(credit_available),
+    .available_two(credit_available_two)
   );
 
   r2m_inject_buffer #(

@@ -22,6 +22,7 @@ module r2m_pack
   output logic [1:0]             open_valid,
   output logic [1:0][DEST_W-1:0] open_dest,
   output logic                   space_available,
+  output logic                   space_available_two,
 
   // Eject buffer
   input  logic [3:0]             buffer_used,
@@ -41,6 +42,7 @@ module r2m_pack
   logic [1:0]             expired_q;
   logic                   older_q;
   logic                   space_q;
+  logic                   space_two_q;
   logic                   closed_valid_q;
   logic [WORD_W-2:0]      closed_word_q;
 
@@ -148,15 +150,19 @@ module r2m_pack
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       space_q <= 1'b1;
+      space_two_q <= 1'b1;
     end else if (new_word) begin
       space_q <= reserved < 4'(DEPTH - 1);
+      space_two_q <= reserved < 4'(DEPTH - 2);
     end else begin
       space_q <= reserved < 4'(DEPTH);
+      space_two_q <= reserved < 4'(DEPTH - 1);
     end
   end
 
   assign open_valid = valid_q;
   assign open_dest = dest_q;
   assign space_available = space_q;
+  assign space_available_two = space_two_q;
 
 endmodule

@@ -135,7 +135,7 @@ module r2m_queue
   // The constraints give every path from the read word to clk_mesh a whole mesh cycle, which is safe only
   // while reads fall on ring edges that are also mesh edges.
   read_at_mesh_edge: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n) !sram_ce || sram_we || phase_last
+    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen) !sram_ce || sram_we || phase_last
   );
 
   r2m_sram_64x256 u_sram (
@@ -230,11 +230,14 @@ module r2m_queue
   // The constraints give the ejection write data a hold multicycle, which is safe only while the SRAM
   // never writes at a ring edge that is also a mesh edge.
   // rst_mesh_n comes from a flop with no reset and may power up high, so the check also waits for a mesh
-  // edge inside a core reset. The flag is read by the assertion alone, so synthesis removes it.
+  // edge inside a core reset. In scan shift every ring edge is a mesh edge, so the check stops there until
+  // the next core reset. The flag is read by the assertion alone, so synthesis removes it.
   bit core_reset_seen = 1'b0;
 
   always @(posedge clk_mesh)
-    if (!rst_mesh_n && !rst_ring_n)
+    if (scan_en)
+      core_reset_seen <= 1'b0;
+    else if (!rst_mesh_n && !rst_ring_n)
       core_reset_seen <= 1'b1;
 
   write_between_mesh_edges: assert property (

@@ -25,6 +25,8 @@ module r2m_ring_stop
   // Eject side
   input  logic                   credit_available,
   input  logic                   space_available,
+  input  logic                   credit_available_two,
+  input  logic                   space_available_two,
   input  logic [1:0]             open_valid,
   input  logic [1:0][DEST_W-1:0] open_dest,
   output logic                   eject,
@@ -109,7 +111,9 @@ module r2m_ring_stop
   assign eject_hit[0] = open_valid[0] && open_dest[0] == slot_dest;
   assign eject_hit[1] = open_valid[1] && open_dest[1] == slot_dest;
   assign eligible = rst_ring_n && slot_valid && eject_mask_q[slot_dest];
-  assign new_word_allowed = credit_available && space_available && (slot_starved || !mark_q);
+  // While a mark is outstanding, other flits leave one credit and one entry for the marked flit
+  assign new_word_allowed = credit_available && space_available &&
+                            (slot_starved || !mark_q || (credit_available_two && space_available_two));
   assign eject = eligible && ((|eject_hit) || new_word_allowed);
   assign eject_new = eject && !(|eject_hit);
   assign eject_flit = slot_flit_q;

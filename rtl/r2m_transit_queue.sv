@@ -342,7 +342,8 @@ module r2m_transit_queue
   );
 
   // A div_sync in a core reset moves the divider's phase, and the copies follow within three ring cycles; a
-  // scan shift loads unrelated values into both. The flags are read by the assertions alone.
+  // scan shift loads unrelated values into both, and every ring edge is a mesh edge there. The checks therefore
+  // stop in a shift until the next core reset. The flags are read by the assertions alone.
   bit       ring_reset_seen = 1'b0;
   bit [2:0] ring_running = 3'b000;
   bit       core_reset_seen = 1'b0;
@@ -406,7 +407,7 @@ module r2m_transit_queue
   end
 
   read_keeps_list: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n) !mesh_read || remaining[mesh_lane] != '0
+    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !mesh_read || remaining[mesh_lane] != '0
   );
 
   assign second_slot = phase_second_q & write_second;
@@ -419,7 +420,7 @@ module r2m_transit_queue
                         read_address_q;
 
   reads_in_read_slots: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n)
+    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen)
       !sram_ce || sram_we || phase_last || (ratio_four && !phase_first && !phase_second)
   );
 
