@@ -198,7 +198,8 @@ The specification states these limits:
 * Flits to three or more interleaved destinations travel one to a word, at
   half the flit rate.
 * At ÷4 a lane's burst at one flit per ring cycle lasts only until its eject
-  buffer fills (about 32 flits). Later flits are refused and circle the ring,
+  buffer fills, about four flits for each entry beyond the two open words
+  (25 flits at a depth of 8). Later flits are refused and circle the ring,
   and a refused flit loses its place behind later flits to the same
   destination.
 * Two mesh ports that send one class share that class's transit queue. At

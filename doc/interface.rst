@@ -253,8 +253,9 @@ The ratio buffer holds ``RATIO_DEPTH`` words (8), and the open words and a
 closed word waiting to enter it count against that. The lane hands one word per
 mesh cycle to its ejection queue. At 2:1 a lane can take one flit per ring
 cycle indefinitely while its queue drains. At 4:1 a burst at one flit per ring
-cycle lasts until the ratio buffer fills, about four flits per entry, and
-flits are then refused as above.
+cycle to two destinations lasts until the ratio buffer fills, about four
+flits for each entry beyond the two open words (25 flits from an idle lane at
+a depth of 8), and flits are then refused as above.
 
 Both ends of the link between a lane and its ejection queue are in the core
 reset together, so each lane leaves reset with all 64 queue credits. The queue

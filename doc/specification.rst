@@ -492,8 +492,9 @@ block small, and the testbench measures or checks each one.
   flit rate (R6).
 * At ÷4 a queue takes one word per mesh cycle, which is half a flit per ring
   cycle. A lane's burst at one flit per ring cycle then lasts only until its
-  eject buffer fills, about four flits per entry (about 32 flits at a depth
-  of 8). Later flits are refused and circle the ring. Order is kept only
+  eject buffer fills, about four flits for each entry beyond the two open
+  words (25 flits from an idle lane at a depth of 8). Later flits are refused
+  and circle the ring. Order is kept only
   among the flits that the gateway accepts, per destination, and a refused
   flit loses its place behind later flits to the same destination (R7).
 * Two mesh ports that send one class share that class's transit queue. At
