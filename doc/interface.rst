@@ -259,9 +259,9 @@ a depth of 8), and flits are then refused as above.
 
 Both ends of the link between a lane and its ejection queue are in the core
 reset together, so each lane leaves reset with all 64 queue credits. The queue
-returns one credit for each word that it sends on a mesh port. A credit reaches the lane's counter at the first ring
-edge after the mesh edge at which its word leaves the queue, so within one
-mesh cycle.
+returns one credit for each word that it sends on a mesh port. A credit
+reaches the lane's counter at the second ring edge after the mesh edge at
+which its word leaves the queue, so within one mesh cycle.
 
 Mesh ports
 ----------
