@@ -185,7 +185,9 @@ pointer in the reader's. They are compared directly, with no Gray code and no
 synchronizer. Each entry's flip-flops are clock-gated by the entry's write
 enable through ``r2m_clock_gate``, with ``scan_en`` as the test enable. Space
 is reserved in the eject buffer when a word opens, so a word that closes
-always has an entry.
+always has an entry. An entry is free again for the slot sampled in the ring
+cycle that starts at the mesh edge from which ``eject_valid`` presents its
+word.
 
 Clocks and modes
 ----------------
