@@ -440,11 +440,13 @@ Address   Name                 Bits  Access    Reset       Meaning
 ========  ===================  ====  ========  ==========  ================================================================
 
 ``CTRL`` and ``STATUS`` are in the APB clock domain and complete with no wait
-state. The other registers (*core* registers) are in the ``clk_ring`` domain
-and are reached through a four-phase request and acknowledge crossing, so
-their accesses take several ``pclk`` cycles (``apb_pready`` low meanwhile). An
-access to any other address completes at once with ``apb_pslverr`` and no
-effect.
+state, except an access that starts in the first two ``pclk`` cycles after
+``presetn`` rises, which waits until the APB logic leaves reset. The other
+registers (*core* registers) are in the ``clk_ring`` domain and are reached
+through a four-phase request and acknowledge crossing, so their accesses take
+several ``pclk`` cycles (``apb_pready`` low meanwhile). An access to any other
+address completes at once with ``apb_pslverr`` and no effect. Writes to
+``STATUS`` and ``TRANSIT_EMPTY`` complete normally and have no effect.
 
 A core-register write is performed at a mesh edge, from one to three ring
 cycles after the request has passed its synchronizer. The lanes use the new
