@@ -174,7 +174,10 @@ After ``INJECT_LIMIT`` consecutive injections into unreserved slots, the stop
 lets the next free unreserved slot pass empty and the count starts again. A
 slot that passes for any other reason does not reset the count. A value of 0
 means no limit. Injections into the reserved slot neither count nor are
-limited.
+limited. The count keeps running while the limit is 0 and is kept across a
+write. After a write of a value other than 0 to ``INJECT_LIMIT``, the next
+free unreserved slot therefore passes empty after at most that many further
+injections.
 
 Reserved slot
 ~~~~~~~~~~~~~
