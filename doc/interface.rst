@@ -191,7 +191,8 @@ such a slot. The stop injects into the reserved slot whenever it holds a flit.
 When no slot with ``reserved`` set has passed the stop for
 ``RESERVE_PERIOD`` ring cycles, the stop sets ``reserved`` on the next free
 slot (one that arrives empty or whose flit it ejects), and may fill it at once
-as the reserved slot. Marking free slots rather than empty ones matters under
+as the reserved slot. On a ring whose slots all arrive free and unreserved,
+the marks therefore fall ``RESERVE_PERIOD`` + 1 ring cycles apart. Marking free slots rather than empty ones matters under
 full load, where no slot may arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter value
 reserves a further slot on every period, and these marks stay until the ring
 itself is reset, because the stop never clears ``reserved``. A value of 0
