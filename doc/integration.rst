@@ -169,7 +169,7 @@ must:
 
 A core stop may take a flit with ``starved`` off the ring like any other. The
 gateway's mark then lapses 255 ring cycles after the flit's last refused
-pass.
+pass, so a flit decided 256 ring cycles after that pass can be marked again.
 
 The gateway's stop adds two ring cycles to the ring's round trip.
 ``RESERVE_PERIOD`` must exceed that round trip in ring cycles, so a ring of

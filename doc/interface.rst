@@ -215,7 +215,8 @@ free, and the mark is then no longer outstanding.
 
 The mark also lapses when no flit with ``starved`` and a mesh-port route
 entry has passed the stop refused for 255 ring cycles, because the marked flit
-may have left the ring. The stop judges the route by its own copy of the
+may have left the ring, so a flit decided 256 ring cycles after the last such
+pass can be marked again. The stop judges the route by its own copy of the
 eject mask. Each such flit that passes refused starts the 255 cycles
 again, so a mark never lapses while its flit still circulates. A flit with
 ``starved`` whose route entry names a ring direction leaves with ``starved``
