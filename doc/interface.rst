@@ -344,10 +344,12 @@ returns them in two mesh cycles, one per cycle, like any other credit owed.
 Link reset
 ~~~~~~~~~~
 
-``mesh{p}_link_rst`` is high while the block's mesh logic is in reset and
-falls at a mesh edge after the core reset ends. The router must hold its port
-facing this block in reset while it is high, and discard the words it holds
-from this block, so that both ends clear their credits together. While it is
+``mesh{p}_link_rst`` is high while the block's mesh logic is in reset.
+Counting the cycle in which ``rst_n`` falls as cycle 0, it rises at the first
+mesh edge that starts cycle 4 or a later cycle. It falls two mesh edges after
+the one at which the core reset ends. The router must hold its port facing
+this block in reset while it is high, and discard the words it holds from
+this block, so that both ends clear their credits together. While it is
 high the block sends nothing, returns no credits and ignores
 ``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``.
 
@@ -381,13 +383,16 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes through a two-flop synchronizer on ``clk_ring``. When the
-synchronized reset ends and the divider's phase is valid, the ring logic
-leaves reset at the next mesh edge, the ring stops two ring cycles later (see
-Ring stop), and the mesh logic one mesh cycle after the ring logic.
-If the phase is not valid (after power-on, or when the core reset loaded a new
-ratio), the core stays in reset until a ``div_sync`` pulse sets it. So
-``div_sync`` must pulse at least once after power-on and after each ratio
+``rst_n`` passes through a two-flop synchronizer on ``clk_ring``. Counting
+the cycle in which ``rst_n`` falls as cycle 0, the core reset starts at the
+ring edge that starts cycle 3. When the synchronized reset ends and the
+divider's phase is valid, the ring logic leaves reset at the next mesh edge,
+the ring stops two ring cycles later (see Ring stop), and the mesh logic one
+mesh cycle after the ring logic. Counting the cycle in which ``rst_n`` rises
+as cycle 0, the core reset ends at the first mesh edge that starts cycle 3 or
+a later cycle, once the phase is valid. If the phase is not valid (after
+power-on, or when the core reset loaded a new ratio), the core stays in reset
+until a ``div_sync`` pulse sets it. So ``div_sync`` must pulse at least once after power-on and after each ratio
 change, and may pulse at any time, before, during or after the reset.
 
 During core reset:
