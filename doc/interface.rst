@@ -366,7 +366,8 @@ stretch a mesh cycle that is already under way on both sides of the link.
 
 The divider's phase is valid once a ``div_sync`` pulse has set it with the
 ratio in use. Power-on and a change of the loaded ratio make it invalid. A
-pulse seen while the core is in reset always sets the phase.
+pulse seen while the core is in reset sets the phase, unless it comes during
+power-on or in the first three ring cycles after ``presetn`` rises.
 
 The ratio comes from ``CTRL.RATIO`` through a two-flop synchronizer and is
 loaded only while the core is in reset. ``STATUS.RATIO_LOADED`` reads back the
