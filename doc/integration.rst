@@ -112,8 +112,9 @@ core stays in reset, with the mesh links held down, until a pulse arrives.
 The chip must therefore pulse ``div_sync`` at least once after power-on and
 after each ratio change, and it may pulse at any other time.
 
-Note that a pulse sampled in the first ``R``-1 ring cycles of a core reset is
-ignored, which the specification lists as a known limit. The divider moves
+Note that a pulse sampled at or before the first mesh edge of a core reset,
+up to ``R`` ring cycles into it, is ignored, which the specification lists as
+a known limit. The divider moves
 neither ratio nor phase until the mesh ports have entered reset, which they
 do at the first mesh edge of the core reset, because until then a router can
 still take a word from the block. A generator that pulses periodically, every
@@ -211,8 +212,8 @@ The specification states these limits:
   destination that are already queued stay on the old lane, so order for
   that destination holds across the change only once they have left
   (``TRANSIT_EMPTY``, see *Programming*).
-* A ``div_sync`` pulse in the first ``R``-1 ring cycles of a core reset is
-  ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
+* A ``div_sync`` pulse sampled at or before the first mesh edge of a core
+  reset is ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
   reserved slots.
 
 Programming

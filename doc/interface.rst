@@ -366,8 +366,10 @@ stretch a mesh cycle that is already under way on both sides of the link.
 
 The divider's phase is valid once a ``div_sync`` pulse has set it with the
 ratio in use. Power-on and a change of the loaded ratio make it invalid. A
-pulse seen while the core is in reset sets the phase, unless it comes during
-power-on or in the first three ring cycles after ``presetn`` rises.
+pulse seen while the core is in reset sets the phase, unless it is sampled at
+or before the first mesh edge of the core reset (up to ``R`` ring cycles into
+it, while the mesh links are still up), during power-on or in the first three
+ring cycles after ``presetn`` rises.
 
 The ratio comes from ``CTRL.RATIO`` through a two-flop synchronizer and is
 loaded only while the core is in reset. ``STATUS.RATIO_LOADED`` reads back the

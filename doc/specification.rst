@@ -516,9 +516,9 @@ block small, and the testbench measures or checks each one.
 
 Two more known limits concern the reset and the reserved slot:
 
-* A ``div_sync`` pulse sampled in the first ``R``-1 ring cycles of a core
-  reset, before its first mesh edge, is ignored, because the divider moves no
-  phase until the links are down. The chip must pulse again after that edge.
+* A ``div_sync`` pulse sampled at or before the first mesh edge of a core
+  reset, up to ``R`` ring cycles into it, is ignored, because the divider
+  moves no phase until the links are down. The chip must pulse again after that edge.
 * A ``RESERVE_PERIOD`` below the ring's round trip reserves a further slot on
   every period, and the marks stay until the ring itself is reset.
 
