@@ -92,7 +92,9 @@ ratio change           write ``CTRL.RATIO``, assert ``rst_n``, switch the router
 
 Any overlap of the two resets is a power-on, which resets ``CTRL.RATIO`` and
 the configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT`` and
-``RESERVE_PERIOD``). A core reset alone clears the queues, credits, open
+``RESERVE_PERIOD``). The block's mesh clock keeps its ratio and phase through
+a power-on until the mesh links go down at the first mesh edge of the core
+reset, and only then returns to ÷2. A core reset alone clears the queues, credits, open
 words, ratio buffers and ``ERROR``.
 
 Divider sync

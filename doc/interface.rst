@@ -365,11 +365,12 @@ disagrees sets ``ERROR.SYNC`` and is ignored, because a phase jump would
 stretch a mesh cycle that is already under way on both sides of the link.
 
 The divider's phase is valid once a ``div_sync`` pulse has set it with the
-ratio in use. Power-on and a change of the loaded ratio make it invalid. A
-pulse seen while the core is in reset sets the phase, unless it is sampled at
-or before the first mesh edge of the core reset (up to ``R`` ring cycles into
-it, while the mesh links are still up), during power-on or in the first three
-ring cycles after ``presetn`` rises.
+ratio in use. Power-on and a change of the loaded ratio make it invalid at
+the first mesh edge of the core reset. A pulse seen while the core is in
+reset sets the phase, unless it is sampled at or before the first mesh edge
+of the core reset (up to ``R`` ring cycles into it, while the mesh links are
+still up), during power-on or in the first three ring cycles after
+``presetn`` rises.
 
 The ratio comes from ``CTRL.RATIO`` through a two-flop synchronizer and is
 loaded only while the core is in reset. ``STATUS.RATIO_LOADED`` reads back the
@@ -426,7 +427,10 @@ Power-on
 ~~~~~~~~
 
 Both resets are asserted together. ``CTRL.RATIO`` resets to 0 (2:1), and the
-configuration registers take their reset values. Any overlap of the two
+configuration registers take their reset values. As at any core reset, the
+divider keeps its ratio and phase until the first mesh edge of the core
+reset, when the mesh links go down, and only then does power-on return the
+loaded ratio to 2:1 and make the phase invalid. Any overlap of the two
 resets counts as power-on.
 
 Registers
