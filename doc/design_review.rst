@@ -190,7 +190,10 @@ Review of the changed plan
      - ``presetn`` pulsed while the core waits for ``div_sync`` resets the
        ratio select.
      - low
-     - Stated: any overlap of the two resets counts as power-on.
+     - Stated: power-on is ``presetn`` asserted no later than ``rst_n`` and
+       held for two ``pclk`` cycles into the core reset. ``presetn`` must not
+       fall during a core reset, because the APB and ring domains see the
+       two resets through their own synchronizers and can then disagree.
      - ``ratio``
    * - D8
      - The lane's south pins do not fit on every third M5 track.

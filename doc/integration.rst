@@ -79,20 +79,23 @@ reset is held. The chip resets the two domains in this order:
 =====================  ============================================================================
 Case                   What the chip does
 =====================  ============================================================================
-power-on               assert ``rst_n`` and ``presetn`` together and hold both for at least
-                       8 ``pclk`` cycles, so that the overlap is seen through the synchronizers of
-                       both domains; release ``presetn``, set ``CTRL.RATIO`` if needed, then
+power-on               assert ``presetn`` no later than ``rst_n`` and hold both for at least
+                       8 ``pclk`` cycles; release ``presetn``, set ``CTRL.RATIO`` if needed, then
                        release ``rst_n`` and pulse ``div_sync``
 core reset alone       assert ``rst_n``; the configuration and ``CTRL`` are kept, traffic resumes
                        after release with no software action
-APB reset alone        assert ``presetn``; the core keeps running with its configuration and traffic
+APB reset alone        assert and release ``presetn`` while the core runs, at least 2 ``pclk`` cycles
+                       before a core reset starts; the core keeps its configuration and traffic
 ratio change           write ``CTRL.RATIO``, assert ``rst_n``, switch the routers, release ``rst_n``
                        and pulse ``div_sync`` at the routers' new phase
 =====================  ============================================================================
 
-Any overlap of the two resets is a power-on, which resets ``CTRL.RATIO`` and
-the configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT`` and
-``RESERVE_PERIOD``). The block's mesh clock keeps its ratio and phase through
+A power-on resets ``CTRL.RATIO`` and the configuration (``ROUTE``,
+``INJECT_LIMIT``, ``PACK_WAIT`` and ``RESERVE_PERIOD``). Any other overlap
+of the two resets is not allowed, because the APB and ring domains see the
+resets through synchronizers of their own and can then disagree, so that
+``CTRL.RATIO`` is reset without the configuration or the reverse
+(*Interface of r2m_top*, "Power-on"). The block's mesh clock keeps its ratio and phase through
 a power-on until the mesh links go down at the first mesh edge of the core
 reset, and only then returns to ÷2. A core reset alone clears the queues, credits, open
 words, ratio buffers and ``ERROR``.
@@ -223,8 +226,9 @@ Programming
 
 At power-on, software brings the block up in this order:
 
-#. Assert ``rst_n`` and ``presetn`` together, as above. ``CTRL.RATIO``
-   returns to 0 (÷2) and the configuration to its reset values.
+#. Assert ``presetn``, and ``rst_n`` with it or after it, as above.
+   ``CTRL.RATIO`` returns to 0 (÷2) and the configuration to its reset
+   values.
 #. Release ``presetn``. For a mesh at ÷4, write ``CTRL.RATIO`` = 1 while
    ``rst_n`` is still low. ``CTRL`` and ``STATUS`` answer during core reset.
 #. Release ``rst_n``. The core leaves reset once ``div_sync`` has pulsed, as
@@ -298,8 +302,8 @@ budgets. The hand-off's chain reports give the order of every chain.
 
 A scan shift leaves every register with unrelated values, the route table's
 four copies included, and the copies then differ from each other. Before
-traffic starts again, reset the block at power-on (``rst_n`` and ``presetn``
-together) or write every ``ROUTE`` entry and the limits.
+traffic starts again, reset the block at power-on (see "Clocks and resets")
+or write every ``ROUTE`` entry and the limits.
 
 Port budgets, drivers and loads
 -------------------------------

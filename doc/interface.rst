@@ -417,21 +417,29 @@ APB reset
 
 ``presetn`` passes through a two-flop synchronizer on ``pclk``. An APB reset
 alone leaves the core running with its configuration and traffic.
-``CTRL.RATIO`` and the configuration registers are reset only at power-on,
-that is while ``presetn`` and the core reset are asserted together, so they
-survive either reset alone. An
-access in progress when ``presetn`` falls is abandoned, and the first access
-after ``presetn`` rises completes normally.
+``CTRL.RATIO`` and the configuration registers are reset only at power-on
+(below), so they survive either reset alone. An access in progress when
+``presetn`` falls is abandoned, and the first access after ``presetn`` rises
+completes normally.
 
 Power-on
 ~~~~~~~~
 
-Both resets are asserted together. ``CTRL.RATIO`` resets to 0 (2:1), and the
-configuration registers take their reset values. As at any core reset, the
-divider keeps its ratio and phase until the first mesh edge of the core
-reset, when the mesh links go down, and only then does power-on return the
-loaded ratio to 2:1 and make the phase invalid. Any overlap of the two
-resets counts as power-on.
+Power-on is ``presetn`` asserted no later than ``rst_n`` and held until at
+least two ``pclk`` cycles after the core reset has started (see Core reset).
+``CTRL.RATIO`` then resets to 0 (2:1), and the configuration registers take
+their reset values. As at any core reset, the divider keeps its ratio and
+phase until the first mesh edge of the core reset, when the mesh links go
+down, and only then does power-on return the loaded ratio to 2:1 and make the
+phase invalid.
+
+Any other overlap of the two resets is not allowed. ``presetn`` must not fall
+during a core reset, and an APB reset alone must end at least two ``pclk``
+cycles before a core reset starts. The ring domain sees ``presetn`` through a
+synchronizer on ``clk_ring`` and the APB domain sees the core reset through
+one on ``pclk``, so after a shorter or later overlap the two clock domains can
+disagree, and ``CTRL.RATIO`` be reset without the configuration or the
+reverse.
 
 Registers
 ---------

@@ -253,10 +253,10 @@ Reset          Synchronized                     Reaches                         
                                                 ``rst_mesh_n`` retimed at a     lanes as below)
                                                 ``clk_mesh`` edge, to both
 ``presetn``    two flops on ``pclk``            the APB logic                   after the synchronizer
-both at once   (power-on)                       ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
-                                                ``INJECT_LIMIT``,
-                                                ``PACK_WAIT``,
-                                                ``RESERVE_PERIOD``
+power-on       ``presetn`` on ``clk_ring`` in   ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
+               ``u_clock_div``, core reset on   ``INJECT_LIMIT``,
+               ``pclk`` in ``u_apb``, two       ``PACK_WAIT``,
+               flops each                       ``RESERVE_PERIOD``
 =============  ===============================  ==============================  ===================================
 
 When the phase is valid, the core leaves reset at the next mesh edge after
