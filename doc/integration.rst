@@ -172,6 +172,10 @@ must:
   each other
 * clear ``starved`` in the slots that they fill, since a flit carrying it is
   taken for the one flit that the gateway holds credits for
+* after a reset of the ring itself, leave a slot empty until a slot with
+  ``reserved`` set has passed them, because the gateway marks only a slot
+  that arrives empty or whose flit it ejects, and a ring filled with flits
+  for the mesh while the lane has no queue credit would never get one
 
 A core stop may take a flit with ``starved`` off the ring like any other. The
 gateway's mark then lapses 255 ring cycles after the flit's last refused
