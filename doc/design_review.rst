@@ -108,7 +108,7 @@ Second set of cases
        count and its flit never leaves.
      - medium
      - One refused flit at a time carries the starved mark (tag bit 8), and
-       credits collect for it.
+       one credit and one ratio-buffer entry are kept for it.
      - Murphi ring-stop model; ``workload_r4`` (passes of a refused flit at
        4:1, bound 24); ``refusals``
    * - S3

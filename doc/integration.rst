@@ -171,7 +171,7 @@ must:
   drains the transit queues when two clusters' rings are full of flits for
   each other
 * clear ``starved`` in the slots that they fill, since a flit carrying it is
-  taken for the one flit that the gateway holds credits for
+  taken for the one flit that the gateway holds a credit for
 * after a reset of the ring itself, leave a slot empty until a slot with
   ``reserved`` set has passed them, because the gateway marks only a slot
   that arrives empty or whose flit it ejects, and a ring filled with flits

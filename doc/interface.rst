@@ -151,8 +151,8 @@ cycle ``n+2``. The stop does exactly one of three things with it.
 when one of these holds:
 
 * an open word to its destination has room for it, or
-* a queue credit and a ratio-buffer entry are free, and no other flit holds
-  the starved credit (see Refused flits).
+* a queue credit and a ratio-buffer entry are free, or two of each while a
+  mark is outstanding and the flit does not carry it (see Refused flits).
 
 An ejected slot leaves with ``valid`` and ``starved`` cleared. Its flit field,
 ``dest``, ``reserved`` and ``user`` bits leave unchanged.
@@ -208,10 +208,14 @@ flit at a time.
 When a flit is refused for want of a credit or a ratio-buffer entry, and no
 mark is outstanding, the stop sets its ``starved`` bit and the mark becomes
 outstanding. While a mark is outstanding, a flit without ``starved`` that
-would need a new word is refused, and sets no mark, so that credits collect
-for the marked flit.
-A flit with ``starved`` set is ejected as soon as a credit and an entry are
-free, and the mark is then no longer outstanding.
+needs a new word is ejected only when at least two queue credits and two
+ratio-buffer entries are free, so that one of each stays for the marked
+flit. Otherwise it is refused and sets no mark. A flit with ``starved`` set
+is ejected as soon as one credit and one entry are free, and the mark is then
+no longer outstanding. Only the last credit and entry are held back, because
+a lane that refused every other flit would stand idle for most of each round
+trip on a ring that takes longer to go round than its ratio buffer takes to
+drain.
 
 The mark also lapses when no flit with ``starved`` and a mesh-port route
 entry has passed the stop refused for 255 ring cycles, because the marked flit

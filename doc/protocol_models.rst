@@ -212,6 +212,10 @@ eject path of the specification:
    entry. A starved flit takes them whenever both are free. Any other flit is
    refused while a mark is outstanding. A flit refused for want of a credit
    or an entry, with no mark outstanding, gets ``starved`` and sets the mark.
+   The design refuses such a flit only while fewer than two credits or two
+   entries are free, so that one of each stays for the marked flit
+   (*Interface of r2m_top*, "Refused flits"). The model keeps the stricter
+   rule, and no run checks the design's.
 #. Opening a third word closes the older open word with one flit.
 #. An open word times out after ``PACK_WAIT`` cycles and closes unless another
    word closes in the same cycle, in which case it waits a cycle and can still
@@ -431,8 +435,9 @@ the mesh edge or the one after it. The tracked flit comes round every 12
 cycles, always two cycles after an edge, when the count is back at zero and no
 open word for its destination is left, and is refused on every pass.
 Testbench: the same full ring at 4:1 with the ejection queue drained one word
-per mesh cycle. Every refused flit must be ejected, no flit may take a new
-word while a mark is outstanding, and the testbench prints the largest number
+per mesh cycle. Every refused flit must be ejected, no flit without
+``starved`` may take the last free credit or entry while a mark is
+outstanding, and the testbench prints the largest number
 of passes that a flit needed (four in the model).
 
 A mark whose flit leaves the ring (found with the mark timeout removed from

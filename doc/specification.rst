@@ -165,9 +165,9 @@ are long. The configuration inputs are registered inside the lane before use.
 The ring stop is one ring cycle between its slot-in and slot-out registers,
 so a slot passes in two ring cycles against the bound of three. Eject decode,
 injection choice and the 136-bit slot mux share that cycle, and everything
-else they need (credit available, buffer space, the open words' destinations
-and ages, the limit counts) is precomputed into registers in the cycle
-before.
+else they need (one and two credits available, space for one and for two
+words, the open words' destinations and ages, the limit counts) is
+precomputed into registers in the cycle before.
 
 The credit counter runs on ``clk_ring`` from 0 to 64 and leaves the core
 reset at 64, because the ejection queue is empty then. The
@@ -533,8 +533,8 @@ Five rules protect the ring and the links. Their exact form is in
   other deadlock, because neither gateway finds a slot to drain its transit
   queue. The stop marks the next free slot, not the next empty one, because
   under full load no slot may arrive empty.
-* A refused flit is marked ``starved`` and credits are held back for it
-  ("Refused flits"). Otherwise one flit can meet a zero credit count on every
+* A refused flit is marked ``starved``, and one queue credit and one
+  ratio-buffer entry are held back for it ("Refused flits"). Otherwise one flit can meet a zero credit count on every
   round trip while later flits take each returned credit. The mark lapses
   after 255 ring cycles without a refused pass of a starved flit, and every
   such pass restarts that count.
