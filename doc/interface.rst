@@ -192,11 +192,12 @@ When no slot with ``reserved`` set has passed the stop for
 ``RESERVE_PERIOD`` ring cycles, the stop sets ``reserved`` on the next free
 slot (one that arrives empty or whose flit it ejects), and may fill it at once
 as the reserved slot. On a ring whose slots all arrive free and unreserved,
-the marks therefore fall ``RESERVE_PERIOD`` + 1 ring cycles apart. Marking free slots rather than empty ones matters under
-full load, where no slot may arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter value
-reserves a further slot on every period, and these marks stay until the ring
-itself is reset, because the stop never clears ``reserved``. A value of 0
-stops the marking.
+the marks therefore fall ``RESERVE_PERIOD`` + 1 ring cycles apart. Marking
+free slots rather than empty ones matters under full load, where no slot may
+arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter
+value reserves a further slot on every period, and these marks stay until the
+ring itself is reset, because the stop never clears ``reserved``. A value of
+0 stops the marking.
 
 Refused flits
 ~~~~~~~~~~~~~
@@ -400,8 +401,9 @@ mesh cycle after the ring logic. Counting the cycle in which ``rst_n`` rises
 as cycle 0, the core reset ends at the first mesh edge that starts cycle 3 or
 a later cycle, once the phase is valid. If the phase is not valid (after
 power-on, or when the core reset loaded a new ratio), the core stays in reset
-until a ``div_sync`` pulse sets it. So ``div_sync`` must pulse at least once after power-on and after each ratio
-change, and may pulse at any time, before, during or after the reset.
+until a ``div_sync`` pulse sets it. So ``div_sync`` must pulse at least once
+after power-on and after each ratio change, and may pulse at any time,
+before, during or after the reset.
 
 During core reset:
 
@@ -474,7 +476,8 @@ state, except an access that starts in the first two ``pclk`` cycles after
 registers (*core* registers) are in the ``clk_ring`` domain and are reached
 through a four-phase request and acknowledge crossing, so their accesses take
 several ``pclk`` cycles (``apb_pready`` low meanwhile). An access to any other
-address completes at once with ``apb_pslverr`` and no effect. Writes to
+address completes as ``CTRL`` and ``STATUS`` do, with ``apb_pslverr`` and no
+effect. Writes to
 ``STATUS`` and ``TRANSIT_EMPTY`` complete normally and have no effect.
 
 A core-register write is performed at a mesh edge, from one to three ring
