@@ -95,10 +95,10 @@ A power-on resets ``CTRL.RATIO`` and the configuration (``ROUTE``,
 of the two resets is not allowed, because the APB and ring domains see the
 resets through synchronizers of their own and can then disagree, so that
 ``CTRL.RATIO`` is reset without the configuration or the reverse
-(*Interface of r2m_top*, "Power-on"). The block's mesh clock keeps its ratio and phase through
-a power-on until the mesh links go down at the first mesh edge of the core
-reset, and only then returns to ÷2. A core reset alone clears the queues, credits, open
-words, ratio buffers and ``ERROR``.
+(*Interface of r2m_top*, "Power-on"). The block's mesh clock keeps its ratio
+and phase through a power-on until the mesh links go down at the first mesh
+edge of the core reset, and only then returns to ÷2. A core reset alone
+clears the queues, credits, open words, ratio buffers and ``ERROR``.
 
 Divider sync
 ------------
@@ -119,10 +119,10 @@ after each ratio change, and it may pulse at any other time.
 
 Note that a pulse sampled at or before the first mesh edge of a core reset,
 up to ``R`` ring cycles into it, is ignored, which the specification lists as
-a known limit. The divider moves
-neither ratio nor phase until the mesh ports have entered reset, which they
-do at the first mesh edge of the core reset, because until then a router can
-still take a word from the block. A generator that pulses periodically, every
+a known limit. The divider moves neither ratio nor phase until the mesh ports
+have entered reset, which they do at the first mesh edge of the core reset,
+because until then a router can still take a word from the block. A
+generator that pulses periodically, every
 4 ring cycles or a multiple of 4 at the routers' phase, suits both ratios,
 and a pulse lost in those first cycles is soon followed by one that counts. A
 pulse that agrees with the running phase changes nothing. One that disagrees
@@ -222,8 +222,8 @@ The specification states these limits:
   that destination holds across the change only once they have left
   (``TRANSIT_EMPTY``, see *Programming*).
 * A ``div_sync`` pulse sampled at or before the first mesh edge of a core
-  reset is ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
-  reserved slots.
+  reset is ignored, and a ``RESERVE_PERIOD`` below the ring's round trip
+  leaves extra reserved slots.
 
 Programming
 -----------

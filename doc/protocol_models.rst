@@ -437,8 +437,8 @@ open word for its destination is left, and is refused on every pass.
 Testbench: the same full ring at 4:1 with the ejection queue drained one word
 per mesh cycle. Every refused flit must be ejected, no flit without
 ``starved`` may take the last free credit or entry while a mark is
-outstanding, and the testbench prints the largest number
-of passes that a flit needed (four in the model).
+outstanding, and the testbench prints the largest number of passes that a
+flit needed (four in the model).
 
 A mark whose flit leaves the ring (found with the mark timeout removed from
 ``stop_route_change``). A flit to destination 0 is refused and marked. The

@@ -499,9 +499,9 @@ block small, and the testbench measures or checks each one.
   cycle. A lane's burst at one flit per ring cycle then lasts only until its
   eject buffer fills, about four flits for each entry beyond the two open
   words (25 flits from an idle lane at a depth of 8). Later flits are refused
-  and circle the ring. Order is kept only
-  among the flits that the gateway accepts, per destination, and a refused
-  flit loses its place behind later flits to the same destination (R7).
+  and circle the ring. Order is kept only among the flits that the gateway
+  accepts, per destination, and a refused flit loses its place behind later
+  flits to the same destination (R7).
 * Two mesh ports that send one class share that class's transit queue. At
   ÷2 its SRAM has room for two writes or one write and one read per mesh
   cycle, so the two ports together reach 1.0 word per mesh cycle, not 1.0
@@ -521,7 +521,8 @@ Two more known limits concern the reset and the reserved slot:
 
 * A ``div_sync`` pulse sampled at or before the first mesh edge of a core
   reset, up to ``R`` ring cycles into it, is ignored, because the divider
-  moves no phase until the links are down. The chip must pulse again after that edge.
+  moves no phase until the links are down. The chip must pulse again after
+  that edge.
 * A ``RESERVE_PERIOD`` below the ring's round trip reserves a further slot on
   every period, and the marks stay until the ring itself is reset.
 
@@ -534,8 +535,9 @@ Five rules protect the ring and the links. Their exact form is in
   queue. The stop marks the next free slot, not the next empty one, because
   under full load no slot may arrive empty.
 * A refused flit is marked ``starved``, and one queue credit and one
-  ratio-buffer entry are held back for it ("Refused flits"). Otherwise one flit can meet a zero credit count on every
-  round trip while later flits take each returned credit. The mark lapses
+  ratio-buffer entry are held back for it ("Refused flits"). Otherwise one
+  flit can meet a zero credit count on every round trip while later flits
+  take each returned credit. The mark lapses
   after 255 ring cycles without a refused pass of a starved flit, and every
   such pass restarts that count.
 * The route table resets to 2, ring clockwise ("Formats"), so nothing is
