@@ -190,10 +190,11 @@ Review of the changed plan
      - ``presetn`` pulsed while the core waits for ``div_sync`` resets the
        ratio select.
      - low
-     - Stated: power-on is ``presetn`` asserted no later than ``rst_n`` and
-       held for two ``pclk`` cycles into the core reset. ``presetn`` must not
-       fall during a core reset, because the APB and ring domains see the
-       two resets through their own synchronizers and can then disagree.
+     - Stated: power-on is an overlap of ``presetn`` and the core reset of
+       at least two ``pclk`` cycles and eight ring cycles, in either order.
+       A shorter overlap is not allowed, because the APB and ring domains
+       see the two resets through their own synchronizers and can then
+       disagree.
      - ``ratio``
    * - D8
      - The lane's south pins do not fit on every third M5 track.

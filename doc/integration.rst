@@ -79,9 +79,9 @@ reset is held. The chip resets the two domains in this order:
 =====================  ============================================================================
 Case                   What the chip does
 =====================  ============================================================================
-power-on               assert ``presetn`` no later than ``rst_n`` and hold both for at least
-                       8 ``pclk`` cycles; release ``presetn``, set ``CTRL.RATIO`` if needed, then
-                       release ``rst_n`` and pulse ``div_sync``
+power-on               assert ``presetn`` and ``rst_n`` in either order and hold both together for
+                       at least 8 ``pclk`` cycles; release ``presetn``, set ``CTRL.RATIO`` if
+                       needed, then release ``rst_n`` and pulse ``div_sync``
 core reset alone       assert ``rst_n``; the configuration and ``CTRL`` are kept, traffic resumes
                        after release with no software action
 APB reset alone        assert and release ``presetn`` while the core runs, at least 2 ``pclk`` cycles
@@ -91,8 +91,9 @@ ratio change           write ``CTRL.RATIO``, assert ``rst_n``, switch the router
 =====================  ============================================================================
 
 A power-on resets ``CTRL.RATIO`` and the configuration (``ROUTE``,
-``INJECT_LIMIT``, ``PACK_WAIT`` and ``RESERVE_PERIOD``). Any other overlap
-of the two resets is not allowed, because the APB and ring domains see the
+``INJECT_LIMIT``, ``PACK_WAIT`` and ``RESERVE_PERIOD``). A shorter overlap
+of the two resets than the interface's two ``pclk`` cycles is not allowed,
+because the APB and ring domains see the
 resets through synchronizers of their own and can then disagree, so that
 ``CTRL.RATIO`` is reset without the configuration or the reverse
 (*Interface of r2m_top*, "Power-on"). The block's mesh clock keeps its ratio

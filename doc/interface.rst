@@ -103,7 +103,7 @@ Bits       Name         Meaning
 0          valid        the slot holds a flit
 6:1        dest         destination core, 0 to 63
 7          reserved     the slot is reserved for flits from the mesh (see Reserved slot)
-8          starved      the flit was refused once and has a credit held for it
+8          starved      the flit was refused once and a credit and an entry are held for it
 11:9       user         passed unchanged on slots that the gateway does not fill
 =========  ===========  ===================================================================
 
@@ -212,8 +212,9 @@ outstanding. While a mark is outstanding, a flit without ``starved`` that
 needs a new word is ejected only when at least two queue credits and two
 ratio-buffer entries are free, so that one of each stays for the marked
 flit. Otherwise it is refused and sets no mark. A flit with ``starved`` set
-is ejected as soon as one credit and one entry are free, and the mark is then
-no longer outstanding. Only the last credit and entry are held back, because
+joins an open word for its destination, or else opens a word as soon as one
+credit and one entry are free. Either way the mark is then no longer
+outstanding. Only the last credit and entry are held back, because
 a lane that refused every other flit would stand idle for most of each round
 trip on a ring that takes longer to go round than its ratio buffer takes to
 drain.
@@ -431,21 +432,21 @@ completes normally.
 Power-on
 ~~~~~~~~
 
-Power-on is ``presetn`` asserted no later than ``rst_n`` and held until at
-least two ``pclk`` cycles after the core reset has started (see Core reset).
-``CTRL.RATIO`` then resets to 0 (2:1), and the configuration registers take
-their reset values. As at any core reset, the divider keeps its ratio and
+Power-on is an overlap of ``presetn`` and the core reset that lasts at least
+two ``pclk`` cycles and eight ring cycles, whichever of the two was asserted
+first. ``CTRL.RATIO`` then resets to 0 (2:1), and the configuration registers
+take their reset values. As at any core reset, the divider keeps its ratio and
 phase until the first mesh edge of the core reset, when the mesh links go
 down, and only then does power-on return the loaded ratio to 2:1 and make the
-phase invalid.
+phase invalid. A ``presetn`` that falls later in a core reset is a power-on
+from that point.
 
-Any other overlap of the two resets is not allowed. ``presetn`` must not fall
-during a core reset, and an APB reset alone must end at least two ``pclk``
-cycles before a core reset starts. The ring domain sees ``presetn`` through a
-synchronizer on ``clk_ring`` and the APB domain sees the core reset through
-one on ``pclk``, so after a shorter or later overlap the two clock domains can
-disagree, and ``CTRL.RATIO`` be reset without the configuration or the
-reverse.
+A shorter overlap is not allowed, and an APB reset alone must end at least
+two ``pclk`` cycles before a core reset starts. The ring domain sees
+``presetn`` through a synchronizer on ``clk_ring`` and the APB domain sees the
+core reset through one on ``pclk``, so after a shorter overlap the two clock
+domains can disagree, and ``CTRL.RATIO`` be reset without the configuration or
+the reverse.
 
 Registers
 ---------

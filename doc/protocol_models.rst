@@ -28,12 +28,13 @@ fails the run, so a model cannot pass by missing the case it was written for.
 Running the models
 ------------------
 
-``make model`` runs sixteen configurations of the four models. It needs the
+``make model`` runs seventeen configurations of the four models. It needs the
 Debian package ``rumur`` and a C compiler, installs nothing, and stops with a
 message if rumur is missing. Each run is the model with some constants
 changed, written to ``build/model/NAME.m``. Rumur turns it into C, which is
 compiled with ``cc -O2 -mcx16`` and run on two threads with a limit of five
-minutes. A run passes when it finds no error. The seven runs with an expected
+minutes (40 minutes for ``stop_starvation_no_spare``, whose search needs about
+77 million states). A run passes when it finds no error. The eight runs with an expected
 message must stop with that error instead, which shows that the check they
 carry can fail.
 
@@ -209,13 +210,11 @@ eject path of the specification:
 #. A flit whose destination has an open word joins it, and the word closes
    with two flits.
 #. Otherwise it needs a new word, which takes a credit and a ratio-buffer
-   entry. A starved flit takes them whenever both are free. Any other flit is
-   refused while a mark is outstanding. A flit refused for want of a credit
-   or an entry, with no mark outstanding, gets ``starved`` and sets the mark.
-   The design refuses such a flit only while fewer than two credits or two
-   entries are free, so that one of each stays for the marked flit
-   (*Interface of r2m_top*, "Refused flits"). The model keeps the stricter
-   rule, and no run checks the design's.
+   entry. A starved flit takes them whenever both are free. While a mark is
+   outstanding, any other flit takes them only when two credits and two
+   entries are free, so that one of each stays for the marked flit. A flit
+   refused for want of a credit or an entry, with no mark outstanding, gets
+   ``starved`` and sets the mark.
 #. Opening a third word closes the older open word with one flit.
 #. An open word times out after ``PACK_WAIT`` cycles and closes unless another
    word closes in the same cycle, in which case it waits a cycle and can still
@@ -262,9 +261,13 @@ a burst that finds them free, so it is reached only at 2:1. Refusal for want
 of an entry with a credit to spare is reached only at 4:1. ``stop_route_change``
 lets the cluster take flits off the ring and checks that the mark still
 clears. The starvation runs are the case from Refused flits with a full
-12-slot ring at 4:1. With the mark the tracked flit was refused at most three
-times, so it leaves on its fourth pass at the latest, and without it
-(``stop_starvation_unmarked``) it is refused on every pass.
+12-slot ring at 4:1. With the mark the tracked flit is refused at most six
+times, so it leaves on its seventh pass at the latest (a limit of five fails).
+Without the mark (``stop_starvation_unmarked``), or with the mark but without
+the credit and entry kept for it (``stop_starvation_no_spare``), it is refused
+without end. Under this steady drain a flit never finds a credit without an
+entry, so the starvation runs do not need that cover point, which the general
+runs reach.
 
 What had to be decided:
 
@@ -438,7 +441,7 @@ Testbench: the same full ring at 4:1 with the ejection queue drained one word
 per mesh cycle. Every refused flit must be ejected, no flit without
 ``starved`` may take the last free credit or entry while a mark is
 outstanding, and the testbench prints the largest number of passes that a
-flit needed (four in the model).
+flit needed (seven in the model).
 
 A mark whose flit leaves the ring (found with the mark timeout removed from
 ``stop_route_change``). A flit to destination 0 is refused and marked. The
@@ -446,7 +449,8 @@ cluster then takes it off the ring, as a route-table change makes it a ring
 destination. With no timeout the mark stays outstanding and every later flit
 that needs a new word is refused from then on. The specification's 255-cycle
 timeout handles this. Testbench: mark a flit, change its destination's route
-to a ring direction, and check that ejection resumes within 255 ring cycles.
+to a ring direction, and check that ejection resumes at most 256 ring cycles
+after the marked flit's last refused pass.
 
 Four alternatives to the decisions above were tried as one-off edits of
 ``mesh_credit.m`` and each failed a check: a lane counter that takes one credit

@@ -224,9 +224,9 @@ until that edge a router can still take a word from us, so neither the ratio
 nor the phase may move before it. The divider keeps a phase-valid flag, which
 a ``div_sync`` pulse in reset sets and which power-on or a change of the
 loaded ratio clears. Power-on waits for that edge too, and only then returns
-the loaded ratio to 2:1 and clears the flag. At power-up the divider's count
-is unknown, so the links count as down after four ring cycles of power-on, by
-which time a mesh edge has passed. The rules for pulses while the core runs
+the loaded ratio to 2:1, clears the flag and resets the configuration. At
+power-up the divider's count is unknown, so the links count as down after
+four ring cycles of power-on, by which time a mesh edge has passed. The rules for pulses while the core runs
 are in *Interface of r2m_top*, "Clocking and the divider".
 
 The ratio select ``CTRL.RATIO`` lives in the APB domain and is reset only at

@@ -1,8 +1,9 @@
-// APB3 slave. CTRL and STATUS sit in the APB clock domain and answer with no wait state, while the core
-// registers sit on clk_ring behind a four-phase request and acknowledge crossing. The acknowledge synchronizer
-// resets to 1, so after an APB reset we wait for the core to drop its acknowledge before a new request.
-// CTRL.RATIO and the configuration registers are reset only at power-on, when presetn and the core reset are
-// asserted together, while ERROR clears at every core reset.
+// APB3 slave. CTRL and STATUS sit in the APB clock domain and answer with no wait state once the APB logic
+// has left reset, while the core registers sit on clk_ring behind a four-phase request and acknowledge
+// crossing. The acknowledge synchronizer resets to 1, so after an APB reset we wait for the core to drop its
+// acknowledge before a new request.
+// CTRL.RATIO and the configuration registers are reset only at power-on, an overlap of presetn and the core
+// reset, while ERROR clears at every core reset.
 module r2m_apb
   import r2m_pkg::*;
 (

@@ -13,6 +13,7 @@ const
 
   -- Features and environment of a run
   MARK: true;
+  KEEP_SPARE: true;
   INBOUND: true;
   CORE_RESET: true;
   ROUTE_CHANGE: false;
@@ -262,6 +263,7 @@ var
   late_join: boolean;
   remarked: boolean;
   held_back: boolean;
+  spare_taken: boolean;
   same_cycle_credit: boolean;
   no_entry: boolean;
   displaced: boolean;
@@ -276,6 +278,7 @@ begin
   late_join := false;
   remarked := false;
   held_back := false;
+  spare_taken := false;
   same_cycle_credit := false;
   no_entry := false;
   displaced := false;
@@ -347,8 +350,14 @@ begin
           end;
         end;
       elsif MARK & mark then
-        held_back := available;
-        refused := true;
+        if KEEP_SPARE & credits + credit_in > 1 & open_count + ratio_count < RATIO_DEPTH - 1
+           | !KEEP_SPARE & available then
+          spare_taken := true;
+          ejected := true;
+        else
+          held_back := available;
+          refused := true;
+        end;
       elsif available then
         same_cycle_credit := credits = 0;
         ejected := true;
@@ -522,9 +531,10 @@ begin
   cover "credit used in the cycle it arrives" same_cycle_credit;
   cover "timeout waits a cycle" timeout_waits;
   cover "older word displaced" RATIO_DEPTH < 3 | RATIO > 2 | displaced;
-  cover "flit refused for want of an entry" QUEUE_DEPTH <= RATIO_DEPTH | RATIO = 2 | no_entry;
+  cover "flit refused for want of an entry" QUEUE_DEPTH <= RATIO_DEPTH | RATIO = 2 | STEADY_DRAIN | no_entry;
   cover "starved flit ejected" !MARK | starved_ejected;
   cover "flit refused while a mark is outstanding" !MARK | held_back;
+  cover "flit takes a spare credit while a mark is outstanding" !MARK | spare_taken;
   cover "starved flit marks again" !MARK | !CORE_RESET | remarked;
   cover "mark times out" !MARK | !ROUTE_CHANGE | mark_expired;
   cover "slot marked reserved" RESERVE_PERIOD = 0 | reserved_marked;
