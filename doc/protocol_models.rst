@@ -38,30 +38,31 @@ minutes (40 minutes for ``stop_starvation_no_spare``, whose search needs about
 message must stop with that error instead, which shows that the check they
 carry can fail.
 
-The table gives the figures of one ``make -j2 model``, which took 4 min 3 s.
-Times are wall-clock seconds with two runs sharing the machine. A run that
-stops counts the states explored until then, which varies from one run to the
-next because two threads share the search.
+The table gives the figures of one ``make -j3 model`` at commit 6aebb47, which
+took 26 min 34 s. Times are wall-clock seconds with three runs sharing the
+machine. A run that stops counts the states explored until then, which varies
+from one run to the next because two threads share the search.
 
 ==========================  ================  =========  =====================================================
 Run                         States            Seconds    Result
 ==========================  ================  =========  =====================================================
-mesh_outbound               3,413             1          no error
-mesh_inbound                1,895             <1         no error
+mesh_outbound               3,413             <1         no error
+mesh_inbound                1,895             1          no error
 mesh_late_router            24                <1         stops: credit reaches a router port before it counts
 pair_reserved               10,793            4          no error
-pair_unreserved             440,132           105        stops: deadlock
-stop_r2                     451,835           18         no error
-stop_r4                     2,164,627         79         no error
-stop_route_change           369,043           16         no error
-stop_starvation             3,140,580         68         no error
-stop_starvation_unmarked    115,255           1          stops: tracked flit refused too often
-transit_r2                  301,296           59         no error
-transit_r4                  282,456           53         no error
-transit_route_unguarded     57,507            2          stops: word left ahead of an older word of its stream
-transit_single_return       2,183             <1         stops: invariant "credits" failed
-transit_stale_head          34                1          stops: invariant "lists well formed" failed
-transit_short_sram          325               1          stops: word written without a free entry
+pair_unreserved             453,142           126        stops: deadlock
+stop_r2                     450,395           23         no error
+stop_r4                     2,148,079         99         no error
+stop_route_change           366,928           20         no error
+stop_starvation             4,872,208         140        no error
+stop_starvation_unmarked    438,148           8          stops: tracked flit refused too often
+stop_starvation_no_spare    77,844,550        1457       stops: tracked flit refused too often
+transit_r2                  301,296           65         no error
+transit_r4                  282,456           68         no error
+transit_route_unguarded     52,819            2          stops: word left ahead of an older word of its stream
+transit_single_return       966               <1         stops: invariant "credits" failed
+transit_stale_head          34                <1         stops: invariant "lists well formed" failed
+transit_short_sram          135               <1         stops: word written without a free entry
 ==========================  ================  =========  =====================================================
 
 The counts rise quickly with any size. A run that would pass five minutes is

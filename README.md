@@ -71,7 +71,7 @@ gate-level runs start the top's RTL from random flops.
 
 **Function.** Every bench run passes at both levels, the shared-class run
 included (2.000 words per mesh cycle at 4:1, 1.000 at 2:1). The Murphi model
-of the transit lists (`make model`, 16 runs) finds no error in its two
+of the transit lists (`make model`, 17 runs) finds no error in its two
 passing runs and stops as expected on each of its four faulty variants.
 Coverage and mutants now run in CI.
 
@@ -180,7 +180,7 @@ Python 3. `make model` also needs `rumur` (Debian package).
 | `make -f mk/top.mk top-final-run TOP_FINAL_INPUT=DB` | the final database and GDS from another stage's database, with no stamp |
 | `make -f mk/hierarchy.mk hierarchy-checks` | flat timing, insertion and skew, crossing lists, utilization, channels and SLVT share on both final databases |
 | `make check-scan-shift-top` | scan shift through the top's own chains, and its lane ports |
-| `make model` | the Murphi models of the credit protocol, the ring stop and the transit lists (16 runs, about 8 minutes, not in CI) |
+| `make model` | the Murphi models of the credit protocol, the ring stop and the transit lists (17 runs, about 27 minutes, not in CI) |
 | `make transit-drain` | drain rate of one transit queue at 4:1 by queue organisation (the shared-class limit) |
 
 CI runs `.ci/run`, which checks the tools and runs `make test`.
