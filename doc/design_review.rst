@@ -663,3 +663,99 @@ adopted. The table keeps its findings for the next version of the plan.
      - low
      - Open. ``test_mode`` would change only in core reset.
      - Not adopted.
+
+Review of the kept credit for the marked flit and the divider at power-on
+--------------------------------------------------------------------------
+
+While a mark was outstanding, a lane refused every flit that needed a new
+word, and on a ring whose round trip is longer than the ratio buffer's drain
+time it stood idle for most of each round trip (0.385 flits per ring cycle
+against at least 0.5). The changed plan keeps one credit and one entry for
+the marked flit and lets other flits open words with the rest. It also delays
+the effects of power-on on the divider and the configuration until the first
+mesh edge of the core reset, and stops the assertions that rely on the
+divided clock in scan shift. The change was reviewed from the requirements
+and the changed plan alone, with a cycle model of the stop on closed rings of
+42 and 62 cycles at both ratios and ratio-buffer depths of 4 to 8. It found
+the rates met (1.0 word per mesh cycle at 2:1 with one flit a word, 0.5
+flits per ring cycle at 4:1 with two destinations) and no fault in the lapse
+timer, in a core reset with a mark outstanding or in the divider at a 4:1
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The plan cleared the mark only when the starved flit opened a word.
+       A starved flit that joins an open word would leave the mark
+       outstanding with no flit to clear it, and marking would stop until
+       the 255-cycle lapse.
+     - medium
+     - The design clears the mark at any ejection of a starved flit, a join
+       included. *Interface of r2m_top*, "Refused flits", now says so.
+     - ``make model`` (``stop_r2``, ``stop_r4``)
+   * - M2
+     - The bound of six refusals holds only for the model's 12-slot ring.
+       At 2:1 on a ring of 42 slots the mark moves one slot a round trip,
+       and a flit can be refused about 21 times (31 on a ring of 62).
+     - low
+     - No fix. The documents give no general bound, and the model's figure
+       is stated for its own ring. Every flit is still ejected while the
+       load lasts.
+     - ``make model`` (``stop_starvation``); ``refusals``
+   * - M3
+     - A core stop that leaves ``starved`` set on a flit it fills makes the
+       stop give that flit the kept credit, so the marked flit can starve.
+     - medium
+     - No change. The integration notes already require the core stops to
+       clear ``starved`` in the slots they fill.
+     - not tested (a rule on the core stops)
+   * - M4
+     - After a power-on the loaded ratio is 2:1. If the routers run at 4:1
+       and ``CTRL.RATIO`` is not written again, the links come up at the
+       wrong ratio.
+     - high
+     - No change. The integration notes' power-on order sets ``CTRL.RATIO``
+       before ``rst_n`` is released.
+     - ``ratio`` (power-ons of a block running at 4:1)
+   * - M5
+     - The ring and APB domains detect power-on through synchronizers of
+       their own, and a short overlap of the resets can be seen by one and
+       missed by the other.
+     - medium
+     - Stated: power-on is an overlap of at least two ``pclk`` cycles and
+       eight ring cycles, in either order (*Interface of r2m_top*,
+       "Power-on"). A shorter overlap is not allowed.
+     - not tested (a limit on the chip)
+   * - M6
+     - The plan did not say that a change of the loaded ratio makes the
+       phase invalid, so a 2:1 to 4:1 change could leave reset on a 4:1
+       edge two ring cycles off the routers'.
+     - medium
+     - No change. The divider clears the phase-valid flag when the core
+       reset loads a new ratio, as the specification states.
+     - ``ratio``
+   * - M7
+     - Assertions stopped by ``scan_en`` can still fire with ``test_mode``
+       high and ``scan_en`` low (capture), and a core reset after a real
+       shift leaves the divider with scan data, so the checks restart on
+       unrelated state.
+     - low
+     - Not changed. Capture is not one of the block's modes, the RTL has no
+       chains, so in RTL simulation the state after a shift is functional,
+       and the integration notes require a power-on after scan. Listed as a
+       weakness of the checks.
+     - ``sync_and_links`` (shift from traffic, then power-on)
+   * - M8
+     - At power-up the divider's count is unknown, and the plan's
+       four-cycle rule must then apply at every power-on.
+     - low
+     - No change. The four-cycle rule is part of every power-on, and the
+       four-state simulation at the top passes with it.
+     - ``make check-four-state``
