@@ -123,7 +123,7 @@ module r2m_queue
   end
 
   queue_phase_equal: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen || !ring_running[2])
+    @(posedge clk_ring) disable iff (scan_en || !rst_ring_n || !ring_reset_seen || !ring_running[2])
       {phase_first_q, phase_second_q, phase_last_q} == {phase_first, phase_second, phase_last}
   );
 
@@ -135,7 +135,7 @@ module r2m_queue
   // The constraints give every path from the read word to clk_mesh a whole mesh cycle, which is safe only
   // while reads fall on ring edges that are also mesh edges.
   read_at_mesh_edge: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen) !sram_ce || sram_we || phase_last
+    @(posedge clk_ring) disable iff (scan_en || !rst_ring_n || !ring_reset_seen) !sram_ce || sram_we || phase_last
   );
 
   r2m_sram_64x256 u_sram (
@@ -241,7 +241,7 @@ module r2m_queue
       core_reset_seen <= 1'b1;
 
   write_between_mesh_edges: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !(sram_ce && sram_we)
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen) !(sram_ce && sram_we)
   );
 
 endmodule

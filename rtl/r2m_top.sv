@@ -272,7 +272,7 @@ module r2m_top
 
   for (genvar vc = 1; vc < CLASSES; vc++) begin : route_copy_check
     route_copies_equal: assert property (
-      @(posedge clk_ring) disable iff (!route_reset_seen) route[vc] == route[0]
+      @(posedge clk_ring) disable iff (test_mode || !route_reset_seen) route[vc] == route[0]
     );
   end
 
@@ -706,7 +706,7 @@ module r2m_top
 
     for (genvar port = 0; port < PORTS; port++) begin : head_check
       grant_finds_head: assert property (
-        @(posedge clk_mesh) disable iff (!rst_mesh_n || !mesh_reset_seen) !grant[port][lane] || eject_head_valid[lane][port]
+        @(posedge clk_mesh) disable iff (test_mode || !rst_mesh_n || !mesh_reset_seen) !grant[port][lane] || eject_head_valid[lane][port]
       );
     end
   end

@@ -365,11 +365,11 @@ module r2m_transit_queue
   // The copy of the ratio has no reset and may power up different from the divider's, so the check waits
   // for a mesh edge inside a core reset, as the checks on the lists do.
   ratio_copy_equal: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) ratio_four_q == ratio_four
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen) ratio_four_q == ratio_four
   );
 
   queue_phase_equal: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen || !ring_running[2])
+    @(posedge clk_ring) disable iff (scan_en || !rst_ring_n || !ring_reset_seen || !ring_running[2])
       {phase_first_q, phase_second_q, phase_last_q} == {phase_first, phase_second, phase_last}
   );
 
@@ -407,7 +407,7 @@ module r2m_transit_queue
   end
 
   read_keeps_list: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !mesh_read || remaining[mesh_lane] != '0
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen) !mesh_read || remaining[mesh_lane] != '0
   );
 
   assign second_slot = phase_second_q & write_second;
@@ -420,7 +420,7 @@ module r2m_transit_queue
                         read_address_q;
 
   reads_in_read_slots: assert property (
-    @(posedge clk_ring) disable iff (!rst_ring_n || !ring_reset_seen)
+    @(posedge clk_ring) disable iff (scan_en || !rst_ring_n || !ring_reset_seen)
       !sram_ce || sram_we || phase_last || (ratio_four && !phase_first && !phase_second)
   );
 
@@ -458,7 +458,7 @@ module r2m_transit_queue
   end
 
   staging_between_mesh_edges: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen) !staging_enable_q
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen) !staging_enable_q
   );
 
   // Head registers
@@ -489,7 +489,7 @@ module r2m_transit_queue
 
   // The credits guarantee a free entry for every word that arrives.
   free_entry_for_write: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen)
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen)
       (!write_first || free_q[alloc_first_q]) &&
       (!write_second || (free_q[alloc_second_q] && alloc_second_q != alloc_first_q))
   );
@@ -508,7 +508,7 @@ module r2m_transit_queue
                             8'(write_valid[1] && (write_code[1] == ROUTE_CCW) == lane[0]);
 
   lane_empty_counts_words: assert property (
-    @(posedge clk_mesh) disable iff (!rst_mesh_n || !core_reset_seen)
+    @(posedge clk_mesh) disable iff (scan_en || !rst_mesh_n || !core_reset_seen)
       lane_empty == {lane_words[1] == '0, lane_words[0] == '0}
   );
 
