@@ -194,7 +194,8 @@ package r2m_stop_model_pkg;
       return "";
     endfunction
 
-    // Ejection of the flit in in_slot
+    // Ejection of the flit in in_slot. While a mark is outstanding, an unmarked flit leaves a credit and an
+    // entry for the marked one.
     function string eject_part(slot_t in_slot, longint now, bit checks, bit mesh_may, bit joining);
       string fault;
       bit starved;
@@ -207,8 +208,10 @@ package r2m_stop_model_pkg;
           fault = $sformatf("flit took a new word without a queue credit (%0d words open or queued)", eject.opened);
         else if (eject.entries_most() < 1)
           fault = "flit took a new word without a free ratio-buffer entry";
-        else if (!starved && mark_outstanding(now))
-          fault = "flit without the starved mark took a new word while a mark was outstanding";
+        else if (!starved && mark_outstanding(now) && eject.credits_most() < 2)
+          fault = "flit without the starved mark took the last queue credit while a mark was outstanding";
+        else if (!starved && mark_outstanding(now) && eject.entries_most() < 2)
+          fault = "flit without the starved mark took the last ratio-buffer entry while a mark was outstanding";
       end
       if (starved) begin
         mark_state = MARK_CLEAR;
@@ -227,17 +230,21 @@ package r2m_stop_model_pkg;
     // Refusal of a flit for the mesh (marked when the stop set its starved bit)
     function string refusal(slot_t in_slot, longint now, bit checks, bit mesh_sure, bit joining, bit marked);
       bit room;
+      bit room_for_two;
       bit starved;
       string fault;
       fault = "";
       refusals++;
       starved = in_slot.tag.starved;
       room = eject.credits_least() >= 1 && eject.entries_least() >= 1;
+      room_for_two = eject.credits_least() >= 2 && eject.entries_least() >= 2;
       if (checks && mesh_sure) begin
         if (joining)
           fault = "flit for an open word was refused";
         else if (starved && room)
           fault = "starved flit refused although a credit and an entry were free";
+        else if (!starved && room_for_two)
+          fault = "flit refused although two credits and two entries were free";
         else if (!starved && room && mark_clear(now))
           fault = "flit refused although a credit and an entry were free and no mark was outstanding";
         else if (!starved && !marked && mark_clear(now))

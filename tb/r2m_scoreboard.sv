@@ -25,7 +25,7 @@ module r2m_scoreboard;
   int ratio_next;
 
   // Core reset timing in ring cycles. The ring logic leaves reset at run_first or one mesh cycle later,
-  // so slots from run_first - 1 to run_sure - 1 may go either way.
+  // so slots from run_first - 1 to run_sure may go either way.
   longint reset_from;
   int reset_ratio;
   longint run_first;
@@ -90,10 +90,10 @@ module r2m_scoreboard;
     if (n >= reset_from - 1 && n <= reset_from + 3 + reset_ratio)
       return CORE_EDGE;
     if (n < reset_from - 1)
-      return n >= run_before ? CORE_RUN : CORE_RESET;
-    if (n >= run_first - 1 && n < run_sure)
+      return n > run_before ? CORE_RUN : CORE_RESET;
+    if (n >= run_first - 1 && n <= run_sure)
       return CORE_EDGE;
-    return n >= run_sure ? CORE_RUN : CORE_RESET;
+    return n > run_sure ? CORE_RUN : CORE_RESET;
   endfunction
 
   function automatic bit outputs_defined(longint n);
