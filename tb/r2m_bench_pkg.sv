@@ -1,8 +1,9 @@
 // Traffic settings and counters of one ring, shared between its agent and the tests
 package r2m_bench_pkg;
 
-  // Slots between ring_out and ring_in, so a round trip is RING_SLOTS + 2 ring cycles
-  localparam int RING_SLOTS = 22;
+  // A slot that leaves ring_out in cycle n comes back on ring_in in cycle n + RING_SLOTS, so a round trip is
+  // RING_SLOTS + 2 ring cycles
+  localparam int RING_SLOTS = 23;
 
   class r2m_ring_traffic;
     // Settings
@@ -18,6 +19,8 @@ package r2m_bench_pkg;
     bit starve_mesh;
     bit drop_starved;
     bit keep_rerouted;
+    bit slot_dests;
+    int ring_slots;
 
     // Counters
     int made_mesh;
@@ -45,6 +48,8 @@ package r2m_bench_pkg;
       starve_mesh = 0;
       drop_starved = 0;
       keep_rerouted = 0;
+      slot_dests = 0;
+      ring_slots = RING_SLOTS;
       made_mesh = 0;
       rerouted = 0;
       ejected = 0;
@@ -63,6 +68,10 @@ package r2m_bench_pkg;
 
     function int outstanding();
       return made_mesh - ejected - rerouted;
+    endfunction
+
+    function int round_trip();
+      return ring_slots + 2;
     endfunction
 
     function void set(int mesh, int local_rate, int first_dest, int dest_count, bit ordered);

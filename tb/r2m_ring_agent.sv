@@ -15,23 +15,28 @@ module r2m_ring_agent #(
 
   int serial;
   int next_dest;
+  int slot_turn;
   int trace_lane;
   slot_t line[$];
   slot_t driven[HISTORY];
 
-  initial begin
+  function automatic slot_t empty_slot();
     slot_t empty;
+    empty = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    empty.tag.valid = 1'b0;
+    empty.tag.reserved = 1'b0;
+    empty.tag.starved = 1'b0;
+    return empty;
+  endfunction
+
+  initial begin
     serial = 0;
     next_dest = 0;
+    slot_turn = 0;
     if (!$value$plusargs("trace_lane=%d", trace_lane))
       trace_lane = -1;
-    for (int i = 0; i < RING_SLOTS; i++) begin
-      empty = {$urandom, $urandom, $urandom, $urandom, $urandom};
-      empty.tag.valid = 1'b0;
-      empty.tag.reserved = 1'b0;
-      empty.tag.starved = 1'b0;
-      line.push_back(empty);
-    end
+    for (int i = 1; i < RING_SLOTS; i++)
+      line.push_back(empty_slot());
     for (int i = 0; i < HISTORY; i++)
       driven[i] = '0;
     in_flit = '0;
@@ -42,7 +47,9 @@ module r2m_ring_agent #(
     slot_t slot;
     int dest;
     if (for_mesh) begin
-      if (traffic.in_order) begin
+      if (traffic.slot_dests) begin
+        dest = traffic.mesh_dests[slot_turn % traffic.mesh_dests.size()];
+      end else if (traffic.in_order) begin
         dest = traffic.mesh_dests[next_dest % traffic.mesh_dests.size()];
         next_dest++;
       end else begin
@@ -66,6 +73,7 @@ module r2m_ring_agent #(
   // The rest of the ring: cores take the flits meant for them and fill empty slots
   function automatic slot_t cores(r2m_ring_traffic traffic, slot_t slot, longint now);
     int roll;
+    slot_turn++;
     if (slot.tag.valid) begin
       if (flit_source(slot.flit) != LANE) begin
         slot.tag.valid = 1'b0;
@@ -168,7 +176,12 @@ module r2m_ring_agent #(
           break;
         end
 
-    line.push_back(cores(traffic, out_slot, now));
+    // The ring grows by an empty slot, or shrinks by one that arrives empty, in each cycle until it has its
+    // length. The slot taken now is driven in the next cycle, so the line holds one slot less than the ring.
+    if (line.size() < traffic.ring_slots || out_slot.tag.valid || out_slot.tag.reserved)
+      line.push_back(cores(traffic, out_slot, now));
+    if (line.size() < traffic.ring_slots)
+      line.push_back(cores(traffic, empty_slot(), now));
     next_slot = line.pop_front();
     driven[(now + 1) % HISTORY] = next_slot;
 

@@ -5,20 +5,40 @@ module r2m_tests_corners;
   import r2m_bench_pkg::*;
 
   // A full ring at 4:1 against a queue that drains one word per mesh cycle. A mark lasts at most one round
-  // trip, since a credit and an entry come free every mesh cycle and no unmarked flit may take a new word
-  // meanwhile. A flit refused under another flit's mark finds that mark gone on its next pass, and any new
-  // mark held by a flit strictly between the old holder and itself. So it is refused at most once for each
-  // slot of the round trip (RING_SLOTS + 2 = 24) and then leaves on the pass after it takes the mark.
-  // The reserved bit must meanwhile go on a slot freed by an ejection, as no slot arrives empty.
-  task automatic starvation();
+  // trip, since a credit and an entry come free every mesh cycle and an unmarked flit leaves one of each for
+  // the marked flit. A flit refused under another flit's mark finds that mark gone on its next pass, and any
+  // new mark held by a flit strictly between the old holder and itself. So it is refused at most once for
+  // each slot of the round trip and then leaves on the pass after it takes the mark.
+  //
+  // On the ring of two destinations, the reserved bit must meanwhile go on a slot freed by an ejection, as no
+  // slot arrives empty. On the short ring each slot keeps a destination of its own, so no flit joins an open
+  // word, and lane 0's queue is filled first, so every flit waits for a credit. Its ring has no reserved slot,
+  // so that every slot carries a flit.
+  task automatic starvation(int ring_slots, int dest_count, bit queue_full);
     int reserves;
     int marks;
+    int round_trip;
     r2m_tb.u_seq.quiet();
-    r2m_tb.u_score.traffic[0].set(0, 0, 32, 2, 1);
+    if (queue_full)
+      r2m_tb.u_seq.set_reserve_period(0);
+    r2m_tb.u_score.traffic[0].ring_slots = ring_slots;
+    r2m_tb.u_score.traffic[0].set(0, 0, 32, dest_count, 1);
+    r2m_tb.u_score.traffic[0].slot_dests = queue_full;
     r2m_tb.u_score.traffic[0].fill_mesh = 1;
     r2m_tb.u_score.traffic[0].strip_reserved = 1;
     r2m_tb.u_seq.ring_cycles(RING_SLOTS + 8);
     r2m_tb.u_score.traffic[0].strip_reserved = 0;
+
+    // The router holds VC 0 until the queue and the router's own buffers are full
+    if (queue_full) begin
+      r2m_tb.u_seq.router_drain(0, 4'b1110);
+      for (int i = 0; i < 2000 && r2m_tb.u_score.eject[0].credits_most() > 0; i++)
+        r2m_tb.u_seq.ring_cycles(1);
+      if (r2m_tb.u_score.eject[0].credits_most() > 0)
+        r2m_tb.u_score.fail("lane 0's queue did not fill on a full ring");
+      r2m_tb.u_seq.router_drain(0, 4'hf);
+    end
+
     r2m_tb.u_score.traffic[0].refused.delete();
     r2m_tb.u_score.traffic[0].most_refused = 0;
     reserves = r2m_tb.u_score.stop[0].reserves_on_eject;
@@ -26,16 +46,21 @@ module r2m_tests_corners;
     r2m_tb.u_seq.ring_cycles(1500);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "starvation");
-    $display("full ring at %0d:1: a flit for the mesh needed at most %0d passes to leave (%0d refused), %0d marks",
-             r2m_tb.u_score.clock.ratio, r2m_tb.u_score.traffic[0].most_refused + 1,
+    round_trip = r2m_tb.u_score.traffic[0].round_trip();
+    $display("full ring of %0d cycles at %0d:1, %0d destinations: a flit for the mesh needed at most %0d passes to leave (%0d refused), %0d marks",
+             round_trip, r2m_tb.u_score.clock.ratio, dest_count, r2m_tb.u_score.traffic[0].most_refused + 1,
              r2m_tb.u_score.traffic[0].most_refused, r2m_tb.u_score.stop[0].marks - marks);
-    if (r2m_tb.u_score.traffic[0].most_refused > RING_SLOTS + 2)
-      r2m_tb.u_score.fail($sformatf("a flit was refused %0d times on a full ring, more than %0d",
-                                    r2m_tb.u_score.traffic[0].most_refused, RING_SLOTS + 2));
+    if (r2m_tb.u_score.traffic[0].most_refused > round_trip)
+      r2m_tb.u_score.fail($sformatf("a flit was refused %0d times on a full ring of %0d cycles",
+                                    r2m_tb.u_score.traffic[0].most_refused, round_trip));
     if (r2m_tb.u_score.stop[0].marks == marks)
-      r2m_tb.u_score.fail("no flit was marked on a full ring at 4:1");
-    if (r2m_tb.u_score.stop[0].reserves_on_eject == reserves)
+      r2m_tb.u_score.fail($sformatf("no flit was marked on a full ring of %0d cycles at 4:1", round_trip));
+    if (!queue_full && r2m_tb.u_score.stop[0].reserves_on_eject == reserves)
       r2m_tb.u_score.fail("no reserved bit went on a slot freed by an ejection with every slot full");
+    r2m_tb.u_score.traffic[0].ring_slots = RING_SLOTS;
+    r2m_tb.u_score.traffic[0].slot_dests = 0;
+    if (queue_full)
+      r2m_tb.u_seq.set_reserve_period(RESERVE_PERIOD_RESET);
   endtask
 
   // The marked flit's destination moves to the ring. It must leave the stop with the mark cleared, and new

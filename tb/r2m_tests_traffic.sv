@@ -5,6 +5,8 @@ module r2m_tests_traffic;
 
   localparam int WINDOW_WARMUP = 100;
   localparam int WINDOW_MESH_CYCLES = 200;
+  localparam int RATE_WARMUP = 800;
+  localparam int RATE_WINDOW = 2000;
 
   task automatic go_to_ratio(int ratio);
     r2m_tb.u_seq.set_ratio(ratio);
@@ -152,7 +154,8 @@ module r2m_tests_traffic;
     credit_return(credit);
     if (target_ratio == 4) begin
       inject_pressure();
-      r2m_tb.u_corners.starvation();
+      r2m_tb.u_corners.starvation(RING_SLOTS, 2, 1'b0);
+      r2m_tb.u_corners.starvation(10, 12, 1'b1);
     end
     if (target_ratio == 2) begin
       $display("FIGURE lane_burst_flits_per_cycle %.3f", burst);
@@ -619,7 +622,64 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(2000, "reserved slot");
     long_full_rings();
+    mark_rates();
     r2m_tb.u_seq.check_registers("end of refusals");
+  endtask
+
+  // Lanes on closed rings whose cores fill every free unreserved slot with a flit for the next of their
+  // destinations in turn, against routers that take a word and return its credit in every mesh cycle. The
+  // ratio buffer fills, so a mark is outstanding most of the time, and the lanes must still hand their
+  // queues a word per mesh cycle. Each slot keeps its destination, because the round trip is a multiple of
+  // the destination count. The window may cut a word at each end, so a lane may fall two flits short.
+  task automatic closed_ring_rates(int lanes[$], int slots[$], int first_dests[$], int dest_count,
+                                   output real rates[$]);
+    int ejected[$];
+    r2m_tb.u_seq.quiet();
+    foreach (lanes[i]) begin
+      r2m_tb.u_score.traffic[lanes[i]].ring_slots = slots[i];
+      r2m_tb.u_score.traffic[lanes[i]].set(0, 0, first_dests[i], dest_count, 1);
+      r2m_tb.u_score.traffic[lanes[i]].slot_dests = 1;
+      r2m_tb.u_score.traffic[lanes[i]].fill_mesh = 1;
+    end
+    r2m_tb.u_seq.ring_cycles(RATE_WARMUP);
+    foreach (lanes[i])
+      ejected.push_back(r2m_tb.u_score.traffic[lanes[i]].ejected);
+    r2m_tb.u_seq.ring_cycles(RATE_WINDOW);
+    rates.delete();
+    foreach (lanes[i]) begin
+      int flits;
+      flits = r2m_tb.u_score.traffic[lanes[i]].ejected - ejected[i];
+      rates.push_back(real'(flits) / RATE_WINDOW);
+      $display("closed ring of %0d cycles at %0d:1, %0d destinations: lane %0d ejected %0d flits in %0d ring cycles (%.3f per cycle), %0d marks",
+               r2m_tb.u_score.traffic[lanes[i]].round_trip(), ratio(), dest_count, lanes[i], flits, RATE_WINDOW,
+               rates[i], r2m_tb.u_score.stop[lanes[i]].marks);
+      if (2 * (flits + 2) < RATE_WINDOW)
+        r2m_tb.u_score.fail($sformatf("closed ring of %0d cycles at %0d:1: lane %0d ejected %.3f flits per ring cycle to %0d destinations, expected 0.5",
+                                      r2m_tb.u_score.traffic[lanes[i]].round_trip(), ratio(), lanes[i], rates[i],
+                                      dest_count));
+    end
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "closed rings");
+    foreach (lanes[i]) begin
+      r2m_tb.u_score.traffic[lanes[i]].ring_slots = RING_SLOTS;
+      r2m_tb.u_score.traffic[lanes[i]].slot_dests = 0;
+    end
+  endtask
+
+  // At 2:1, flits to three destinations travel one to a word, so the lane must eject one flit per mesh
+  // cycle. PACK_WAIT 0 keeps them from pairing. With a longer wait a single refusal leaves the pack in a
+  // pattern where every flit finds open the word of the flit three slots ahead, and the lane then pairs
+  // every flit and never refuses one. At 4:1 two destinations pair, so the lanes must eject two flits per
+  // mesh cycle, on rings of 42 and 62 cycles.
+  task automatic mark_rates();
+    real rates[$];
+    r2m_tb.u_seq.set_pack_wait(0);
+    closed_ring_rates('{0}, '{40}, '{32}, 3, rates);
+    r2m_tb.u_seq.set_pack_wait(PACK_WAIT_RESET);
+    $display("FIGURE marked_ring_r2_flits_per_cycle %.3f", rates[0]);
+    go_to_ratio(4);
+    closed_ring_rates('{0, 2}, '{40, 60}, '{32, 48}, 2, rates);
+    $display("FIGURE marked_ring_r4_flits_per_cycle %.3f", rates[0] < rates[1] ? rates[0] : rates[1]);
   endtask
 
   // Rings full of local flits for longer than 255 cycles with no reserved slot. The first free slot after
