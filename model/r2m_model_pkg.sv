@@ -181,13 +181,16 @@ package r2m_model_pkg;
     longint settled[CORES];
 
     function new();
+      for (int d = 0; d < CORES; d++)
+        entry[d] = ROUTE_CW;
       reset_all(0);
     endfunction
 
+    // Power-on, with the old entries still in use up to the given cycle
     function void reset_all(longint cycle);
       for (int d = 0; d < CORES; d++) begin
+        earlier[d] = entry[d];
         entry[d] = ROUTE_CW;
-        earlier[d] = ROUTE_CW;
         settled[d] = cycle;
       end
     endfunction

@@ -122,11 +122,13 @@ module r2m_mesh_router #(
     judged = r2m_tb.outputs_defined && !r2m_tb.u_score.shift_masked;
     edge_next = r2m_tb.u_score.clock.mesh_edge(now + 1);
 
-    // Outputs hold between mesh edges
-    if (judged && !r2m_tb.u_score.clock.maybe_mesh_edge(now) &&
+    // Outputs change only at mesh edges of the routers' phase
+    if (judged && !r2m_tb.u_score.clock.mesh_edge(now) &&
         (tx_valid !== last_tx_valid || tx_vc !== last_tx_vc || tx_word !== last_tx_word ||
          rx_credit !== last_rx_credit || link_rst !== last_link_rst))
-      r2m_tb.u_score.fail($sformatf("port %0d outputs changed at a ring edge that is not a mesh edge", PORT));
+      r2m_tb.u_score.fail($sformatf("port %0d outputs changed%s at a ring edge that is not a mesh edge of the routers (%0d:1)",
+                                    PORT, link_rst !== last_link_rst ? ", link_rst among them," : "",
+                                    r2m_tb.u_score.clock.ratio));
     last_tx_valid = tx_valid;
     last_tx_vc = tx_vc;
     last_tx_word = tx_word;

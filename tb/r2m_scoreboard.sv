@@ -143,9 +143,10 @@ module r2m_scoreboard;
     clear_due = 0;
   endfunction
 
-  // Both resets together: the configuration and CTRL.RATIO go back to their reset values
+  // Both resets together: the configuration and CTRL.RATIO go back to their reset values. The stops may
+  // still eject with the old route entries until they enter reset.
   function automatic void power_on(longint cycle);
-    route.reset_all(cycle);
+    route.reset_all(later(cycle, reset_from + 4 + reset_ratio));
     for (int l = 0; l < LANES; l++) begin
       stop[l].power_on();
       eject[l].pack_wait = PACK_WAIT_RESET;

@@ -97,16 +97,31 @@ module r2m_sequences;
     wait_running();
   endtask
 
-  // The phase must be valid again before rst_n rises, so presetn rises well before it
-  task automatic power_on_reset();
+  // Both resets fall at the same instant. The phase must be valid again before rst_n rises, so presetn rises
+  // well before it, and CTRL.RATIO is written in between for 4:1.
+  task automatic power_on_reset(int ratio = 2, int hold_pclk = 12);
     assert_core_reset();
     r2m_tb.presetn = 1'b0;
-    repeat (12) @(posedge r2m_tb.pclk);
+    end_power_on(ratio, hold_pclk);
+  endtask
+
+  task automatic end_power_on(int ratio, int hold_pclk);
+    repeat (hold_pclk) @(posedge r2m_tb.pclk);
     #2.0;
     r2m_tb.presetn = 1'b1;
+    if (ratio == 4)
+      set_ratio(4);
     ring_cycles(24);
     release_core();
     wait_running();
+  endtask
+
+  // Waits until the next ring edge starts a cycle that lies offset ring cycles after a mesh edge
+  task automatic wait_mesh_offset(int offset);
+    do begin
+      @(posedge r2m_tb.clk_ring);
+      #(r2m_tb.drive_delay);
+    end while ((r2m_tb.cycle + 1 - r2m_tb.u_score.clock.phase) % r2m_tb.u_score.clock.ratio != offset);
   endtask
 
   task automatic power_on();
@@ -371,10 +386,10 @@ module r2m_sequences;
       r2m_tb.u_score.fail("CTRL write refused");
     ctrl_ratio = ratio == 4 ? 1 : 0;
     if (r2m_tb.core_waiting) begin
+      if (ratio != r2m_tb.u_score.clock.ratio_loading)
+        r2m_tb.phase_lost(r2m_tb.cycle);
       r2m_tb.u_score.ratio_next = ratio;
       r2m_tb.u_score.clock.ratio_loading = ratio;
-      if (ratio != r2m_tb.u_score.clock.ratio)
-        r2m_tb.phase_lost(r2m_tb.cycle);
     end
   endtask
 

@@ -2,6 +2,9 @@
 module r2m_tests_control;
   import r2m_model_pkg::*;
 
+  localparam int PORT0_DEST = 32;
+  localparam int PORT1_DEST = 48;
+
   task automatic expect_vc_traffic(string what);
     for (int vc = 0; vc < CLASSES; vc++) begin
       if (r2m_tb.u_router0.tx_by_vc[vc] == 0 || r2m_tb.u_router1.tx_by_vc[vc] == 0)
@@ -198,6 +201,39 @@ module r2m_tests_control;
     expect_status(2, "STATUS after presetn during core reset");
     r2m_tb.u_seq.program_standard_routes();
     traffic_burst(800, "after power-on");
+    power_on_running();
+  endtask
+
+  // Power-on of a block that runs at 4:1 with traffic, with both resets falling in each ring cycle of the
+  // mesh cycle in turn. The divider must keep its ratio and phase until the mesh ports have taken link reset
+  // at the first mesh edge of the reset, which the routers' check on link_rst sees. Power-on clears the route
+  // table, so every lane sends to one core behind each port, and only those two entries are written again.
+  task automatic power_on_running();
+    r2m_tb.u_seq.power_on_reset(4, 20);
+    expect_status(4, "STATUS after power-on at 4:1");
+    traffic_to_two_cores();
+    for (int offset = 0; offset < 4; offset++) begin
+      r2m_tb.u_seq.wait_mesh_offset(offset);
+      r2m_tb.u_seq.power_on_reset(4, 20);
+      expect_status(4, $sformatf("STATUS after power-on %0d ring cycles after a mesh edge", offset));
+      report_link_fall($sformatf("power-on %0d ring cycles after a mesh edge", offset));
+      traffic_to_two_cores();
+    end
+    r2m_tb.u_seq.ring_cycles(500);
+    r2m_tb.u_seq.quiet();
+    r2m_tb.u_seq.wait_drained(4000, "after power-on at every phase");
+    r2m_tb.u_seq.check_error("after power-on at every phase");
+    r2m_tb.u_seq.program_standard_routes();
+  endtask
+
+  task automatic traffic_to_two_cores();
+    int dests[$] = '{PORT0_DEST, PORT1_DEST};
+    foreach (dests[i])
+      r2m_tb.u_seq.program_route(dests[i], r2m_tb.u_seq.standard_route(dests[i]));
+    start_traffic();
+    for (int l = 0; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].set_dests(dests);
+    r2m_tb.u_seq.ring_cycles(100);
   endtask
 
   // Injection limits 0, 1 and 15 on a ring with few free slots and a full transit queue behind it
