@@ -21,6 +21,7 @@ package r2m_bench_pkg;
     bit keep_rerouted;
     bit slot_dests;
     int ring_slots;
+    bit clear_ring;
 
     // Counters
     int made_mesh;
@@ -50,6 +51,7 @@ package r2m_bench_pkg;
       keep_rerouted = 0;
       slot_dests = 0;
       ring_slots = RING_SLOTS;
+      clear_ring = 0;
       made_mesh = 0;
       rerouted = 0;
       ejected = 0;
@@ -72,6 +74,12 @@ package r2m_bench_pkg;
 
     function int round_trip();
       return ring_slots + 2;
+    endfunction
+
+    // Flits lost to a scan shift are no longer expected
+    function void forget();
+      made_mesh = ejected + rerouted;
+      refused.delete();
     endfunction
 
     function void set(int mesh, int local_rate, int first_dest, int dest_count, bit ordered);

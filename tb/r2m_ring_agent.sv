@@ -176,6 +176,14 @@ module r2m_ring_agent #(
           break;
         end
 
+    // Flits on the ring through a scan shift are lost
+    if (traffic.clear_ring) begin
+      foreach (line[i])
+        line[i] = empty_slot();
+      traffic.forget();
+      traffic.clear_ring = 0;
+    end
+
     // The ring grows by an empty slot, or shrinks by one that arrives empty, in each cycle until it has its
     // length. The slot taken now is driven in the next cycle, so the line holds one slot less than the ring.
     if (line.size() < traffic.ring_slots || out_slot.tag.valid || out_slot.tag.reserved)

@@ -142,6 +142,7 @@ module r2m_sequences;
   localparam int SCAN_DEPTH_LIMIT = 4096;
   localparam int SCAN_WORD_BITS = 32;
   localparam int SCAN_MATCH_BITS = 48;
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // No word followed by zeros matches itself shifted by 1 to 23 bits, either way up, so a false match needs
   // at least 24 bits of earlier chain contents to agree by chance
@@ -248,14 +249,40 @@ module r2m_sequences;
     ring_cycles(16);
     r2m_tb.u_score.mask_outputs("scan shift");
     scan_shift();
+    power_on_after_shift("scan shift");
+  endtask
+
+  // Scan clocks at 100 MHz with the core running and traffic in flight, as a tester may apply them with no
+  // reset first. The block then starts again at power-on, and the flits that the shift took off the rings
+  // unseen are forgotten.
+  task automatic scan_clocks_in_traffic(int clocks);
+    real run_period;
+    run_period = r2m_tb.period_ns;
+    r2m_tb.u_score.mask_outputs("scan clocks");
+    quiet();
+    @(posedge r2m_tb.clk_ring);
+    #(r2m_tb.drive_delay);
+    r2m_tb.period_ns = SCAN_PERIOD_NS;
+    r2m_tb.test_mode = 1'b1;
+    r2m_tb.scan_en = 1'b1;
+    ring_cycles(clocks);
+    #(r2m_tb.drive_delay);
+    r2m_tb.test_mode = 1'b0;
+    r2m_tb.scan_en = 1'b0;
+    r2m_tb.period_ns = run_period;
+    assert_core_reset();
+    r2m_tb.presetn = 1'b0;
+    power_on_after_shift("scan clocks");
+  endtask
+
+  // Both resets are held until every flop has been cleared, and output checks come back on in reset
+  task automatic power_on_after_shift(string what);
     ring_cycles(32);
-    r2m_tb.u_score.unmask_outputs("scan shift");
-    repeat (12) @(posedge r2m_tb.pclk);
-    #2.0;
-    r2m_tb.presetn = 1'b1;
-    ring_cycles(24);
-    release_core();
-    wait_running();
+    for (int l = 0; l < LANES; l++)
+      r2m_tb.u_score.traffic[l].clear_ring = 1;
+    ring_cycles(4);
+    r2m_tb.u_score.unmask_outputs(what);
+    end_power_on(2, 12);
     program_standard_routes();
   endtask
 

@@ -427,6 +427,13 @@ module r2m_tests_control;
   task automatic sync_and_links();
     r2m_tb.u_seq.power_on_with_scan_shift();
 
+    // Scan clocks with traffic in flight and no reset first, then a power-on and checked traffic
+    start_traffic();
+    r2m_tb.u_seq.ring_cycles(600);
+    r2m_tb.u_seq.scan_clocks_in_traffic(40);
+    traffic_burst(1000, "after scan clocks in traffic");
+    r2m_tb.u_seq.check_error("after scan clocks in traffic");
+
     // A pulse that agrees with the running phase changes nothing, and one that disagrees sets ERROR.SYNC
     start_traffic();
     r2m_tb.u_seq.ring_cycles(300);
@@ -481,8 +488,8 @@ module r2m_tests_control;
     r2m_tb.u_seq.ring_cycles(1200);
     r2m_tb.u_seq.quiet();
     r2m_tb.u_seq.wait_drained(4000, "after link reset");
-    // Two power-ons and three core resets
-    if (r2m_tb.u_router0.link.ups != 5 || r2m_tb.u_router1.link.ups != 5)
+    // Three power-ons and three core resets
+    if (r2m_tb.u_router0.link.ups != 6 || r2m_tb.u_router1.link.ups != 6)
       r2m_tb.u_score.fail("mesh links did not come up after every core reset");
   endtask
 
