@@ -79,21 +79,27 @@ reset is held. The chip resets the two domains in this order:
 =====================  ============================================================================
 Case                   What the chip does
 =====================  ============================================================================
-power-on               assert ``rst_n`` and ``presetn`` together and hold both for at least
-                       8 ``pclk`` cycles, so that the overlap is seen through the synchronizers of
-                       both domains; release ``presetn``, set ``CTRL.RATIO`` if needed, then
-                       release ``rst_n`` and pulse ``div_sync``
+power-on               assert ``presetn`` and ``rst_n`` in either order and hold both together for
+                       at least 8 ``pclk`` cycles; release ``presetn``, set ``CTRL.RATIO`` if
+                       needed, then release ``rst_n`` and pulse ``div_sync``
 core reset alone       assert ``rst_n``; the configuration and ``CTRL`` are kept, traffic resumes
                        after release with no software action
-APB reset alone        assert ``presetn``; the core keeps running with its configuration and traffic
+APB reset alone        assert and release ``presetn`` while the core runs, at least 2 ``pclk`` cycles
+                       before a core reset starts; the core keeps its configuration and traffic
 ratio change           write ``CTRL.RATIO``, assert ``rst_n``, switch the routers, release ``rst_n``
                        and pulse ``div_sync`` at the routers' new phase
 =====================  ============================================================================
 
-Any overlap of the two resets is a power-on, which resets ``CTRL.RATIO`` and
-the configuration (``ROUTE``, ``INJECT_LIMIT``, ``PACK_WAIT`` and
-``RESERVE_PERIOD``). A core reset alone clears the queues, credits, open
-words, ratio buffers and ``ERROR``.
+A power-on resets ``CTRL.RATIO`` and the configuration (``ROUTE``,
+``INJECT_LIMIT``, ``PACK_WAIT`` and ``RESERVE_PERIOD``). A shorter overlap
+of the two resets than the interface's two ``pclk`` cycles is not allowed,
+because the APB and ring domains see the
+resets through synchronizers of their own and can then disagree, so that
+``CTRL.RATIO`` is reset without the configuration or the reverse
+(*Interface of r2m_top*, "Power-on"). The block's mesh clock keeps its ratio
+and phase through a power-on until the mesh links go down at the first mesh
+edge of the core reset, and only then returns to ÷2. A core reset alone
+clears the queues, credits, open words, ratio buffers and ``ERROR``.
 
 Divider sync
 ------------
@@ -112,11 +118,12 @@ core stays in reset, with the mesh links held down, until a pulse arrives.
 The chip must therefore pulse ``div_sync`` at least once after power-on and
 after each ratio change, and it may pulse at any other time.
 
-Note that a pulse sampled in the first ``R``-1 ring cycles of a core reset is
-ignored, which the specification lists as a known limit. The divider moves
-neither ratio nor phase until the mesh ports have entered reset, which they
-do at the first mesh edge of the core reset, because until then a router can
-still take a word from the block. A generator that pulses periodically, every
+Note that a pulse sampled at or before the first mesh edge of a core reset,
+up to ``R`` ring cycles into it, is ignored, which the specification lists as
+a known limit. The divider moves neither ratio nor phase until the mesh ports
+have entered reset, which they do at the first mesh edge of the core reset,
+because until then a router can still take a word from the block. A
+generator that pulses periodically, every
 4 ring cycles or a multiple of 4 at the routers' phase, suits both ratios,
 and a pulse lost in those first cycles is soon followed by one that counts. A
 pulse that agrees with the running phase changes nothing. One that disagrees
@@ -165,11 +172,15 @@ must:
   drains the transit queues when two clusters' rings are full of flits for
   each other
 * clear ``starved`` in the slots that they fill, since a flit carrying it is
-  taken for the one flit that the gateway holds credits for
+  taken for the one flit that the gateway holds a credit for
+* after a reset of the ring itself, leave a slot empty until a slot with
+  ``reserved`` set has passed them, because the gateway marks only a slot
+  that arrives empty or whose flit it ejects, and a ring filled with flits
+  for the mesh while the lane has no queue credit would never get one
 
 A core stop may take a flit with ``starved`` off the ring like any other. The
 gateway's mark then lapses 255 ring cycles after the flit's last refused
-pass.
+pass, so a flit decided 256 ring cycles after that pass can be marked again.
 
 The gateway's stop adds two ring cycles to the ring's round trip.
 ``RESERVE_PERIOD`` must exceed that round trip in ring cycles, so a ring of
@@ -198,7 +209,8 @@ The specification states these limits:
 * Flits to three or more interleaved destinations travel one to a word, at
   half the flit rate.
 * At ÷4 a lane's burst at one flit per ring cycle lasts only until its eject
-  buffer fills (about 32 flits). Later flits are refused and circle the ring,
+  buffer fills, about four flits for each entry beyond the two open words
+  (25 flits at a depth of 8). Later flits are refused and circle the ring,
   and a refused flit loses its place behind later flits to the same
   destination.
 * Two mesh ports that send one class share that class's transit queue. At
@@ -210,17 +222,18 @@ The specification states these limits:
   destination that are already queued stay on the old lane, so order for
   that destination holds across the change only once they have left
   (``TRANSIT_EMPTY``, see *Programming*).
-* A ``div_sync`` pulse in the first ``R``-1 ring cycles of a core reset is
-  ignored, and a ``RESERVE_PERIOD`` below the ring's round trip leaves extra
-  reserved slots.
+* A ``div_sync`` pulse sampled at or before the first mesh edge of a core
+  reset is ignored, and a ``RESERVE_PERIOD`` below the ring's round trip
+  leaves extra reserved slots.
 
 Programming
 -----------
 
 At power-on, software brings the block up in this order:
 
-#. Assert ``rst_n`` and ``presetn`` together, as above. ``CTRL.RATIO``
-   returns to 0 (÷2) and the configuration to its reset values.
+#. Assert ``presetn``, and ``rst_n`` with it or after it, as above.
+   ``CTRL.RATIO`` returns to 0 (÷2) and the configuration to its reset
+   values.
 #. Release ``presetn``. For a mesh at ÷4, write ``CTRL.RATIO`` = 1 while
    ``rst_n`` is still low. ``CTRL`` and ``STATUS`` answer during core reset.
 #. Release ``rst_n``. The core leaves reset once ``div_sync`` has pulsed, as
@@ -294,8 +307,8 @@ budgets. The hand-off's chain reports give the order of every chain.
 
 A scan shift leaves every register with unrelated values, the route table's
 four copies included, and the copies then differ from each other. Before
-traffic starts again, reset the block at power-on (``rst_n`` and ``presetn``
-together) or write every ``ROUTE`` entry and the limits.
+traffic starts again, reset the block at power-on (see "Clocks and resets")
+or write every ``ROUTE`` entry and the limits.
 
 Port budgets, drivers and loads
 -------------------------------

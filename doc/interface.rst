@@ -103,7 +103,7 @@ Bits       Name         Meaning
 0          valid        the slot holds a flit
 6:1        dest         destination core, 0 to 63
 7          reserved     the slot is reserved for flits from the mesh (see Reserved slot)
-8          starved      the flit was refused once and has a credit held for it
+8          starved      the flit was refused once and a credit and an entry are held for it
 11:9       user         passed unchanged on slots that the gateway does not fill
 =========  ===========  ===================================================================
 
@@ -151,8 +151,8 @@ cycle ``n+2``. The stop does exactly one of three things with it.
 when one of these holds:
 
 * an open word to its destination has room for it, or
-* a queue credit and a ratio-buffer entry are free, and no other flit holds
-  the starved credit (see Refused flits).
+* a queue credit and a ratio-buffer entry are free, or two of each while a
+  mark is outstanding and the flit does not carry it (see Refused flits).
 
 An ejected slot leaves with ``valid`` and ``starved`` cleared. Its flit field,
 ``dest``, ``reserved`` and ``user`` bits leave unchanged.
@@ -174,7 +174,10 @@ After ``INJECT_LIMIT`` consecutive injections into unreserved slots, the stop
 lets the next free unreserved slot pass empty and the count starts again. A
 slot that passes for any other reason does not reset the count. A value of 0
 means no limit. Injections into the reserved slot neither count nor are
-limited.
+limited. The count keeps running while the limit is 0 and is kept across a
+write. After a write of a value other than 0 to ``INJECT_LIMIT``, the next
+free unreserved slot therefore passes empty after at most that many further
+injections.
 
 Reserved slot
 ~~~~~~~~~~~~~
@@ -188,11 +191,13 @@ such a slot. The stop injects into the reserved slot whenever it holds a flit.
 When no slot with ``reserved`` set has passed the stop for
 ``RESERVE_PERIOD`` ring cycles, the stop sets ``reserved`` on the next free
 slot (one that arrives empty or whose flit it ejects), and may fill it at once
-as the reserved slot. Marking free slots rather than empty ones matters under
-full load, where no slot may arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter value
-reserves a further slot on every period, and these marks stay until the ring
-itself is reset, because the stop never clears ``reserved``. A value of 0
-stops the marking.
+as the reserved slot. On a ring whose slots all arrive free and unreserved,
+the marks therefore fall ``RESERVE_PERIOD`` + 1 ring cycles apart. Marking
+free slots rather than empty ones matters under full load, where no slot may
+arrive empty. ``RESERVE_PERIOD`` must exceed the ring's round trip. A shorter
+value reserves a further slot on every period, and these marks stay until the
+ring itself is reset, because the stop never clears ``reserved``. A value of
+0 stops the marking.
 
 Refused flits
 ~~~~~~~~~~~~~
@@ -204,14 +209,20 @@ flit at a time.
 When a flit is refused for want of a credit or a ratio-buffer entry, and no
 mark is outstanding, the stop sets its ``starved`` bit and the mark becomes
 outstanding. While a mark is outstanding, a flit without ``starved`` that
-would need a new word is refused, and sets no mark, so that credits collect
-for the marked flit.
-A flit with ``starved`` set is ejected as soon as a credit and an entry are
-free, and the mark is then no longer outstanding.
+needs a new word is ejected only when at least two queue credits and two
+ratio-buffer entries are free, so that one of each stays for the marked
+flit. Otherwise it is refused and sets no mark. A flit with ``starved`` set
+joins an open word for its destination, or else opens a word as soon as one
+credit and one entry are free. Either way the mark is then no longer
+outstanding. Only the last credit and entry are held back, because
+a lane that refused every other flit would stand idle for most of each round
+trip on a ring that takes longer to go round than its ratio buffer takes to
+drain.
 
 The mark also lapses when no flit with ``starved`` and a mesh-port route
 entry has passed the stop refused for 255 ring cycles, because the marked flit
-may have left the ring. The stop judges the route by its own copy of the
+may have left the ring, so a flit decided 256 ring cycles after the last such
+pass can be marked again. The stop judges the route by its own copy of the
 eject mask. Each such flit that passes refused starts the 255 cycles
 again, so a mark never lapses while its flit still circulates. A flit with
 ``starved`` whose route entry names a ring direction leaves with ``starved``
@@ -253,14 +264,15 @@ The ratio buffer holds ``RATIO_DEPTH`` words (8), and the open words and a
 closed word waiting to enter it count against that. The lane hands one word per
 mesh cycle to its ejection queue. At 2:1 a lane can take one flit per ring
 cycle indefinitely while its queue drains. At 4:1 a burst at one flit per ring
-cycle lasts until the ratio buffer fills, about four flits per entry, and
-flits are then refused as above.
+cycle to two destinations lasts until the ratio buffer fills, about four
+flits for each entry beyond the two open words (25 flits from an idle lane at
+a depth of 8), and flits are then refused as above.
 
 Both ends of the link between a lane and its ejection queue are in the core
 reset together, so each lane leaves reset with all 64 queue credits. The queue
-returns one credit for each word that it sends on a mesh port. A credit reaches the lane's counter at the first ring
-edge after the mesh edge at which its word leaves the queue, so within one
-mesh cycle.
+returns one credit for each word that it sends on a mesh port. A credit
+reaches the lane's counter at the second ring edge after the mesh edge at
+which its word leaves the queue, so within one mesh cycle.
 
 Mesh ports
 ----------
@@ -338,10 +350,12 @@ returns them in two mesh cycles, one per cycle, like any other credit owed.
 Link reset
 ~~~~~~~~~~
 
-``mesh{p}_link_rst`` is high while the block's mesh logic is in reset and
-falls at a mesh edge after the core reset ends. The router must hold its port
-facing this block in reset while it is high, and discard the words it holds
-from this block, so that both ends clear their credits together. While it is
+``mesh{p}_link_rst`` is high while the block's mesh logic is in reset.
+Counting the cycle in which ``rst_n`` falls as cycle 0, it rises at the first
+mesh edge that starts cycle 4 or a later cycle. It falls two mesh edges after
+the one at which the core reset ends. The router must hold its port facing
+this block in reset while it is high, and discard the words it holds from
+this block, so that both ends clear their credits together. While it is
 high the block sends nothing, returns no credits and ignores
 ``mesh{p}_rx_valid`` and ``mesh{p}_tx_credit``.
 
@@ -357,8 +371,12 @@ disagrees sets ``ERROR.SYNC`` and is ignored, because a phase jump would
 stretch a mesh cycle that is already under way on both sides of the link.
 
 The divider's phase is valid once a ``div_sync`` pulse has set it with the
-ratio in use. Power-on and a change of the loaded ratio make it invalid. A
-pulse seen while the core is in reset always sets the phase.
+ratio in use. Power-on and a change of the loaded ratio make it invalid at
+the first mesh edge of the core reset. A pulse seen while the core is in
+reset sets the phase, unless it is sampled at or before the first mesh edge
+of the core reset (up to ``R`` ring cycles into it, while the mesh links are
+still up), during power-on or in the first three ring cycles after
+``presetn`` rises.
 
 The ratio comes from ``CTRL.RATIO`` through a two-flop synchronizer and is
 loaded only while the core is in reset. ``STATUS.RATIO_LOADED`` reads back the
@@ -375,14 +393,18 @@ Resets
 Core reset
 ~~~~~~~~~~
 
-``rst_n`` passes through a two-flop synchronizer on ``clk_ring``. When the
-synchronized reset ends and the divider's phase is valid, the ring logic
-leaves reset at the next mesh edge, the ring stops two ring cycles later (see
-Ring stop), and the mesh logic one mesh cycle after the ring logic.
-If the phase is not valid (after power-on, or when the core reset loaded a new
-ratio), the core stays in reset until a ``div_sync`` pulse sets it. So
-``div_sync`` must pulse at least once after power-on and after each ratio
-change, and may pulse at any time, before, during or after the reset.
+``rst_n`` passes through a two-flop synchronizer on ``clk_ring``. Counting
+the cycle in which ``rst_n`` falls as cycle 0, the core reset starts at the
+ring edge that starts cycle 3. When the synchronized reset ends and the
+divider's phase is valid, the ring logic leaves reset at the next mesh edge,
+the ring stops two ring cycles later (see Ring stop), and the mesh logic one
+mesh cycle after the ring logic. Counting the cycle in which ``rst_n`` rises
+as cycle 0, the core reset ends at the first mesh edge that starts cycle 3 or
+a later cycle, once the phase is valid. If the phase is not valid (after
+power-on, or when the core reset loaded a new ratio), the core stays in reset
+until a ``div_sync`` pulse sets it. So ``div_sync`` must pulse at least once
+after power-on and after each ratio change, and may pulse at any time,
+before, during or after the reset.
 
 During core reset:
 
@@ -402,18 +424,29 @@ APB reset
 
 ``presetn`` passes through a two-flop synchronizer on ``pclk``. An APB reset
 alone leaves the core running with its configuration and traffic.
-``CTRL.RATIO`` and the configuration registers are reset only at power-on,
-that is while ``presetn`` and the core reset are asserted together, so they
-survive either reset alone. An
-access in progress when ``presetn`` falls is abandoned, and the first access
-after ``presetn`` rises completes normally.
+``CTRL.RATIO`` and the configuration registers are reset only at power-on
+(below), so they survive either reset alone. An access in progress when
+``presetn`` falls is abandoned, and the first access after ``presetn`` rises
+completes normally.
 
 Power-on
 ~~~~~~~~
 
-Both resets are asserted together. ``CTRL.RATIO`` resets to 0 (2:1), and the
-configuration registers take their reset values. Any overlap of the two
-resets counts as power-on.
+Power-on is an overlap of ``presetn`` and the core reset that lasts at least
+two ``pclk`` cycles and eight ring cycles, whichever of the two was asserted
+first. ``CTRL.RATIO`` then resets to 0 (2:1), and the configuration registers
+take their reset values. As at any core reset, the divider keeps its ratio and
+phase until the first mesh edge of the core reset, when the mesh links go
+down, and only then does power-on return the loaded ratio to 2:1 and make the
+phase invalid. A ``presetn`` that falls later in a core reset is a power-on
+from that point.
+
+A shorter overlap is not allowed, and an APB reset alone must end at least
+two ``pclk`` cycles before a core reset starts. The ring domain sees
+``presetn`` through a synchronizer on ``clk_ring`` and the APB domain sees the
+core reset through one on ``pclk``, so after a shorter overlap the two clock
+domains can disagree, and ``CTRL.RATIO`` be reset without the configuration or
+the reverse.
 
 Registers
 ---------
@@ -439,11 +472,14 @@ Address   Name                 Bits  Access    Reset       Meaning
 ========  ===================  ====  ========  ==========  ================================================================
 
 ``CTRL`` and ``STATUS`` are in the APB clock domain and complete with no wait
-state. The other registers (*core* registers) are in the ``clk_ring`` domain
-and are reached through a four-phase request and acknowledge crossing, so
-their accesses take several ``pclk`` cycles (``apb_pready`` low meanwhile). An
-access to any other address completes at once with ``apb_pslverr`` and no
-effect.
+state, except an access that starts in the first two ``pclk`` cycles after
+``presetn`` rises, which waits until the APB logic leaves reset. The other
+registers (*core* registers) are in the ``clk_ring`` domain and are reached
+through a four-phase request and acknowledge crossing, so their accesses take
+several ``pclk`` cycles (``apb_pready`` low meanwhile). An access to any other
+address completes as ``CTRL`` and ``STATUS`` do, with ``apb_pslverr`` and no
+effect. Writes to
+``STATUS`` and ``TRANSIT_EMPTY`` complete normally and have no effect.
 
 A core-register write is performed at a mesh edge, from one to three ring
 cycles after the request has passed its synchronizer. The lanes use the new

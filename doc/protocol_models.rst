@@ -28,39 +28,41 @@ fails the run, so a model cannot pass by missing the case it was written for.
 Running the models
 ------------------
 
-``make model`` runs sixteen configurations of the four models. It needs the
+``make model`` runs seventeen configurations of the four models. It needs the
 Debian package ``rumur`` and a C compiler, installs nothing, and stops with a
 message if rumur is missing. Each run is the model with some constants
 changed, written to ``build/model/NAME.m``. Rumur turns it into C, which is
 compiled with ``cc -O2 -mcx16`` and run on two threads with a limit of five
-minutes. A run passes when it finds no error. The seven runs with an expected
+minutes (40 minutes for ``stop_starvation_no_spare``, whose search needs about
+77 million states). A run passes when it finds no error. The eight runs with an expected
 message must stop with that error instead, which shows that the check they
 carry can fail.
 
-The table gives the figures of one ``make -j2 model``, which took 4 min 3 s.
-Times are wall-clock seconds with two runs sharing the machine. A run that
-stops counts the states explored until then, which varies from one run to the
-next because two threads share the search.
+The table gives the figures of one ``make -j3 model`` at commit 6aebb47, which
+took 26 min 34 s. Times are wall-clock seconds with three runs sharing the
+machine. A run that stops counts the states explored until then, which varies
+from one run to the next because two threads share the search.
 
 ==========================  ================  =========  =====================================================
 Run                         States            Seconds    Result
 ==========================  ================  =========  =====================================================
-mesh_outbound               3,413             1          no error
-mesh_inbound                1,895             <1         no error
+mesh_outbound               3,413             <1         no error
+mesh_inbound                1,895             1          no error
 mesh_late_router            24                <1         stops: credit reaches a router port before it counts
 pair_reserved               10,793            4          no error
-pair_unreserved             440,132           105        stops: deadlock
-stop_r2                     451,835           18         no error
-stop_r4                     2,164,627         79         no error
-stop_route_change           369,043           16         no error
-stop_starvation             3,140,580         68         no error
-stop_starvation_unmarked    115,255           1          stops: tracked flit refused too often
-transit_r2                  301,296           59         no error
-transit_r4                  282,456           53         no error
-transit_route_unguarded     57,507            2          stops: word left ahead of an older word of its stream
-transit_single_return       2,183             <1         stops: invariant "credits" failed
-transit_stale_head          34                1          stops: invariant "lists well formed" failed
-transit_short_sram          325               1          stops: word written without a free entry
+pair_unreserved             453,142           126        stops: deadlock
+stop_r2                     450,395           23         no error
+stop_r4                     2,148,079         99         no error
+stop_route_change           366,928           20         no error
+stop_starvation             4,872,208         140        no error
+stop_starvation_unmarked    438,148           8          stops: tracked flit refused too often
+stop_starvation_no_spare    77,844,550        1457       stops: tracked flit refused too often
+transit_r2                  301,296           65         no error
+transit_r4                  282,456           68         no error
+transit_route_unguarded     52,819            2          stops: word left ahead of an older word of its stream
+transit_single_return       966               <1         stops: invariant "credits" failed
+transit_stale_head          34                <1         stops: invariant "lists well formed" failed
+transit_short_sram          135               <1         stops: word written without a free entry
 ==========================  ================  =========  =====================================================
 
 The counts rise quickly with any size. A run that would pass five minutes is
@@ -209,9 +211,11 @@ eject path of the specification:
 #. A flit whose destination has an open word joins it, and the word closes
    with two flits.
 #. Otherwise it needs a new word, which takes a credit and a ratio-buffer
-   entry. A starved flit takes them whenever both are free. Any other flit is
-   refused while a mark is outstanding. A flit refused for want of a credit
-   or an entry, with no mark outstanding, gets ``starved`` and sets the mark.
+   entry. A starved flit takes them whenever both are free. While a mark is
+   outstanding, any other flit takes them only when two credits and two
+   entries are free, so that one of each stays for the marked flit. A flit
+   refused for want of a credit or an entry, with no mark outstanding, gets
+   ``starved`` and sets the mark.
 #. Opening a third word closes the older open word with one flit.
 #. An open word times out after ``PACK_WAIT`` cycles and closes unless another
    word closes in the same cycle, in which case it waits a cycle and can still
@@ -258,9 +262,13 @@ a burst that finds them free, so it is reached only at 2:1. Refusal for want
 of an entry with a credit to spare is reached only at 4:1. ``stop_route_change``
 lets the cluster take flits off the ring and checks that the mark still
 clears. The starvation runs are the case from Refused flits with a full
-12-slot ring at 4:1. With the mark the tracked flit was refused at most three
-times, so it leaves on its fourth pass at the latest, and without it
-(``stop_starvation_unmarked``) it is refused on every pass.
+12-slot ring at 4:1. With the mark the tracked flit is refused at most six
+times, so it leaves on its seventh pass at the latest (a limit of five fails).
+Without the mark (``stop_starvation_unmarked``), or with the mark but without
+the credit and entry kept for it (``stop_starvation_no_spare``), it is refused
+without end. Under this steady drain a flit never finds a credit without an
+entry, so the starvation runs do not need that cover point, which the general
+runs reach.
 
 What had to be decided:
 
@@ -431,9 +439,10 @@ the mesh edge or the one after it. The tracked flit comes round every 12
 cycles, always two cycles after an edge, when the count is back at zero and no
 open word for its destination is left, and is refused on every pass.
 Testbench: the same full ring at 4:1 with the ejection queue drained one word
-per mesh cycle. Every refused flit must be ejected, no flit may take a new
-word while a mark is outstanding, and the testbench prints the largest number
-of passes that a flit needed (four in the model).
+per mesh cycle. Every refused flit must be ejected, no flit without
+``starved`` may take the last free credit or entry while a mark is
+outstanding, and the testbench prints the largest number of passes that a
+flit needed (seven in the model).
 
 A mark whose flit leaves the ring (found with the mark timeout removed from
 ``stop_route_change``). A flit to destination 0 is refused and marked. The
@@ -441,7 +450,8 @@ cluster then takes it off the ring, as a route-table change makes it a ring
 destination. With no timeout the mark stays outstanding and every later flit
 that needs a new word is refused from then on. The specification's 255-cycle
 timeout handles this. Testbench: mark a flit, change its destination's route
-to a ring direction, and check that ejection resumes within 255 ring cycles.
+to a ring direction, and check that ejection resumes at most 256 ring cycles
+after the marked flit's last refused pass.
 
 Four alternatives to the decisions above were tried as one-off edits of
 ``mesh_credit.m`` and each failed a check: a lane counter that takes one credit

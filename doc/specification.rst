@@ -165,9 +165,9 @@ are long. The configuration inputs are registered inside the lane before use.
 The ring stop is one ring cycle between its slot-in and slot-out registers,
 so a slot passes in two ring cycles against the bound of three. Eject decode,
 injection choice and the 136-bit slot mux share that cycle, and everything
-else they need (credit available, buffer space, the open words' destinations
-and ages, the limit counts) is precomputed into registers in the cycle
-before.
+else they need (one and two credits available, space for one and for two
+words, the open words' destinations and ages, the limit counts) is
+precomputed into registers in the cycle before.
 
 The credit counter runs on ``clk_ring`` from 0 to 64 and leaves the core
 reset at 64, because the ejection queue is empty then. The
@@ -185,7 +185,9 @@ pointer in the reader's. They are compared directly, with no Gray code and no
 synchronizer. Each entry's flip-flops are clock-gated by the entry's write
 enable through ``r2m_clock_gate``, with ``scan_en`` as the test enable. Space
 is reserved in the eject buffer when a word opens, so a word that closes
-always has an entry.
+always has an entry. An entry is free again for the slot sampled in the ring
+cycle that starts at the mesh edge from which ``eject_valid`` presents its
+word.
 
 Clocks and modes
 ----------------
@@ -221,8 +223,11 @@ down. The mesh ports enter reset at the first mesh edge of a core reset, and
 until that edge a router can still take a word from us, so neither the ratio
 nor the phase may move before it. The divider keeps a phase-valid flag, which
 a ``div_sync`` pulse in reset sets and which power-on or a change of the
-loaded ratio clears. The rules for pulses while the core runs are in
-*Interface of r2m_top*, "Clocking and the divider".
+loaded ratio clears. Power-on waits for that edge too, and only then returns
+the loaded ratio to 2:1, clears the flag and resets the configuration. At
+power-up the divider's count is unknown, so the links count as down after
+four ring cycles of power-on, by which time a mesh edge has passed. The rules for pulses while the core runs
+are in *Interface of r2m_top*, "Clocking and the divider".
 
 The ratio select ``CTRL.RATIO`` lives in the APB domain and is reset only at
 power-on, so that it survives either reset alone. It reaches the divider
@@ -248,10 +253,10 @@ Reset          Synchronized                     Reaches                         
                                                 ``rst_mesh_n`` retimed at a     lanes as below)
                                                 ``clk_mesh`` edge, to both
 ``presetn``    two flops on ``pclk``            the APB logic                   after the synchronizer
-both at once   (power-on)                       ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
-                                                ``INJECT_LIMIT``,
-                                                ``PACK_WAIT``,
-                                                ``RESERVE_PERIOD``
+power-on       ``presetn`` on ``clk_ring`` in   ``CTRL.RATIO``, ``ROUTE``,      with the later of the two
+               ``u_clock_div``, core reset on   ``INJECT_LIMIT``,
+               ``pclk`` in ``u_apb``, two       ``PACK_WAIT``,
+               flops each                       ``RESERVE_PERIOD``
 =============  ===============================  ==============================  ===================================
 
 When the phase is valid, the core leaves reset at the next mesh edge after
@@ -492,10 +497,11 @@ block small, and the testbench measures or checks each one.
   flit rate (R6).
 * At ÷4 a queue takes one word per mesh cycle, which is half a flit per ring
   cycle. A lane's burst at one flit per ring cycle then lasts only until its
-  eject buffer fills, about four flits per entry (about 32 flits at a depth
-  of 8). Later flits are refused and circle the ring. Order is kept only
-  among the flits that the gateway accepts, per destination, and a refused
-  flit loses its place behind later flits to the same destination (R7).
+  eject buffer fills, about four flits for each entry beyond the two open
+  words (25 flits from an idle lane at a depth of 8). Later flits are refused
+  and circle the ring. Order is kept only among the flits that the gateway
+  accepts, per destination, and a refused flit loses its place behind later
+  flits to the same destination (R7).
 * Two mesh ports that send one class share that class's transit queue. At
   ÷2 its SRAM has room for two writes or one write and one read per mesh
   cycle, so the two ports together reach 1.0 word per mesh cycle, not 1.0
@@ -513,9 +519,10 @@ block small, and the testbench measures or checks each one.
 
 Two more known limits concern the reset and the reserved slot:
 
-* A ``div_sync`` pulse sampled in the first ``R``-1 ring cycles of a core
-  reset, before its first mesh edge, is ignored, because the divider moves no
-  phase until the links are down. The chip must pulse again after that edge.
+* A ``div_sync`` pulse sampled at or before the first mesh edge of a core
+  reset, up to ``R`` ring cycles into it, is ignored, because the divider
+  moves no phase until the links are down. The chip must pulse again after
+  that edge.
 * A ``RESERVE_PERIOD`` below the ring's round trip reserves a further slot on
   every period, and the marks stay until the ring itself is reset.
 
@@ -527,9 +534,10 @@ Five rules protect the ring and the links. Their exact form is in
   other deadlock, because neither gateway finds a slot to drain its transit
   queue. The stop marks the next free slot, not the next empty one, because
   under full load no slot may arrive empty.
-* A refused flit is marked ``starved`` and credits are held back for it
-  ("Refused flits"). Otherwise one flit can meet a zero credit count on every
-  round trip while later flits take each returned credit. The mark lapses
+* A refused flit is marked ``starved``, and one queue credit and one
+  ratio-buffer entry are held back for it ("Refused flits"). Otherwise one
+  flit can meet a zero credit count on every round trip while later flits
+  take each returned credit. The mark lapses
   after 255 ring cycles without a refused pass of a starved flit, and every
   such pass restarts that count.
 * The route table resets to 2, ring clockwise ("Formats"), so nothing is
