@@ -25,7 +25,7 @@ module r2m_scoreboard;
   int ratio_next;
 
   // Core reset timing in ring cycles. The ring logic leaves reset at run_first or one mesh cycle later,
-  // so slots from run_first - 1 to run_sure - 1 may go either way.
+  // so slots from run_first - 1 to run_sure may go either way.
   longint reset_from;
   int reset_ratio;
   longint run_first;
@@ -90,10 +90,10 @@ module r2m_scoreboard;
     if (n >= reset_from - 1 && n <= reset_from + 3 + reset_ratio)
       return CORE_EDGE;
     if (n < reset_from - 1)
-      return n >= run_before ? CORE_RUN : CORE_RESET;
-    if (n >= run_first - 1 && n < run_sure)
+      return n > run_before ? CORE_RUN : CORE_RESET;
+    if (n >= run_first - 1 && n <= run_sure)
       return CORE_EDGE;
-    return n >= run_sure ? CORE_RUN : CORE_RESET;
+    return n > run_sure ? CORE_RUN : CORE_RESET;
   endfunction
 
   function automatic bit outputs_defined(longint n);
@@ -143,9 +143,10 @@ module r2m_scoreboard;
     clear_due = 0;
   endfunction
 
-  // Both resets together: the configuration and CTRL.RATIO go back to their reset values
+  // Both resets together: the configuration and CTRL.RATIO go back to their reset values. The stops may
+  // still eject with the old route entries until they enter reset.
   function automatic void power_on(longint cycle);
-    route.reset_all(cycle);
+    route.reset_all(later(cycle, reset_from + 4 + reset_ratio));
     for (int l = 0; l < LANES; l++) begin
       stop[l].power_on();
       eject[l].pack_wait = PACK_WAIT_RESET;
