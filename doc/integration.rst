@@ -206,8 +206,8 @@ testbench:
 
 The specification states these limits:
 
-* Flits to three or more interleaved destinations travel one to a word, at
-  half the flit rate.
+* Flits to three or more interleaved destinations travel one to a word in the
+  worst case, at half the flit rate.
 * At ÷4 a lane's burst at one flit per ring cycle lasts only until its eject
   buffer fills, about four flits for each entry beyond the two open words
   (25 flits at a depth of 8). Later flits are refused and circle the ring,

@@ -258,7 +258,10 @@ two would close in one cycle, the one closed by a timeout waits a cycle and
 stays open meanwhile, so it can still take a partner.
 
 Flits to two interleaved destinations therefore pair fully. Flits to three or
-more interleaved destinations travel one to a word, at half the flit rate.
+more interleaved destinations can travel one to a word, at half the flit rate.
+A refusal can shift such a stream so that each flit meets the open word of the
+flit three slots ahead and most flits pair again, so half the flit rate is the
+lower bound.
 
 The ratio buffer holds ``RATIO_DEPTH`` words (8), and the open words and a
 closed word waiting to enter it count against that. The lane hands one word per

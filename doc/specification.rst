@@ -493,8 +493,8 @@ The design has four limits on rate and order. Each comes from keeping the
 block small, and the testbench measures or checks each one.
 
 * The packer pairs flits for at most two interleaved destinations. Flits to
-  three or more interleaved destinations travel one to a word, at half the
-  flit rate (R6).
+  three or more interleaved destinations travel one to a word in the worst
+  case, at half the flit rate (R6).
 * At ÷4 a queue takes one word per mesh cycle, which is half a flit per ring
   cycle. A lane's burst at one flit per ring cycle then lasts only until its
   eject buffer fills, about four flits for each entry beyond the two open
