@@ -104,29 +104,58 @@ foreach inst $touched {
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Full reroute
+# When most nets would lose their wires anyway, every signal wire goes and the
+# guides are made again from a fresh global route. The incremental guides left
+# 628 violations that 60 iterations did not clear, where the route stage,
+# routing the same cells on fresh guides, ended clean.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr signal_nets
   }
 }
-puts "eco: [llength $touched] cells changed or beside a change, [dict size $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# The router can stop on a routed pin that has lost its access points under
-# the wires that were kept (DRT-1231). Every signal wire then goes, the guides
-# stay, and the whole block is routed again, which takes as long as the route
-# stage.
-if {[catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
-  puts "eco: detailed route stopped ($message), routing every signal net again"
+proc reroute_everything {block stage_dir} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  pin_access
+  global_route -congestion_report_file $stage_dir/congestion_full.rpt
+}
+puts "eco: [llength $touched] cells changed or beside a change, [dict size $nets] of $signal_nets nets to reroute"
+if {2 * [dict size $nets] > $signal_nets} {
+  puts "eco: most nets are touched, routing every signal net again from a fresh global route"
+  global_route -end_incremental
+  reroute_everything $block $stage_dir
+  set full_reroute 1
+} else {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+  set full_reroute 0
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The router can stop on a routed pin that has lost its access points under
+# the wires that were kept (DRT-1231). The block is then routed again in full.
+if {[catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+  if {$full_reroute} {
+    error "eco: detailed route stopped on a full reroute ($message)"
+  }
+  puts "eco: detailed route stopped ($message), routing every signal net again from a fresh global route"
+  remove_fillers
+  reroute_everything $block $stage_dir
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 if {![design_is_routed -verbose]} {
