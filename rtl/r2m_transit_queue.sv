@@ -348,11 +348,16 @@ module r2m_transit_queue
   bit [2:0] ring_running = 3'b000;
   bit       core_reset_seen = 1'b0;
 
+  // From a random start the divider can release the core for a cycle before the synchronized rst_n
+  // arrives, so a reset counts only once it has lasted three ring cycles.
+  bit [2:0] ring_held = 3'b000;
+
   always @(posedge clk_ring) begin
     if (scan_en)
       ring_reset_seen <= 1'b0;
-    else if (!rst_ring_n)
+    else if (ring_held[2])
       ring_reset_seen <= 1'b1;
+    ring_held <= rst_ring_n ? 3'b000 : {ring_held[1:0], 1'b1};
     ring_running <= rst_ring_n ? {ring_running[1:0], 1'b1} : 3'b000;
   end
 
