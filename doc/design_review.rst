@@ -708,7 +708,7 @@ core reset.
      - No fix. The documents give no general bound, and the model's figure
        is stated for its own ring. Every flit is still ejected while the
        load lasts.
-     - ``make model`` (``stop_starvation``); ``refusals``
+     - ``make model`` (``stop_starvation``); ``workload_r4`` (12-cycle ring)
    * - M3
      - A core stop that leaves ``starved`` set on a flit it fills makes the
        stop give that flit the kept credit, so the marked flit can starve.

@@ -208,6 +208,24 @@ tree. "not run" means the run had no such figure.
      - 0 (30 rounds)
      - not run
      - 54,042 (top's own at synthesis, unchanged)
+   * - Lane rebuilt for the kept credit
+     - lane
+     - GDS on the current RTL (second ECO attempt, full reroute); whole sign-off SIGNOFF FAIL on slack alone
+     - +2.6 (sign-off, SS)
+     - 0.0
+     - -2.6 (sign-off, FF, eject_credit port)
+     - 0
+     - 0 after 7 iterations (first ECO attempt 628, not kept)
+     - 13,829 at synthesis, 3,568 um2, 57%
+   * - Kept credit and power-on at the first mesh edge, thirteenth top run
+     - top
+     - synthesis to clock tree on the current RTL; not routed
+     - -5.0 (clock-tree stage, clk_ring, SS); -46.9 placed (div_sync port paths)
+     - -5.0 (clock-tree stage)
+     - -2.6 (clock-tree stage, FF)
+     - not run
+     - not run
+     - 53,725 (top's own at synthesis)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

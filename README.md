@@ -15,15 +15,18 @@ mode is `scan_shift` at 100 MHz.
 The picture is the top after placement in its twelfth run, on the RTL with
 the transit lists (run record *Queue columns spread over the SRAM height,
 twelfth top run*). The last routed top is the tenth run's
-(`runs/top_routed_tenth.png`), and the routed lane is in
-`runs/lane_routed.png`.
+(`runs/top_routed_tenth.png`), and the lane routed on the current RTL is
+in `runs/lane_final_kept_credit.png`.
 
 ## Status
 
-The design is **not signed off**. The lane's whole sign-off run passes
-on the changed RTL (SIGNOFF PASS, 27 checks passed, commit 762c8b6). The top has been rebuilt on the changed RTL to global route in its
-eleventh and twelfth runs, and has not been detail-routed or signed off on it: the twelfth run's
-global route ends without overflow but misses setup by 341.0 ps on its detours. The last whole
+The design is **not signed off**. The lane, rebuilt on the current RTL,
+ends its whole sign-off run SIGNOFF FAIL on one item: hold misses by 2.6 ps
+at FF on the `eject_credit` port path. The top has been rebuilt on
+the transit-list RTL to global route in its eleventh and twelfth runs, and on
+the current RTL through the clock tree in its thirteenth run. It has not been
+detail-routed or signed off on either: the twelfth run's global route ends
+without overflow but misses setup by 341.0 ps on its detours. The last whole
 sign-off run of the top (r10c, tenth run) ended SIGNOFF FAIL; its figures
 stay in the table below where no later run replaces them, each marked with
 its run.
@@ -65,18 +68,45 @@ from a report, a review or a failing test. These changes followed:
   SRAM is disabled while `scan_en` is high (commits d7738d7, c1b9556 and
   713cdc8), because of design review P1, L3 and L4.
 
+* each stop keeps one queue credit and one ratio-buffer entry for its marked
+  flit and lets other flits open words with the rest, and power-on leaves
+  the divider's ratio and phase and the configuration alone until the first
+  mesh edge of the core reset (commit 309540a), because a lane on a ring of
+  42 or 62 cycles fell to 0.22 to 0.38 flits per ring cycle while a mark was
+  outstanding (bench `refusals`), and a power-on of a block running at 4:1
+  moved its ratio while a router could still take a word (bench `ratio`,
+  design review M1 to M8).
+
 Assertion-only changes: `grant_finds_head`, `phase_copy_equal` (commit
 8e9ef56) and `ratio_copy_equal` (commit bd1e570) wait for a reset, because
-gate-level runs start the top's RTL from random flops.
+gate-level runs start the top's RTL from random flops. The checks that rely
+on the divided clock are off while `scan_en` is high (commits 309540a and
+a4f8f34), because `write_between_mesh_edges` and
+`staging_between_mesh_edges` fired in scan shift (bench `sync_and_links`).
 
 **Function.** Every bench run passes at both levels, the shared-class run
-included (2.000 words per mesh cycle at 4:1, 1.000 at 2:1). The Murphi model
-of the transit lists (`make model`, 17 runs) finds no error in its two
-passing runs and stops as expected on each of its four faulty variants.
-Coverage and mutants now run in CI.
+included (2.000 words per mesh cycle at 4:1, 1.000 at 2:1), and so does a
+lane on a closed ring of 42 or 62 cycles with a mark outstanding (0.500
+flits per ring cycle at both ratios). The Murphi models (`make model`, 17
+runs, commit 6aebb47) find no error in their passing runs and stop as
+expected on each of their eight faulty variants. In the ring stop's
+starvation run the tracked flit is refused at most six times, and without
+the credit and entry kept for the marked flit it is refused without end.
+Coverage and mutants run in CI.
 
-**Lane.** The lane was rebuilt at commit 762c8b6 with no change of its own
-RTL or flow since the tenth run. Its whole `signoff run` (`--record`) ends SIGNOFF PASS with 27 checks passed: setup +12.6 ps at SS, hold +2.8 ps at FF, IR drop 0.10%, DRC, LVS, routing, equivalence, gate-level simulation, coverage (100% of lines, 98.7% of branches) and mutants (all caught) included. The run before it (commit 8f29dd4) failed gatesim alone, on the assertion `ratio_copy_equal`, which fired at 1 ns from a random start and now waits for a core reset.
+**Lane.** The lane was rebuilt from synthesis on the current RTL (commit
+309540a, flow of commit 6dbf781; run record *Lane rebuilt for the kept
+credit*). Its first ECO attempt stopped at 628 router violations, so the ECO
+now reroutes every signal net from a fresh global route when most nets would
+lose their wires anyway, and the second attempt ended clean. The first whole
+sign-off run also failed its gate-level runs from one random start, on a
+queue assertion that took a one-cycle release for a reset (fixed in commit
+e87a18c, assertions only). The second whole sign-off run (`--record`) passes
+every check but `slack`: setup +2.6 ps at SS, and hold -2.6 ps at FF in
+every mode on the `eject_credit` port into `u_credit.credit_q`, which the
+ECO's hold repair could not meet within its setup margin. Coverage is 100%
+of lines and 98.7% of branches, and all 50 mutants are caught. The lane of
+commit 762c8b6, before this RTL, passed with hold at +2.8 ps.
 
 **Top, eleventh run.** The top was rebuilt from synthesis on the changed RTL
 (commit d1e7fae): 54,042 cells of its own at synthesis. With ideal clocks the
@@ -108,6 +138,28 @@ transit queue; no head word across its own SRAM), with its design review. Detail
 hierarchy checks on final databases have not been run on this RTL (run
 record *Queue columns spread over the SRAM height, twelfth top run*).
 
+**Top, thirteenth run.** The top was rebuilt from synthesis through the
+clock tree on the current RTL, on the lane views of the lane's first ECO
+attempt: 53,725 cells of its own, setup -5.0 ps and hold -2.6 ps (FF) after
+the tree. It stopped there, because its global route would repeat the
+twelfth run's (run record *Kept credit and power-on at the first mesh edge,
+thirteenth top run*).
+
+**Weaknesses.** These are known and not closed:
+
+* the bench's scan check masks the outputs during shift and has not run on a
+  top netlist;
+* the queue assertions switched off by `scan_en` stay on in capture
+  (`test_mode` high, `scan_en` low), which is not a mode of the block, and
+  restart after the next core reset rather than the next power-on (design
+  review M7);
+* the rate check of a lane with a mark outstanding at 2:1 sets `PACK_WAIT`
+  to 0, because with the reset value a refusal shifts three interleaved
+  destinations so that most flits pair and none is refused;
+* two top mutants survive: an inverted clock pin of an inject-buffer clock
+  gate and an inverted `mark_timer_q[7]` in one stop, neither seen by any
+  bench run.
+
 **Clock trees.** Insertion and the skew between the clocks are not met. Two
 matched-spine designs were tried at the clock-tree stage. The second
 (BUFx16f every 170 um of M6 under a wide rule) is in the flow and left the
@@ -120,8 +172,10 @@ S1 to S9). Neither tree has been routed. On the twelfth run's placement
 the same tree gives skew of 75.1 and 78.3 ps within the clocks and up to
 162.2 ps between them on the development estimate.
 
-The lane's figures below come from its whole sign-off run (commit 762c8b6, on a lane database rebuilt with the tenth run's lane RTL and flow). The
-top's figures come from the twelfth run (RTL of commit d1e7fae, placement of
+The lane's figures below come from its whole sign-off run on the current RTL
+(RTL of commit 309540a, flow of commit 6dbf781). The bench figures come from
+commit 3557359. The top's figures come from the thirteenth run (current RTL,
+through the clock tree), the twelfth run (RTL of commit d1e7fae, placement of
 commit 82a655c) or the eleventh run (flow and RTL of commit d1e7fae, clock
 stage of commit 5760c5c) where the row names it, and otherwise from the
 tenth run (r10b and r10c), on the RTL and flow of their run records.
@@ -132,20 +186,21 @@ tenth run (r10b and r10c), on the RTL and flow of their run records.
 | Mesh port rate, 2:1, four port-directions | at least 1.0 word per mesh cycle | 1.0 | bench `+test=workload` |
 | Ring pass-through | at most 3 ring cycles | 2 | bench, every run |
 | Credit return to the lane | at most 3 mesh cycles | 1 | bench |
+| Lane on a closed ring of 42 or 62 cycles with a mark outstanding, 2:1 (three destinations) and 4:1 (two) | at least 0.5 flit per ring cycle | 0.500 at both ratios | bench `+test=refusals` |
 | One class on both ports, 4:1 | at least 1.9 words per mesh cycle | 2.000 | bench `+test=shared_class` |
-| Coverage, lines and branches | at least 90% | top 98.5% and 97.6% | `make check-function-top`, commit 713cdc8 |
-| Mutants caught | signoff's threshold | top 29 of 30 and 19 of 20 control (two survivors that no RTL simulation can observe) | top mutant run with the scan check of commit 009c190 |
-| Lane cells (planned 22,000, ceiling 44,000) | | 13,783 at synthesis | lane sign-off run |
-| Top's own cells (ceiling 56,736) | | 54,042 at synthesis | eleventh run |
-| Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 passed; setup +12.6 ps (SS), hold +2.8 ps (FF), IR 0.10% | `signoff run signoff/r2m_lane.toml --record` |
-| Lane utilization | 58% | 56.9% at sign-off, 3,536.0 of 6,210.8 um2 | `scripts/utilization.tcl`, tenth run (lane unchanged since) |
+| Coverage, lines and branches | at least 90% | top 100% and 99.7%, lane 100% and 98.7% | `make check-function-top` and `check-function-lane`, commit 3557359 |
+| Mutants caught | signoff's threshold | top 29 of 30 and 19 of 20 control (two survivors, see Weaknesses), lane 30 of 30 and 20 of 20 | `make check-function-top` and `check-function-lane`, commit 3557359 |
+| Lane cells (planned 22,000, ceiling 44,000) | | 13,829 at synthesis | lane run *Lane rebuilt for the kept credit* |
+| Top's own cells (ceiling 56,736) | | 53,725 at synthesis | thirteenth run |
+| Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone; setup +2.6 ps (SS), hold -2.6 ps (FF, `eject_credit` to `u_credit.credit_q`, miss) | `signoff run signoff/r2m_lane.toml --record`, current RTL |
+| Lane utilization | 58% | 57.0% at sign-off, 3,541.9 of 6,210.8 um2 | lane sign-off run, current RTL (cell area over core area) |
 | Outlines | 6:1, channels at most 10 um | lane 92.016 x 71.28 um, top 861.408 x 143.640 um (6.00:1); channels 9.504 um | specification, *Sizes and margins* |
 | SLVT share | at most 28% of cells | 8.1% over the hierarchy | `hierarchy-checks`, tenth run |
 | Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops; top chains 16 to 19 pass on the tenth run; the lane chains' head and tail flops not yet checked on a top netlist | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Every instance port connected in the RTL | none left out | none in either design | `make check-port-connections` |
-| Top placement, SS, ideal clocks | | clk_mesh met, clk_ring -85.3 ps on `div_sync` port paths only | twelfth run |
-| Top clock-tree stage | | setup +18.6 ps, hold -2.6 ps (FF) | twelfth run |
+| Top placement, SS, ideal clocks | | clk_ring -46.9 ps on `div_sync` port paths, clk_mesh -1.3 ps (crossbar into the transmit words) | thirteenth run |
+| Top clock-tree stage | | setup -5.0 ps, hold -2.6 ps (FF) | thirteenth run (+18.6 ps and -2.6 ps in the twelfth) |
 | Top global route | no overflow, timing nearly met | no overflow after 30 rip-up rounds; setup -341.0 ps and hold -117.6 ps on its wires before repair (miss) | twelfth run |
 | Top setup and hold at sign-off | no negative slack | setup +10.8 ps, hold +1.5 ps (r10c, tenth run) | top whole sign-off run, tenth run |
 | Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 610.4 to 685.5 ps `clk_ring` (miss), 606.1 to 684.4 ps `clk_mesh` | `hierarchy-dev`, twelfth run (estimated wires); 629.2 ps on the tenth run's final databases |
@@ -201,9 +256,10 @@ Each missing input stops it with the file named.
 | Manifest (file, size, sha256) | `make handoff-manifest` |
 | Bad inputs the hand-off must refuse | `make handoff-bad` |
 
-The lane's views and the constraint sets have been built from the lane of
-commit 762c8b6; the top's views and the crossing lists have not, because
-the top has no final database on the current RTL.
+The lane's views and the constraint sets were last built from the lane of
+commit 762c8b6, before the current RTL, and have not been built from the
+current lane. The top's views and the crossing lists have not been built,
+because the top has no final database on the current RTL.
 
 ## Layout of the repository
 
