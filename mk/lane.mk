@@ -27,7 +27,7 @@ LANE_VTS = L R SL
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is added here
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-final
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-groute lane-route lane-eco lane-hold-vt lane-final
 .PHONY: lane-abstract lane-early lane-check lane-check-bad lane-all
 lane-synth: $(LANE_BUILD)/synth/.stamp
 lane-floorplan: $(LANE_BUILD)/scan/.stamp
@@ -36,6 +36,7 @@ lane-cts: $(LANE_BUILD)/cts/.stamp
 lane-groute: $(LANE_BUILD)/groute/.stamp
 lane-route: $(LANE_BUILD)/route/.stamp
 lane-eco: $(LANE_BUILD)/eco/.stamp
+lane-hold-vt: $(LANE_BUILD)/hold_vt/.stamp
 lane-final: $(LANE_BUILD)/final/.stamp
 lane-abstract: $(LANE_BUILD)/abstract/.stamp
 lane-all: lane-abstract lane-check
@@ -117,17 +118,33 @@ $(LANE_BUILD)/eco/.stamp: $(LANE_BUILD)/route/.stamp FORCE
 	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=eco \
 	     SCRIPT=$(LANE_FLOW)/lane/eco.tcl INPUT=$(LANE_BUILD)/route/r2m_lane.odb
 
-# Final database and GDS
-$(LANE_BUILD)/final/.stamp: $(LANE_BUILD)/eco/.stamp FORCE
+# The last hold misses, by threshold-voltage swaps that keep every wire
+$(LANE_BUILD)/hold_vt/.stamp: $(LANE_BUILD)/eco/.stamp FORCE
 	@mkdir -p $(@D)
-	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/eco/r2m_lane.odb $(LANE_FLOW)/lane/final.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/eco/r2m_lane.odb $(LANE_FLOW)/lane/hold_vt.tcl $(LANE_FLOW)/lane/hold_vt_apply.tcl \
+	  $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
+	  --value="$(LANE_TOOLS)" --out $(@D)/r2m_lane.odb $(@D)/swaps.txt \
+	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-hold-vt-run
+
+.PHONY: lane-hold-vt-run
+lane-hold-vt-run:
+	rm -f $(LANE_BUILD)/hold_vt/swaps.txt
+	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=hold_vt \
+	  SCRIPT=$(LANE_FLOW)/lane/hold_vt.tcl INPUT=$(LANE_BUILD)/eco/r2m_lane.odb LOG=hold_vt
+	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=hold_vt \
+	  SCRIPT=$(LANE_FLOW)/lane/hold_vt_apply.tcl INPUT=$(LANE_BUILD)/eco/r2m_lane.odb LOG=hold_vt_apply
+
+# Final database and GDS
+$(LANE_BUILD)/final/.stamp: $(LANE_BUILD)/hold_vt/.stamp FORCE
+	@mkdir -p $(@D)
+	@$(LANE_STAGE) $@ --in $(LANE_BUILD)/hold_vt/r2m_lane.odb $(LANE_FLOW)/lane/final.tcl $(LANE_SDC) $(LANE_SDC_FLOW) $(LANE_KIT) $(LANE_SETTINGS) \
 	  --value="$(LANE_TOOLS) $(shell klayout -v 2>/dev/null)" \
 	  --out $(@D)/r2m_lane.odb $(@D)/r2m_lane.def $(@D)/r2m_lane.spef $(@D)/r2m_lane.gds \
 	  -- $(MAKE) --no-print-directory -f $(LANE_MK) lane-final-run
 
 # The stream-out reads the technology from a .lyt whose LEF paths count from
 # the DEF's folder, and keeps the kit's cells as instances.
-LANE_FINAL_INPUT ?= $(LANE_BUILD)/eco/r2m_lane.odb
+LANE_FINAL_INPUT ?= $(LANE_BUILD)/hold_vt/r2m_lane.odb
 .PHONY: lane-final-run
 lane-final-run:
 	$(MAKE) --no-print-directory -f $(LANE_MK) lane-run STAGE=final \
@@ -165,8 +182,8 @@ lane-run:
 	  STAGE_INPUT=$(INPUT) STAGE_OUTPUT=$(LANE_BUILD)/$(STAGE)/r2m_lane.odb \
 	  LEVEL_SETTINGS=$(LANE_SETTINGS) SDC_FILE=$(LANE_SDC) CORNER=$(CORNER) \
 	  DESIGN_NAME=r2m_lane QT_QPA_PLATFORM=offscreen \
-	  $(LANE_OPENROAD) $(SCRIPT) > $(LANE_BUILD)/$(STAGE)/$(STAGE)$(CORNER).log 2>&1 \
-	  || (tail -30 $(LANE_BUILD)/$(STAGE)/$(STAGE)$(CORNER).log; exit 1)
+	  $(LANE_OPENROAD) $(SCRIPT) > $(LANE_BUILD)/$(STAGE)/$(or $(LOG),$(STAGE)$(CORNER)).log 2>&1 \
+	  || (tail -30 $(LANE_BUILD)/$(STAGE)/$(or $(LOG),$(STAGE)$(CORNER)).log; exit 1)
 
 # Checks
 lane-check: $(LANE_BUILD)/place/.stamp

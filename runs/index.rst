@@ -226,6 +226,15 @@ tree. "not run" means the run had no such figure.
      - not run
      - not run
      - 53,725 (top's own at synthesis)
+   * - Lane rebuilt for the kept credit, threshold-voltage swaps for the last hold miss
+     - lane
+     - ECO database with 24 cells swapped to regular Vt, no rerouting; whole sign-off SIGNOFF PASS
+     - +2.6 (sign-off, SS)
+     - 0.0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing and DRC pass)
+     - 13,829 at synthesis, 3,541.9 um2 at sign-off
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

@@ -105,3 +105,48 @@ ps allowance between the clocks (run record *Lane, second run to GDS and its
 sign-off*), and the ECO's repair stopped at -4.0 ps in the flow's timing
 within its setup margin. No ECO for this endpoint has been run, so the lane
 is not signed off on the current RTL. Its views were not handed off.
+
+Threshold-voltage swaps for the last hold miss
+----------------------------------------------
+
+The ECO's hold repair could not add a buffer on the ``eject_credit`` path
+without breaking its setup margin, so a scripted stage after the ECO
+(``flow/lane/hold_vt.tcl``, commit of this record) swaps low- and
+super-low-Vt cells on each path under the 12 ps hold margin to their
+regular-Vt twins, nearest the endpoint first, and keeps a swap only if the
+cell's setup slack stays above the ECO's 5 ps margin. The twins have the same
+footprint and pins, so no wire changes and the stage needs no routing. It
+found 88 endpoints under the margin, swapped 24 cells (19 ``OR4x1`` and
+``OR5x1`` gates into the eject words, 3 port buffers, and ``input85`` and
+``hold1280`` on the credit path) and kept three further buffers of the
+credit path as they were for setup. The flow's own timing at ``func_r2``:
+
+========================  ======  =====
+Figure                    Before  After
+========================  ======  =====
+Setup, ``clk_ring``, SS   +16.3   +7.8
+Hold, ``clk_ring``, FF    -4.0    +2.1
+Hold, ``clk_mesh``, FF    +9.3    +10.8
+========================  ======  =====
+
+The first try chose and made the swaps in one session, after extracting
+parasitics, and wrote the database from that session. Extraction drops the
+router's patches, so the whole sign-off run found 9 M2 wires of the database
+missing from the GDS (``lvs``) and failed ``routing`` and ``drc`` with them.
+The stage now chooses the swaps in one session and makes them on a fresh copy
+of the ECO's database in another (``hold_vt_apply.tcl``), checking that every
+swap keeps the cell's size.
+
+The whole sign-off run (``signoff run signoff/r2m_lane.toml -j 8
+--record``, 27 minutes) passes::
+
+    0.2022   data arrival time       (eject_credit to u_credit.credit_q, FF)
+    0.1987   data required time
+    0.0034   slack (MET)
+    SIGNOFF PASS r2m_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup stays at +2.6 ps (``scan_in[1]`` in ``func_r4``) and hold is +3.4 ps
+at FF. The pending row for the lane's hold miss is removed. Flat timing
+across the levels reads a block's hold 4 to 6 ps worse than the block alone,
+so the lane's +3.4 ps on this port is checked again by the hierarchy checks,
+which have not been run on this lane.

@@ -11,9 +11,9 @@ r2m_lane,core_area_um2,6210.85
 r2m_lane,die_area_um2,6558.9
 r2m_lane,excepted_endpoints,0
 r2m_lane,exceptions,3
-r2m_lane,hold_slack_ns,-0.002619
+r2m_lane,hold_slack_ns,0.003431
 r2m_lane,period_ns,1
-r2m_lane,power_mw,3.95992
+r2m_lane,power_mw,3.95946
 r2m_lane,setup_slack_ns,0.002585
 r2m_lane,synth_cells,13829
 r2m_lane,timed_endpoints,32970

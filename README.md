@@ -20,9 +20,8 @@ in `runs/lane_final_kept_credit.png`.
 
 ## Status
 
-The design is **not signed off**. The lane, rebuilt on the current RTL,
-ends its whole sign-off run SIGNOFF FAIL on one item: hold misses by 2.6 ps
-at FF on the `eject_credit` port path. The top has been rebuilt on
+The design is **not signed off**. The lane, rebuilt on the current RTL, is
+signed off: its whole sign-off run ends SIGNOFF PASS. The top has been rebuilt on
 the transit-list RTL to global route in its eleventh and twelfth runs, and on
 the current RTL through the clock tree in its thirteenth run. It has not been
 detail-routed or signed off on either: the twelfth run's global route ends
@@ -101,12 +100,15 @@ now reroutes every signal net from a fresh global route when most nets would
 lose their wires anyway, and the second attempt ended clean. The first whole
 sign-off run also failed its gate-level runs from one random start, on a
 queue assertion that took a one-cycle release for a reset (fixed in commit
-e87a18c, assertions only). The second whole sign-off run (`--record`) passes
-every check but `slack`: setup +2.6 ps at SS, and hold -2.6 ps at FF in
-every mode on the `eject_credit` port into `u_credit.credit_q`, which the
-ECO's hold repair could not meet within its setup margin. Coverage is 100%
-of lines and 98.7% of branches, and all 50 mutants are caught. The lane of
-commit 762c8b6, before this RTL, passed with hold at +2.8 ps.
+e87a18c, assertions only). The second whole sign-off run passed every check
+but `slack`: hold missed by 2.6 ps at FF on the `eject_credit` port into
+`u_credit.credit_q`, which the ECO's hold repair could not meet within its
+setup margin. A scripted stage after the ECO (`flow/lane/hold_vt.tcl`) now
+swaps low- and super-low-Vt cells on paths under the hold margin to their
+regular-Vt twins, which keep every wire, and the whole sign-off run
+(`--record`) ends **SIGNOFF PASS**, 27 passed, with setup +2.6 ps at SS and
+hold +3.4 ps at FF. Coverage is 100% of lines and 98.7% of branches, and all
+50 mutants are caught.
 
 **Top, eleventh run.** The top was rebuilt from synthesis on the changed RTL
 (commit d1e7fae): 54,042 cells of its own at synthesis. With ideal clocks the
@@ -173,7 +175,7 @@ the same tree gives skew of 75.1 and 78.3 ps within the clocks and up to
 162.2 ps between them on the development estimate.
 
 The lane's figures below come from its whole sign-off run on the current RTL
-(RTL of commit 309540a, flow of commit 6dbf781). The bench figures come from
+(RTL of commit 309540a, flow of the commit that adds `flow/lane/hold_vt.tcl`). The bench figures come from
 commit 3557359. The top's figures come from the thirteenth run (current RTL,
 through the clock tree), the twelfth run (RTL of commit d1e7fae, placement of
 commit 82a655c) or the eleventh run (flow and RTL of commit d1e7fae, clock
@@ -192,7 +194,7 @@ tenth run (r10b and r10c), on the RTL and flow of their run records.
 | Mutants caught | signoff's threshold | top 29 of 30 and 19 of 20 control (two survivors, see Weaknesses), lane 30 of 30 and 20 of 20 | `make check-function-top` and `check-function-lane`, commit 3557359 |
 | Lane cells (planned 22,000, ceiling 44,000) | | 13,829 at synthesis | lane run *Lane rebuilt for the kept credit* |
 | Top's own cells (ceiling 56,736) | | 53,725 at synthesis | thirteenth run |
-| Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL on `slack` alone; setup +2.6 ps (SS), hold -2.6 ps (FF, `eject_credit` to `u_credit.credit_q`, miss) | `signoff run signoff/r2m_lane.toml --record`, current RTL |
+| Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS; setup +2.6 ps (SS), hold +3.4 ps (FF) | `signoff run signoff/r2m_lane.toml --record`, current RTL |
 | Lane utilization | 58% | 57.0% at sign-off, 3,541.9 of 6,210.8 um2 | lane sign-off run, current RTL (cell area over core area) |
 | Outlines | 6:1, channels at most 10 um | lane 92.016 x 71.28 um, top 861.408 x 143.640 um (6.00:1); channels 9.504 um | specification, *Sizes and margins* |
 | SLVT share | at most 28% of cells | 8.1% over the hierarchy | `hierarchy-checks`, tenth run |

@@ -13,6 +13,7 @@ The lane partition `r2m_lane` is hardened once and placed eight times at the top
 | groute | `flow/lane/groute.tcl` | global routes, repair on their parasitics, fill |
 | route | `flow/lane/route.tcl` | detailed routes, `route/r2m_lane.spef`, `route/drc.rpt`, `route/r2m_lane_routed.png` |
 | eco | `flow/lane/eco.tcl` | repair on extracted parasitics, rerouting of the changed nets |
+| hold_vt | `flow/lane/hold_vt.tcl`, `hold_vt_apply.tcl` | low- and super-low-Vt cells on paths under the hold margin swapped to their regular-Vt twins where setup allows, `hold_vt/swaps.txt`; no wire changes |
 | final | `flow/lane/final.tcl` | `final/r2m_lane.odb`, `.def`, `.v`, `.spef` and `.gds` |
 | abstract | `flow/common/abstract.tcl` | `abstract/r2m_lane.lef`, `r2m_lane_ss.lib`, `r2m_lane_ff.lib` |
 
