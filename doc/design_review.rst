@@ -759,3 +759,68 @@ core reset.
      - No change. The four-cycle rule is part of every power-on, and the
        four-state simulation at the top passes with it.
      - ``make check-four-state``
+
+Review of the route lookups at the table copies
+-----------------------------------------------
+
+The twelfth top run's global route lost 341 ps of setup on its detours
+around the middle SRAMs, and 130 to 200 of the nets across each SRAM were
+the route table's 128-bit vectors. Each class pair's copy now makes the six
+lookups of its pair (the load and head destinations of both ejection queues
+and each port's receive word for the transit queue), and is placed with its
+transit queue's lists. The change was reviewed from the requirements and the
+changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - An ejection queue's load lookup now runs from the SRAM output to
+       the copy and back, across an SRAM each way, inside the one ring
+       period from the read to the head flags. At an estimated 80 to 140
+       ps more at SS it needs more than about 150 ps of slack today.
+     - high
+     - No exception added. Measured on the fourteenth placement (SS, ideal
+       clocks), the worst path into each queue's head flags has +204.9 ps
+       (``u_eq7``) to +316.9 ps (``u_eq1``). A setup multicycle of 2, backed
+       by ``read_at_mesh_edge`` and ``phase_copy_equal`` like the
+       allocators' paths, stays available if routing takes that margin.
+     - Fourteenth top run, placement; top sign-off ``slack`` (not yet run)
+   * - Q2
+     - The list band (about 10 by 46.8 um) cannot hold the copy's flops
+       and lookup gates beside the 600 list flops at a normal density.
+     - medium
+     - Measured on the fourteenth placement: the four bands hold 76% to
+       92% of their area in cells, of which 39 to 68 um2 are the copies'.
+       The lookup gates spread east into the word-register column. The
+       band's width is judged by the global route's congestion map there.
+     - Fourteenth top run, placement and global route
+   * - Q3
+     - The crossing estimate leaves out lane ``2c+1``'s eject mask across
+       ``tq(c)`` and copy 0's read-back, and applies to eight of the twelve
+       SRAMs.
+     - low
+     - Recounted on the fourteenth placement by each net's pin positions:
+       ``u_tq1`` 1,531 to 1,401 and ``u_eq4`` 1,580 to 1,381, and 941 to
+       1,163 at the other SRAMs of the middle six.
+     - Fourteenth top run, crossing count
+   * - Q4
+     - The changed plan counted twelve lookups where there are 24.
+     - low
+     - The text was corrected. The cell count is unchanged in kind.
+     - Synthesis statistics; sign-off ``size``
+
+Cases worked without a fault: a table write against a load or a waiting
+head, both ports writing one transit queue, both wrong-route flags, the reset
+to code 2 at power-on, the copies' equality check, the eject masks, the
+allocators' paths and the cell ceiling. The review's condition on scan holds,
+because every top chain keeps to one clock (chain 16 ``clk_ring``, chains 17
+and 18 ``clk_mesh``), so the copies' ``clk_ring`` flops beside the lists'
+``clk_mesh`` flops need no lockup latch.
+

@@ -107,8 +107,8 @@ Instance                      Module             Function
 ``u_apb``                     r2m_apb            APB3 slave, ``CTRL`` and ``STATUS``,
                                                  crossing to the core registers
 ``route_copy[c]``             r2m_route_table    copy ``c`` of the route table (64 entries
-``.u_route_table``                               of 2 bits), eject mask and head lookups
-                                                 of class pair ``c``
+``.u_route_table``                               of 2 bits), eject masks and all six
+                                                 lookups of class pair ``c``
 ``u_eq0`` to ``u_eq7``        r2m_queue          ejection queue of each lane
 ``u_tq0`` to ``u_tq3``        r2m_transit_queue  transit queue of each class, one list per
                                                  lane
@@ -426,8 +426,8 @@ reset (``ratio_copy_equal``).
 We also considered moving the lookup into the mesh ports, ahead of the
 receive registers. That needs the route table beside each port, a fifth and
 sixth copy far from the classes' copies, and puts a 64-to-1 lookup into the
-input budget of the port pins, so we kept the lookup in the queue and gave
-the append a cycle. The cost is one mesh cycle of latency for every transit
+input budget of the port pins, so we kept the lookup in the write cycle and
+gave the append a cycle. The cost is one mesh cycle of latency for every transit
 word. The rate is unchanged, because the entry is still taken at the write
 and the credits cover a word from its write until its lane takes it.
 
@@ -630,11 +630,16 @@ data of the transit queues is a multiplexer per class between the two port
 words. It is left free, so it is placed near the ports and only one word per
 class runs out to each transit SRAM.
 
-Each class pair has its own copy of the route table beside its lanes and
-queues. The table's 128-bit output reaches all twelve queue heads and all
-eight lanes' eject masks, and a single central table made it cross every
-section of the die with its buffer trees. The four copies take every write in
-the same ring cycle and APB reads copy 0, so software sees one table.
+Each class pair has its own copy of the route table, placed with its transit
+queue's lists between the pair's SRAMs. The copy makes all six lookups of its
+class pair: the load and head destinations of both ejection queues and the
+destination of each port's receive word for the transit queue. Each queue
+sends its 6-bit destinations to the copy and takes 2-bit codes back in the
+same cycle. A single central table made its 128-bit output cross every
+section of the die, and with a copy per class pair that still fed the
+queues themselves, 130 to 200 of its wires crossed each SRAM of the row
+(twelfth top run). The four copies take every write in the same ring cycle
+and APB reads copy 0, so software sees one table.
 ``r2m_top`` asserts that the copies never differ from the first power-on reset
 after test mode. A scan shift loads them with unrelated values, so after scan
 test the table must be rewritten or the block reset at power-on, as for every

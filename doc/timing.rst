@@ -237,10 +237,11 @@ full check.
 Transit lane lookup
 ~~~~~~~~~~~~~~~~~~~
 
-A transit queue looks up the lane of each word that it writes in its class's
-route copy and keeps the result in ``clk_mesh`` flops (``pending_lane_q``)
-for one mesh cycle, beside the flop behind ``ERROR.TRANSIT_ROUTE``. These are
-the only paths from a route copy into a queue. They are timed at one ring
+A transit queue takes the lane of each word that it writes from its class's
+route copy, which looks up the receive word's destination, and keeps the
+result in ``clk_mesh`` flops (``pending_lane_q``) for one mesh cycle, beside
+the flop behind ``ERROR.TRANSIT_ROUTE``. These are the only paths from a
+route copy into a transit queue. They are timed at one ring
 period like every other ring-to-mesh path and carry no exception, although
 the copies change only at mesh edges. The list logic (next pointers, tails,
 counts, heads and free map) starts from ``clk_mesh`` flops alone, with a whole

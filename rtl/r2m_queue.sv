@@ -23,8 +23,11 @@ module r2m_queue
   input  logic               write_first,
   input  logic [WORD_W-1:0]  write_word,
 
-  // Route table, clk_ring
-  input  logic [2*CORES-1:0] route,
+  // Route lookups of the word on the SRAM output and of the head, clk_ring
+  output logic [DEST_W-1:0]  load_dest,
+  output logic [DEST_W-1:0]  head_dest,
+  input  logic [1:0]         load_route,
+  input  logic [1:0]         head_route,
 
   // Head, clk_mesh
   input  logic               head_taken,
@@ -57,12 +60,8 @@ module r2m_queue
   logic              sram_we;
   logic [5:0]        sram_address;
   logic [WORD_W-1:0] sram_read_word;
-  logic [DEST_W-1:0] load_dest;
-  logic [1:0]        load_route;
   logic              load_target;
   logic              load_wrong_route;
-  logic [DEST_W-1:0] head_dest;
-  logic [1:0]        head_route;
   logic              head_target;
   logic              head_wrong_route;
 
@@ -156,9 +155,7 @@ module r2m_queue
   // Route lookups for the word being loaded and for the waiting head
   // Both are made in parallel, because load depends on the allocator's late grant.
   assign load_dest = sram_read_word[WORD_DEST_LO +: DEST_W];
-  assign load_route = route[2*load_dest +: 2];
   assign head_dest = head_word_q[WORD_DEST_LO +: DEST_W];
-  assign head_route = route[2*head_dest +: 2];
 
   assign load_target = load_route == ROUTE_PORT1;
   assign load_wrong_route = load_route == ROUTE_CW || load_route == ROUTE_CCW;

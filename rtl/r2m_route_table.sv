@@ -1,10 +1,14 @@
 // Route table: one 2-bit entry per destination core, reset only at power-on
 //
 // The top keeps four identical copies, and synthesis would merge their flops into one table, so each copy
-// is kept as an instance of its own.
+// is kept as an instance of its own. Each copy also looks up the entries that its class pair's queues ask
+// for, so that a queue gets two bits for a lookup instead of the whole table.
 (* keep_hierarchy *)
 module r2m_route_table
   import r2m_pkg::*;
+#(
+  parameter int QUERIES = 6
+)
 (
   input  logic               clk_ring,
   input  logic               power_on,
@@ -13,6 +17,8 @@ module r2m_route_table
   input  logic               write_enable,
   input  logic [DEST_W-1:0]  write_index,
   input  logic [1:0]         write_value,
+  input  logic [QUERIES-1:0][DEST_W-1:0] query_dest,
+  output logic [QUERIES-1:0][1:0]        query_route,
   output logic [2*CORES-1:0] route,
   output logic [CORES-1:0]   eject_mask
 );
@@ -51,6 +57,10 @@ module r2m_route_table
   );
 
   assign route = route_q;
+
+  for (genvar query = 0; query < QUERIES; query++) begin : lookup
+    assign query_route[query] = route_q[2*query_dest[query] +: 2];
+  end
 
   // Destinations served by a mesh port
   always_comb begin

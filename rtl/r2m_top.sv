@@ -102,6 +102,11 @@ module r2m_top
   logic [1:0]                         route_read;
   logic [CLASSES-1:0][2*CORES-1:0]    route;
   logic [CLASSES-1:0][CORES-1:0]      eject_mask;
+  logic [LANES-1:0][DEST_W-1:0]       eject_load_dest;
+  logic [LANES-1:0][DEST_W-1:0]       eject_head_dest;
+  logic [LANES-1:0][1:0]              eject_load_route;
+  logic [LANES-1:0][1:0]              eject_head_route;
+  logic [CLASSES-1:0][PORTS-1:0][1:0] transit_code;
 
   logic [LANES-1:0][FLIT_W-1:0]       ring_in_flit;
   logic [LANES-1:0][TAG_W-1:0]        ring_in_tag;
@@ -241,8 +246,10 @@ module r2m_top
   );
 
   // Route tables
-  // Each class pair keeps a copy of the table beside its lanes and queues, because one table's 128-bit
-  // output would cross the whole die. Every copy takes every write, and APB reads copy 0.
+  // Each class pair keeps a copy of the table beside its transit queue, because one table's 128-bit output
+  // would cross the whole die. The copy looks up the entries for its pair's three queues, since the table
+  // itself across an SRAM to every queue took 130 to 200 wires over each SRAM of the row (twelfth top run).
+  // Every copy takes every write, and APB reads copy 0.
   for (genvar vc = 0; vc < CLASSES; vc++) begin : route_copy
     r2m_route_table u_route_table (
       .clk_ring(clk_ring),
@@ -252,6 +259,12 @@ module r2m_top
       .write_enable(route_write),
       .write_index(route_index),
       .write_value(route_value),
+      .query_dest({receive_dest[1], receive_dest[0],
+                   eject_head_dest[2*vc+1], eject_load_dest[2*vc+1],
+                   eject_head_dest[2*vc], eject_load_dest[2*vc]}),
+      .query_route({transit_code[vc][1], transit_code[vc][0],
+                    eject_head_route[2*vc+1], eject_load_route[2*vc+1],
+                    eject_head_route[2*vc], eject_load_route[2*vc]}),
       .route(route[vc]),
       .eject_mask(eject_mask[vc])
     );
@@ -530,7 +543,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[0]),
     .write_word(eject_word[0]),
-    .route(route[0]),
+    .load_dest(eject_load_dest[0]),
+    .head_dest(eject_head_dest[0]),
+    .load_route(eject_load_route[0]),
+    .head_route(eject_head_route[0]),
     .head_taken(eject_taken[0]),
     .head_valid(eject_head_valid[0]),
     .head_valid_next(eject_head_next[0]),
@@ -551,7 +567,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[1]),
     .write_word(eject_word[1]),
-    .route(route[0]),
+    .load_dest(eject_load_dest[1]),
+    .head_dest(eject_head_dest[1]),
+    .load_route(eject_load_route[1]),
+    .head_route(eject_head_route[1]),
     .head_taken(eject_taken[1]),
     .head_valid(eject_head_valid[1]),
     .head_valid_next(eject_head_next[1]),
@@ -572,7 +591,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[2]),
     .write_word(eject_word[2]),
-    .route(route[1]),
+    .load_dest(eject_load_dest[2]),
+    .head_dest(eject_head_dest[2]),
+    .load_route(eject_load_route[2]),
+    .head_route(eject_head_route[2]),
     .head_taken(eject_taken[2]),
     .head_valid(eject_head_valid[2]),
     .head_valid_next(eject_head_next[2]),
@@ -593,7 +615,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[3]),
     .write_word(eject_word[3]),
-    .route(route[1]),
+    .load_dest(eject_load_dest[3]),
+    .head_dest(eject_head_dest[3]),
+    .load_route(eject_load_route[3]),
+    .head_route(eject_head_route[3]),
     .head_taken(eject_taken[3]),
     .head_valid(eject_head_valid[3]),
     .head_valid_next(eject_head_next[3]),
@@ -614,7 +639,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[4]),
     .write_word(eject_word[4]),
-    .route(route[2]),
+    .load_dest(eject_load_dest[4]),
+    .head_dest(eject_head_dest[4]),
+    .load_route(eject_load_route[4]),
+    .head_route(eject_head_route[4]),
     .head_taken(eject_taken[4]),
     .head_valid(eject_head_valid[4]),
     .head_valid_next(eject_head_next[4]),
@@ -635,7 +663,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[5]),
     .write_word(eject_word[5]),
-    .route(route[2]),
+    .load_dest(eject_load_dest[5]),
+    .head_dest(eject_head_dest[5]),
+    .load_route(eject_load_route[5]),
+    .head_route(eject_head_route[5]),
     .head_taken(eject_taken[5]),
     .head_valid(eject_head_valid[5]),
     .head_valid_next(eject_head_next[5]),
@@ -656,7 +687,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[6]),
     .write_word(eject_word[6]),
-    .route(route[3]),
+    .load_dest(eject_load_dest[6]),
+    .head_dest(eject_head_dest[6]),
+    .load_route(eject_load_route[6]),
+    .head_route(eject_head_route[6]),
     .head_taken(eject_taken[6]),
     .head_valid(eject_head_valid[6]),
     .head_valid_next(eject_head_next[6]),
@@ -677,7 +711,10 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .write_first(eject_valid[7]),
     .write_word(eject_word[7]),
-    .route(route[3]),
+    .load_dest(eject_load_dest[7]),
+    .head_dest(eject_head_dest[7]),
+    .load_route(eject_load_route[7]),
+    .head_route(eject_head_route[7]),
     .head_taken(eject_taken[7]),
     .head_valid(eject_head_valid[7]),
     .head_valid_next(eject_head_next[7]),
@@ -712,7 +749,7 @@ module r2m_top
   end
 
   // Transit queues
-  // Each queue looks up the lane of both ports' words as they are written, from its class's route copy.
+  // Each queue takes the lanes of both ports' words as they are written, from its class's route copy.
   for (genvar port = 0; port < PORTS; port++) begin : receive_dests
     assign receive_dest[port] = receive_word[port][WORD_DEST_LO +: DEST_W];
   end
@@ -734,9 +771,8 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
     .write_valid(transit_write[0]),
-    .write_dest(receive_dest),
     .write_word(transit_word[0]),
-    .route(route[0]),
+    .write_code(transit_code[0]),
     .lane_ready(transit_ready[0]),
     .head_valid(transit_head_valid[0]),
     .head_word(transit_head_word[0]),
@@ -757,9 +793,8 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
     .write_valid(transit_write[1]),
-    .write_dest(receive_dest),
     .write_word(transit_word[1]),
-    .route(route[1]),
+    .write_code(transit_code[1]),
     .lane_ready(transit_ready[1]),
     .head_valid(transit_head_valid[1]),
     .head_word(transit_head_word[1]),
@@ -780,9 +815,8 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
     .write_valid(transit_write[2]),
-    .write_dest(receive_dest),
     .write_word(transit_word[2]),
-    .route(route[2]),
+    .write_code(transit_code[2]),
     .lane_ready(transit_ready[2]),
     .head_valid(transit_head_valid[2]),
     .head_word(transit_head_word[2]),
@@ -803,9 +837,8 @@ module r2m_top
     .phase_last_next(phase_last_next),
     .ratio_four(ratio_loaded),
     .write_valid(transit_write[3]),
-    .write_dest(receive_dest),
     .write_word(transit_word[3]),
-    .route(route[3]),
+    .write_code(transit_code[3]),
     .lane_ready(transit_ready[3]),
     .head_valid(transit_head_valid[3]),
     .head_word(transit_head_word[3]),

@@ -23,11 +23,10 @@ module r2m_transit_queue
 
   // Words from the ports, clk_mesh
   input  logic [PORTS-1:0]               write_valid,
-  input  logic [PORTS-1:0][DEST_W-1:0]   write_dest,
   input  logic [WORD_W-1:0]              write_word,
 
-  // Route table, clk_ring
-  input  logic [2*CORES-1:0]             route,
+  // Route entries of both ports' words, clk_ring
+  input  logic [PORTS-1:0][1:0]          write_code,
 
   // Lanes, clk_mesh
   input  logic [1:0]                     lane_ready,
@@ -69,7 +68,6 @@ module r2m_transit_queue
 
   logic                                  write_first;
   logic                                  write_second;
-  logic [PORTS-1:0][1:0]                 write_code;
   logic                                  first_lane;
   logic                                  second_lane;
   logic [1:0]                            append_first;
@@ -115,10 +113,6 @@ module r2m_transit_queue
   // Port 0's word takes the first write slot, so it is linked ahead of port 1's.
   assign write_first = |write_valid;
   assign write_second = &write_valid;
-
-  for (genvar port = 0; port < PORTS; port++) begin : lookup
-    assign write_code[port] = route[2*write_dest[port] +: 2];
-  end
 
   assign first_lane = write_valid[0] ? write_code[0] == ROUTE_CCW : write_code[1] == ROUTE_CCW;
   assign second_lane = write_code[1] == ROUTE_CCW;

@@ -215,6 +215,23 @@ if {$list_registers < 4 * 500} {
   error "expected about 600 list registers in each transit queue, found $list_registers in all four"
 }
 
+# Route-table copies
+# Each class's copy looks up the entries for its three queues, so it is held
+# with its transit queue's lists, between the pair's SRAMs, and only the
+# destinations and two bits for each lookup reach the ejection queues.
+set route_registers 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]
+      && [regexp {^route_copy\[(\d)\]\.u_route_table[./]} [string map {\\ {}} [$inst getName]] -> class]} {
+    lappend held $inst [dict get $areas u_tq${class}_lists]
+    incr route_registers
+  }
+}
+puts "route-table registers held with the transit lists: $route_registers"
+if {$route_registers < 4 * 128} {
+  error "expected at least 128 registers in each route-table copy, found $route_registers in all four"
+}
+
 # Lane configuration copies and scan chain ends
 # Each lane's copy of the configuration and ring reset is held in the strip
 # between its SRAM and the lane, under the lane's pins that it drives, and each
@@ -299,6 +316,7 @@ proc read_cone {sram} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock] || [string match SDFH* [$master getName]] || [dict exists $seen $inst]} continue
+      if {[string match {route_copy*} [$inst getName]]} continue
       dict set seen $inst 1
       lappend gates $inst
       foreach output [$inst getITerms] {

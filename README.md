@@ -76,6 +76,14 @@ from a report, a review or a failing test. These changes followed:
   moved its ratio while a router could still take a word (bench `ratio`,
   design review M1 to M8).
 
+* each class pair's route-table copy makes the six lookups of its pair and
+  sends each queue two bits for a lookup, and is placed with its transit
+  queue's lists (the commit after commit 20160d4), because the 128-bit
+  table crossed the SRAMs between the copy and its three queues, 130 to 200
+  nets over each SRAM (twelfth run, design review Q1 to Q4); on the
+  fourteenth placement the nets across `u_tq1` fall from 1,531 to 1,401
+  and across `u_eq4` from 1,580 to 1,381.
+
 Assertion-only changes: `grant_finds_head`, `phase_copy_equal` (commit
 8e9ef56) and `ratio_copy_equal` (commit bd1e570) wait for a reset, because
 gate-level runs start the top's RTL from random flops. The checks that rely
