@@ -38,6 +38,17 @@ package r2m_bench_pkg;
     int refused[int];
     int most_refused;
 
+    // Starved mark as seen on the ring. starved_pass is the last refused pass of a flit that left
+    // starved. From watch_from on, the first new mark is kept with the starved pass before it, and
+    // so is a flit refused without the mark after the timeout and before any new mark.
+    longint starved_pass;
+    int starved_dropped;
+    longint watch_from;
+    longint first_mark;
+    longint pass_before_mark;
+    longint late_refusal;
+    longint pass_before_late;
+
     function new();
       mesh_permille = 0;
       local_permille = 0;
@@ -59,7 +70,23 @@ package r2m_bench_pkg;
       first_eject = -1;
       longest_pass = 0;
       most_refused = 0;
+      starved_pass = -1;
+      starved_dropped = 0;
+      watch_from = -1;
       clear_burst();
+      clear_watch();
+    endfunction
+
+    function void clear_watch();
+      first_mark = -1;
+      pass_before_mark = -1;
+      late_refusal = -1;
+      pass_before_late = -1;
+    endfunction
+
+    function void watch_marks(longint from);
+      clear_watch();
+      watch_from = from;
     endfunction
 
     function void clear_burst();

@@ -84,6 +84,8 @@ module r2m_ring_agent #(
           traffic.rerouted++;
           traffic.refused.delete(flit_serial(slot.flit));
         end
+        if (traffic.drop_starved && slot.tag.starved)
+          traffic.starved_dropped++;
         slot.tag.valid = 1'b0;
         slot.tag.starved = 1'b0;
       end else if (traffic.starve_mesh) begin
@@ -108,6 +110,20 @@ module r2m_ring_agent #(
     if (roll < traffic.mesh_permille + traffic.local_permille && traffic.local_dests.size() != 0)
       return new_flit(traffic, 1'b0, 1'b0);
     return slot;
+  endfunction
+
+  // First new mark, or a flit refused without the mark after the timeout and before any new mark
+  function automatic void watch_refusal(r2m_ring_traffic traffic, bit marked, longint now);
+    if (traffic.first_mark >= 0)
+      return;
+    if (marked) begin
+      traffic.first_mark = now;
+      traffic.pass_before_mark = traffic.starved_pass;
+    end else if (traffic.late_refusal < 0 && traffic.starved_pass >= 0 &&
+                 now - traffic.starved_pass > MARK_TIMEOUT) begin
+      traffic.late_refusal = now;
+      traffic.pass_before_late = traffic.starved_pass;
+    end
   endfunction
 
   always @(posedge clk_ring) begin
@@ -146,6 +162,11 @@ module r2m_ring_agent #(
           traffic.refused[flit_serial(in_slot.flit)]++;
         else
           traffic.refused[flit_serial(in_slot.flit)] = 1;
+        if (!in_slot.tag.starved && traffic.watch_from >= 0 && now - 2 >= traffic.watch_from)
+          watch_refusal(traffic, out_slot.tag.starved, now - 2);
+        // Marked in this pass or before, a refused flit that leaves starved restarts the lapse
+        if (out_slot.tag.starved)
+          traffic.starved_pass = now - 2;
       end
       if (in_slot.tag.valid && (!out_slot.tag.valid || out_slot.flit !== in_slot.flit) &&
           flit_source(in_slot.flit) == LANE && in_slot.flit[33]) begin

@@ -551,6 +551,7 @@ module r2m_tests_traffic;
   task automatic refusals();
     int reserves;
     int lane_marks[LANES];
+    int lane_drops[LANES];
 
     // Port 0 holds VC 1, so lanes 2 and 3 run out of queue credits
     r2m_tb.u_seq.quiet();
@@ -588,15 +589,19 @@ module r2m_tests_traffic;
     r2m_tb.u_seq.ring_cycles(500);
     for (int l = 0; l < LANES; l++) begin
       lane_marks[l] = r2m_tb.u_score.stop[l].marks;
+      lane_drops[l] = r2m_tb.u_score.traffic[l].starved_dropped;
+      r2m_tb.u_score.traffic[l].watch_marks(r2m_tb.cycle);
       r2m_tb.u_score.traffic[l].drop_starved = 1;
     end
     r2m_tb.u_seq.ring_cycles(30);
     for (int l = 0; l < LANES; l++)
       r2m_tb.u_score.traffic[l].drop_starved = 0;
     r2m_tb.u_seq.ring_cycles(400);
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       if (r2m_tb.u_score.stop[l].marks == lane_marks[l])
         r2m_tb.u_score.fail($sformatf("lane %0d marked no flit after its marked flit left the ring", l));
+      mark_lapse_timed(l, lane_drops[l]);
+    end
     r2m_tb.u_seq.router_drain(0, 4'hf);
     r2m_tb.u_seq.router_drain(1, 4'hf);
     r2m_tb.u_seq.quiet();
@@ -624,6 +629,28 @@ module r2m_tests_traffic;
     long_full_rings();
     mark_rates();
     r2m_tb.u_seq.check_registers("end of refusals");
+  endtask
+
+  // Lapse of a lane's mark after its flit was dropped, timed on the ring from the flit's last refused
+  // pass. With no credit the stop cannot clear the mark, so the first flit refused from MARK_TIMEOUT + 1
+  // cycles on must take a new mark, and none may take one sooner. A slot that arrives empty or reserved
+  // just then only moves the mark to the next flit, so no cycle slack is needed.
+  task automatic mark_lapse_timed(int lane, int drops);
+    r2m_ring_traffic traffic;
+    traffic = r2m_tb.u_score.traffic[lane];
+    if (traffic.starved_dropped == drops)
+      r2m_tb.u_score.fail($sformatf("lane %0d had no marked flit on its ring to drop", lane));
+    if (traffic.first_mark >= 0) begin
+      $display("lane %0d: marked flit's last refused pass in cycle %0d, next mark %0d cycles later", lane,
+               traffic.pass_before_mark, traffic.first_mark - traffic.pass_before_mark);
+      if (traffic.first_mark - traffic.pass_before_mark <= MARK_TIMEOUT)
+        r2m_tb.u_score.fail($sformatf("lane %0d marked a flit %0d cycles after its marked flit's last refused pass, before the %0d-cycle timeout",
+                                      lane, traffic.first_mark - traffic.pass_before_mark, MARK_TIMEOUT));
+    end
+    if (traffic.late_refusal >= 0)
+      r2m_tb.u_score.fail($sformatf("lane %0d refused a flit without marking it %0d cycles after its marked flit's last refused pass",
+                                    lane, traffic.late_refusal - traffic.pass_before_late));
+    traffic.watch_from = -1;
   endtask
 
   // Lanes on closed rings whose cores fill every free unreserved slot with a flit for the next of their
