@@ -32,7 +32,7 @@ check-lane:
 
 check-own:
 	$(MAKE) --no-print-directory check-four-state check-four-state-bad check-route-report check-sram-edge-nets \
-	  check-port-connections check-port-connections-bad
+	  check-port-connections check-port-connections-bad check-mark-timer-mutant
 	$(MAKE) --no-print-directory -f mk/hierarchy.mk hierarchy-checks-bad
 
 check-top:

@@ -14,6 +14,7 @@ SCAN_TOP_REPORT ?= $(dir $(SCAN_TOP_DB))../place/scan_chains.txt
 SCAN_JOBS ?= 4
 
 .PHONY: check-four-state check-four-state-bad check-scan-shift check-scan-shift-bad
+.PHONY: check-mark-timer-mutant
 
 check-four-state:
 	scripts/four_state.sh $(CHECKS_BUILD)/four_state
@@ -25,6 +26,18 @@ check-four-state-bad:
 	  > $(CHECKS_BUILD)/four_state_bad.log 2>&1
 	grep '^unknown: ring3_out_tag' $(CHECKS_BUILD)/four_state_bad.log
 	grep '^FAIL four-state' $(CHECKS_BUILD)/four_state_bad.log
+
+# The surviving mutant with bit 7 of mark_timer_q inverted expires in the same cycle as the RTL. The
+# proof must pass, and the same pair with the mutant's expiry at 125 must fail.
+check-mark-timer-mutant:
+	mkdir -p $(CHECKS_BUILD)/mark_timer
+	cd tests/cases && sby -f -d $(abspath $(CHECKS_BUILD))/mark_timer/equal mark_timer_mutant.sby equal \
+	  > $(abspath $(CHECKS_BUILD))/mark_timer/equal.log 2>&1 || (tail -5 $(CHECKS_BUILD)/mark_timer/equal.log; exit 1)
+	grep -q 'DONE (PASS' $(CHECKS_BUILD)/mark_timer/equal.log
+	cd tests/cases && ! sby -f -d $(abspath $(CHECKS_BUILD))/mark_timer/bad mark_timer_mutant.sby bad \
+	  > $(abspath $(CHECKS_BUILD))/mark_timer/bad.log 2>&1
+	grep -q 'DONE (FAIL' $(CHECKS_BUILD)/mark_timer/bad.log
+	@echo "PASS mark-timer-mutant: equivalent to the RTL, and a wrong expiry fails"
 
 check-scan-shift:
 	SCAN_JOBS=$(SCAN_JOBS) scripts/scan_shift.sh lane $(CHECKS_BUILD)/scan_shift $(SCAN_DB) $(SCAN_REPORT)

@@ -166,9 +166,17 @@ thirteenth top run*).
 * the rate check of a lane with a mark outstanding at 2:1 sets `PACK_WAIT`
   to 0, because with the reset value a refusal shifts three interleaved
   destinations so that most flits pair and none is refused;
-* two top mutants survive: an inverted clock pin of an inject-buffer clock
-  gate and an inverted `mark_timer_q[7]` in one stop, neither seen by any
-  bench run.
+* two top mutants survive. One inverts the clock pin of an inject-buffer
+  clock gate, which no zero-delay RTL or bench run can see. The other
+  inverts `mark_timer_q[7]` in one stop, and it is equivalent to the RTL:
+  read through the inverted bit the timer still reaches 253 in the same
+  cycle, so the mark lapses exactly as specified. `make
+  check-mark-timer-mutant` proves this by k-induction on a copy of the
+  stop's mark block beside the mutated one (a hand copy, not the RTL file
+  itself), and fails on the same pair with a wrong expiry. The bench's
+  `refusals` run now times every lane's lapse on the ring (256 cycles after
+  the marked flit's last refused pass) and fails on a timer one cycle early
+  or late.
 
 **Clock trees.** Insertion and the skew between the clocks are not met. Two
 matched-spine designs were tried at the clock-tree stage. The second
@@ -232,7 +240,7 @@ Python 3. `make model` also needs `rumur` (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: lock, design, bench, mutants and coverage at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation, the port-connection check of both designs' RTL, the SRAM-edge net reader's cases and the hierarchy checks' bad inputs |
+| `make test` | the CI checks: lock, design, bench, mutants and coverage at both levels, the lane through placement with its floorplan and scan-shift checks, early sign-off of both levels, the four-state simulation, the port-connection check of both designs' RTL, the proof that the surviving timer mutant is equivalent, the SRAM-edge net reader's cases and the hierarchy checks' bad inputs |
 | `make signoff` | every level to GDS and its sign-off run, the lane first, then the top's scan shift check, the hierarchy checks and `make handoff` |
 | `make -f mk/lane.mk lane-abstract` | the lane from RTL to GDS, and its LEF and Liberty at SS, TT and FF |
 | `make -f mk/top.mk top-final` | the top from RTL to GDS on the lane's abstract, through the ECO, scan_shift ECO, slew, last-violations, hold and setup swap stages |
