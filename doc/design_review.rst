@@ -791,16 +791,22 @@ changed plan alone.
        (``u_eq7``) to +316.9 ps (``u_eq1``). A setup multicycle of 2, backed
        by ``read_at_mesh_edge`` and ``phase_copy_equal`` like the
        allocators' paths, stays available if routing takes that margin.
-     - Fourteenth top run, placement; top sign-off ``slack`` (not yet run)
+       The same trip lengthens the allocators' multicycle paths: after the
+       clock tree the worst ``clk_mesh`` path runs from ``u_eq7``'s SRAM
+       through copy 3 to ``u_alloc0`` at -27.4 ps.
+     - Fourteenth top run, placement and clock tree; top sign-off ``slack``
+       (not yet run)
    * - Q2
      - The list band (about 10 by 46.8 um) cannot hold the copy's flops
        and lookup gates beside the 600 list flops at a normal density.
      - medium
      - Measured on the fourteenth placement: the four bands hold 76% to
        92% of their area in cells, of which 39 to 68 um2 are the copies'.
-       The lookup gates spread east into the word-register column. The
-       band's width is judged by the global route's congestion map there.
-     - Fourteenth top run, placement and global route
+       The global route then overflowed in the lower halves of the transit
+       columns (M2 and M4) and needed 37 rip-up rounds, with setup at -511.3
+       ps on its wires, so holding the copies in the bands is to be undone.
+     - Fourteenth top run, placement and global route (open, pending row
+       ``top_fourteenth``)
    * - Q3
      - The crossing estimate leaves out lane ``2c+1``'s eject mask across
        ``tq(c)`` and copy 0's read-back, and applies to eight of the twelve

@@ -235,6 +235,15 @@ tree. "not run" means the run had no such figure.
      - 0
      - 0 (sign-off routing and DRC pass)
      - 13,829 at synthesis, 3,541.9 um2 at sign-off
+   * - Route lookups at the table copies, fourteenth top run
+     - top
+     - synthesis to global route on the RTL of commit 6c8f87f; global route without overflow after 37 rip-up rounds, stopped in its first repair round; not detailed-routed
+     - -511.3 (first global route, clk_ring, SS); -27.4 (clock-tree stage, clk_mesh)
+     - -24,861.2 (first global route, clk_ring)
+     - -378.6 (first global route, SS, clk_mesh); -0.3 (clock-tree stage, FF)
+     - 0 (37 rounds); 1,078 after 10 rounds (probe)
+     - not run
+     - 54,306 (top's own at synthesis)
 
 Cell counts after placement leave out the taps, and the top's leave out the
 lanes and the SRAMs.

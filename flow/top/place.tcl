@@ -135,7 +135,7 @@ set_kit_parasitics
 set_kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Held registers and head logic
+# Held registers
 # Left free, every queue's head register is pulled to the crossbar at the
 # south centre, and the 256-bit read words of all twelve SRAMs then run along
 # M6. The queue registers are held in the column on the pin side of their
@@ -294,62 +294,6 @@ foreach {flop port} $chain_ends {
   lappend edge_cells $flop $port
 }
 puts "lane configuration copies and scan chain ends held: [expr {[llength $edge_cells] / 2}]"
-
-# Holding the registers alone left the gates between the read port and the
-# head flags to the placer, which pulled them toward the route table and then
-# buffered the read word six times. Every gate in the fan-out of a read port
-# up to the next register is held in its queue's column as well.
-proc read_cone {sram} {
-  set gates {}
-  set nets {}
-  foreach iterm [$sram getITerms] {
-    if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match SDFH* [$master getName]] || [dict exists $seen $inst]} continue
-      if {[string match {route_copy*} [$inst getName]]} continue
-      dict set seen $inst 1
-      lappend gates $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $gates
-}
-
-# The allocators decide from the head flags of all eight ejection queues, so
-# their gates, and the credit counters behind them, lie in several cones. Those
-# gates belong at the ports and are left free.
-set cone_owner [dict create]
-foreach sram [$block getInsts] {
-  if {[[$sram getMaster] getName] ne "fakeram7_64x256" || ![regexp {^(u_[et]q\d)[./]} [$sram getName] -> queue]} continue
-  foreach inst [read_cone $sram] {
-    dict lappend cone_owner $inst $queue
-  }
-}
-set head_gates 0
-set shared_gates 0
-dict for {inst owners} $cone_owner {
-  if {[llength [lsort -unique $owners]] > 1} {
-    incr shared_gates
-    continue
-  }
-  lappend held $inst [dict get $areas [lindex $owners 0]]
-  incr head_gates
-}
-puts "head logic gates held beside their SRAMs: $head_gates, left free in several cones: $shared_gates"
 
 # Lane inputs shared by several lanes
 # A class's transit head word feeds the same input of both lanes of its pair,

@@ -10,11 +10,10 @@ at 1.0 GHz, `clk_mesh` is divided from it at the clock root (2:1 in
 `func_r2`, 4:1 in `func_r4`), and the APB port has its own `pclk`. The third
 mode is `scan_shift` at 100 MHz.
 
-![Top level placed in its twelfth run: eight lanes along the north edge, the SRAM row below with each queue's registers in the column beside its SRAM](runs/top_placed_twelfth.png)
+![Top level placed in its fourteenth run: eight lanes along the north edge, the SRAM row below with each queue's registers in the column beside its SRAM](runs/top_placed_fourteenth.png)
 
-The picture is the top after placement in its twelfth run, on the RTL with
-the transit lists (run record *Queue columns spread over the SRAM height,
-twelfth top run*). The last routed top is the tenth run's
+The picture is the top after placement in its fourteenth run, on the current
+RTL (run record *Route lookups at the table copies, fourteenth top run*). The last routed top is the tenth run's
 (`runs/top_routed_tenth.png`), and the lane routed on the current RTL is
 in `runs/lane_final_kept_credit.png`.
 
@@ -23,9 +22,10 @@ in `runs/lane_final_kept_credit.png`.
 The design is **not signed off**. The lane, rebuilt on the current RTL, is
 signed off: its whole sign-off run ends SIGNOFF PASS. The top has been rebuilt on
 the transit-list RTL to global route in its eleventh and twelfth runs, and on
-the current RTL through the clock tree in its thirteenth run. It has not been
+the current RTL to global route in its fourteenth run. It has not been
 detail-routed or signed off on either: the twelfth run's global route ends
-without overflow but misses setup by 341.0 ps on its detours. The last whole
+without overflow but misses setup by 341.0 ps on its detours, and the
+fourteenth's by 511.3 ps. The last whole
 sign-off run of the top (r10c, tenth run) ended SIGNOFF FAIL; its figures
 stay in the table below where no later run replaces them, each marked with
 its run.
@@ -78,7 +78,7 @@ from a report, a review or a failing test. These changes followed:
 
 * each class pair's route-table copy makes the six lookups of its pair and
   sends each queue two bits for a lookup, and is placed with its transit
-  queue's lists (the commit after commit 20160d4), because the 128-bit
+  queue's lists (commit 6c8f87f), because the 128-bit
   table crossed the SRAMs between the copy and its three queues, 130 to 200
   nets over each SRAM (twelfth run, design review Q1 to Q4); on the
   fourteenth placement the nets across `u_tq1` fall from 1,531 to 1,401
@@ -155,6 +155,19 @@ the tree. It stopped there, because its global route would repeat the
 twelfth run's (run record *Kept credit and power-on at the first mesh edge,
 thirteenth top run*).
 
+**Top, fourteenth run.** Each class pair's route-table copy now makes the
+lookups of its three queues, and its flops are held with the transit queue's
+lists. On the placement the table's vectors are off every SRAM (1,401 nets
+across `u_tq1` and 1,381 across `u_eq4`, from 1,531 and 1,580), but the
+list bands fill to 76% to 92%, and the global route, whose overflow now lies
+on M2 and M4 in the lower halves of the transit columns, needed 37 rip-up
+rounds and ends with setup at -511.3 ps and hold at -378.6 ps on its wires.
+After the tree the allocators' paths from an ejection SRAM through its copy
+miss by 27.4 ps. The run was stopped in its first repair round. Next is to
+hold the copies outside the transit columns and keep the crossbar's taps out
+of their lower halves, judged again at global route (run record *Route
+lookups at the table copies, fourteenth top run*, design review Q1 to Q4).
+
 **Weaknesses.** These are known and not closed:
 
 * the bench's scan check masks the outputs during shift and has not run on a
@@ -192,8 +205,9 @@ the same tree gives skew of 75.1 and 78.3 ps within the clocks and up to
 
 The lane's figures below come from its whole sign-off run on the current RTL
 (RTL of commit 309540a, flow of the commit that adds `flow/lane/hold_vt.tcl`). The bench figures come from
-commit 3557359. The top's figures come from the thirteenth run (current RTL,
-through the clock tree), the twelfth run (RTL of commit d1e7fae, placement of
+commit 3557359. The top's figures come from the fourteenth run (RTL and flow
+of commit 6c8f87f, to global route), the thirteenth run (RTL before the route
+lookups, through the clock tree), the twelfth run (RTL of commit d1e7fae, placement of
 commit 82a655c) or the eleventh run (flow and RTL of commit d1e7fae, clock
 stage of commit 5760c5c) where the row names it, and otherwise from the
 tenth run (r10b and r10c), on the RTL and flow of their run records.
@@ -209,7 +223,7 @@ tenth run (r10b and r10c), on the RTL and flow of their run records.
 | Coverage, lines and branches | at least 90% | top 100% and 99.7%, lane 100% and 98.7% | `make check-function-top` and `check-function-lane`, commit 3557359 |
 | Mutants caught | signoff's threshold | top 29 of 30 and 19 of 20 control (two survivors, see Weaknesses), lane 30 of 30 and 20 of 20 | `make check-function-top` and `check-function-lane`, commit 3557359 |
 | Lane cells (planned 22,000, ceiling 44,000) | | 13,829 at synthesis | lane run *Lane rebuilt for the kept credit* |
-| Top's own cells (ceiling 56,736) | | 53,725 at synthesis | thirteenth run |
+| Top's own cells (ceiling 56,736) | | 54,306 at synthesis | fourteenth run |
 | Lane sign-off, every mode, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS; setup +2.6 ps (SS), hold +3.4 ps (FF) | `signoff run signoff/r2m_lane.toml --record`, current RTL |
 | Lane utilization | 58% | 57.0% at sign-off, 3,541.9 of 6,210.8 um2 | lane sign-off run, current RTL (cell area over core area) |
 | Outlines | 6:1, channels at most 10 um | lane 92.016 x 71.28 um, top 861.408 x 143.640 um (6.00:1); channels 9.504 um | specification, *Sizes and margins* |
@@ -217,16 +231,16 @@ tenth run (r10b and r10c), on the RTL and flow of their run records.
 | Scan shift through every chain | every flop on a chain | lane 2,980 and 2,307 flops; top chains 16 to 19 pass on the tenth run; the lane chains' head and tail flops not yet checked on a top netlist | `make check-scan-shift`, `make check-scan-shift-top` |
 | No control output unknown after reset (Icarus) | none | none of 19 | `make check-four-state` |
 | Every instance port connected in the RTL | none left out | none in either design | `make check-port-connections` |
-| Top placement, SS, ideal clocks | | clk_ring -46.9 ps on `div_sync` port paths, clk_mesh -1.3 ps (crossbar into the transmit words) | thirteenth run |
-| Top clock-tree stage | | setup -5.0 ps, hold -2.6 ps (FF) | thirteenth run (+18.6 ps and -2.6 ps in the twelfth) |
-| Top global route | no overflow, timing nearly met | no overflow after 30 rip-up rounds; setup -341.0 ps and hold -117.6 ps on its wires before repair (miss) | twelfth run |
+| Top placement, SS, ideal clocks | | clk_ring -81.8 ps on `div_sync` port paths, clk_mesh -16.3 ps (crossbar into the transmit words) | fourteenth run |
+| Top clock-tree stage | | setup -27.4 ps (allocator path through a table copy), hold -0.3 ps (FF) | fourteenth run (-5.0 ps and -2.6 ps in the thirteenth, +18.6 ps and -2.6 ps in the twelfth) |
+| Top global route | no overflow, timing nearly met | no overflow after 37 rip-up rounds; setup -511.3 ps and hold -378.6 ps on its wires before repair (miss) | fourteenth run (30 rounds, -341.0 ps and -117.6 ps in the twelfth) |
 | Top setup and hold at sign-off | no negative slack | setup +10.8 ps, hold +1.5 ps (r10c, tenth run) | top whole sign-off run, tenth run |
-| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 610.4 to 685.5 ps `clk_ring` (miss), 606.1 to 684.4 ps `clk_mesh` | `hierarchy-dev`, twelfth run (estimated wires); 629.2 ps on the tenth run's final databases |
-| Skew within each clock and between them | at most 100 ps | 75.1 ps `clk_ring`, 78.3 ps `clk_mesh`, up to 162.2 ps between them (miss) | `hierarchy-dev`, twelfth run (estimated wires); 244.1 ps between the clocks on the tenth run |
+| Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 612.1 to 693.6 ps `clk_ring` (miss), 610.9 to 670.1 ps `clk_mesh` | `hierarchy-dev`, fourteenth run's clock-tree database (estimated wires); 629.2 ps on the tenth run's final databases |
+| Skew within each clock and between them | at most 100 ps | 81.4 ps `clk_ring`, 59.2 ps `clk_mesh`, up to 172.6 ps between them (miss) | `hierarchy-dev`, fourteenth run (estimated wires); 244.1 ps between the clocks on the tenth run |
 | Top routing, drc and lvs | clean | failed on r10c (database written without the router's patches, fixed since); clean on r10b apart from 4 router violations at the SRAMs' top edges; the SRAM ring is now closed in every routing stage, not yet routed | tenth run |
 | Top electrical | no pin over the slew limit | 6 pins at SS on r10c; the last stage now repairs slew on its own wires, not yet run | tenth run |
 | Top IR drop (its share) | at most 2% per rail | VDD 1.82%, VSS 1.62% | tenth run (r10b) |
-| Flat timing and crossing lists | no negative slack | setup -10.4 ps (func_r2) and -28.6 ps (func_r4) at SS, hold -43.0 ps at FF before global-route repair (miss); on the tenth run's final databases setup -33.4 ps | `hierarchy-dev`, twelfth run (estimated wires) |
+| Flat timing and crossing lists | no negative slack | setup -91.1 ps at SS in both functional modes (lane 7's scan head flop at the west edge into the lane), hold -71.7 ps at FF before global-route repair (miss); on the tenth run's final databases setup -33.4 ps | `hierarchy-dev`, fourteenth run (estimated wires) |
 
 What is open is listed in `signoff/pending` and in the table of *Run records*
 (`runs/`).
