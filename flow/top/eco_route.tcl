@@ -205,8 +205,10 @@ proc eco_reroute {routed changed stage_dir fill_cells route_iterations} {
   puts "eco: [dict size $nets] nets changed, $destroyed of them lose their wires"
   # The router sees only the nets it reroutes, and on the fifth run's routed
   # database it was still in its maze rounds after 25 minutes on 13,632 nets.
-  # Five rounds are enough to guide the detailed router.
-  global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose \
+  # Five rounds are enough to guide the detailed router. Layer resistance is
+  # weighed as in the global route stage, so a rerouted net keeps to the
+  # layers that stage chose for nets of its length.
+  global_route -end_incremental -allow_congestion -resistance_aware -congestion_iterations 5 -verbose \
     -congestion_report_file $stage_dir/congestion.rpt
   filler_placement $fill_cells
   global_connect
