@@ -185,10 +185,101 @@ violations (the ninth run's first pass, on a route without overflow, left
 
 (rows Recheck, Rect Only and Corner Spacing left out). The largest single
 group is 5,383 shorts on M6, the layer that carries every bus along the die
-and the clock spines under their wide rule. The second pass stood at 39,766
-violations at 30% after 22 minutes, when the stage was stopped so that the
-session could end between runs; no routed database, extraction or picture
-of this run exists.
+and the clock spines under their wide rule. That try was stopped in its
+second pass.
+
+The stage ran again from the same global-route database at its own 12
+threads (``make -f mk/top.mk top-route``): 6 minutes of pin access, then
+passes of 42, 49, 25, 25 and 20 minutes::
+
+    pass              0       1       2       3      4      5
+    violations   47,538  20,961  22,193  10,760  8,793  8,251 at 80%, stopped
+    M6 shorts     5,383   1,438   1,486   1,236  1,190
+    M4 shorts     1,661   1,106   1,228     719    635
+    M4 eolKeepOut 4,750   3,639   4,081   1,807  1,474
+
+The count fell by a fifth from the third pass to the fourth and the M6
+shorts hardly at all, while the ninth run's router went from 4,442 to 506
+between the same passes. At that rate the router's 24 passes would not end
+clean within a session, so the stage was stopped after 3 hours 10 minutes.
+No routed database, extraction or picture of this route exists.
+
+Where the horizontal wires go
+-----------------------------
+
+The route guides of the global-route database (a probe summing each layer's
+guide boxes, 0.57 um global-route cells) put the horizontal demand almost
+all below the lanes::
+
+    layer   guide length below the lanes (y < 70.2 um)   over the lanes
+    M6      684 mm                                        15 mm
+    M4      283 mm                                         3 mm
+    M2      256 mm                                         4 mm
+
+Below the lanes M6 has about 1,100 tracks over 861 um, some 944 mm of
+track, less the supply vias; over the lanes, which block only M1 to M5, it
+has as much again and carries 1.6% of the demand. A map of the same guides
+per 10 um by 2.16 um shows M6 at or near its track count from x = 40 to
+790 um over the SRAMs' whole height and the strips beside them. The global
+route keeps all of M6's tracks (an adjustment of 0.0, which the ninth run
+chose when a derate of 0.10 left one-track overflows over the SRAMs), so it
+reports no overflow where the detailed router, with the stacked supply vias
+and the spines' wide rule on the same layer, cannot place every wire. A
+derate of M6 below the lanes only would leave the global router the lanes'
+M6 for the surplus, reached on M7 through the strip between the SRAMs and
+the lanes. A probe tried it on global route alone (below).
+
+Where the violations are
+------------------------
+
+A probe ran the route stage's script from the same global-route database
+with the router cut to two passes (``ROUTE_ITERATIONS=1``, 12 threads), so
+that it wrote its violation report, database and extraction: 20,961
+violations, as in the stage's second pass. Counted by the centre of each
+marker (a probe script over the router's report):
+
+* 20,156 lie over the SRAM row (y = 13.5 to 60.3 um), 14,873 of them
+  between x = 280 and 540 um, which holds ``u_tq1``'s and ``u_tq2``'s
+  columns (278 to 328 and 481 to 531 um) and their SRAMs' west edges.
+  The 20 um bins at 320 to 340 um and 500 to 520 um hold 3,348 and 3,155.
+* Of the 3,740 M6 markers, 2,570 lie in that stretch; 1,359 of the 1,438
+  M6 shorts are between two signal nets, 55 against supply and 23 against
+  a clock net.
+* The same stretch holds most of the M2 to M5 markers, so the two middle
+  transit columns, where the buses from all eight lanes meet, are short of
+  tracks on every layer, and not M6 alone.
+
+Timing on that probe's extraction, with the violations' detours, was setup
+-161.1 ps (``clk_ring``) and -112.3 ps (``clk_mesh``) at SS and hold
+-3.4 ps at FF (``clk_mesh``), against +15.5 and +15.1 ps on the global
+route's own wires.
+
+M6 derated below the lanes (probe)
+----------------------------------
+
+A probe ran the global-route stage's script from the same scan-hold
+database with one line added, an M6 adjustment of 0.20 in the region below
+the lanes (``set_global_routing_region_adjustment``, y < 70.2 um), and no
+repair rounds (``GROUTE_REPAIR_ROUNDS=0``, 3 threads)::
+
+                                  global route stage   M6 derated below lanes
+    rip-up rounds to no overflow  8                    17
+    M6 demand (router's report)   825,030              704,351
+    M2 / M4 demand                390,287 / 394,401    446,681 / 462,933
+    guide length M6 below lanes   684 mm               407 mm
+    guide length M6 over lanes     15 mm               18.5 mm
+    guide length M2 / M3 below    256 / 223 mm         415 / 356 mm
+    setup before repair, SS       +1.5 / -58.7 ps      -6.7 / -58.9 ps   (clk_ring / clk_mesh)
+    hold before repair, FF        -17.8 ps             -18.1 ps
+
+The wires that left M6 went to M2 to M4 in the same cells, not over the
+lanes. The global router routes in two dimensions on the sum of the layers'
+capacities and assigns layers afterwards; below the lanes that sum still
+holds the demand, so the two-dimensional route has no reason to climb into
+the lanes' area, and a derate of one layer only shifts wires between
+layers. The change is not adopted. Relief has to come from less demand in
+the middle columns or a derate of every horizontal layer there, which the
+two-dimensional route does see.
 
 Conclusions
 -----------
@@ -205,6 +296,12 @@ Conclusions
   which is still 26 ps over the limit at its latest ``clk_ring`` sink. The lane's own tree is the next place to cut
   (about 23 ps with SLVT buffers), once its ``eject_credit`` hold path has
   room for it.
+* The wider columns are still not wide enough for the detailed router: 71%
+  of the violations after its second pass lie in ``u_tq1``'s and ``u_tq2``'s
+  stretch of the SRAM row, on every layer from M2 to M7, and the global
+  route hides the M6 part because it keeps all of M6's tracks while M6 over
+  the lanes stays nearly empty. The next try is judged at global route and
+  at the detailed router's first passes, not at global route alone.
 * The skew between the clocks (138.4 ps at the worst pair, limit 100) and
   the flat setup miss from lane 7's scan head flop at the west edge
   (-25.1 ps) are open, as in the fourteenth run.
@@ -212,9 +309,9 @@ Conclusions
 What was not run or not checked
 -------------------------------
 
-* Detailed routing to the end: the stage was stopped in its second pass,
-  so whether this route converges, and its timing on extracted wires, are
-  not known.
+* Detailed routing to the end: the stage was stopped in its sixth pass at
+  8,251 violations, so this run has no routed database and no timing on
+  the extraction of a finished route.
 * The ECO stages, the top's sign-off run, the hierarchy checks on final
   databases, the top's scan shift check and the hand-off on this run.
 * The density figures count cells by their origin in 10 um bins or in the

@@ -25,8 +25,11 @@ the transit-list RTL to global route in its eleventh and twelfth runs, and on
 the current RTL in its fourteenth and fifteenth runs. The fifteenth run's
 global route, on wider transit columns, ends without overflow after 8
 rip-up rounds with setup +15.5 ps and hold +15.1 ps on its wires;
-its detailed route was stopped in its second pass (47,538 violations
-after the first). The top has not been routed to the end, through its ECO
+its detailed route, at 12 threads, fell from 47,538 violations after the
+first pass to 8,793 after the fifth and was stopped in the sixth: the two
+middle transit columns are short of tracks on every layer, which a global
+route that keeps all of M6's tracks does not see (see the fifteenth run
+below). The top has not been routed to the end, through its ECO
 stages or signed off on the current RTL. The last whole
 sign-off run of the top (r10c, tenth run) ended SIGNOFF FAIL; its figures
 stay in the table below where no later run replaces them, each marked with
@@ -172,9 +175,14 @@ resistance, because the fourteenth run's worst path ran 250 um on M2. Setup
 after the tree is +20.2 ps (-27.4 ps before), and global route ends without
 overflow after 8 rounds (37 before), at setup -58.7 ps and hold -17.8 ps
 before repair (-511.3 and -378.6 ps before) and +15.5 and +15.1 ps after
-its repair rounds. Its detailed route left 47,538 violations after the first pass (5,383 of
-them shorts on M6) and was stopped in the second, so whether it converges
-is not yet known. A lane with super-low-Vt clock buffers
+its repair rounds. Its detailed route left 47,538 violations after the
+first pass and 8,793 after the fifth (1,190 of them M6 shorts), falling by
+a fifth a pass, and was stopped in the sixth. The global route's guides
+put 684 mm of M6 below the lanes, at or near M6's track count over the
+SRAM row, and 15 mm over the lanes, whose M6 is free; the global route keeps
+all of M6's tracks, so it sees no overflow where the detailed router cannot
+place every wire. After the second pass 71% of the violations lay in the
+stretch of `u_tq1`'s and `u_tq2`'s columns, on M2 to M7 alike. A lane with super-low-Vt clock buffers
 cut the lane's own insertion from 212.5 to 189.4 ps but missed hold by
 1.2 ps at FF on the `eject_credit` port path, so it was not adopted (run
 record *Wider transit columns, fifteenth top run*).
@@ -221,7 +229,7 @@ the same tree gives skew of 75.1 and 78.3 ps within the clocks and up to
 The lane's figures below come from its whole sign-off run on the current RTL
 (RTL of commit 309540a, flow of the commit that adds `flow/lane/hold_vt.tcl`). The bench figures come from
 commit 3557359. The top's figures come from the fifteenth run (RTL of commit
-6c8f87f, flow of commit 3e4a4d1, floorplan to global route, detailed route stopped in its second pass), the fourteenth run (flow
+6c8f87f, flow of commit 3e4a4d1, floorplan to global route, detailed route stopped in its sixth pass), the fourteenth run (flow
 of commit 6c8f87f, to global route), the thirteenth run (RTL before the route
 lookups, through the clock tree), the twelfth run (RTL of commit d1e7fae, placement of
 commit 82a655c) or the eleventh run (flow and RTL of commit d1e7fae, clock
@@ -250,7 +258,7 @@ tenth run (r10b and r10c), on the RTL and flow of their run records.
 | Top placement, SS, ideal clocks | | clk_ring -63.7 ps on `div_sync` port paths, clk_mesh met | fifteenth run (-81.8 and -16.3 ps in the fourteenth) |
 | Top clock-tree stage | | setup +20.2 ps, hold -1.6 ps (FF) | fifteenth run (-27.4 ps and -0.3 ps in the fourteenth, +18.6 ps and -2.6 ps in the twelfth) |
 | Top global route | no overflow, timing nearly met | no overflow after 8 rip-up rounds; setup -58.7 ps and hold -17.8 ps before repair, +15.5 ps and +15.1 ps after its repair rounds | fifteenth run (37 rounds and -511.3 ps before repair in the fourteenth) |
-| Top detailed route | clean | 47,538 violations after the first pass (M6 shorts 5,383); stopped in the second pass at 39,766 (30% done), not finished | fifteenth run, 7 threads |
+| Top detailed route | clean | 47,538 violations after the first pass, 8,793 after the fifth (M6 shorts 5,383, then 1,190); stopped in the sixth pass, not finished | fifteenth run, 12 threads (first try at 7 threads stopped in its second pass) |
 | Top setup and hold at sign-off | no negative slack | setup +10.8 ps, hold +1.5 ps (r10c, tenth run) | top whole sign-off run, tenth run |
 | Insertion delay through the hierarchy, SS | at most 595 ps `clk_ring`, 714 ps `clk_mesh` | 556.5 to 621.1 ps `clk_ring` (miss), 568.1 to 645.6 ps `clk_mesh` | `hierarchy-dev`, fifteenth run's clock-tree database (estimated wires; 612.1 to 693.6 ps in the fourteenth); 629.2 ps on the tenth run's final databases |
 | Skew within each clock and between them | at most 100 ps | 64.5 ps `clk_ring`, 77.5 ps `clk_mesh`, up to 138.4 ps between them (miss) | `hierarchy-dev`, fifteenth run (estimated wires; 172.6 ps between them in the fourteenth); 244.1 ps between the clocks on the tenth run |
